@@ -1,0 +1,434 @@
+demod interface
+===============
+
+demod is the receive partition of the handset modem. It takes 8-bit I and Q
+samples at eight per chip, searches for pilots, demodulates up to four paths,
+combines them, deinterleaves the soft symbols and decodes the K=9, rate-1/2
+code. It is configured through in-band command packets and returns replies,
+decoded frames, search reports and events as result packets. This document
+gives everything that can be seen at the ports and through the registers,
+and is the reference for the testbench.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``clk_pll``
+     - in
+     - south
+     - 117.9648 MHz core clock from the chip PLL (traffic)
+   * - ``clk_ref``
+     - in
+     - south
+     - 19.6608 MHz TCXO clock, used while the PLL is off (slotted idle)
+   * - ``clk_rx``
+     - in
+     - west
+     - 9.8304 MHz clock forwarded by the RF transceiver with the samples
+   * - ``clk_scan``
+     - in
+     - south
+     - 25 MHz scan shift clock
+   * - ``rst_n``
+     - in
+     - south
+     - core reset, active low, asynchronous assertion
+   * - ``rx_rst_n``
+     - in
+     - west
+     - receive-domain reset, active low, asynchronous assertion
+   * - ``pll_sel``
+     - in
+     - south
+     - asynchronous request: 1 runs the core on ``clk_pll``, 0 on ``clk_ref``
+   * - ``pll_ack``
+     - out
+     - south
+     - register on ``clk_ref``: 1 once the core runs on ``clk_pll``
+   * - ``rx_i[7:0]``, ``rx_q[7:0]``
+     - in
+     - west
+     - two's complement samples, one pair per rising ``clk_rx`` edge
+   * - ``cmd_valid``, ``cmd_data[31:0]``
+     - in
+     - west
+     - command stream
+   * - ``cmd_ready``
+     - out
+     - west
+     - command stream
+   * - ``res_valid``, ``res_data[31:0]``
+     - out
+     - east
+     - result stream
+   * - ``res_ready``
+     - in
+     - east
+     - result stream
+   * - ``pc_strobe``
+     - out
+     - east
+     - one-cycle pulse for each power-control decision
+   * - ``pc_bit``
+     - out
+     - east
+     - the decision while ``pc_strobe`` is high: 0 asks for more power, 1 for less
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - south
+     - test controls, 0 in functional use
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - south
+     - eight scan chains, inserted after placement (``scan_out`` is 0 in the RTL)
+
+The command, result and power-control ports are synchronous to the core
+clock, which is ``clk_pll`` in traffic and ``clk_ref`` in slotted idle. The
+chip's side of those ports runs on the same source. Every core input is
+registered at the edge with no logic in front, except ``res_ready``, which
+gates the loading of the result output registers directly (see below).
+Every output comes straight from a register.
+
+.. list-table:: Port timing
+   :header-rows: 1
+
+   * - interface
+     - traffic (``clk_pll``, 8.4771 ns)
+     - idle (``clk_ref``, 50.8626 ns)
+   * - ``cmd_valid``, ``cmd_data``, ``res_ready`` input delay
+     - 3.81 ns (45%)
+     - 22.89 ns (45%)
+   * - ``cmd_ready``, ``res_valid``, ``res_data``, ``pc_strobe``, ``pc_bit`` output delay
+     - 3.4 ns (40%)
+     - 20.35 ns (40%)
+   * - ``rx_i``, ``rx_q``
+     - change 5 ns to 50 ns after each rising ``clk_rx`` at the pins
+     - the same
+
+Streams
+-------
+
+Both streams transfer a word on a rising core clock edge at which valid and
+ready are both 1. The chip's side keeps ``cmd_valid`` and ``cmd_data`` stable
+while ``cmd_valid`` is 1 and ``cmd_ready`` is 0. The block keeps ``res_data``
+stable while ``res_valid`` is 1 and ``res_ready`` is 0, with one exception:
+during a clock switch ``res_valid`` falls with the word still pending, and the
+same word is offered again afterwards. Packets are never interleaved on
+either stream. ``res_ready`` may change in any cycle, and each result word
+is transferred exactly once under any pattern of ``res_ready``.
+
+Command packets
+---------------
+
+A command packet is a header word followed by its data words. Bit 31 tells
+them apart: it is 1 in every header and 0 in every data word, so a data word
+can never be taken for a header.
+
+.. list-table:: Command header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31
+     - header flag
+     - 1
+   * - 30:28
+     - sync
+     - ``101``
+   * - 27:24
+     - opcode
+     - see below
+   * - 23:14
+     - length
+     - number of words written or read, 1 to 512
+   * - 13:1
+     - address
+     - first register or memory word
+   * - 0
+     - parity
+     - odd: the XOR of all 32 bits is 1
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - name
+     - window
+     - data words
+     - effect
+   * - 1
+     - ``REG_WRITE``
+     - registers 0 to 127
+     - length
+     - data word *k* bits 30:0 written to register address + *k*
+   * - 2
+     - ``REG_READ``
+     - registers 0 to 127
+     - none
+     - reply packet with length register values
+   * - 3
+     - ``DI_WRITE``
+     - deinterleaver words 0 to 511
+     - length
+     - data word *k* bits 15:0 written to deinterleaver word address + *k*
+   * - 4
+     - ``DI_READ``
+     - deinterleaver words 0 to 511
+     - none
+     - reply packet with length deinterleaver words
+   * - 5
+     - ``SE_READ``
+     - searcher energy words 0 to 511
+     - none
+     - reply packet with length energy words
+
+A header is accepted when its sync field and parity are right, its opcode is
+one of the five above, its length is at least 1 and address + length does not
+pass the end of the opcode's window. Addresses never wrap. Bits of a data
+word above the width of its target are ignored.
+
+The parser handles malformed input as follows, so that a bad or cut packet
+costs only itself:
+
+* A rejected header is dropped, and so is every data word after it up to the
+  next header.
+* A data word that arrives with no packet open (after the last data word of
+  a write, after a read header, or after a rejected header) is dropped.
+* Any header ends the packet before it. If a write packet still expected data
+  words, it is cut: the words already received have taken effect, the rest
+  never will, and the new header is handled as usual.
+* A run of dropped words and a cut are each reported once, by the drop
+  counters and, when enabled, by an event packet, before the next accepted
+  header takes effect.
+
+Commands take effect in stream order. Each data word of a write takes effect
+before the next word of the stream. A read fetches its words in address order
+after its header is accepted and before any later command word takes effect,
+so it never sees a later write. While a read reply is being produced, or
+while the result stream is held off, ``cmd_ready`` may stay 0.
+
+Result packets
+--------------
+
+A result packet is a header word followed by length payload words. Result
+words use all 32 bits, so the header is found by position: the first word
+after reset or after the last word of a packet.
+
+.. list-table:: Result header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - sync
+     - ``1010``
+   * - 27:24
+     - type
+     - see below
+   * - 23:14
+     - length
+     - number of payload words
+   * - 13:1
+     - tag
+     - per type
+   * - 0
+     - parity
+     - odd: the XOR of all 32 bits is 1
+
+.. list-table:: Result types
+   :header-rows: 1
+
+   * - type
+     - name
+     - tag
+     - payload
+   * - 1
+     - ``REG_REPLY``
+     - the request's address
+     - one word per register, bits 30:0 the value, bit 31 zero
+   * - 2
+     - ``DI_REPLY``
+     - the request's address
+     - one word per deinterleaver word, bits 15:0 the value, bits 31:16 zero
+   * - 3
+     - ``SE_REPLY``
+     - the request's address
+     - one word per energy word, bits 31:0
+   * - 4
+     - ``FRAME``
+     - the decode's tag
+     - frame information word and decoded bits (decoder specification)
+   * - 5
+     - ``SEARCH``
+     - the sweep count, modulo 8192
+     - search report (searcher specification)
+   * - 6
+     - ``EVENT``
+     - the event count, modulo 8192
+     - one event word
+
+Between sources the order is free. When several packets wait, the result
+port sends replies first, then events, search reports and frames, and it
+takes the next packet only after the last word of the current one.
+
+.. list-table:: Event word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - receive FIFO overflow since the last event
+   * - 1
+     - receive reset seen since the last event
+   * - 2
+     - timing lost: bit 0 or bit 1
+   * - 3
+     - command words dropped or a packet cut since the last event
+   * - 13:4
+     - words dropped since the last event, saturating at 1023
+   * - 31:14
+     - zero
+
+An event packet is sent when any enabled event bit is set. Events that occur
+while one is waiting merge into it.
+
+Register bus
+------------
+
+Registers are 31 bits wide and live in the unit that uses them. Each unit
+decodes its own address range and returns zero for any other address.
+Reserved bits read as zero, and addresses that no unit owns read as zero and
+ignore writes. No read has a side effect. A write to a register is seen by a
+read issued after it. Bits marked W1C are cleared by writing 1.
+
+.. list-table:: Register ranges
+   :header-rows: 1
+
+   * - addresses
+     - unit
+     - specification
+   * - 0x00 to 0x0F
+     - global
+     - below
+   * - 0x10 to 0x1F
+     - searcher
+     - :doc:`searcher`
+   * - 0x20 to 0x5F
+     - fingers 0 to 3, 16 each
+     - :doc:`rake`
+   * - 0x60 to 0x6F
+     - combiner
+     - :doc:`rake`
+   * - 0x70 to 0x7F
+     - decoder
+     - :doc:`decoder`
+
+.. list-table:: Global registers
+   :header-rows: 1
+   :widths: 8 14 10 10 58
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x0DE70001
+     - block identifier
+   * - 0x01
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - 0 overflow, 1 receive reset seen, 2 timing lost, 3 command drop (all W1C);
+       4 core on ``clk_pll``, 5 searcher busy, 6 decoder busy (read only)
+   * - 0x02
+     - ``EVENT_ENABLE``
+     - RW
+     - 0xF
+     - 0 overflow, 1 receive reset, 3 command drop: send an event packet
+       (bit 2 is the OR of bits 0 and 1 and is not stored)
+   * - 0x03
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0 words dropped, 30:16 packets rejected or cut, both saturating
+   * - 0x04
+     - ``SYSTIME``
+     - RW
+     - 0
+     - 19:0 system time in 1/8 chips; a write presets it for the next sample
+   * - 0x05
+     - ``OVERFLOW_COUNT``
+     - RO, write clears
+     - 0
+     - 15:0 samples lost to overflow, saturating
+
+Memory windows
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - words
+     - access by command
+     - access by the block
+     - when both meet
+   * - deinterleaver
+     - 512 x 16 bits; bank 0 is words 0 to 191, bank 1 is words 256 to 447
+     - ``DI_WRITE``, ``DI_READ``
+     - combiner writes soft symbols, decoder reads
+     - a combiner write goes first in its cycle, and the command access takes
+       the next free cycle, so a command write to the same word lands last
+   * - searcher energies
+     - 512 x 32 bits, one word per half-chip offset
+     - ``SE_READ``
+     - searcher writes at dwell ends
+     - the searcher goes first; a read during a sweep returns the old or the
+       new energy (order free); after the sweep's report it returns the sweep's
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser in its own domain.
+
+``rst_n`` returns every core register to its reset value. While it is low,
+and until the first core clock edge after its synchronised release,
+``cmd_ready``, ``res_valid`` and ``pc_strobe`` are 0 and no command word is
+taken. ``cmd_ready`` is 1 in the first cycle after the release, so a command
+word offered then is taken. The receive FIFO's write side sees the core in
+reset through a synchronised flag, holds its pointer at zero and drops
+samples until both sides are out of reset. The clock mux is not moved by
+``rst_n`` (see :doc:`clocking`).
+
+``rx_rst_n`` resets the FIFO's write side, which then writes nothing. The core
+sees a synchronised flag, empties the FIFO and pops nothing until the write
+side is out of reset. System time counts popped samples, so it stops while
+the receive side is in reset: the block raises the receive-reset and
+timing-lost event bits once per receive reset.
+
+Clock switch
+------------
+
+``pll_sel`` requests the source. A switch never cuts a transfer. On the
+synchronised change of ``pll_sel`` the block stops popping samples, lets the
+sample pipeline drain so that a power-control decision in flight leaves,
+drops ``cmd_ready`` and ``res_valid`` (holding ``res_data``) and then lets
+the clock mux switch. ``pll_ack`` follows once the new source runs the core.
+A guard time later the block resumes. The chip's side keeps ``cmd_valid``
+and ``res_ready`` at 0 from its change of ``pll_sel`` until it runs on the
+new source itself. Both sources must run from the change of ``pll_sel`` until
+``pll_ack`` follows. The sequence, its cycle counts and the worst FIFO
+backlog are in :doc:`clocking`.
