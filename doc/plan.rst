@@ -1,0 +1,282 @@
+demod specification
+===================
+
+demod is the receive partition of the satellite handset modem. It takes 8-bit
+I and Q samples from the RF transceiver, finds pilots with a searcher,
+demodulates up to four paths with rake fingers, combines them, deinterleaves
+the soft symbols and decodes the K=9, rate-1/2 convolutional code. The air
+interface derives from IS-95 carried over LEO satellites, so the design
+follows the modem of "Design of Chip Set for CDMA Mobile Station" (section II,
+Design of the Modem ASIC) and adds Doppler tracking. It is built flat on IHP
+SG13G2 as one level, ``demod``, with a 117.9648 MHz core clock, about 32,000
+instances and seven SRAM macros.
+
+.. toctree::
+   :maxdepth: 1
+
+   interface
+   clocking
+   ports
+   searcher
+   rake
+   decoder
+   integration
+   design_review
+
+Data flow and rates
+-------------------
+
+One sample pair arrives on every ``clk_rx`` edge, eight per chip at
+1.2288 Mcps. The core clock gives 12 cycles per sample in traffic
+(``clk_pll``, 96 times the chip rate) and only 2 in slotted idle (``clk_ref``,
+16 times the chip rate). Every unit on the sample path therefore accepts one
+sample per core cycle, back to back, and nothing on it is time-shared. A
+symbol is 64 chips (512 samples), a power-control group 24 symbols (1.25 ms)
+and a frame 384 symbols (20 ms).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - unit
+     - modules
+     - job
+   * - receive FIFO
+     - ``rx_fifo``
+     - 32 x 16-bit asynchronous FIFO with Gray pointers, written on every
+       ``clk_rx`` edge and read one word per core cycle
+   * - time base
+     - ``timebase``
+     - system time in 1/8 chips, counted on popped samples modulo 786,432
+       (80 ms), and the chip, symbol, power-control group, frame, PN roll
+       and wrap strobes
+   * - command side
+     - ``cmd_port``, ``reg_file``
+     - packet parser, register bus, memory windows, global registers and
+       events
+   * - searcher
+     - ``searcher``, ``search_correlator``, ``search_rotator``
+     - double-dwell search of 512 half-chip offsets at two frequency bins
+       with ``NUM_CORRELATORS`` correlators
+   * - rake
+     - ``rake``, ``finger`` x 4, ``combiner``
+     - despreading, timing and frequency tracking, deskew, combining,
+       long-code descrambling, power-control decisions, soft symbols
+   * - decoder
+     - ``decoder``, ``deinterleaver``, ``vit_*``, ``crc_check``
+     - deinterleaving, repeat combining, radix-4 Viterbi decoding at 16
+       cycles per bit, traceback, CRC and symbol-error count
+   * - result side
+     - ``res_port``, ``pc_port``
+     - result packet arbitration and the east-edge output registers
+   * - clocking
+     - ``clock_mux_glitchfree``, ``clock_mux_test``, ``clock_switch``,
+       ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - source selection and the switch sequence, test muxes, clock gates and
+       synchronisers around kit cells
+
+``NUM_CORRELATORS`` sets the searcher's size, which moves the total most. It
+may lie between 16 and 32 and is set from the first synthesis so that the
+block comes nearest 32,000 instances (see :ref:`sizing`).
+
+Memories
+--------
+
+All seven SRAMs are kit macros behind wrappers (``sram_se``, ``sram_di``,
+``sram_sm``, ``sram_pm``). Their BIST pins are tied inactive, ``A_DLY`` and
+``B_DLY`` are tied to 1, and their enables are held off while ``scan_mode`` is
+1. Read data is captured in a register next to the macro with no logic in
+front, because the slow-corner access time is most of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - kit cell
+     - size (um)
+     - use
+   * - SE
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - searcher energies, one word per half-chip offset
+   * - DI
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 402.61 x 219.77
+     - deinterleaver, two frame banks
+   * - SM0, SM1, SM2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - state metrics, eight 12-bit metrics per 96-bit word
+   * - PM0, PM1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - path memory, 64 decisions bits per word, 128 trellis steps deep
+
+The macros cover 0.758 mm2.
+
+.. _sizing:
+
+Outline
+-------
+
+The outline is a rectangle with a 1.6:1 aspect ratio, long east-west, at 52%
+utilisation counted as standard cells (no fill or decap) plus macros over the
+core area. Every kit flop has a reset pin and a scan flop takes 63 to 69 um2,
+so we expect about 0.70 mm2 of standard cells after scan, ties and the clock
+tree. The core is then
+
+   (0.758 + 0.70) mm2 / 0.52 = 2.80 mm2, and
+   width = sqrt(2.80 mm2 x 1.6) = 2,117 um, height = 2,117 / 1.6 = 1,323 um,
+
+so the first runs use a core of 2,120 x 1,325 um. The outline is recomputed
+from the first full pass and fixed at RTL freeze.
+
+Floorplan
+---------
+
+Data flows west to east: samples and commands enter on the west edge, the
+searcher and its energy memory take the west third, the fingers and the
+combiner the centre, and the decoder and the result and power-control ports
+the east. Clocks and scan enter on the south edge, at a gap near the centre.
+
+The SRAMs have all their pins on one long edge, on Metal2, which runs
+vertically. They are placed only in R0 or MX with the pin edge facing the
+logic, never rotated, and they sit flush with the north and south core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - west to east
+   * - north edge, R0, pins south
+     - SE over the searcher, SM2 over the centre, SM0 in the north-east corner
+   * - south edge, MX, pins north
+     - DI in the south-west corner, PM0, a 140 um gap for the clock and test
+       pins, SM1 in the south-east corner
+   * - inner row, R0, pins south
+     - PM1 directly above PM0 across a 150 um channel
+
+Row widths with 30 um halos: the north row takes 416.6 + 702.8 + 702.8 + 60 =
+1,882 um of 2,120, and the south row 402.6 + 685.5 + 140 + 702.8 + 30 = 1,961
+um. The add-compare-select sits where SM2, SM0 and SM1 meet, near the centre
+of the east half, within about 1.2 mm of every metric pin. The channel between
+PM0 and PM1 holds both path memories' capture registers, the decision buffer,
+the traceback and the ties for their unused inputs. Every other channel
+between macros stays free of standard cells except their own capture
+registers. DI is far from the decoder in the south-west corner, so its read
+and write paths each get a transport register stage.
+
+The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
+vertical straps, with Metal5 straps crossing each SRAM's Metal4 supply pins.
+The block's supply pins are on TopMetal1, which the chip joins from
+TopMetal2. Signals route on Metal1 to Metal5 only.
+
+Clocking and resets
+-------------------
+
+``clk_pll`` and ``clk_ref`` enter a glitch-free mux whose output, after a
+test mux, drives one tree (``clk_core``) for both rates. ``clk_rx`` drives the
+FIFO's write side through its own test mux. Clock gates sit on each finger,
+the decoder and each group of about six searcher correlators. The mux, the
+switch sequence, the reset rules, the crossings and the itemised insertion
+budget are in :doc:`clocking`.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - budget
+   * - register to register, traffic, slow corner
+     - 8.4771 ns less 0.25 ns uncertainty, the 5% derate, setup and
+       clock-to-q leaves about 7.0 ns of logic and wire
+   * - SRAM read to capture register
+     - slow-corner access is 5.25 ns for SM and 6.4 to 6.6 ns for SE, DI and
+       PM; times 1.05 that leaves 1.3 ns (PM) to 2.7 ns (SM) for wire and
+       setup, so each capture register sits within about 50 um of its pin
+   * - add-compare-select
+     - 12-bit add, six modulo compares and a 4:1 select, about 3.5 ns, plus
+       up to 1.0 ns of wire from the capture registers
+   * - power control
+     - 8 core cycles from the FIFO read of the last on-time sample of the
+       power-control symbol in the latest finger to ``pc_strobe`` at the port,
+       across about 2 mm; the cycle table is in :doc:`rake`
+   * - command and result ports
+     - inputs have 8.48 - 3.81 - 0.25, about 4.4 ns, to the first register
+       (``res_ready`` included, which gates the output registers); outputs
+       have about 4.8 ns from the clock
+   * - clock tree
+     - insertion at most 2.7 ns from the clock port through both muxes at
+       the slow corner with the derate; skew 0.6 ns on ``clk_core`` in both
+       modes and 0.5 ns on ``clk_rx``; registers on port paths within 0.5 ns
+       of the mean arrival
+   * - static IR drop
+     - 3% of the supply per rail at the workload's power
+
+Modes and constraints
+---------------------
+
+``constraints/`` holds one SDC per mode. In traffic and idle, case analysis
+on the glitch-free mux enables selects the mode's source and ``scan_mode`` is
+0. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``clk_scan`` clocks every
+register through the test muxes. Setup uncertainty is 0.25 ns in traffic,
+1.5 ns in idle and 1.0 ns in shift, hold uncertainty 0.05 ns, with 5% derates
+early and late. Every exception carries a comment with its reason, and none
+is a blanket. All three modes close on one layout with no mode-specific ECO.
+
+Scan
+----
+
+Full scan in eight balanced chains (lengths within one flop). Mux-D scan
+flops are swapped in after the floorplan and stitched by location after the
+first global placement. A chain crosses between the ``clk_rx`` and
+``clk_core`` trees only through a lockup latch, never ends on a synchroniser's
+first stage, and leaves out the glitch-free mux's own flops. The scan ports
+stand in the RTL, with ``scan_out`` tied low, and are listed as inserted.
+
+Verification
+------------
+
+Each unit chapter gives its rules at bit level and names its reference model
+in ``model/``. The top-level testbench in ``tb/`` is self-checking and is
+written from this specification. Its runs are a sustained workload that
+prints ``FIGURE cycles_per_bit`` (the marginal decode cost at the ports: full
+rate minus half rate over 96 bits, each measured from a one-rate decode
+command's acceptance to its frame packet's header in a quiet window), the
+clock switch in mid-traffic, each reset alone, search, tracking, power-control
+latency, every rate, continuous decoding, malformed packets, backpressure and
+overflow, and idle mode. Unit testbenches under ``tests/unit/`` compare each
+unit with its model. The project's own scripts cover what the sign-off
+command does not: the clock-switch pulse-width test on the RTL and on the
+scan-inserted netlist, a scan shift simulation through every chain, a short
+four-state simulation, clock insertion and skew by stage, and the floorplan
+and scan targets.
+
+Known hazards
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - hazard
+     - answer
+   * - add-compare-select fixed at one cycle across three metric macros
+     - macro placement above, capture registers at the pins feeding the ACS
+       directly, the regroup buffer on the write side, and the schedule
+       table in :doc:`decoder`
+   * - power-control path across the full outline
+     - two transport register stages placed along the path, latency asserted
+       in the RTL and measured in the testbench
+   * - searcher broadcast to every correlator each cycle
+     - a registered distribution tree, one register level per group of about
+       six correlators, with the correlators placed in rows under it
+   * - one tree behind the mux for both rates
+     - the mux at the tree root, skew measured in both modes by the project's
+       own script
+   * - SRAM access time
+     - read data registered with no logic in front, capture registers next
+       to the pins
