@@ -22,10 +22,11 @@ and the test or run that covers it. Bench runs are named by their plusarg
        eight outputs share their lower six state bits, so no pairing of
        butterflies writes a word that the next double step can read, and 8
        states per cycle at 16 cycles per bit fails.
-     - A four-word regroup buffer between the new-metric registers and the
-       write port. The word layout changes every double step and repeats
-       every four; :doc:`decoder` gives the schedule table, and traceback
-       uses the same order.
+     - A four-by-four regroup buffer (384 flops) between the new-metric
+       registers and the write port, filled by rows in even quads and by
+       columns in odd ones, so one fixed word layout serves every double
+       step with reads in address order; :doc:`decoder` gives the schedule
+       table, and traceback uses the same order.
      - ``test=rates`` bit-exact at every rate; the RTL assertion that no
        metric word is read before it is written in the current step;
        ``bench_cycles_per_bit`` goal
