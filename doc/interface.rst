@@ -367,7 +367,9 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - ``SYSTIME``
      - RW
      - 0
-     - 19:0 system time in 1/8 chips; a write presets it for the next sample
+     - 19:0 system time in 1/8 chips; a write presets it for the next
+       sample. Fingers keep their local time, so each finger's offset moves
+       by the preset step, and a long-code load must be armed again
    * - 0x05
      - ``OVERFLOW_COUNT``
      - RO, write clears
@@ -386,7 +388,8 @@ Memory windows
      - access by the block
      - when both meet
    * - deinterleaver
-     - 512 x 16 bits; bank 0 is words 0 to 191, bank 1 is words 256 to 447
+     - 512 x 16 bits; bank 0 is words 0 to 191, bank 1 is words 256 to 447;
+       words 192 to 255 and 448 to 511 are not used by the block
      - ``DI_WRITE``, ``DI_READ``
      - combiner writes soft symbols, decoder reads
      - a combiner write goes first in its cycle, and the command access takes
