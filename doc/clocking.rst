@@ -1,0 +1,458 @@
+Clocking and resets
+===================
+
+The core runs on one clock, ``clk_core``, taken from either ``clk_pll`` (traffic)
+or ``clk_ref`` (slotted idle) through a glitch-free mux. A test mux after it
+gives ``clk_scan`` in scan mode, and one tree carries the result to every
+core register in both rate modes. Receive samples arrive on ``clk_rx`` and
+cross into the core through an asynchronous FIFO. This chapter describes the
+mux, the switch sequence between the two sources, the resets, every clock
+domain crossing, the clock gates and the insertion delay budget.
+
+Clock sources
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - clock
+     - frequency
+     - period
+     - use
+   * - ``clk_pll``
+     - 117.9648 MHz
+     - 8.4771 ns
+     - core clock in traffic, 12 cycles per sample
+   * - ``clk_ref``
+     - 19.6608 MHz
+     - 50.8626 ns
+     - core clock in slotted idle, 2 cycles per sample
+   * - ``clk_rx``
+     - 9.8304 MHz
+     - 101.7253 ns
+     - FIFO write side, one sample per edge
+   * - ``clk_scan``
+     - 25 MHz
+     - 40.0 ns
+     - scan shift, replaces ``clk_core`` and ``clk_rx`` when ``scan_mode`` is 1
+
+``clk_pll`` and ``clk_ref`` are asynchronous to each other and to ``clk_rx``.
+
+The glitch-free mux
+-------------------
+
+``clock_mux_glitchfree`` has one enable stage per source. A stage is a
+two-flop synchroniser clocked on the falling edge of its own source, and its
+input is the request for that source ANDed with the other stage's enable
+inverted. A stage therefore turns on only after it has seen the other one off,
+and both turn on and off while their own clock is low. The output is
+``(clk_pll AND pll_enable) OR (clk_ref AND ref_enable)``, built from kit cells
+instantiated by name (two ``sg13g2_and2_1`` and one ``sg13g2_or2_2``) so that
+synthesis cannot turn it into a mux cell that glitches when its select moves.
+
+The request ``sel_pll`` comes from the core's ``clock_switch`` (see below). A
+switch from one source to the other takes these steps:
+
+#. The old stage sees the request drop and turns off at its second falling
+   edge (the third if the first flop resolves late).
+#. The new stage sees the old enable low and turns on at its own second or
+   third falling edge.
+#. ``pll_ack``, a register on the rising edge of ``clk_ref``, follows. It is 1
+   when the ``clk_pll`` enable, synchronised into ``clk_ref``, is on and the
+   ``clk_ref`` enable is off, and 0 otherwise.
+
+Between steps 1 and 2 the output stays low, so no phase is ever shorter than
+the shorter of the two sources' own phases, 4.24 ns. The mux flops stay in
+this instance and are left out of the scan chains.
+
+``pll_ack`` is an output of the ``clk_ref`` domain and the chip must
+synchronise it. Inside the block it is synchronised into ``clk_core`` and
+read as ``STATUS`` bit 4 (core on ``clk_pll``).
+
+The switch sequence
+-------------------
+
+``clock_switch`` runs on ``clk_core``. It synchronises ``pll_sel`` and
+``pll_ack`` with two flops each. When the synchronised ``pll_sel`` differs
+from the current request, it takes the steps below. Cycle E0 is the first
+core edge at which the change is seen, at most three core cycles after
+``pll_sel`` moves at the pin.
+
+.. list-table:: Switch sequence, in core cycles
+   :header-rows: 1
+   :widths: 22 78
+
+   * - edge
+     - event
+   * - E0
+     - ``pop_enable`` falls. The FIFO can still read a sample at E0, and none
+       after it.
+   * - E8
+     - The power-control decision from a sample read at E0 leaves
+       ``pc_strobe`` (8-cycle path); it falls again at E9.
+   * - E12
+     - ``port_hold`` rises, after 12 cycles of drain (8 for the path and 4
+       of margin).
+   * - E13
+     - ``cmd_ready`` and ``res_valid`` are 0 at the ports; ``res_data`` holds
+       its pending word.
+   * - E14
+     - The mux request changes. The old source keeps running the core until
+       its stage turns off.
+   * - A
+     - ``pll_ack`` follows at the pin (the mux steps above).
+   * - A + 1 to 2
+     - The synchronised ``pll_ack`` equals the request, now on the new source.
+   * - G0 = A + 2 to 3
+     - The guard starts.
+   * - G0 + 32 (``clk_pll``) or G0 + 6 (``clk_ref``)
+     - ``port_hold`` falls and ``pop_enable`` rises. The ports reopen one cycle
+       later and the FIFO reads from the same edge.
+   * - + 40
+     - A new change of ``pll_sel`` is taken from here on, so the FIFO has
+       emptied before the next switch starts.
+
+The guard time is 32 cycles of ``clk_pll`` (271 ns) after a switch to
+``clk_pll`` and 6 cycles of ``clk_ref`` (305 ns) after a switch to
+``clk_ref``, counted from the synchronised ``pll_ack``. From the pin, the
+ports reopen between 297 ns and 314 ns after ``pll_ack`` moves in traffic, and
+between 458 ns and 560 ns in idle. An RTL assertion in ``clock_switch`` checks
+that the request moves only while the ports are held and popping is stopped,
+and that popping resumes only on the requested source.
+
+What the chip's side must do
+----------------------------
+
+* Run both sources from its change of ``pll_sel`` until ``pll_ack`` follows.
+  Switch to ``clk_ref`` before stopping the PLL, and start the PLL before
+  requesting ``clk_pll``.
+* Keep ``cmd_valid`` and ``res_ready`` at 0 from its change of ``pll_sel``
+  until it runs on the new source itself. Until then, ignore ``cmd_ready``,
+  ``res_valid``, ``res_data`` and ``pc_strobe``.
+* Move its own port logic to the new source within 250 ns of seeing
+  ``pll_ack`` follow, which the guard covers. The first ``pc_strobe`` on the
+  new source comes at least 8 core cycles after the ports reopen.
+* Change ``pll_sel`` again only after ``pll_ack`` has followed the previous
+  change, and keep it steady for 1 us after releasing ``rst_n``. A change
+  within a few core cycles of the release can briefly reverse the mux
+  request, which the mux survives without a short pulse but which can make
+  ``pll_ack`` move twice.
+
+FIFO backlog during a switch
+----------------------------
+
+The FIFO holds 32 samples. From E0 until the first read after the guard
+nothing is popped, while a sample arrives every 101.73 ns. The worst case
+takes every synchroniser at its longest, including one cycle of
+metastability, and counts the samples written before E0 that the read side
+cannot yet see (three core cycles of pointer crossing).
+
+.. list-table:: Switch from ``clk_ref`` to ``clk_pll``
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - worst time
+   * - E0 to E14, 14 cycles of ``clk_ref``
+     - 712.1 ns
+   * - ``clk_ref`` stage off, half a period then two periods
+     - 127.2 ns
+   * - ``clk_pll`` stage on, three periods of ``clk_pll``
+     - 25.4 ns
+   * - ``pll_ack`` rises, four periods of ``clk_ref``
+     - 203.5 ns
+   * - synchroniser, guard and first read, 3 + 1 + 32 + 1 cycles of ``clk_pll``
+     - 313.7 ns
+   * - total without popping
+     - 1,381.9 ns
+
+That is 13.6 sample periods, so at most 14 samples arrive, and at most 2
+written in the 152.6 ns before E0 were not yet visible. With one more for a
+write on the edge where popping resumes, the backlog is at most 17 of 32
+words.
+
+.. list-table:: Switch from ``clk_pll`` to ``clk_ref``
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - worst time
+   * - E0 to E14, 14 cycles of ``clk_pll``
+     - 118.7 ns
+   * - ``clk_pll`` stage off, three periods of ``clk_pll``
+     - 25.4 ns
+   * - ``clk_ref`` stage on, three periods of ``clk_ref``
+     - 152.6 ns
+   * - ``pll_ack`` falls, half a period of ``clk_ref``
+     - 25.4 ns
+   * - synchroniser, guard and first read, 3 + 1 + 6 + 1 cycles of ``clk_ref``
+     - 559.5 ns
+   * - total without popping
+     - 881.6 ns
+
+That is 8.7 sample periods, so at most 9 samples arrive, with at most 1 not
+yet visible at E0: at most 10 of 32 words.
+
+Once popping resumes the FIFO empties at one word per core cycle against one
+arrival per sample period. That is a net 0.5 word per cycle on ``clk_ref`` and
+0.92 on ``clk_pll``, so 17 words clear in 19 cycles of ``clk_pll`` and 10 in
+20 cycles of ``clk_ref``. The 40-cycle dwell after each switch covers both, so
+switches that follow each other closely do not add up. Without the dwell the
+clock-switch test saw 18 words after two switches 0.4 us apart. With it, the
+test measured at most 14 words (to ``clk_pll``) and 8 (to ``clk_ref``) over
+50 switches each way.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rx_rst_n`` the receive side. Each is asserted
+asynchronously and released through a two-flop ``reset_sync`` in its own
+domain. In scan mode the reset synchroniser is bypassed and the port reset
+drives the domain directly, so the tester controls it.
+
+While the core is in reset, ``clock_switch`` holds ``pop_enable`` at 0 and
+``port_hold`` at 1, and the mux request follows ``pll_sel`` directly. The
+ports are free again from the first edge after the synchronised release, so
+``cmd_ready`` is 1 in the first cycle as :doc:`interface` requires. For three
+cycles after the release the request still follows ``pll_sel`` while the
+switch logic loads its synchronised value.
+
+Reset and the mux
+~~~~~~~~~~~~~~~~~
+
+``rst_n`` never moves the mux, and never cuts a pulse. In reset the drain is
+bypassed, so a running source that is no longer requested turns its own stage
+off on its own falling edge, as in a normal switch. The one asynchronous clear
+is for a source that has stopped with its stage on, which happens at power-up
+with the PLL off and when a PLL stops while it drives the core. A stage is
+cleared only after a count of the requested source, taken while ``rst_n`` is
+low and the stage's own source is not requested:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 30 26
+
+   * - stage
+     - counted on
+     - count before the clear
+     - a running source turns off within
+   * - ``clk_pll``
+     - ``clk_ref``
+     - 4 cycles (203 ns)
+     - 3 cycles of ``clk_pll`` (25 ns)
+   * - ``clk_ref``
+     - ``clk_pll``
+     - 32 cycles (271 ns)
+     - 3 cycles of ``clk_ref`` (153 ns)
+
+The count restarts whenever ``rst_n`` rises or the request changes, so it
+always measures time since the latest request. A source that still runs has
+turned its stage off long before the clear acts, and the clear then changes
+nothing. Each count is a shift register of ones held at zero outside its
+condition, so it also starts from an unknown state at power-up. ``pll_ack``
+and its synchroniser share the ``clk_pll`` stage's clear and nothing else, so
+``rst_n`` alone never moves ``pll_ack``.
+
+To recover from a stopped source, the chip requests the other source and
+asserts ``rst_n`` for at least 1 us. At power-up with the PLL off it holds
+``rst_n`` low with ``pll_sel`` at 0 for the same time.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset of either side flushes the FIFO on both sides. The two sides run a
+handshake through synchronised state flags, so a reset pulse of any length,
+or one that the other side's stopped clock never sees, still restarts both
+pointers from zero together.
+
+.. list-table:: FIFO handshake states
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - side
+     - state
+     - meaning and exit
+   * - write
+     - ``STOPPED`` (00)
+     - after ``rx_rst_n``. Once its synchronisers have settled (3 cycles) and
+       it sees the read side not ready, it goes to ``ARMED``.
+   * - write
+     - ``ARMED`` (01)
+     - pointer at zero, samples dropped. On seeing the read side ready it goes
+       to ``RUN``.
+   * - write
+     - ``RUN`` (11)
+     - samples written. If the read side is seen not ready it returns to
+       ``ARMED``.
+   * - read
+     - ``STOP``
+     - after a core reset, or when the write side leaves ``RUN``. Not ready.
+       After 3 settling cycles it waits for the write side to show ``ARMED``.
+   * - read
+     - ``READY``
+     - ready, pointer at zero. It goes to ``RUN`` when the write side does,
+       and back to ``STOP`` if the write side shows ``STOPPED``.
+   * - read
+     - ``RUN``
+     - pops while ``pop_enable`` is 1.
+
+The write state is Gray coded (00, 01, 11), so each step changes one bit.
+A core reset alone therefore stops the write side, which drops samples until
+the core is out and the handshake has completed. Popping resumes 4 to 8
+sample periods after the release, and ``rx_lost`` stays low. The time base starts again at
+time 0 with the first sample.
+
+A receive reset alone stops the read side two to three core cycles after
+``rx_rst_n`` falls. Samples that were already visible to it may still be
+popped in that window, since they arrived before the reset, and the storage
+has no reset for that reason. The read side then flushes and pulses
+``rx_lost`` once, which the register file turns into the receive-reset and
+timing-lost events. Popping resumes about 10 sample periods after the
+release, once the write side's reset synchroniser, its settling count and the
+handshake are through.
+Receive resets that start before the FIFO has restarted from the previous one
+give one pulse.
+
+Overflow
+~~~~~~~~
+
+When the FIFO is full the incoming sample is dropped and counted in a 5-bit
+Gray counter on the write side. The read side compares the synchronised count
+with the number it has reported and pulses ``overflow`` once per lost sample,
+one per core cycle, so ``OVERFLOW_COUNT`` counts samples. The count is exact
+while fewer than 32 samples are lost between two core edges, which holds
+whenever the core clock runs, because the core reads at least twice as fast
+as samples arrive.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - signal
+     - from, to
+     - scheme
+   * - FIFO write pointer, 6-bit Gray
+     - ``clk_rx``, ``clk_core``
+     - synchroniser, then one qualifying register
+   * - FIFO read pointer, 6-bit Gray
+     - ``clk_core``, ``clk_rx``
+     - synchroniser, then one qualifying register
+   * - FIFO storage words
+     - ``clk_rx``, ``clk_core``
+     - qualified: read only once the synchronised write pointer shows them
+   * - lost-sample count, 5-bit Gray
+     - ``clk_rx``, ``clk_core``
+     - synchroniser, then one qualifying register
+   * - write-side state, 2-bit Gray
+     - ``clk_rx``, ``clk_core``
+     - synchroniser (in-reset flag)
+   * - read-side ready
+     - ``clk_core``, ``clk_rx``
+     - synchroniser (in-reset flag)
+   * - ``pll_sel``
+     - pin, ``clk_core``
+     - synchroniser
+   * - mux request
+     - ``clk_core`` or pin, both stages
+     - synchroniser (each enable stage), gated by the other stage's enable
+   * - ``clk_pll`` enable
+     - ``clk_pll``, ``clk_ref``
+     - synchroniser into ``pll_ack``, and through the ``clk_ref`` stage
+   * - ``clk_ref`` enable
+     - ``clk_ref``, ``clk_pll``
+     - through the ``clk_pll`` stage
+   * - ``pll_ack``
+     - ``clk_ref``, ``clk_core``
+     - synchroniser; the chip synchronises its own copy
+   * - ``rst_n``, ``rx_rst_n``
+     - pins, ``clk_core`` and ``clk_rx``
+     - reset synchroniser
+   * - ``rst_n`` with the mux request
+     - pins, ``clk_pll`` and ``clk_ref``
+     - reset: the counted clears, released through their shift registers
+
+The qualifying register after each pointer synchroniser delays the pointer by
+one cycle against the other side's state flag. A pointer that jumps to zero
+at the other side's asynchronous reset can resolve one cycle earlier than the
+flag, and the extra register makes sure that the flag stops the side first.
+
+Clock gates
+-----------
+
+Clock gates are ``clock_gate`` instances, each a kit ``sg13g2_slgcp_1`` whose
+test enable is ``scan_en``. They sit on each finger, on the decoder and on
+each group of about six searcher correlators, so that the searcher, the
+largest unit, can idle in slotted mode. No gate drives more than 512 sinks,
+which three buffer levels at a fanout of 8 reach. The root of the tree drives
+at most eight gates and region buffers directly.
+
+Insertion delay budget
+----------------------
+
+The clock pins enter at the south edge near the centre, the two muxes sit
+just inside, and a double-width trunk on Metal4 and Metal5 carries
+``clk_core`` to the root at the die centre. The first estimate, from the
+slow-corner Liberty, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - stage
+     - delay
+   * - glitch-free mux (AND and OR cells)
+     - 0.40 ns
+   * - test mux
+     - 0.29 ns
+   * - trunk to the die centre
+     - 0.24 ns
+   * - root
+     - 0.43 ns
+   * - clock gate
+     - 0.29 ns
+   * - three buffer levels below the gate
+     - 0.55 ns
+   * - total
+     - 2.20 ns
+   * - total with the 5% derate
+     - 2.31 ns
+
+The specification's limit is 2.7 ns from the clock port, both muxes included.
+These figures are an estimate. The project's own script measures each stage
+on the built tree, in traffic and in idle, and replaces them.
+
+Verification
+------------
+
+``tests/unit/clocking/run.sh`` builds and runs four unit benches in Verilator
+and prints ``PASS`` or ``FAIL`` for each:
+
+* ``tb_rx_fifo``: core clock at 12 and 2 times ``clk_rx``, a counting sample
+  stream checked for order, overflow checked sample by sample against the
+  gap it leaves, each reset alone in mid-traffic, 4 ns and 5 ns resets, a
+  receive reset while the core clock is stopped, and Gray pointers that move
+  one bit per edge.
+* ``tb_timebase``: a model of the strobe definitions, presets onto and next
+  to every boundary, the 80 ms wrap with steps of 1 and 2, random slews and
+  gaps, and a 40,000-sample random run.
+* ``tb_clock_switch``: the mux, the core reset synchroniser and the switch
+  logic, checked cycle by cycle against the sequence above, with every mux
+  phase measured, ``pll_sel`` moved in reset, a reset during the drain,
+  power-up with the PLL stopped and recovery from a PLL that stops.
+* ``tb_sram_wrappers``: the four SRAM wrappers on the kit's macro models.
+
+``tests/clock_switch/run.sh`` runs the whole block in Verilator through 50
+switches each way in mid-traffic, with a chip-side partner on ``clk_pll`` or
+``clk_ref``, a core reset in mid-traffic on each source, a reset in the drain
+2 ns after a ``clk_pll`` edge, and ``pll_sel`` moved both ways while ``rst_n``
+is low. It measures every phase of the mux output, found by name, and checks
+``pll_ack``, the reply to every register read and, on the RTL, every popped
+sample and the FIFO backlog. With ``--files-only`` it writes the RTL's file
+list for the simulator, which runs the same bench in four states. With
+``--netlist`` and ``--net`` it writes the list for the scan-inserted netlist
+with the kit's cell models, which run in the simulator only, since their
+flip-flops do not load in Verilator.
