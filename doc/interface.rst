@@ -418,7 +418,8 @@ samples until both sides are out of reset. The clock mux is not moved by
 
 ``rx_rst_n`` resets the FIFO's write side, which then writes nothing. The core
 sees a synchronised flag, empties the FIFO and pops nothing until the write
-side is out of reset. System time counts popped samples, so it stops while
+side is out of reset. Samples already visible to the core may still be popped
+in the two or three core cycles after ``rx_rst_n`` falls. System time counts popped samples, so it stops while
 the receive side is in reset: the block raises the receive-reset and
 timing-lost event bits once per receive reset.
 
@@ -433,5 +434,8 @@ the clock mux switch. ``pll_ack`` follows once the new source runs the core.
 A guard time later the block resumes. The chip's side keeps ``cmd_valid``
 and ``res_ready`` at 0 from its change of ``pll_sel`` until it runs on the
 new source itself. Both sources must run from the change of ``pll_sel`` until
-``pll_ack`` follows. The sequence, its cycle counts and the worst FIFO
+``pll_ack`` follows. After each switch the block waits 40 core cycles before
+it takes the next change of ``pll_sel``, so that the FIFO empties first.
+``pll_sel`` must stay steady for 1 us after ``rst_n`` rises, and ``rst_n``
+must stay low for at least 1 us to recover from a stopped source. The sequence, its cycle counts and the worst FIFO
 backlog are in :doc:`clocking`.
