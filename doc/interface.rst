@@ -205,9 +205,12 @@ costs only itself:
 * Any header ends the packet before it. If a write packet still expected data
   words, it is cut: the words already received have taken effect, the rest
   never will, and the new header is handled as usual.
-* A run of dropped words and a cut are each reported once, by the drop
-  counters and, when enabled, by an event packet, before the next accepted
-  header takes effect.
+* A run of dropped words ends at the next header, which also ends a cut
+  packet. The run or the cut is reported once, when that header is taken, by
+  the drop counters and, when enabled, by an event packet, before the header
+  takes effect. A run at the end of the stream is reported when the next
+  header arrives. The event packet leaves in the result port's order, so a
+  reply can go ahead of it.
 
 Commands take effect in stream order. Each data word of a write takes effect
 before the next word of the stream. A read fetches its words in address order
@@ -298,8 +301,10 @@ takes the next packet only after the last word of the current one.
    * - 31:14
      - zero
 
-An event packet is sent when any enabled event bit is set. Events that occur
-while one is waiting merge into it.
+Every event bit accumulates whether enabled or not, and an event packet is
+sent while any accumulated bit is also enabled, so a disabled bit goes out
+with the next packet. Events that occur before the event word is taken merge
+into it. The first event packet after reset has tag 0.
 
 Register bus
 ------------
@@ -350,7 +355,8 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - ``STATUS``
      - RO, W1C
      - 0
-     - 0 overflow, 1 receive reset seen, 2 timing lost, 3 command drop (all W1C);
+     - 0 overflow, 1 receive reset seen, 2 timing lost, 3 command drop (all
+       W1C; an event in the cycle of the clearing write keeps its bit set);
        4 core on ``clk_pll``, 5 searcher busy, 6 decoder busy (read only)
    * - 0x02
      - ``EVENT_ENABLE``
@@ -362,7 +368,9 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - ``DROP_COUNT``
      - RO, write clears
      - 0
-     - 15:0 words dropped, 30:16 packets rejected or cut, both saturating
+     - 15:0 words dropped, 30:16 packets rejected or cut, both saturating.
+       Stray data words count as words only. A count that arrives in the
+       cycle of the clearing write is kept
    * - 0x04
      - ``SYSTIME``
      - RW
@@ -374,7 +382,8 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - ``OVERFLOW_COUNT``
      - RO, write clears
      - 0
-     - 15:0 samples lost to overflow, saturating
+     - 15:0 samples lost to overflow, saturating. A count that arrives in
+       the cycle of the clearing write is kept
 
 Memory windows
 --------------
