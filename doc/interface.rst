@@ -376,7 +376,7 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - RW
      - 0
      - 19:0 system time in 1/8 chips; a write presets it for the next
-       sample. Fingers keep their local time, so each finger's offset moves
+       sample, taken modulo 786,432. Fingers keep their local time, so each finger's offset moves
        by the preset step, and a long-code load must be armed again
    * - 0x05
      - ``OVERFLOW_COUNT``
