@@ -1,0 +1,57 @@
+# demod layout settings, by stage. Lengths in um.
+
+# floorplan: a 1.6:1 core for 52% utilisation of cells and macros
+set core_width 2120.0
+set core_height 1325.0
+set core_margin 11.34
+set macro_halo 30.0
+set clock_gap 140.0
+set path_channel 150.0
+
+# macros by instance
+set macro_se u_searcher.u_se_ram.u_macro
+set macro_di u_decoder.u_deint.u_di_ram.u_macro
+set macro_sm0 u_decoder.u_metric.u_sm0.u_macro
+set macro_sm1 u_decoder.u_metric.u_sm1.u_macro
+set macro_sm2 u_decoder.u_metric.u_sm2.u_macro
+set macro_pm0 u_decoder.u_path.u_pm0.u_macro
+set macro_pm1 u_decoder.u_path.u_pm1.u_macro
+
+# The add-compare-select registers stay in a box where SM2, SM0 and SM1
+# meet, so every metric pin lies within reach of one cycle.
+set acs_registers {u_decoder.u_acs.*}
+set acs_box_size 110.0
+
+# cells held in the south gap beside the clock pins
+set clock_root_cells {u_clk_mux.* u_clk_core_test_mux.*}
+
+# pins by edge
+set west_pins {rx_i[*] rx_q[*] clk_rx rx_rst_n cmd_valid cmd_data[*] cmd_ready}
+set east_pins {res_valid res_data[*] res_ready pc_strobe pc_bit}
+set south_pins {clk_pll clk_ref clk_scan rst_n pll_sel pll_ack scan_mode scan_en scan_in[*] scan_out[*]}
+set clock_pins {clk_pll clk_ref clk_scan}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# routing: signals up to Metal5, TopMetal2 left to the chip
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+
+# power grid
+set rail_width 0.44
+set strap_metal5_width 2.0
+set strap_metal5_pitch 75.6
+set strap_top_width 2.2
+set strap_top_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# scan: the glitch-free mux's own flops stay plain, and no chain ends on
+# the first stage of a synchroniser
+set scan_chains 8
+set scan_excluded {u_clk_mux.*}
+set sync_first_stage {*.meta$*}
+set lockup_cell sg13g2_dllrq_1
+
+# placement
+set place_density 0.70

@@ -1,0 +1,52 @@
+Runs
+====
+
+Each run below went through the flow from the RTL of its time; the ones
+that decided something have a record of their own. Slacks are at the slow
+corner in traffic with the 5% derates and 0.25 ns setup uncertainty, on
+ideal clocks before the clock tree. No run has reached global routing or
+hold analysis yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 10 10 8 10 8 16
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`r01_floorplan_grid`
+     - uncommitted
+     - placement
+     - 0.84
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,161,570 cells, 68.3% used
+   * - :doc:`r02_first_full_design`
+     - uncommitted
+     - placement
+     - -0.07
+     - -0.07
+     - not run
+     - not run
+     - not run
+     - 1,384,667 cells, 76.2% used
+   * - :doc:`r03_equivalence_and_acs`
+     - uncommitted
+     - placement
+     - 0.97
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,289,813 cells, 72.8% used
+
+Cell area counts standard cells without fill; the macros add 758,302 um2
+in every run, and "used" is cells and macros over the core.

@@ -1,0 +1,114 @@
+# demod: the implementation's part of the sign-off configuration
+include = "signoff/demod.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/demod/1_synth.v"
+def = "build/demod/3_place.def"
+
+[[mode]]
+name = "traffic"
+sdc = ["constraints/traffic.sdc"]
+
+[[mode]]
+name = "idle"
+sdc = ["constraints/idle.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# outside the block: every input driven by a buf_4, every output loading 20 fF
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# scan ports, with the streams' fractions of the core clock in the
+# functional modes and of clk_scan in shift, where the other ports that
+# the chains reach take the same
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["traffic", "idle"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 40.0]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# receive FIFO, clk_rx to the core clock and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray", "u_rx_fifo.lost_gray", "u_rx_fifo.wr_state"]
+reason = "write pointer and lost count in Gray code, and the write side's flush state, Gray coded, into two-flop synchronisers on the read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.rd_gray", "u_rx_fifo.rd_ready"]
+reason = "read pointer in Gray code and the read side's ready flag into two-flop synchronisers on the write side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage"]
+reason = "FIFO words are read only once the synchronised write pointer shows them written, and stay unchanged until the synchronised read pointer frees them"
+
+# glitch-free clock mux, between clk_pll and clk_ref
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.u_pll_stage.q", "u_clk_mux.u_ref_stage.q", "u_clock_switch.sel_request", "pll_sel"]
+gated_by = ["u_clk_mux.u_pll_stage.q", "u_clk_mux.u_ref_stage.q", "u_clock_switch.bypass"]
+reason = "cross-coupled enables: each stage's request is the mux select gated by the other stage's enable, into a two-flop synchroniser on its own source's falling edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_mux.pll_ack", "u_clk_mux.u_pll_stage.q"]
+reason = "pll_ack into the core's two-flop synchroniser, and the PLL stage's enable into the acknowledge synchroniser on clk_ref"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_mux.pll_clear_count", "u_clk_mux.ref_clear_count"]
+reason = "counted clears of the mux stages, which act only while rst_n is low and the stage's source is not requested"
+
+[[crossing]]
+scheme = "reset"
+from = ["pll_sel", "u_clock_switch.bypass", "u_clock_switch.sel_request"]
+to = ["u_clk_mux.pll_clear_count", "u_clk_mux.ref_clear_count"]
+reason = "the mux select holds each counted clear in reset unless rst_n is low and the stage's source is not requested; a count of ones released near an edge only starts a cycle later"
+
+# ports that the specification calls asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from = ["pll_sel"]
+reason = "asynchronous source request, synchronised in the core and by each mux stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rx_rst_n"]
+reason = "asynchronous resets, released through a two-stage reset synchroniser in their own domain"
+
+# scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops, eight chains and their lockup latches are added to the placed netlist; the RTL only reserves the ports"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
