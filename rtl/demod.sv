@@ -3,7 +3,7 @@
 // in-band command and result streams. Units sit west to east in the order
 // the samples flow, and every unit hangs on one register bus.
 module demod #(
-  parameter int NUM_CORRELATORS = 24
+  parameter int NUM_CORRELATORS = 16
 ) (
   // clocks and control
   input  logic        clk_pll,
