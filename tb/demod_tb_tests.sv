@@ -1,0 +1,1254 @@
+// Runs of the top-level testbench, one per +test= value.
+
+// ---------------------------------------------------------------------
+// register map and windows
+
+task automatic check_register_map(input string what);
+  void'(reg_read(0, REG_WORDS));
+  wait_results(100000, what);
+endtask
+
+task automatic check_global_registers();
+  // identifier and reset values
+  check_register_map("register map after reset");
+
+  // event enable: bit 2 is not stored
+  reg_write(REG_EVENT_ENABLE, 31'h0);
+  void'(reg_read(REG_EVENT_ENABLE));
+  reg_write(REG_EVENT_ENABLE, 31'h4);
+  void'(reg_read(REG_EVENT_ENABLE));
+  reg_write(REG_EVENT_ENABLE, 31'h1);
+  void'(reg_read(REG_EVENT_ENABLE));
+  reg_write(REG_EVENT_ENABLE, 31'h2);
+  void'(reg_read(REG_EVENT_ENABLE));
+  reg_write(REG_EVENT_ENABLE, 31'h7FFFFFFF);
+  void'(reg_read(REG_EVENT_ENABLE));
+  reg_write(REG_EVENT_ENABLE, 31'hF);
+
+  // read-only and reserved words ignore writes
+  reg_write(REG_ID, 31'h12345678);
+  void'(reg_read(REG_ID));
+  for (int a = 6; a < 16; a++)
+    reg_write(a, 31'h7FFFFFFF);
+  void'(reg_read(0, 16));
+  wait_results(100000, "global registers");
+endtask
+
+task automatic check_di_window();
+  bit [15:0] values[$];
+  bit [30:0] wide;
+
+  // every word, with bits above 15 set in the data words
+  for (int a = 0; a < DI_WORDS; a++)
+    values.push_back(16'($urandom()));
+  send_word(cmd_header(OP_DI_WRITE, DI_WORDS, 0));
+  for (int a = 0; a < DI_WORDS; a++) begin
+    wide = {15'($urandom()), values[a]};
+    send_word(data_word(wide));
+  end
+  void'(mem_read(OP_DI_READ, 0, DI_WORDS));
+  void'(mem_read(OP_DI_READ, 511, 1));
+  void'(mem_read(OP_DI_READ, 190, 70));
+  wait_results(200000, "deinterleaver window");
+endtask
+
+// ---------------------------------------------------------------------
+// malformed command input
+
+int probe_value;
+
+// A good packet that must take effect exactly once: one deinterleaver
+// word written and read back, and the drop counters read.
+function automatic void good_probe(input int address);
+  bit [15:0] one[$];
+  probe_value = (probe_value + 16'h1357) & 16'hFFFF;
+  one.push_back(16'(probe_value));
+  di_write(address, one);
+  void'(mem_read(OP_DI_READ, address, 1));
+  void'(reg_read(REG_DROP_COUNT));
+  void'(reg_read(REG_STATUS));
+endfunction
+
+task automatic malformed_case(input string what, input bit [31:0] words[$], input int probe_address);
+  foreach (words[k])
+    send_word(words[k]);
+  good_probe(probe_address);
+  wait_results(100000, what);
+  check_events_settled(what, 50);
+endtask
+
+task automatic malformed_packets();
+  bit [31:0] words[$];
+  bit [31:0] fake;
+
+  probe_value = 16'h0A5A;
+
+  // bad sync, with data words behind it
+  words = '{cmd_header_raw(1, 3'b100, OP_DI_WRITE, 2, 40, 0), data_word(31'h111), data_word(31'h222)};
+  malformed_case("bad sync", words, 300);
+
+  // bad parity
+  words = '{cmd_header_raw(1, CMD_SYNC, OP_DI_WRITE, 1, 41, 1), data_word(31'h333)};
+  malformed_case("bad parity", words, 301);
+
+  // unknown opcodes
+  words = '{cmd_header_raw(1, CMD_SYNC, 0, 1, 5, 0), cmd_header_raw(1, CMD_SYNC, 6, 1, 5, 0),
+            cmd_header_raw(1, CMD_SYNC, 15, 1, 5, 0), data_word(31'h44)};
+  malformed_case("bad opcode", words, 302);
+
+  // lengths of 0 and over 512
+  words = '{cmd_header(OP_REG_READ, 0, 0), cmd_header(OP_DI_READ, 513, 0), cmd_header(OP_DI_READ, 1023, 0)};
+  malformed_case("bad length", words, 303);
+
+  // windows: past the end, and an address outside the window
+  words = '{cmd_header(OP_REG_READ, 2, 127), cmd_header(OP_REG_WRITE, 1, 200), data_word(31'h55),
+            cmd_header(OP_SE_READ, 2, 511), cmd_header(OP_DI_READ, 1, 512)};
+  malformed_case("bad window", words, 304);
+
+  // a write that would wrap from word 511 into word 0
+  words = '{cmd_header(OP_DI_WRITE, 20, 500)};
+  for (int k = 0; k < 20; k++)
+    words.push_back(data_word(31'(16'hBEE0 + k)));
+  malformed_case("write past word 511", words, 305);
+  void'(mem_read(OP_DI_READ, 496, 16));
+  void'(mem_read(OP_DI_READ, 0, 8));
+  wait_results(100000, "words around a rejected wrap");
+
+  // too long: two stray data words after a complete write
+  words = '{cmd_header(OP_DI_WRITE, 1, 42), data_word(31'h0666), data_word(31'h0777), data_word(31'h0888)};
+  malformed_case("too long", words, 306);
+
+  // cut: a write that still expects words ends at the next header
+  words = '{cmd_header(OP_DI_WRITE, 4, 50), data_word(31'h0901), data_word(31'h0902)};
+  malformed_case("cut write", words, 307);
+  void'(mem_read(OP_DI_READ, 50, 4));
+  wait_results(100000, "cut write read back");
+
+  // a data word that is a valid header but for bit 31, outside a packet
+  fake = cmd_header(OP_DI_WRITE, 1, 60);
+  fake[31] = 1'b0;
+  fake[0] = ~fake[0];
+  words = '{fake, data_word(31'h0ABC)};
+  malformed_case("header image without bit 31", words, 308);
+
+  // the same image as a data word inside a write is data
+  words = '{cmd_header(OP_DI_WRITE, 2, 61), fake, data_word(31'h0DEF)};
+  malformed_case("header image as data", words, 309);
+
+  // after a rejected header, data words that look like headers stay dropped
+  fake = cmd_header(OP_REG_WRITE, 1, REG_EVENT_ENABLE);
+  fake[31] = 1'b0;
+  fake[0] = ~fake[0];
+  words = '{cmd_header_raw(1, CMD_SYNC, OP_REG_WRITE, 1, 200, 0), fake, data_word(31'h0)};
+  malformed_case("header images after a rejected header", words, 310);
+  void'(reg_read(REG_EVENT_ENABLE));
+  wait_results(100000, "event enable kept");
+
+  // a write cut by a rejected header
+  words = '{cmd_header(OP_DI_WRITE, 3, 70), data_word(31'h0A01), cmd_header_raw(1, 3'b001, OP_DI_WRITE, 1, 71, 0),
+            data_word(31'h0A02)};
+  malformed_case("cut by a rejected header", words, 311);
+  void'(mem_read(OP_DI_READ, 70, 3));
+  wait_results(100000, "cut by a rejected header read back");
+
+  // drop events switched off: counters only
+  reg_write(REG_EVENT_ENABLE, 31'h3);
+  words = '{cmd_header_raw(1, CMD_SYNC, 9, 1, 0, 0), data_word(31'h1), data_word(31'h2)};
+  malformed_case("drop with its event disabled", words, 312);
+  reg_write(REG_EVENT_ENABLE, 31'hF);
+
+  // write clears the drop counters, W1C clears the status bit
+  reg_write(REG_DROP_COUNT, 31'h0);
+  reg_write(REG_STATUS, 31'hF);
+  void'(reg_read(REG_DROP_COUNT));
+  void'(reg_read(REG_STATUS));
+  wait_results(100000, "drop counters cleared");
+
+  // a long run of dropped words saturates the event's count
+  send_word(cmd_header_raw(1, 3'b111, OP_DI_WRITE, 1, 0, 0));
+  for (int k = 0; k < 1100; k++)
+    send_word(data_word(31'(k)));
+  good_probe(313);
+  wait_results(200000, "long drop run");
+  check_events_settled("long drop run", 50);
+endtask
+
+// Every writable field of the units takes a random value and reads back,
+// with writes that would start work kept harmless: no finger or combiner
+// enable, no sweep start, no decode rate and no long-code load.
+task automatic check_unit_registers();
+  bit [30:0] value;
+  bit [30:0] keep_clear;
+  for (int round = 0; round < 2; round++) begin
+    for (int a = 16; a < REG_WORDS; a++) begin
+      if (unit_write_mask[a] == 0 || a == COMB_LC_LOAD)
+        continue;
+      keep_clear = '0;
+      if (a == SEARCH_CONTROL || a == COMB_CONTROL || a == DEC_CTRL)
+        keep_clear = 31'h1;
+      if (a == DEC_CMD)
+        keep_clear = 31'hF;
+      for (int f = 0; f < 4; f++)
+        if (a == finger_reg(f, F_CONTROL))
+          keep_clear = 31'h1;
+      value = 31'($urandom()) & ~keep_clear;
+      if (a == COMB_SCALE && value[4:0] > 21)
+        value[4:0] = 5'd21;
+      reg_write(a, value);
+    end
+    void'(reg_read(16, REG_WORDS - 16));
+    wait_results(100000, "unit registers");
+  end
+  // back to the reset values for the rest of the run
+  for (int a = 16; a < REG_WORDS; a++)
+    if (unit_write_mask[a] != 0 && a != COMB_LC_LOAD && a != DEC_CMD)
+      reg_write(a, unit_reset[a]);
+  wait_cmd_idle();
+endtask
+
+task automatic test_packets();
+  watchdog_ns = 4.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  check_global_registers();
+  check_unit_registers();
+  check_di_window();
+  malformed_packets();
+  if (events_seen == 0)
+    fail("no EVENT packet seen for dropped command words");
+endtask
+
+// ---------------------------------------------------------------------
+// backpressure, overflow and the 80 ms wrap
+
+task automatic stream_under_backpressure(input string what, input int rounds);
+  bit [15:0] values[$];
+  int base;
+  for (int r = 0; r < rounds; r++) begin
+    values.delete();
+    base = $urandom_range(DI_WORDS - 100);
+    for (int k = 0; k < 64; k++)
+      values.push_back(16'($urandom()));
+    di_write(base, values);
+    void'(mem_read(OP_DI_READ, 0, DI_WORDS));
+    void'(reg_read(0, 16));
+    void'(mem_read(OP_DI_READ, base, 64));
+    if (r % 2 == 1) begin
+      // a drop event interleaves with the replies
+      send_word(data_word(31'(r)));
+    end
+  end
+  wait_results(400000, what);
+  check_events_settled(what, 100);
+endtask
+
+task automatic test_backpressure();
+  real offset_start;
+  real offset_end;
+  int stop_samples;
+  int lost;
+  bit [30:0] count;
+  longint edges_at_stop;
+
+  watchdog_ns = 8.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+
+  // random and bursty res_ready
+  ready_mode = 1;
+  ready_percent = 30;
+  stream_under_backpressure("random res_ready", 4);
+  ready_mode = 2;
+  stream_under_backpressure("bursts of res_ready", 4);
+  ready_mode = 1;
+  ready_percent = 85;
+  stream_under_backpressure("mostly ready", 2);
+  ready_mode = 0;
+
+  // Overflow: the core's source pauses while samples keep coming. The lost
+  // count is exact while fewer than 32 samples are lost between two core
+  // edges, so the pause loses about 13.
+  time_offset(offset_start);
+  wait_results(10000, "before overflow");
+  stop_samples = 45;
+  @(tick);
+  edges_at_stop = rx_edges;
+  maybe_overflow = 1;
+  pll_stopped = 1;
+  #(stop_samples * period_rx);
+  pll_stopped = 0;
+  pend_overflow = 1;
+  globals.status_sticky[STATUS_OVERFLOW] = 1;
+  globals.status_sticky[STATUS_TIMING_LOST] = 1;
+  cycles(400);
+  read_reg_value(REG_OVERFLOW_COUNT, count);
+  lost = int'(count[15:0]);
+  note($sformatf("overflow: %0d samples written during a pause of %0d sample periods, %0d lost", rx_edges - edges_at_stop,
+                 stop_samples, lost));
+  if (lost < fifo_samples_lost(stop_samples, 0) - 3 || lost > fifo_samples_lost(stop_samples, 0) + 1)
+    fail($sformatf("OVERFLOW_COUNT %0d after %0d samples with no pop into a %0d-word FIFO", lost, stop_samples,
+                   FIFO_DEPTH));
+  void'(reg_read(REG_STATUS));
+  wait_results(10000, "status after overflow");
+  check_events_settled("overflow event");
+  if (pend_overflow)
+    fail("no overflow event");
+  maybe_overflow = 0;
+  time_offset(offset_end);
+  check_time_shift("overflow", offset_start, offset_end, -lost);
+  reg_write(REG_OVERFLOW_COUNT, 31'd0);
+  reg_write(REG_STATUS, 31'hF);
+  read_reg_value(REG_OVERFLOW_COUNT, count);
+  if (count[15:0] != 0)
+    fail($sformatf("OVERFLOW_COUNT %0d after it was written", count[15:0]));
+  void'(reg_read(REG_STATUS));
+  wait_results(10000, "status cleared");
+
+  // system time across the 80 ms wrap
+  test_time_wrap();
+endtask
+
+task automatic test_time_wrap();
+  real offset_start;
+  real preset_offset;
+  real wrapped;
+  int preset;
+  bit [30:0] value;
+  time_offset(offset_start);
+  preset = TIME_MODULUS - 2000;
+  reg_write(REG_SYSTIME, 31'(preset), 2000);
+  reg_write(COMB_CONTROL, 31'h79);
+  reg_write(COMB_LC_LOAD, 31'h1);
+  wait_cmd_idle();
+  cycles(20);
+
+  // the preset holds for the sample after the write
+  time_offset(preset_offset);
+  if (preset_offset - time_signed(preset - int'(mark_rx_edges[2000] % TIME_MODULUS)) > 3.0 ||
+      preset_offset - time_signed(preset - int'(mark_rx_edges[2000] % TIME_MODULUS)) < -3.0)
+    fail($sformatf("SYSTIME preset to %0d: offset %0.2f, expected about %0d", preset, preset_offset,
+                   time_signed(preset - int'(mark_rx_edges[2000] % TIME_MODULUS))));
+
+  // the combiner waits for a frame boundary, and the long code for its load
+  read_reg_value(COMB_STATUS, value);
+  if (value[0])
+    fail("combiner writing frames before the frame boundary at the 80 ms wrap");
+  read_reg_value(COMB_LC_LOAD, value);
+  if (!value[0])
+    fail("LC_LOAD not armed before the frame boundary at the 80 ms wrap");
+
+  // Offsets are taken modulo 786,432, so they stay put across the wrap. The
+  // frame strobe at the wrap loads the long code, and the combiner starts
+  // its first frame five symbols later.
+  wait_ns((2000 + 6 * SAMPLES_PER_SYMBOL) * period_rx);
+  time_offset(wrapped);
+  check_time_shift("80 ms wrap", preset_offset, wrapped, 0);
+  read_reg_value(COMB_LC_LOAD, value);
+  if (value[0])
+    fail("LC_LOAD still armed after the frame boundary at the 80 ms wrap");
+  read_reg_value(COMB_STATUS, value);
+  if (!value[0])
+    fail("combiner not writing frames after the frame boundary at the 80 ms wrap");
+  reg_write(COMB_CONTROL, 31'h78);
+endtask
+
+// ---------------------------------------------------------------------
+// each reset alone in mid-traffic
+
+task automatic traffic_burst(input int rounds);
+  bit [15:0] values[$];
+  for (int r = 0; r < rounds; r++) begin
+    values.delete();
+    for (int k = 0; k < 32; k++)
+      values.push_back(16'($urandom()));
+    di_write(128 + 32 * (r % 8), values);
+    void'(mem_read(OP_DI_READ, 128 + 32 * (r % 8), 32));
+  end
+endtask
+
+task automatic test_resets();
+  real offset_start;
+  real offset_end;
+  int shift;
+  bit [30:0] t0;
+  bit [30:0] t1;
+  bit ack_moved;
+  longint release_cycle;
+  longint release_edges;
+  longint fall_edges;
+  longint accept_cycle;
+  int id;
+  got_packet g;
+
+  watchdog_ns = 6.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  traffic_burst(4);
+  wait_results(100000, "traffic before the resets");
+
+  // rx_rst_n alone: time stops, the core keeps serving commands
+  time_offset(offset_start);
+  traffic_burst(8);
+  cycles(30);
+  // Assert late in a sample period, once the last sample has been popped.
+  @(posedge clk_rx);
+  #(0.8 * period_rx);
+  fall_edges = rx_edges;
+  rx_rst_n = 1'b0;
+  pend_rx_reset = 1;
+  globals.status_sticky[STATUS_RX_RESET] = 1;
+  globals.status_sticky[STATUS_TIMING_LOST] = 1;
+  cycles(40);
+  read_reg_value(REG_SYSTIME, t0);
+  wait_ns(20 * period_rx);
+  read_reg_value(REG_SYSTIME, t1);
+  if (t0 != t1)
+    fail($sformatf("system time moved from %0d to %0d while the receive side was in reset", t0, t1));
+  traffic_burst(2);
+  wait_results(100000, "commands during a receive reset");
+  @(posedge clk_rx);
+  #(30.0);
+  rx_rst_n = 1'b1;
+  release_edges = rx_edges;
+  traffic_burst(4);
+  wait_results(100000, "after the receive reset");
+  void'(reg_read(REG_STATUS));
+  wait_results(100000, "status after the receive reset");
+  check_events_settled("receive reset event");
+  time_offset(offset_end);
+
+  // The edges in reset write nothing, and after the release the FIFO
+  // handshake drops samples for about ten sample periods.
+  shift = int'(release_edges - fall_edges);
+  note($sformatf("receive reset: %0d edges in reset, system time moved %0.2f against the samples written", shift,
+                 offset_end - offset_start));
+  if (offset_end - offset_start > -shift - 1.5 || offset_end - offset_start < -shift - 12.5)
+    fail($sformatf("receive reset of %0d edges moved system time by %0.2f samples, not %0d less about 10", shift,
+                   offset_end - offset_start, -shift));
+  reg_write(REG_STATUS, 31'hF);
+  void'(reg_read(REG_STATUS));
+  wait_results(10000, "status cleared");
+
+  // rst_n alone, in the middle of command and result packets
+  traffic_burst(8);
+  cycles(150);
+  ack_moved = 0;
+  fork
+    begin
+      @(pll_ack);
+      ack_moved = 1;
+    end
+    begin
+      core_reset_pulse(10 * period_pll + 1.3);
+    end
+  join_any
+  disable fork;
+  release_cycle = cycle;
+  release_edges = rx_edges;
+
+  // a header offered at once is taken in the first cycle out of reset
+  id = reg_read(REG_ID, 1, 3000);
+  wait_reply(id, g);
+  accept_cycle = mark_cycle.exists(3000) ? mark_cycle[3000] : -1;
+  note($sformatf("first command after rst_n taken %0d cycles after the release", accept_cycle - release_cycle));
+  if (accept_cycle < 0 || accept_cycle - release_cycle > 4)
+    fail($sformatf("first command after rst_n taken %0d cycles after the release, not in the first cycle",
+                   accept_cycle - release_cycle));
+  check_register_map("register map after rst_n");
+  wait_ns(3 * period_ref);
+  if (ack_moved || pll_ack !== 1'b1)
+    fail("pll_ack moved on rst_n");
+  traffic_burst(4);
+  wait_results(100000, "after the core reset");
+
+  // a core reset on clk_ref leaves the mux there too
+  switch_source(0);
+  traffic_burst(2);
+  cycles(20);
+  core_reset_pulse(4 * period_ref + 3.0);
+  id = reg_read(REG_STATUS, 1, 3001);
+  wait_reply(id, g);
+  wait_ns(3 * period_ref);
+  if (pll_ack !== 1'b0)
+    fail("pll_ack moved on rst_n on clk_ref");
+  traffic_burst(2);
+  wait_results(100000, "after the core reset on clk_ref");
+  switch_source(1);
+  release_edges = rx_edges;
+  core_reset_pulse(10 * period_pll + 2.1);
+  traffic_burst(1);
+  wait_results(100000, "after the second core reset on clk_pll");
+
+  // System time restarts at zero, and popping resumes 4 to 8 sample
+  // periods after the release.
+  read_reg_value(REG_SYSTIME, t0);
+  note($sformatf("SYSTIME %0d with %0d samples written since rst_n rose", t0, rx_edges - release_edges));
+  if (int'(t0) > int'(rx_edges - release_edges) - 3 || int'(t0) < int'(rx_edges - release_edges) - 9)
+    fail($sformatf("SYSTIME %0d with %0d samples written since rst_n rose, popping not 4 to 8 samples after",
+                   t0, rx_edges - release_edges));
+  check_events_settled("after the core reset");
+endtask
+
+// ---------------------------------------------------------------------
+// clock switch in mid-traffic
+
+// Rx edge whose sample decides group g, for the latest finger's offset.
+function automatic longint decision_edge(input int group, input int offset, input int latest);
+  return longint'(SAMPLES_PER_PCG) * group + 2 * SAMPLES_PER_SYMBOL - 4 + latest - offset;
+endfunction
+
+task automatic wait_edge(input longint target_edge);
+  while (rx_edges < target_edge)
+    @(posedge clk_rx);
+endtask
+
+// One switch to clk_pll and back. The PLL runs only from before its
+// request until the core is back on clk_ref, as in slotted mode.
+task automatic switch_pair(input longint to_ref_edge);
+  ref_stopped = 0;
+  pll_stopped = 0;
+  wait_ns(20 * period_pll);
+  traffic_burst(1);
+  void'(reg_read(REG_STATUS));
+  cycles($urandom_range(6, 1));
+  switch_source(1);
+  traffic_burst(1);
+  void'(reg_read(REG_STATUS));
+  if (to_ref_edge > 0) begin
+    wait_edge(to_ref_edge);
+    #(0.3 * period_rx);
+  end else begin
+    cycles($urandom_range(40, 4));
+  end
+  switch_source(0);
+  pll_stopped = 1;
+endtask
+
+task automatic test_clock_switch();
+  real offset_start;
+  real offset_end;
+  int offset;
+  int first_pc;
+  int latest;
+  int decisions;
+  longint edge_1;
+  longint edge_2;
+  longint next;
+  finger_view_t view;
+
+  watchdog_ns = 40.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  exact_time_offset(offset);
+  sys_base = offset;
+
+  // two rays, power control on, no symbol writes, no time tracking
+  four_rays(2, 0.0, 3.0);
+  sample_mode = 2;
+  reg_write(COMB_CONTROL, 31'h7A);
+  assign_fingers(2, 1, 1);
+  traffic_burst(2);
+  wait_locked(2, 12, view);
+  latest = (view.offset[0] > view.offset[1]) ? view.offset[0] : view.offset[1];
+  edge_1 = decision_edge(1, offset, latest);
+  edge_2 = decision_edge(2, offset, latest);
+  wait_results(100000, "before the switches");
+  time_offset(offset_start);
+  first_pc = pc_log.size();
+
+  // Fifty switches each way in mid-traffic with random res_ready, spread
+  // over the decisions of groups 1 and 2: the first from the sample that
+  // decides group 1, while popping stops on clk_pll, and another just after
+  // the sample that decides group 2.
+  ready_mode = 1;
+  ready_percent = 70;
+  traffic_burst(1);
+  wait_edge(edge_1);
+  #(0.3 * period_rx);
+  switch_source(0);
+  pll_stopped = 1;
+  for (int s = 1; s < 50; s++) begin
+    next = edge_1 + (edge_2 - edge_1 + 2000) * s / 50;
+    if (s == 40) begin
+      wait_edge(edge_2 - 30);
+      switch_pair(edge_2);
+    end else begin
+      wait_edge(next);
+      switch_pair(0);
+    end
+  end
+  ref_stopped = 0;
+  pll_stopped = 0;
+  wait_ns(20 * period_pll);
+  switch_source(1);
+  ready_mode = 0;
+  wait_results(400000, "after the switches");
+  check_events_settled("after the switches");
+  time_offset(offset_end);
+  check_time_shift("100 clock switches", offset_start, offset_end, 0);
+
+  // one decision for each group, each with its bit
+  decisions = check_pc_decisions(first_pc, offset, "clock switch", 1);
+  note($sformatf("%0d power-control decisions across the switches", decisions));
+  if (decisions != 2)
+    fail($sformatf("%0d power-control decisions for groups 1 and 2 across the switches", decisions));
+  read_fingers(view);
+  if (!view.locked[0] || !view.locked[1])
+    fail("fingers lost lock across the clock switches");
+endtask
+
+// ---------------------------------------------------------------------
+// slotted idle: two fingers and the decoder on clk_ref
+
+task automatic test_idle();
+  int offset;
+  int first_pc;
+  int decisions;
+  real mean;
+  finger_view_t view;
+
+  watchdog_ns = 40.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+
+  // into slotted mode: clk_ref first, then the PLL stops
+  switch_source(0);
+  pll_stopped = 1;
+  cycles(60);
+  time_offset(mean);
+  offset = int'($floor(mean + 0.5)) + 1;
+  sys_base = offset;
+
+  four_rays(2, 1.0 / 8192.0, 3.0);
+  sample_mode = 2;
+  reg_write(COMB_CONTROL, 31'h7A);
+  assign_fingers(2, 1, 1);
+  first_pc = pc_log.size();
+  decode_tag = 100;
+  decodes_issued = 0;
+  while (rx_edges + offset < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL + 1200) begin
+    keep_decoding(4);
+    cycles(100);
+  end
+  read_fingers(view);
+  if (!view.locked[0] || !view.locked[1])
+    fail($sformatf("fingers not locked in idle: %b %b", view.locked[0], view.locked[1]));
+  check_fingers_on_rays(view, 2, "idle");
+  decisions = check_pc_decisions(first_pc, offset, "idle", 1);
+  if (decisions != 1)
+    fail($sformatf("%0d power-control decisions in idle up to group 1, expected 1", decisions));
+  wait_frames(0, "idle decodes", 400000);
+  note($sformatf("%0d four-rate decodes in idle", decodes_issued));
+  wait_results(400000, "end of idle");
+endtask
+
+// ---------------------------------------------------------------------
+// every rate, loaded by command and decoded by DEC_CMD
+
+int frames_checked;
+
+task automatic clean_frame_case(input int rate, input bit bank, input int tag, input int amplitude,
+                                input int flips);
+  bit bits[$];
+  int level[384];
+  int symbol;
+  int used[$];
+  build_frame(rate, amplitude, bits, level);
+
+  // a known error pattern: every repeat of some code symbols, far apart,
+  // with the wrong sign
+  for (int k = 0; k < flips; k++) begin
+    symbol = 7 + k * (384 / repeat_count(rate) - 14) / (flips > 1 ? flips - 1 : 1);
+    for (int r = 0; r < repeat_count(rate); r++)
+      level[symbol * repeat_count(rate) + r] = -level[symbol * repeat_count(rate) + r] / 2;
+  end
+  load_bank(bank, level);
+  check_model_clean(rate, bank, tag, bits, flips);
+  decode_command(4'(1 << rate), bank, 0, tag);
+  expect_clean_frame(rate, bank, tag, bits,
+                     $sformatf("rate %0d, bank %0d, amplitude %0d, %0d symbol errors", rate, bank, amplitude, flips),
+                     flips);
+  wait_frames(0, "clean frame");
+  frames_checked++;
+endtask
+
+task automatic noisy_frame_case(input int rate, input bit bank, input bit [3:0] mask, input int tag,
+                                input int amplitude, input real sigma);
+  bit bits[$];
+  int level[384];
+  build_frame(rate, amplitude, bits, level);
+  add_noise(level, sigma);
+  load_bank(bank, level);
+  decode_command(mask, bank, 0, tag);
+  expect_model_frames(mask, bank, 0, tag, $sformatf("noisy rate %0d frame, sigma %0.0f", rate, sigma));
+  wait_frames(0, "noisy frame");
+  frames_checked++;
+endtask
+
+task automatic test_rates();
+  int tag;
+  bit [30:0] value;
+  int crc_failed;
+  int sent;
+  watchdog_ns = 30.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  frames_checked = 0;
+  tag = 1;
+
+  // noiseless full-scale frames at every rate, in both banks
+  for (int rate = 0; rate < 4; rate++)
+    for (int bank = 0; bank < 2; bank++)
+      clean_frame_case(rate, bank[0], tag++, 127, 0);
+
+  // known symbol-error patterns
+  for (int rate = 0; rate < 4; rate++)
+    clean_frame_case(rate, rate[0], tag++, 60, 1 + 2 * rate);
+
+  // noisy frames, bit-exact against the model
+  for (int rate = 0; rate < 4; rate++) begin
+    noisy_frame_case(rate, 0, 4'(1 << rate), tag++, 30, 28.0);
+    noisy_frame_case(rate, 1, 4'(1 << rate), tag++, 20, 45.0);
+  end
+
+  // all four rates of one frame, full rate first
+  noisy_frame_case(FULL, 1, 4'hF, tag++, 40, 20.0);
+  noisy_frame_case(QUARTER, 0, 4'hC, tag++, 40, 10.0);
+  wait_results(200000, "frames");
+
+  // packet counters against the packets seen
+  read_reg_value(DEC_PACKETS, value);
+  sent = frame_log.size();
+  crc_failed = 0;
+  foreach (frame_log[k])
+    if (frame_log[k].words.size() > 0 && frame_log[k].words[0][2] && !frame_log[k].words[0][3])
+      crc_failed++;
+  if (value[15:0] != sent || value[30:16] != crc_failed)
+    fail($sformatf("DEC_PACKETS %08h after %0d packets with %0d CRC failures", value, sent, crc_failed));
+  reg_write(DEC_PACKETS, 0);
+  read_reg_value(DEC_PACKETS, value);
+  if (value != 0)
+    fail($sformatf("DEC_PACKETS %08h after it was written", value));
+
+  // a third request while one runs and one waits is dropped
+  begin
+    bit bits[$];
+    int level[384];
+    build_frame(HALF, 50, bits, level);
+    load_bank(0, level);
+    decode_command(4'h1, 0, 0, tag);
+    expect_model_frames(4'h1, 0, 0, tag++, "first of three requests");
+    decode_command(4'h2, 0, 0, tag);
+    expect_model_frames(4'h2, 0, 0, tag++, "second of three requests");
+    decode_command(4'h4, 0, 0, tag++);
+    wait_frames(0, "requests");
+    read_reg_value(DEC_OVERRUN, value);
+    if (value[15:0] != 1)
+      fail($sformatf("DEC_OVERRUN %0d after a request met a full queue", value[15:0]));
+  end
+  wait_results(100000, "after the overrun");
+  note($sformatf("%0d frame packets checked", frame_log.size()));
+endtask
+
+// ---------------------------------------------------------------------
+// continuous decoding across frame boundaries, in idle
+
+task automatic stream_case(input int rate, input int frames, input int amplitude, input real sigma,
+                           input int first_tag);
+  int level[384];
+  bit bank;
+  build_stream(rate, frames);
+  for (int j = 1; j <= frames; j++) begin
+    bank = (j - 1) % 2;
+    // the bank of frame j-2 is free once its packet is in
+    wait_frames(1, "continuous stream");
+    stream_frame(rate, j, amplitude, level);
+    if (sigma > 0.0)
+      add_noise(level, sigma);
+    load_bank(bank, level);
+    decode_command(4'(1 << rate), bank, 1, first_tag + j);
+    if (sigma > 0.0) begin
+      expect_model_frames(4'(1 << rate), bank, 1, first_tag + j, $sformatf("noisy stream rate %0d, frame %0d", rate, j));
+    end else begin
+      expect_stream_frame(rate, bank, j, first_tag + j, $sformatf("stream rate %0d, frame %0d", rate, j));
+      void'(dec_model.decode_rate(rate, bank, 1, 8'(first_tag + j)));
+    end
+  end
+  wait_frames(0, "end of stream");
+endtask
+
+task automatic test_continuous();
+  watchdog_ns = 60.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(0);
+
+  // a clean stream over four frames, then a noisy one, at two rates
+  stream_case(FULL, 4, 100, 0.0, 0);
+  reg_write(DEC_STREAM, 1);
+  dec_model.restart_stream();
+  stream_case(FULL, 4, 30, 30.0, 10);
+
+  // a change of rate starts a new stream
+  stream_case(EIGHTH, 5, 100, 0.0, 20);
+  stream_case(EIGHTH, 4, 12, 25.0, 30);
+  wait_results(200000, "continuous");
+endtask
+
+// ---------------------------------------------------------------------
+// search, bit-exact against the searcher model
+
+localparam int NUM_CORRELATORS = 24;
+
+typedef struct {
+  int        start_time;
+  bit [30:0] control;
+  int        window;
+  int        dwell1;
+  int        dwell2;
+  int        threshold;
+  int        freq0;
+  int        freq1;
+} sweep_setup_t;
+
+// Replays the recorded samples through a searcher model, taking the
+// sample with system time t from rx edge t - shift, and starts each sweep
+// at the start time that its report gives.
+function automatic bit replay_sweeps(input int shift, input int num_correlators, input sweep_setup_t setups[$],
+                                     input got_packet reports[$], input bit [31:0] energies[$], input bit verbose);
+  searcher_model_pkg::searcher_model model;
+  logic [31:0] words[6];
+  logic [31:0] expected;
+  int t;
+  int t_end;
+  int next;
+  int got;
+  bit good;
+  model = new(num_correlators);
+  good = 1;
+  next = 0;
+  got = 0;
+  t = setups[0].start_time - 16;
+  t_end = reports[reports.size() - 1].words[0][19:0] + 200000;
+  while (got < reports.size() && t < t_end) begin
+    if (next < setups.size() && t == setups[next].start_time) begin
+      if (next > 0)
+        model.report_taken();
+      model.write_reg(SEARCH_WINDOW, 31'(setups[next].window));
+      model.write_reg(SEARCH_DWELL1, 31'(setups[next].dwell1));
+      model.write_reg(SEARCH_DWELL2, 31'(setups[next].dwell2));
+      model.write_reg(SEARCH_THRESHOLD, 31'(setups[next].threshold));
+      model.write_reg(SEARCH_FREQ0, 31'(setups[next].freq0));
+      model.write_reg(SEARCH_FREQ1, 31'(setups[next].freq1));
+      model.write_reg(SEARCH_CONTROL, setups[next].control);
+      next++;
+    end
+    model.sample(hist_i[(t - shift) % HISTORY], hist_q[(t - shift) % HISTORY], 20'(t % TIME_MODULUS));
+    if (model.pop_report(words)) begin
+      if (words[0] !== res_header(TYPE_SEARCH, reports[got].length, reports[got].tag)) begin
+        good = 0;
+        if (verbose)
+          fail($sformatf("sweep %0d: model report header %08h, the block sent tag %0d length %0d", got + 1, words[0],
+                         reports[got].tag, reports[got].length));
+      end
+      for (int k = 1; k < 6; k++) begin
+        if (k > reports[got].words.size() || words[k] !== reports[got].words[k - 1]) begin
+          good = 0;
+          if (verbose)
+            fail($sformatf("sweep %0d: report word %0d is %08h, the model gives %08h", got + 1, k - 1,
+                           (k > reports[got].words.size()) ? 32'hx : reports[got].words[k - 1], words[k]));
+        end
+      end
+      got++;
+    end
+    t++;
+  end
+  if (got < reports.size()) begin
+    good = 0;
+    if (verbose)
+      fail($sformatf("the model finished %0d of %0d sweeps", got, reports.size()));
+  end
+  for (int o = 0; o < energies.size(); o++) begin
+    expected = model.se_word(o);
+    if (energies[o] !== expected) begin
+      good = 0;
+      if (verbose)
+        fail($sformatf("SE word %0d is %08h, the model gives %08h", o, energies[o], expected));
+      if (verbose)
+        break;
+    end
+  end
+  return good;
+endfunction
+
+task automatic wait_reports(input int count, input string what, input int limit_ns = 8000000);
+  realtime start;
+  start = $realtime;
+  while (report_log.size() < count) begin
+    @(tick);
+    if ($realtime - start > limit_ns) begin
+      fail($sformatf("%s: %0d of %0d search reports after %0d ns", what, report_log.size(), count, limit_ns));
+      return;
+    end
+  end
+endtask
+
+task automatic test_search();
+  sweep_setup_t setups[$];
+  sweep_setup_t setup;
+  got_packet reports[$];
+  got_packet g;
+  bit [31:0] energies[$];
+  real mean;
+  int shift;
+  int id;
+  bit matched;
+  bit [30:0] status;
+
+  watchdog_ns = 30.0e6;
+  start_clocks_and_reset(0);
+
+  // three rays, one of them in the second frequency bin
+  time_offset(mean);
+  shift = int'($floor(mean + 0.5));
+  sys_base = shift;
+  add_ray(1.0, 100.0, 0.0);
+  add_ray(0.7, 403.0, 30000.0);
+  add_ray(0.45, 902.0, -2000.0);
+  noise_sigma = 5.0;
+  sample_mode = 2;
+  reports_free = 1;
+
+  // a single sweep
+  setup = '{start_time: 0, control: 31'h5, window: 0, dwell1: 16, dwell2: 32, threshold: 400, freq0: 0, freq1: 800};
+  reg_write(SEARCH_WINDOW, 31'(setup.window));
+  reg_write(SEARCH_DWELL1, 31'(setup.dwell1));
+  reg_write(SEARCH_DWELL2, 31'(setup.dwell2));
+  reg_write(SEARCH_THRESHOLD, 31'(setup.threshold));
+  reg_write(SEARCH_FREQ0, 31'(setup.freq0));
+  reg_write(SEARCH_FREQ1, 31'(setup.freq1));
+  reg_write(SEARCH_CONTROL, setup.control);
+  setups.push_back(setup);
+  wait_cmd_idle();
+  cycles(50);
+  read_reg_value(REG_STATUS, status);
+  if (!status[STATUS_SEARCHER_BUSY])
+    fail("STATUS shows the searcher idle during a sweep");
+  wait_reports(1, "single sweep");
+
+  // two sweeps back to back, with a new window and dwells
+  setup = '{start_time: 0, control: 31'h7, window: 2, dwell1: 8, dwell2: 16, threshold: 350, freq0: -100, freq1: 800};
+  reg_write(SEARCH_WINDOW, 31'(setup.window));
+  reg_write(SEARCH_DWELL1, 31'(setup.dwell1));
+  reg_write(SEARCH_DWELL2, 31'(setup.dwell2));
+  reg_write(SEARCH_THRESHOLD, 31'(setup.threshold));
+  reg_write(SEARCH_FREQ0, 31'(setup.freq0 & 'hFFFF));
+  reg_write(SEARCH_FREQ1, 31'(setup.freq1));
+  reg_write(SEARCH_CONTROL, setup.control);
+  setups.push_back(setup);
+  setups.push_back(setup);
+  wait_reports(2, "first continuous sweep");
+  reg_write(SEARCH_CONTROL, 31'h1);
+  wait_reports(3, "second continuous sweep");
+  cycles(200);
+  read_reg_value(SEARCH_STATUS, status);
+  if (status[0] || status[28:16] != 3)
+    fail($sformatf("SEARCH_STATUS %08h after three sweeps", status));
+
+  // energies of the last sweep
+  id = mem_read(OP_SE_READ, 0, SE_WORDS);
+  wait_reply(id, g);
+  if (g != null)
+    energies = g.words;
+  foreach (report_log[k]) begin
+    reports.push_back(report_log[k]);
+    if (k < setups.size())
+      setups[k].start_time = int'(report_log[k].words[0][19:0]);
+    note($sformatf("sweep %0d: tag %0d, start %0d, %0d passed, best %08h %08h", k + 1, report_log[k].tag,
+                   report_log[k].words[0][19:0], report_log[k].words[0][29:20], report_log[k].words[1],
+                   report_log[k].words[2]));
+  end
+  if (reports.size() != 3 || energies.size() != SE_WORDS) begin
+    fail("search run incomplete");
+    return;
+  end
+
+  // the block's sample alignment is known to one sample; one of the three
+  // must match to the bit
+  matched = 0;
+  for (int c = 0; c < 3 && !matched; c++) begin
+    if (replay_sweeps(shift + (c == 0 ? 0 : c == 1 ? -1 : 1), NUM_CORRELATORS, setups, reports, energies, 0)) begin
+      matched = 1;
+      note($sformatf("reports and energies match the searcher model (alignment %0d)", c));
+    end
+  end
+  if (!matched)
+    void'(replay_sweeps(shift, NUM_CORRELATORS, setups, reports, energies, 1));
+endtask
+
+// ---------------------------------------------------------------------
+// fingers and combiner
+
+int decode_tag;
+int decodes_issued;
+int decode_first_mark;
+
+// Four-rate decodes of noisy full-rate frames, alternating banks, each bank
+// loaded once the decode that used it has sent its packets.
+task automatic keep_decoding(input int outstanding_packets);
+  bit bits[$];
+  int level[384];
+  bit bank;
+  if (exp_frames.size() > outstanding_packets)
+    return;
+  bank = decodes_issued % 2;
+  build_frame(FULL, 40, bits, level);
+  add_noise(level, 22.0);
+  load_bank(bank, level);
+  decode_command(4'hF, bank, 0, decode_tag, 5000 + decodes_issued);
+  expect_model_frames(4'hF, bank, 0, decode_tag, $sformatf("decode %0d", decodes_issued));
+  decode_tag = (decode_tag + 1) % 256;
+  decodes_issued++;
+endtask
+
+// Marginal decode cost at the ports: one-rate decodes of a full-rate and a
+// half-rate frame, each alone with res_ready high, from the acceptance of
+// the DEC_CMD write to the frame header.
+task automatic measure_decode_cost(output real per_bit);
+  bit bits[$];
+  int level[384];
+  longint cost[2];
+  for (int rate = 0; rate < 2; rate++) begin
+    build_frame(rate, 127, bits, level);
+    load_bank(rate[0], level);
+    wait_cmd_idle();
+    wait_results(100000, "before the timed decode");
+    cycles(50);
+    decode_command(4'(1 << rate), rate[0], 0, 200 + rate, 4000 + rate);
+    expect_clean_frame(rate, rate[0], 200 + rate, bits, $sformatf("timed rate %0d decode", rate));
+    wait_frames(0, "timed decode");
+    cost[rate] = frame_log[frame_log.size() - 1].header_cycle - mark_cycle[4000 + rate];
+    note($sformatf("rate %0d decode: %0d cycles from the command to the frame header", rate, cost[rate]));
+  end
+  per_bit = real'(cost[0] - cost[1]) / 96.0;
+endtask
+
+// The strongest offset of every sweep lies on one of the rays (the traffic
+// channel, not orthogonal over a short dwell, can hide any one ray).
+task automatic check_reports_plausible(input int window, input string what);
+  int offset;
+  real distance;
+  bit near;
+  foreach (report_log[k]) begin
+    if (report_log[k].length != 5) begin
+      fail($sformatf("%s: search report of length %0d", what, report_log[k].length));
+      continue;
+    end
+    offset = int'(report_log[k].words[1][25:17]);
+    near = 0;
+    for (int r = 0; r < ray_count; r++) begin
+      distance = real'(offset) - (ray_delay_now(r) - 8.0 * window) / 4.0;
+      near |= (distance <= 2.5 && distance >= -2.5);
+    end
+    if (!near)
+      fail($sformatf("%s: sweep %0d reports offset %0d strongest, which is on no ray", what, report_log[k].tag,
+                     offset));
+  end
+endtask
+
+task automatic test_workload();
+  real per_bit;
+  int offset;
+  int first_pc;
+  int latency;
+  int latest;
+  longint first_accept;
+  longint last_word;
+  finger_view_t view;
+
+  watchdog_ns = 30.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  decode_tag = 1;
+  decodes_issued = 0;
+
+  // decode cost in a quiet window
+  measure_decode_cost(per_bit);
+  $display("FIGURE cycles_per_bit %0.3f", per_bit);
+
+  // Rays with Doppler, fingers tracking, the searcher sweeping. System time
+  // is not preset: a finger moves one sample per sample, so a preset would
+  // keep every finger slewing for as many samples as the preset moved.
+  exact_time_offset(offset);
+  sys_base = offset;
+  four_rays(4, 1.0 / 4096.0, 4.0);
+  sample_mode = 2;
+  reg_write(COMB_CONTROL, 31'h7A);
+  assign_fingers(4, 1, 1);
+  reg_write(SEARCH_DWELL1, 31'd16);
+  reg_write(SEARCH_DWELL2, 31'd32);
+  reg_write(SEARCH_THRESHOLD, 31'd400);
+  reg_write(SEARCH_CONTROL, 31'h7);
+  reports_free = 1;
+  first_pc = pc_log.size();
+
+  // The combiner's symbol writes go on once frame 0 has begun, so they start
+  // only at the next frame and leave the banks to the decodes.
+  while (rx_edges + offset < 8 * SAMPLES_PER_SYMBOL) begin
+    keep_decoding(4);
+    cycles(200);
+  end
+  reg_write(COMB_CONTROL, 31'h7B);
+
+  // Back-to-back decodes until the first decision is out, that of group 1,
+  // since no finger is combined at the start of group 0.
+  // The latest finger's offset places the deciding sample. A DLL step
+  // takes effect 16 samples after a symbol end, so the offset read after
+  // the previous symbol end and again just after the deciding sample must
+  // agree; otherwise the sample is left open.
+  while (rx_edges + offset < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL - 400) begin
+    keep_decoding(4);
+    cycles(200);
+  end
+  read_fingers(view);
+  latest = max_offset(view, 4);
+  while (rx_edges + offset < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL - 4 + latest + 2) begin
+    keep_decoding(4);
+    cycles(6);
+  end
+  read_fingers(view);
+  if (latest != max_offset(view, 4))
+    latest = -1;
+  while (rx_edges + offset < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL + 1300) begin
+    keep_decoding(4);
+    cycles(200);
+  end
+  read_fingers(view);
+  for (int f = 0; f < 4; f++)
+    if (!view.locked[f])
+      fail($sformatf("finger %0d not locked in the workload", f));
+  check_fingers_on_rays(view, 4, "workload");
+
+  // the decision of group 1, its bit and its latency at the port
+  if (check_pc_decisions(first_pc, offset, "workload", 1) != 1)
+    fail($sformatf("%0d power-control decisions in the workload, expected 1", pc_log.size() - first_pc));
+  else if (latest < 0)
+    note("the latest finger stepped at the decision, so its sample is not known");
+  else begin
+    latency = pc_latency(first_pc, offset, latest);
+    note($sformatf("power-control decision on pc_strobe %0d core edges after the clk_rx edge of its sample", latency));
+    if (latency < 11 || latency > 13)
+      fail($sformatf("power-control latency %0d core edges from the sample's clk_rx edge, not 3 to 5 for the FIFO and 8",
+                     latency));
+  end
+
+  // stop the searcher and let the decodes finish
+  reg_write(SEARCH_CONTROL, 31'h1);
+  wait_frames(0, "workload decodes", 400000);
+  first_accept = mark_cycle.exists(5000) ? mark_cycle[5000] : 0;
+  last_word = frame_log[frame_log.size() - 1].header_cycle + frame_log[frame_log.size() - 1].length;
+  $display("FIGURE cycles_per_bit_total %0.3f", real'(last_word - first_accept) / real'(328 * decodes_issued));
+  note($sformatf("%0d four-rate decodes, %0d search reports", decodes_issued, report_log.size()));
+  check_reports_plausible(0, "workload");
+  wait_results(400000, "end of the workload");
+endtask
+
+task automatic test_tracking();
+  finger_view_t view;
+  real mean;
+  int preset;
+  int first_pc;
+  int decisions;
+  int earliest;
+  int net_retards;
+  int symbols_after_wrap;
+  bit [30:0] value;
+  bit [15:0] fill[$];
+
+  watchdog_ns = 40.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(0);
+
+  // System time two symbols before the 80 ms wrap. Fingers then slew about
+  // 1,000 samples plus their ray's delay to reach their rays.
+  preset = TIME_MODULUS - 2 * SAMPLES_PER_SYMBOL;
+  reg_write(REG_SYSTIME, 31'(preset));
+  wait_cmd_idle();
+  cycles(10);
+  time_offset(mean);
+  sys_base = int'($floor(mean + 0.5)) + 1;
+
+  // bank 0 filled, so that the combiner's first frame shows as it is written
+  for (int k = 0; k < 192; k++)
+    fill.push_back(16'h5A5A);
+  di_write(0, fill);
+  reg_write(COMB_CONTROL, 31'h7F);
+  reg_write(COMB_LC_LOAD, 31'h1);
+  wait_cmd_idle();
+
+  // four rays drifting by one 1/8 chip every four symbols
+  four_rays(4, 1.0 / 2048.0, 3.0);
+  sample_mode = 2;
+  assign_fingers(4, 1, 1);
+  wait_locked(4, 12, view);
+  check_fingers_on_rays(view, 4, "at lock");
+  first_pc = pc_log.size();
+
+  // the frame strobe at the wrap
+  read_reg_value(COMB_LC_LOAD, value);
+  if (value[0])
+    fail("LC_LOAD still armed after the frame boundary at the 80 ms wrap");
+
+  // follow the drift; system time follows the earliest finger
+  for (int s = 0; s < 4; s++) begin
+    wait_ns(6 * 512.0 * period_rx);
+    read_fingers(view);
+    check_fingers_on_rays(view, 4, $sformatf("tracking check %0d", s));
+    earliest = time_signed(view.offset[0]);
+    for (int f = 1; f < 4; f++)
+      if (time_signed(view.offset[f]) < earliest)
+        earliest = time_signed(view.offset[f]);
+    if (earliest < 64 - 8 - 3 || earliest > 64 + 8 + 3)
+      fail($sformatf("earliest finger at offset %0d, time tracking keeps it within 64 +- 8", earliest));
+  end
+
+  // on to the decision of group 1
+  while (int'((rx_edges + sys_base) % TIME_MODULUS) < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL + 1300)
+    wait_ns(100 * period_rx);
+  read_reg_value(COMB_TRACKING_COUNT, value);
+  net_retards = int'(value[30:16]) - int'(value[15:0]);
+  note($sformatf("time tracking: %0d advances, %0d retards for a drift of %0.1f", value[15:0], value[30:16],
+                 ray_delay_now(0) - ray_delay[0]));
+  if (real'(net_retards) < ray_delay_now(0) - 72.0 - 4.0 || real'(net_retards) > ray_delay_now(0) - 56.0 + 4.0)
+    fail($sformatf("system time slewed back %0d samples for rays that drifted to %0.1f", net_retards,
+                   ray_delay_now(0)));
+  decisions = check_pc_decisions(first_pc, sys_base - net_retards, "tracking", 1);
+  if (decisions != 1)
+    fail($sformatf("%0d power-control decisions in group 1 after the wrap, expected 1", decisions));
+
+  // soft symbols of the first frame, written from the wrap on
+  read_reg_value(COMB_STATUS, value);
+  if (!value[0])
+    fail("combiner not writing frames after the frame boundary at the 80 ms wrap");
+  symbols_after_wrap = int'((rx_edges + sys_base - net_retards) % TIME_MODULUS) / SAMPLES_PER_SYMBOL;
+  check_frame_symbols(0, 0, symbols_after_wrap - 5, 8'h5A, 8, "first frame after the wrap");
+endtask
+
+// ---------------------------------------------------------------------
+
+task automatic run_test(input string name);
+  case (name)
+    "packets": test_packets();
+    "backpressure": test_backpressure();
+    "resets": test_resets();
+    "clock_switch": test_clock_switch();
+    "rates": test_rates();
+    "search": test_search();
+    "workload": test_workload();
+    "tracking": test_tracking();
+    "idle": test_idle();
+    "continuous": test_continuous();
+    default: begin
+      fail($sformatf("no run named test=%s", name));
+    end
+  endcase
+endtask
