@@ -325,6 +325,12 @@ while fewer than 32 samples are lost between two core edges, which holds
 whenever the core clock runs, because the core reads at least twice as fast
 as samples arrive.
 
+The write side sees space freed by the core only through the synchronised
+read pointer, two to three ``clk_rx`` edges after the core pops. After the
+core has stopped (a paused source) and resumes, up to four more samples are
+therefore dropped than the 32 words of storage alone would lose, and they
+are counted like any other lost sample.
+
 Crossings
 ---------
 

@@ -215,8 +215,11 @@ costs only itself:
 Commands take effect in stream order. Each data word of a write takes effect
 before the next word of the stream. A read fetches its words in address order
 after its header is accepted and before any later command word takes effect,
-so it never sees a later write. While a read reply is being produced, or
-while the result stream is held off, ``cmd_ready`` may stay 0.
+so it never sees a later write. A read of a status field returns its value
+at the fetch, which can come after a clock switch that began while the read
+waited behind a held result stream, so ``STATUS`` bit 4 read across a switch
+may show either source. While a read reply is being produced, or while the
+result stream is held off, ``cmd_ready`` may stay 0.
 
 Result packets
 --------------
@@ -369,6 +372,7 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - RO, write clears
      - 0
      - 15:0 words dropped, 30:16 packets rejected or cut, both saturating.
+       A single run of dropped words adds at most 1,023, as in the event word.
        Stray data words count as words only. A count that arrives in the
        cycle of the clearing write is kept
    * - 0x04
