@@ -7,7 +7,7 @@ THREADS := 8
 export PLATFORM_DIR SRAM_DIR SIGNOFF_DIR THREADS
 
 # every program and kit folder that the targets use
-TOOL_COMMANDS := sha256sum sed gatesyn laypnr eqcheck openroad signoff verilator
+TOOL_COMMANDS := sha256sum sed tclsh gatesyn laypnr eqcheck poppy openroad signoff verilator
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do \
