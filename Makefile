@@ -1,6 +1,7 @@
 # demod: synthesis, layout and checks. A stage runs again when the content
 # of one of its inputs changes; each keeps a hash of its inputs in build/.
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 BUILD := build/demod
@@ -94,3 +95,4 @@ ci: tools-present bench place flow-checks-bad equivalence early floorplan-check 
 
 clean:
 	rm -rf $(BUILD)
+include tools/tests.mk

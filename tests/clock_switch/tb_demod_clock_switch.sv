@@ -113,7 +113,7 @@ module tb_demod_clock_switch;
   // mux output phases
 
   logic clk_mux_probe;
-  assign clk_mux_probe = `CLK_MUX_NET;
+  assign clk_mux_probe = `CLK_MUX_NET ;
 
   always @(clk_mux_probe) begin
     if (measuring) begin

@@ -1,0 +1,176 @@
+# Scan chains of a flat layout netlist, each traced back from its scan_out
+# through buffers, inverters and lockup latches to a scan_in port.
+#   tclsh scripts/scan_chains.tcl NETLIST LENGTHS ORDER
+# LENGTHS gets the lengths as the scan testbench's plusargs, and ORDER the
+# flops of each chain from scan_in on. Both are written even when a chain is
+# faulty, so that the shift test can still show the fault.
+lassign $argv netlist lengths_file order_file
+if {$order_file eq ""} {
+  puts "FAIL scan chains: usage: tclsh scripts/scan_chains.tcl NETLIST LENGTHS ORDER"
+  exit 1
+}
+if {[catch {open $netlist} channel]} {
+  puts "FAIL scan chains: cannot read $netlist"
+  exit 1
+}
+set text [read $channel]
+close $channel
+
+set output_pins {Q Q_N X Y GCLK L_HI L_LO}
+set chain_cells {sg13g2_sdf* sg13g2_dllrq* sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*}
+
+# instances and the driver of each net
+set scan_flops {}
+set plain_flops 0
+set chains 0
+foreach statement [split $text ";"] {
+  set statement [string trim $statement]
+  if {[regexp {^output\s+\[(\d+):0\]\s+scan_out$} $statement -> msb]} {
+    set chains [expr {$msb + 1}]
+    continue
+  }
+  if {![regexp {^(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\((.*)\)$} $statement -> cell inst pins]} {
+    continue
+  }
+  set cell_of($inst) $cell
+  if {[string match sg13g2_sdf* $cell]} {
+    lappend scan_flops $inst
+  } elseif {[string match sg13g2_df* $cell]} {
+    incr plain_flops
+  }
+  set keep 0
+  foreach pattern $chain_cells {
+    if {[string match $pattern $cell]} {
+      set keep 1
+    }
+  }
+  foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
+    if {$pin in $output_pins} {
+      set driver($net) [list $inst $pin]
+    }
+    if {$keep} {
+      set pin_net($inst,$pin) $net
+    }
+  }
+}
+unset text
+
+set problems {}
+if {!$chains} {
+  lappend problems "the netlist has no scan_out bus"
+}
+
+# each chain, from its scan_out back to a scan_in
+set total 0
+set lengths {}
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net "scan_out\[$chain\]"
+  set reached "port scan_out\[$chain\]"
+  set flops {}
+  set latches 0
+  set buffers 0
+  set inverters 0
+  set start ""
+  while {1} {
+    if {[regexp {^scan_in\[(\d+)\]$} $net -> start]} {
+      break
+    }
+    if {$net eq ""} {
+      lappend problems "chain $chain: $reached is open"
+      break
+    }
+    if {![info exists driver($net)]} {
+      lappend problems "chain $chain: net $net at $reached has no driver"
+      break
+    }
+    lassign $driver($net) inst pin
+    set cell $cell_of($inst)
+    if {[string match sg13g2_sdf* $cell]} {
+      if {[info exists chain_of($inst)]} {
+        lappend problems "chain $chain: $inst is reached twice (chain $chain_of($inst))"
+        break
+      }
+      set chain_of($inst) $chain
+      lappend flops $inst
+      if {$pin eq "Q_N"} {
+        incr inverters
+      }
+      set next SCD
+    } elseif {[string match sg13g2_dllrq* $cell]} {
+      incr latches
+      set next D
+    } elseif {[string match sg13g2_inv_* $cell]} {
+      incr inverters
+      set next A
+    } elseif {[string match sg13g2_buf_* $cell] || [string match sg13g2_dlygate* $cell]} {
+      incr buffers
+      set next A
+    } else {
+      lappend problems "chain $chain: passes through $cell $inst"
+      break
+    }
+    if {![info exists pin_net($inst,$next)]} {
+      lappend problems "chain $chain: $inst has nothing on $next"
+      break
+    }
+    set net $pin_net($inst,$next)
+    set reached "pin $next of $inst"
+  }
+  if {$start ne "" && $start != $chain} {
+    lappend problems "chain $chain: scan_out\[$chain\] is fed from scan_in\[$start\]"
+  }
+  if {$inverters % 2} {
+    lappend problems "chain $chain: inverts, through $inverters inverters"
+  }
+  set length [llength $flops]
+  incr total $length
+  lappend lengths $length
+  lappend orders [lreverse $flops]
+  puts [format "chain %d: %d flops, %d lockup latches, %d buffers, %d inverters, scan_in\[%s\] to scan_out\[%d\]" \
+    $chain $length $latches $buffers $inverters $start $chain]
+}
+
+# every scan flop on one chain, and the chains balanced
+set left_out [expr {[llength $scan_flops] - $total}]
+if {$left_out} {
+  set example ""
+  foreach inst $scan_flops {
+    if {![info exists chain_of($inst)]} {
+      set example " (such as $inst)"
+      break
+    }
+  }
+  lappend problems "$left_out of [llength $scan_flops] scan flops are on no chain$example"
+}
+if {$chains} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts "scan chains: $chains chains of $shortest to $longest flops, [llength $scan_flops] scan flops, $plain_flops plain flops"
+  if {$longest - $shortest > 1} {
+    lappend problems "chains are unbalanced, $shortest to $longest flops"
+  }
+}
+
+set channel [open $lengths_file w]
+set chain 0
+foreach length $lengths {
+  puts $channel "+chain_length$chain=$length"
+  incr chain
+}
+close $channel
+set channel [open $order_file w]
+set chain 0
+foreach order $orders {
+  puts $channel "$chain $order"
+  incr chain
+}
+close $channel
+
+foreach problem $problems {
+  puts "FAIL scan chains: $problem"
+}
+if {[llength $problems]} {
+  exit 1
+}
+puts "PASS scan chains"
