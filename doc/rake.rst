@@ -656,7 +656,7 @@ the tracking target.
 Reference model
 ---------------
 
-``model/rake_model_pkg.sv`` holds the model and the signal helpers. It runs in
+``model/rake_model_pkg.sv`` holds the model and the signal generation functions. It runs in
 Verilator and in the simulator.
 
 .. list-table::

@@ -1,5 +1,5 @@
 // Bit-exact model of the rake fingers and combiner, one popped sample at a
-// time, with the signal helpers (short PN, Walsh, long code, transmitted
+// time, with the signal generation functions (short PN, Walsh, long code, transmitted
 // chip) that a signal generator needs. The model also follows the time base,
 // including its slew and preset rules, so it needs only the samples, the
 // FIFO read cycle of each, and the register writes in order.
