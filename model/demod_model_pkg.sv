@@ -36,6 +36,7 @@ package demod_model_pkg;
 
   // receive FIFO
   localparam int FIFO_DEPTH = 32;
+  localparam int FIFO_RESUME_LOSS = 4;
 
   // global registers
   localparam int REG_ID = 8'h00;
@@ -261,11 +262,21 @@ package demod_model_pkg;
       packets_bad = 0;
     endfunction
 
+    // One run of dropped words adds at most 1,023, as the event word counts.
     function void report_drops(input int words, input int packets);
+      if (words > EVENT_WORDS_SATURATION)
+        words = EVENT_WORDS_SATURATION;
       words_dropped = (words_dropped + words > 65535) ? 65535 : words_dropped + words;
       packets_bad = (packets_bad + packets > 32767) ? 32767 : packets_bad + packets;
       if (words > 0 || packets > 0)
         status_sticky[STATUS_CMD_DROP] = 1;
+    endfunction
+
+    // Overflow and receive reset also set timing lost, which is a W1C bit
+    // of its own in STATUS.
+    function void timing_event(input int status_bit);
+      status_sticky[status_bit] = 1;
+      status_sticky[STATUS_TIMING_LOST] = 1;
     endfunction
 
     function void write(input int address, input bit [30:0] value);
@@ -283,7 +294,7 @@ package demod_model_pkg;
     function bit [30:0] read(input int address);
       case (address)
         REG_ID: return ID_VALUE;
-        REG_STATUS: return {27'd0, status_sticky[3], status_sticky[0] | status_sticky[1], status_sticky[1:0]};
+        REG_STATUS: return {27'd0, status_sticky};
         REG_EVENT_ENABLE: return {27'd0, event_enable[3], event_enable[0] | event_enable[1], event_enable[1:0]};
         REG_DROP_COUNT: return {packets_bad[14:0], words_dropped[15:0]};
         default: return '0;

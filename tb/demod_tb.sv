@@ -171,6 +171,7 @@ module demod_tb;
   bit     partner_hold = 0;
   bit     switching = 0;
   bit     switch_target;
+  int     switches_started = 0;
   longint cycle = 0;
   event   tick;
 
@@ -249,6 +250,8 @@ module demod_tb;
     bit        any_length;
     bit [31:0] words[$];
     bit [31:0] masks[$];
+    bit [31:0] switch_masks[$];
+    int        switches;
     int        read_id;
     string     what;
   endclass
@@ -285,7 +288,6 @@ module demod_tb;
   int     pend_words;
   bit     due_drop;
   bit     maybe_overflow;
-  bit     maybe_rx_reset;
   int     last_event_tag;
   bit     event_tag_known;
   int     events_seen;
@@ -328,6 +330,10 @@ module demod_tb;
     end
     n = (e.words.size() < g.words.size()) ? e.words.size() : g.words.size();
     for (int k = 0; k < n; k++) begin
+      // A status read fetched after a switch that began while it waited may
+      // show either source.
+      if (k < e.switch_masks.size() && (switching || switches_started != e.switches))
+        e.masks[k] &= ~e.switch_masks[k];
       if (((g.words[k] ^ e.words[k]) & e.masks[k]) != 0) begin
         fail($sformatf("%s: %s word %0d is %08h, expected %08h (mask %08h)", e.what,
                        packet_name(g.packet_type), k, g.words[k], e.words[k], e.masks[k]));
@@ -358,7 +364,7 @@ module demod_tb;
       fail($sformatf("EVENT word %08h: timing lost is not overflow or receive reset", w));
     if (w[EVENT_OVERFLOW] && !pend_overflow && !maybe_overflow)
       fail($sformatf("EVENT word %08h reports an overflow with none since the last event", w));
-    if (w[EVENT_RX_RESET] && !pend_rx_reset && !maybe_rx_reset)
+    if (w[EVENT_RX_RESET] && !pend_rx_reset)
       fail($sformatf("EVENT word %08h reports a receive reset with none since the last event", w));
     if (w[EVENT_CMD_DROP] && !pend_drop)
       fail($sformatf("EVENT word %08h reports a command drop with none since the last event", w));
@@ -474,6 +480,7 @@ module demod_tb;
     e.length = length;
     e.tag = address;
     e.read_id = read_id;
+    e.switches = switches_started;
     e.what = $sformatf("%s at %0d", packet_name(e.packet_type), address);
     for (int k = 0; k < length; k++) begin
       case (opcode)
@@ -481,6 +488,7 @@ module demod_tb;
           value = predict_reg(address + k, mask);
           e.words.push_back({1'b0, value});
           e.masks.push_back({1'b1, mask});
+          e.switch_masks.push_back((address + k == REG_STATUS) ? (32'd1 << STATUS_ON_PLL) : 32'd0);
         end
         OP_DI_READ: begin
           e.words.push_back({16'd0, di_shadow[address + k]});
@@ -570,6 +578,7 @@ module demod_tb;
     for (int a = 0; a < REG_WORDS; a++)
       unit_value[a] = unit_reset[a];
     define_unit_registers();
+    samples_restart();
     globals_live_busy = 0;
     decoder_live_busy = 0;
     clear_expectations();
@@ -804,6 +813,7 @@ module demod_tb;
     int waited;
     @(tick);
     pll_sel = to_pll;
+    switches_started++;
     switch_target = to_pll;
     partner_hold = 1;
     switching = 1;
@@ -891,7 +901,6 @@ module demod_tb;
     #(20 * period_ref);
     rx_rst_n = 1'b1;
     #(3 * period_rx);
-    maybe_rx_reset = 1;
     rst_n = 1'b1;
     for (int k = 0; k < 100 && ack_sync !== on_pll; k++)
       #(period_ref);
@@ -899,23 +908,21 @@ module demod_tb;
       fail($sformatf("pll_ack is %b after reset with pll_sel %b", pll_ack, on_pll));
     cycles(4);
 
-    // Whether the core, leaving reset after the receive side, reports a
-    // receive reset is left open; once samples flow, clear it so that runs
-    // start alike.
+    // The core leaving reset after the receive side is a core reset alone,
+    // which raises no receive-reset event (clocking, reset of one domain
+    // alone).
     begin
       bit [30:0] now;
       now = '0;
       for (int k = 0; k < 100 && now < 40; k++)
         read_reg_value(REG_SYSTIME, now);
     end
+    samples_flowing();
     wait_ns(2000.0);
+    void'(reg_read(REG_STATUS));
+    wait_results(10000, "status after power-up");
     if (events_seen > 0)
-      note($sformatf("%0d event packets after power-up", events_seen));
-    reg_write(REG_STATUS, 31'hF);
-    wait_cmd_idle();
-    cycles(20);
-    globals.status_sticky = '0;
-    maybe_rx_reset = 0;
+      fail($sformatf("%0d event packets after power-up", events_seen));
   endtask
 
   initial begin : main
@@ -961,7 +968,6 @@ module demod_tb;
     event_tag_known = 0;
     events_seen = 0;
     maybe_overflow = 0;
-    maybe_rx_reset = 0;
     sample_mode = 0;
     pll_stopped = 0;
     ref_stopped = 0;

@@ -4,7 +4,8 @@
 localparam real FREQ_UNIT_HZ = 9.375;
 
 // System time against rx edges, exact in traffic: a read taken 30 ns or
-// more after a clk_rx edge sees the sample of that edge and not the next.
+// more after a clk_rx edge sees the sample that this edge wrote into the
+// FIFO (taken at the pins one edge before) and not the next.
 task automatic exact_time_offset(output int offset);
   got_packet g;
   int id;
@@ -58,8 +59,8 @@ function automatic void assign_fingers(input int count, input bit dll, input bit
   int freq;
   for (int f = 0; f < count; f++) begin
     freq = int'(ray_freq[f] / FREQ_UNIT_HZ);
-    reg_write(finger_reg(f, F_LOOP), 31'hA298);
-    reg_write(finger_reg(f, F_LOCK_THRESHOLD), 31'd256);
+    reg_write(finger_reg(f, F_LOOP), 31'hB255);
+    reg_write(finger_reg(f, F_LOCK_THRESHOLD), 31'd64);
     reg_write(finger_reg(f, F_FREQ), 31'(freq & 'hFFFF));
     reg_write(finger_reg(f, F_ASSIGN), 31'(int'(ray_delay_now(f) + 0.5)));
     reg_write(finger_reg(f, F_CONTROL), 31'(1 | (dll << 1) | (fll << 2) | (traffic_walsh << 3)));
@@ -86,7 +87,7 @@ task automatic read_fingers(output finger_view_t view);
     view.slewing[f] = g.words[16 * f + F_STATUS][1];
     view.offset[f] = int'(g.words[16 * f + F_OFFSET][19:0]);
     view.freq[f] = int'($signed(g.words[16 * f + F_FREQ][15:0]));
-    view.energy[f] = int'(g.words[16 * f + F_ENERGY][14:0]);
+    view.energy[f] = int'(g.words[16 * f + F_ENERGY][10:0]);
   end
 endtask
 
@@ -152,7 +153,8 @@ function automatic int check_pc_decisions(input int first, input int offset, inp
       position += TIME_MODULUS;
     group = position / SAMPLES_PER_PCG;
     position = position % SAMPLES_PER_PCG;
-    if (position < 2 * SAMPLES_PER_SYMBOL - 8 || position > 2 * SAMPLES_PER_SYMBOL + 2100)
+    if (position < (tx_pc_first[group % 64] + 2) * SAMPLES_PER_SYMBOL - 8 ||
+        position > (tx_pc_first[group % 64] + 2) * SAMPLES_PER_SYMBOL + 2100)
       fail($sformatf("%s: power-control decision %0d samples into group %0d, not after its two symbols", what,
                      position, group));
     if (pc_log[k].decision != tx_pc_bit[group % 64])
@@ -228,4 +230,150 @@ task automatic check_frame_symbols(input bit bank, input int first_symbol, input
       bad++;
     end
   end
+endtask
+
+// ---------------------------------------------------------------------
+// bit-exact rake model, fed with the samples as written
+
+// The model takes the popped samples in order, and each register write
+// between the two samples whose FIFO reads it falls between. The bench
+// cannot see a FIFO read. The pins take a sample at one clk_rx edge and
+// the next edge writes it into the FIFO; the read follows three to five
+// core edges later (42 ns at most in traffic). So in traffic a data word
+// taken 45 to 95 ns after a clk_rx edge is written after the read of the
+// sample that this edge wrote, and before the read of the next one (at
+// least three core edges after the next clk_rx edge). Only such timed
+// writes go into the model, after the sample that the pins took at the edge
+// before. Time tracking stays off, so the FIFO read cycle of a sample
+// changes nothing else in the model.
+
+rake_model_pkg::rake_model rake;
+bit     rake_on = 0;
+longint rake_first_edge;
+longint rake_fed;
+int     timed_writes = 0;
+
+typedef struct {
+  longint    rx_edge;
+  int        address;
+  bit [30:0] value;
+} rake_write_t;
+rake_write_t rake_writes[$];
+
+// power-control decisions of the model, matched with pc_log in order
+int rake_pc_matched;
+int rake_pc_first;
+
+task automatic timed_write(input int address, input bit [30:0] value);
+  int mark;
+  wait_cmd_idle();
+  send_word(cmd_header(OP_REG_WRITE, 1, address));
+  wait_cmd_idle();
+  cycles(2);
+  @(posedge clk_rx);
+  cycles(4);
+  mark = 6000 + timed_writes;
+  timed_writes++;
+  send_word(data_word(value), -1, mark);
+  wait_cmd_idle();
+  cycles(1);
+  if (!mark_phase.exists(mark) || mark_phase[mark] < 45.0 || mark_phase[mark] > 95.0) begin
+    fail($sformatf("timed write of %02h taken %0.1f ns after a clk_rx edge, outside 45 to 95 ns", address,
+                   mark_phase.exists(mark) ? mark_phase[mark] : -1.0));
+    return;
+  end
+  rake_writes.push_back('{rx_edge: mark_rx_edges[mark] - 1, address: address, value: value});
+endtask
+
+// Decision k of the model against the k-th strobe at the port: the bit,
+// and 11 to 13 core edges from the clk_rx edge that wrote the deciding
+// sample into the FIFO (the FIFO crossing of 3 to 5 edges, and 8 from the
+// FIFO read).
+function automatic void rake_match_decisions();
+  rake_model_pkg::pc_entry_t d;
+  longint rx_edge;
+  int latency;
+  while (rake.pc_q.size() > 0 && rake_pc_first + rake_pc_matched < pc_log.size()) begin
+    d = rake.pc_q.pop_front();
+    rx_edge = rake_first_edge + d.sample;
+    latency = int'(pc_log[rake_pc_first + rake_pc_matched].core_edges - hist_core_edges[(rx_edge + 1) % 65536]);
+    if (pc_log[rake_pc_first + rake_pc_matched].decision != d.decision)
+      fail($sformatf("decision of group %0d is %b, the rake model gives %b", d.group,
+                     pc_log[rake_pc_first + rake_pc_matched].decision, d.decision));
+    if (latency < 11 || latency > 13)
+      fail($sformatf("decision of group %0d on pc_strobe %0d core edges after the clk_rx edge of its sample, not 11 to 13",
+                     d.group, latency));
+    rake_pc_matched++;
+  end
+endfunction
+
+// Feeds the model every sample up to the one written at edge last_edge.
+function automatic void rake_feed(input longint last_edge);
+  longint rx_edge;
+  while (rake_first_edge + rake_fed <= last_edge) begin
+    rx_edge = rake_first_edge + rake_fed;
+    rake.sample(int'(hist_i[rx_edge % HISTORY]), int'(hist_q[rx_edge % HISTORY]), 2 * rake_fed);
+    rake_fed++;
+    while (rake_writes.size() > 0 && rake_writes[0].rx_edge <= rx_edge) begin
+      if (rake_writes[0].address == REG_SYSTIME)
+        rake.preset_time(int'(rake_writes[0].value[19:0]));
+      else
+        rake.write(rake_writes[0].address, int'(rake_writes[0].value));
+      void'(rake_writes.pop_front());
+    end
+  end
+  rake_match_decisions();
+endfunction
+
+always @(posedge clk_rx)
+  if (rake_on && rx_edges % 256 == 0)
+    rake_feed(rx_edges - 300);
+
+// Starts the model at the first popped sample, whose time is 0; offset is
+// system time less the count of the rx edge that wrote the sample.
+function automatic void rake_start(input int offset);
+  rake = new();
+  rake_first_edge = -offset - 1;
+  rake_fed = 0;
+  rake_writes.delete();
+  rake_pc_first = pc_log.size();
+  rake_pc_matched = 0;
+  rake_on = 1;
+endfunction
+
+// Soft symbols of one frame in a bank, read back through DI_READ, against
+// the model's symbol writes; returns the words read.
+task automatic check_bank_against_rake(input bit bank, input int frame_symbol, output bit [15:0] words[192]);
+  got_packet g;
+  int id;
+  int position;
+  int value;
+  int checked;
+  int bad;
+  for (int k = 0; k < 192; k++)
+    di_known[256 * bank + k] = 0;
+  id = mem_read(OP_DI_READ, 256 * bank, 192);
+  wait_reply(id, g);
+  if (g == null)
+    return;
+  for (int k = 0; k < 192; k++)
+    words[k] = g.words[k][15:0];
+  checked = 0;
+  bad = 0;
+  foreach (rake.sym_q[k]) begin
+    if (rake.sym_q[k].bank != bank || rake.sym_q[k].symbol - rake.sym_q[k].index != frame_symbol)
+      continue;
+    position = position_of(rake.sym_q[k].index);
+    value = int'($signed(words[position / 2][8 * (position % 2) +: 8]));
+    checked++;
+    if (value != rake.sym_q[k].value) begin
+      bad++;
+      if (bad <= 5)
+        fail($sformatf("soft symbol %0d of the frame reads %0d, the rake model wrote %0d", rake.sym_q[k].index, value,
+                       rake.sym_q[k].value));
+    end
+  end
+  note($sformatf("%0d soft symbols of bank %0d against the rake model, %0d differ", checked, bank, bad));
+  if (checked != 384)
+    fail($sformatf("the rake model wrote %0d symbols of the frame, not 384", checked));
 endtask

@@ -78,8 +78,8 @@ function automatic void define_unit_registers();
   for (int f = 0; f < 4; f++) begin
     unit_register(finger_reg(f, F_CONTROL), 0, 31'h1FF, '1);
     unit_register(finger_reg(f, F_ASSIGN), 0, 31'hFFFFF, '1);
-    unit_register(finger_reg(f, F_LOOP), 31'hA298, 31'h1FFFF, '1);
-    unit_register(finger_reg(f, F_LOCK_THRESHOLD), 256, 31'h7FFF, '1);
+    unit_register(finger_reg(f, F_LOOP), 31'hB255, 31'h1FFFF, '1);
+    unit_register(finger_reg(f, F_LOCK_THRESHOLD), 64, 31'h7FF, '1);
     unit_register(finger_reg(f, F_FREQ), 0, 31'hFFFF, '1);
     unit_register(finger_reg(f, F_STATUS), 0, 0, '1);
     unit_register(finger_reg(f, F_OFFSET), 0, 0, '1);
@@ -105,6 +105,21 @@ function automatic void define_unit_registers();
   unit_register(DEC_PACKETS, 0, 0, '1);
   unit_register(DEC_FRAME_TAG, 0, 31'hFF, '1);
   unit_register(DEC_STREAM, 0, 0, '1);
+endfunction
+
+// The local times count every popped sample from reset, and system time
+// starts at 0 with the first sample, which moves each finger's local time
+// to 1: until an assignment or a preset, every OFFSET reads 786,431.
+function automatic void samples_flowing();
+  for (int f = 0; f < 4; f++)
+    unit_value[finger_reg(f, F_OFFSET)] = 31'(TIME_MODULUS - 1);
+endfunction
+
+// After a core reset the first sample comes at a time that the bench
+// knows only roughly, so the offsets are not compared.
+function automatic void samples_restart();
+  for (int f = 0; f < 4; f++)
+    unit_live(finger_reg(f, F_OFFSET));
 endfunction
 
 // Writes that start work in a unit or change what a read returns.

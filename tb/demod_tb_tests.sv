@@ -157,12 +157,46 @@ task automatic malformed_packets();
   malformed_case("drop with its event disabled", words, 312);
   reg_write(REG_EVENT_ENABLE, 31'hF);
 
-  // write clears the drop counters, W1C clears the status bit
-  reg_write(REG_DROP_COUNT, 31'h0);
+  // W1C clears the status bit and leaves the counters; a write clears
+  // the drop counters and leaves the status
   reg_write(REG_STATUS, 31'hF);
   void'(reg_read(REG_DROP_COUNT));
   void'(reg_read(REG_STATUS));
+  send_word(cmd_header_raw(1, 3'b011, OP_DI_WRITE, 1, 0, 0));
+  void'(reg_read(REG_ID));
+  reg_write(REG_DROP_COUNT, 31'h0);
+  void'(reg_read(REG_DROP_COUNT));
+  void'(reg_read(REG_STATUS));
+  reg_write(REG_STATUS, 31'hF);
+  void'(reg_read(REG_STATUS));
   wait_results(100000, "drop counters cleared");
+  check_events_settled("drop counters cleared", 50);
+
+  // event tags count on past 32
+  for (int k = 0; k < 36; k++) begin
+    send_word(cmd_header_raw(1, 3'b001, OP_REG_READ, 1, 0, 0));
+    void'(reg_read(REG_ID));
+    wait_results(100000, "one event each");
+    check_events_settled("one event each", 20);
+  end
+  if (!event_tag_known || last_event_tag < 33)
+    fail($sformatf("event tag %0d after 36 more drops", last_event_tag));
+
+  // A disabled drop event keeps accumulating: two runs of 600 words go out
+  // in one event once it is enabled, with the count saturated at 1023.
+  reg_write(REG_EVENT_ENABLE, 31'h3);
+  for (int r = 0; r < 2; r++) begin
+    send_word(cmd_header_raw(1, 3'b110, OP_DI_WRITE, 1, 0, 0));
+    for (int k = 0; k < 599; k++)
+      send_word(data_word(31'(k)));
+    good_probe(314 + r);
+  end
+  wait_results(200000, "two runs with the drop event disabled");
+  check_events_settled("two runs with the drop event disabled", 50);
+  reg_write(REG_EVENT_ENABLE, 31'hF);
+  void'(reg_read(REG_DROP_COUNT));
+  wait_results(100000, "drop event enabled again");
+  check_events_settled("drop event enabled again", 50);
 
   // a long run of dropped words saturates the event's count
   send_word(cmd_header_raw(1, 3'b111, OP_DI_WRITE, 1, 0, 0));
@@ -199,10 +233,65 @@ task automatic check_unit_registers();
     void'(reg_read(16, REG_WORDS - 16));
     wait_results(100000, "unit registers");
   end
+  // every writable bit set and reserved bits read as zero, again with
+  // nothing started
+  for (int a = 16; a < REG_WORDS; a++) begin
+    if (unit_write_mask[a] == 0 || a == COMB_LC_LOAD)
+      continue;
+    keep_clear = '0;
+    if (a == SEARCH_CONTROL || a == COMB_CONTROL || a == DEC_CTRL)
+      keep_clear = 31'h1;
+    if (a == DEC_CMD)
+      keep_clear = 31'hF;
+    if (a == COMB_SCALE)
+      keep_clear = 31'h0A;
+    if (a == COMB_TRACKING)
+      keep_clear = 31'h600000;
+    for (int f = 0; f < 4; f++)
+      if (a == finger_reg(f, F_CONTROL))
+        keep_clear = 31'h1;
+    reg_write(a, ~keep_clear);
+  end
+  void'(reg_read(16, REG_WORDS - 16));
+  wait_results(100000, "unit registers, all ones");
+
+  // read-only and unowned words of the units ignore writes
+  for (int a = 16; a < REG_WORDS; a++)
+    if (unit_write_mask[a] == 0)
+      reg_write(a, 31'h7FFFFFFF);
+  void'(reg_read(16, REG_WORDS - 16));
+  wait_results(100000, "unit read-only and unowned words");
+
   // back to the reset values for the rest of the run
   for (int a = 16; a < REG_WORDS; a++)
     if (unit_write_mask[a] != 0 && a != COMB_LC_LOAD && a != DEC_CMD)
       reg_write(a, unit_reset[a]);
+  wait_cmd_idle();
+endtask
+
+// An ASSIGN write alone moves a finger, disabled or not, to its target,
+// and a CONTROL write moves nothing.
+task automatic check_assign_alone();
+  finger_view_t view;
+  for (int f = 0; f < 4; f++)
+    reg_write(finger_reg(f, F_ASSIGN), 31'(100 + 10 * f));
+  wait_cmd_idle();
+  wait_ns(200 * period_rx);
+  read_fingers(view);
+  for (int f = 0; f < 4; f++)
+    if (view.offset[f] != 100 + 10 * f || view.slewing[f])
+      fail($sformatf("finger %0d at offset %0d, slewing %b, after ASSIGN %0d", f, view.offset[f], view.slewing[f],
+                     100 + 10 * f));
+  for (int f = 0; f < 4; f++)
+    reg_write(finger_reg(f, F_CONTROL), 31'h1F8);
+  wait_cmd_idle();
+  wait_ns(20 * period_rx);
+  read_fingers(view);
+  for (int f = 0; f < 4; f++)
+    if (view.offset[f] != 100 + 10 * f || view.slewing[f])
+      fail($sformatf("finger %0d at offset %0d, slewing %b, after a CONTROL write", f, view.offset[f], view.slewing[f]));
+  for (int f = 0; f < 4; f++)
+    reg_write(finger_reg(f, F_CONTROL), 31'h0);
   wait_cmd_idle();
 endtask
 
@@ -212,6 +301,7 @@ task automatic test_packets();
   start_clocks_and_reset(1);
   check_global_registers();
   check_unit_registers();
+  check_assign_alone();
   check_di_window();
   malformed_packets();
   if (events_seen == 0)
@@ -278,14 +368,15 @@ task automatic test_backpressure();
   #(stop_samples * period_rx);
   pll_stopped = 0;
   pend_overflow = 1;
-  globals.status_sticky[STATUS_OVERFLOW] = 1;
-  globals.status_sticky[STATUS_TIMING_LOST] = 1;
+  globals.timing_event(STATUS_OVERFLOW);
   cycles(400);
   read_reg_value(REG_OVERFLOW_COUNT, count);
   lost = int'(count[15:0]);
   note($sformatf("overflow: %0d samples written during a pause of %0d sample periods, %0d lost", rx_edges - edges_at_stop,
                  stop_samples, lost));
-  if (lost < fifo_samples_lost(stop_samples, 0) - 3 || lost > fifo_samples_lost(stop_samples, 0) + 1)
+  // Up to four more are lost after the core resumes, while the write side
+  // still sees the old read pointer; each shifts system time by one.
+  if (lost < fifo_samples_lost(stop_samples, 0) - 3 || lost > fifo_samples_lost(stop_samples, 0) + 1 + FIFO_RESUME_LOSS)
     fail($sformatf("OVERFLOW_COUNT %0d after %0d samples with no pop into a %0d-word FIFO", lost, stop_samples,
                    FIFO_DEPTH));
   void'(reg_read(REG_STATUS));
@@ -296,6 +387,11 @@ task automatic test_backpressure();
   maybe_overflow = 0;
   time_offset(offset_end);
   check_time_shift("overflow", offset_start, offset_end, -lost);
+  // timing lost is a W1C bit of its own: clearing overflow leaves it set
+  reg_write(REG_STATUS, 31'h1);
+  void'(reg_read(REG_STATUS));
+  reg_write(REG_STATUS, 31'h4);
+  void'(reg_read(REG_STATUS));
   reg_write(REG_OVERFLOW_COUNT, 31'd0);
   reg_write(REG_STATUS, 31'hF);
   read_reg_value(REG_OVERFLOW_COUNT, count);
@@ -350,6 +446,17 @@ task automatic test_time_wrap();
   if (!value[0])
     fail("combiner not writing frames after the frame boundary at the 80 ms wrap");
   reg_write(COMB_CONTROL, 31'h78);
+
+  // a preset of 786,432 or more is taken modulo 786,432
+  preset = TIME_MODULUS + 5000;
+  reg_write(REG_SYSTIME, 31'(preset), 2001);
+  wait_cmd_idle();
+  cycles(20);
+  time_offset(preset_offset);
+  if (preset_offset - time_signed(5000 - int'(mark_rx_edges[2001] % TIME_MODULUS)) > 3.0 ||
+      preset_offset - time_signed(5000 - int'(mark_rx_edges[2001] % TIME_MODULUS)) < -3.0)
+    fail($sformatf("SYSTIME preset to %0d: offset %0.2f, expected about %0d", preset, preset_offset,
+                   time_signed(5000 - int'(mark_rx_edges[2001] % TIME_MODULUS))));
 endtask
 
 // ---------------------------------------------------------------------
@@ -396,8 +503,7 @@ task automatic test_resets();
   fall_edges = rx_edges;
   rx_rst_n = 1'b0;
   pend_rx_reset = 1;
-  globals.status_sticky[STATUS_RX_RESET] = 1;
-  globals.status_sticky[STATUS_TIMING_LOST] = 1;
+  globals.timing_event(STATUS_RX_RESET);
   cycles(40);
   read_reg_value(REG_SYSTIME, t0);
   wait_ns(20 * period_rx);
@@ -428,6 +534,33 @@ task automatic test_resets();
   reg_write(REG_STATUS, 31'hF);
   void'(reg_read(REG_STATUS));
   wait_results(10000, "status cleared");
+
+  // A second receive reset that starts before the FIFO has restarted from
+  // the first gives no second event.
+  @(posedge clk_rx);
+  #(0.8 * period_rx);
+  rx_rst_n = 1'b0;
+  pend_rx_reset = 1;
+  globals.timing_event(STATUS_RX_RESET);
+  wait_ns(5 * period_rx);
+  rx_rst_n = 1'b1;
+  wait_ns(3 * period_rx);
+  rx_rst_n = 1'b0;
+  wait_ns(5 * period_rx);
+  rx_rst_n = 1'b1;
+  traffic_burst(2);
+  wait_results(100000, "after two receive resets");
+  check_events_settled("two receive resets");
+  wait_ns(30 * period_rx);
+  void'(reg_read(REG_STATUS));
+  wait_results(10000, "status after two receive resets");
+  read_reg_value(REG_SYSTIME, t0);
+  wait_ns(10 * period_rx);
+  read_reg_value(REG_SYSTIME, t1);
+  if (time_signed(int'(t1) - int'(t0)) < 8 || time_signed(int'(t1) - int'(t0)) > 12)
+    fail($sformatf("system time moved %0d in 10 sample periods after two receive resets", time_signed(int'(t1) - int'(t0))));
+  reg_write(REG_STATUS, 31'hF);
+  wait_cmd_idle();
 
   // rst_n alone, in the middle of command and result packets
   traffic_burst(8);
@@ -487,6 +620,45 @@ task automatic test_resets();
     fail($sformatf("SYSTIME %0d with %0d samples written since rst_n rose, popping not 4 to 8 samples after",
                    t0, rx_edges - release_edges));
   check_events_settled("after the core reset");
+
+  // Recovery from a PLL that stops while it drives the core: the chip
+  // requests clk_ref and holds rst_n low for more than 1 us; pll_ack falls
+  // and the block runs on clk_ref.
+  traffic_burst(2);
+  wait_results(100000, "before the PLL stops");
+  switching = 1;
+  partner_hold = 1;
+  d_cmd_valid = 1'b0;
+  d_res_ready = 1'b0;
+  cmd_valid = 1'b0;
+  res_ready = 1'b0;
+  partner_on_pll = 0;
+  switch_target = 0;
+  wait_ns(4 * period_ref);
+  pll_stopped = 1;
+  wait_ns(20 * period_pll);
+  rst_n = 1'b0;
+  partner_reset();
+  pll_sel = 1'b0;
+  switches_started++;
+  wait_ns(1200.0);
+  rst_n = 1'b1;
+  for (int k = 0; k < 20 && ack_sync !== 1'b0; k++)
+    wait_ns(period_ref);
+  if (ack_sync !== 1'b0)
+    fail("pll_ack still 1 after recovery from a stopped PLL");
+  switching = 0;
+  partner_hold = 0;
+  id = reg_read(REG_ID, 1, 3002);
+  wait_reply(id, g);
+  check_register_map("register map after recovery from a stopped PLL");
+  traffic_burst(2);
+  wait_results(100000, "on clk_ref after the PLL stopped");
+  pll_stopped = 0;
+  wait_ns(20 * period_pll);
+  switch_source(1);
+  traffic_burst(2);
+  wait_results(100000, "back on clk_pll");
 endtask
 
 // ---------------------------------------------------------------------
@@ -598,47 +770,223 @@ task automatic test_clock_switch();
 endtask
 
 // ---------------------------------------------------------------------
-// slotted idle: two fingers and the decoder on clk_ref
+// slotted idle: two fingers, the combiner and the decoder on clk_ref, one
+// whole frame from the rays to its frame packet, bit-exact against the
+// rake and decoder models
+
+localparam int IDLE_PRESET_LEAD = 300;
+
+// Scrambling bits of the symbols from a frame boundary whose long code was
+// loaded with state at its first chip, and the power-control positions
+// that follow from them.
+function automatic void scramble_from_load(input logic [41:0] state, input logic [41:0] mask);
+  for (int k = 0; k < 1536; k++) begin
+    tx_scramble[k] = rake_model_pkg::lc_chip(state, mask);
+    state = rake_model_pkg::lc_advance(state, 64);
+  end
+  tx_pc_first[0] = 0;
+  for (int grp = 1; grp < 64; grp++)
+    tx_pc_first[grp] = rake_model_pkg::pc_position(tx_scramble[24 * grp - 4], tx_scramble[24 * grp - 3],
+                                                   tx_scramble[24 * grp - 2], tx_scramble[24 * grp - 1]);
+endfunction
 
 task automatic test_idle();
   int offset;
   int first_pc;
   int decisions;
-  real mean;
+  int preset;
+  int frame_tag;
+  longint wrap_edge;
+  longint end_edge;
+  logic [41:0] lc_mask;
+  logic [41:0] lc_state;
+  bit frame_bits[$];
+  int level[384];
+  bit [15:0] words[192];
+  bit [30:0] value;
+  decoder_model_pkg::int_queue_t rates;
+  decoder_model_pkg::word_queue_t packet;
+  exp_packet e;
+  got_packet g;
+  int id;
   finger_view_t view;
 
-  watchdog_ns = 40.0e6;
+  watchdog_ns = 30.0e6;
   sample_mode = 1;
   start_clocks_and_reset(1);
+  exact_time_offset(offset);
+  rake_start(offset);
 
-  // into slotted mode: clk_ref first, then the PLL stops
+  // System time just before the 80 ms wrap, where frame 0 and its long
+  // code start. The fingers keep their local time, so they reach their
+  // rays only as many samples after the preset as it moved time, a little
+  // after the wrap; the first symbols of the frame are then erased.
+  preset = TIME_MODULUS - IDLE_PRESET_LEAD;
+  timed_write(REG_SYSTIME, 31'(preset));
+  sys_base = longint'(preset) - (rake_writes[rake_writes.size() - 1].rx_edge + 1);
+  wrap_edge = longint'(TIME_MODULUS) - sys_base;
+
+  // one full-rate frame, interleaved, scrambled and punctured, on two rays
+  lc_mask = 42'h2B5_1C3A_9E47;
+  lc_state = 42'h1F0_6D2B_3C85;
+  build_frame(FULL, 1, frame_bits, level);
+  channel_start = rx_edges;
+  ray_count = 0;
+  add_ray(1.0, 24.0, 200.0, 1.0 / 16384.0);
+  add_ray(0.6, 150.0, -350.0, 1.0 / 16384.0);
+  noise_sigma = 3.0;
+  for (int k = 0; k < 1536; k++)
+    tx_code[k] = (k < 384) ? (level[position_of(k)] < 0) : $urandom_range(1);
+  for (int grp = 0; grp < 64; grp++)
+    tx_pc_bit[grp] = $urandom_range(1);
+  scramble_from_load(lc_state, lc_mask);
+  tx_pc_enable = 1;
+  sample_mode = 2;
+
+  // fingers, long code and combiner, each write between two known samples
+  for (int f = 0; f < 2; f++) begin
+    timed_write(finger_reg(f, F_FREQ), 31'(int'(ray_freq[f] / FREQ_UNIT_HZ) & 'hFFFF));
+    timed_write(finger_reg(f, F_ASSIGN), 31'(int'(ray_delay_now(f) + 0.5)));
+    timed_write(finger_reg(f, F_CONTROL), 31'(1 | (1 << 1) | (1 << 2) | (traffic_walsh << 3)));
+  end
+  timed_write(COMB_LC_MASK_LO, 31'(lc_mask[30:0]));
+  timed_write(COMB_LC_MASK_HI, 31'(lc_mask[41:31]));
+  timed_write(COMB_LC_STATE_LO, 31'(lc_state[30:0]));
+  timed_write(COMB_LC_STATE_HI, 31'(lc_state[41:31]));
+  timed_write(COMB_LC_LOAD, 31'h1);
+  timed_write(COMB_SCALE, 31'h806);
+  timed_write(COMB_CONTROL, 31'h7B);
+  frame_tag = 77;
+  reg_write(DEC_FRAME_TAG, 31'(frame_tag));
+  reg_write(DEC_CTRL, 31'h1);
+
+  // into slotted mode before the wrap: clk_ref first, then the PLL stops
   switch_source(0);
   pll_stopped = 1;
-  cycles(60);
-  time_offset(mean);
-  offset = int'($floor(mean + 0.5)) + 1;
-  sys_base = offset;
-
-  four_rays(2, 1.0 / 8192.0, 3.0);
-  sample_mode = 2;
-  reg_write(COMB_CONTROL, 31'h7A);
-  assign_fingers(2, 1, 1);
+  if (rx_edges + 40 > wrap_edge)
+    fail("the setup ran past the 80 ms wrap");
   first_pc = pc_log.size();
+
+  // A four-rate decode by command in bank 1 while the combiner fills bank 0.
   decode_tag = 100;
   decodes_issued = 0;
-  while (rx_edges + offset < SAMPLES_PER_PCG + 2 * SAMPLES_PER_SYMBOL + 1200) begin
-    keep_decoding(4);
-    cycles(100);
+  for (int d = 0; d < 1; d++) begin
+    bit bits[$];
+    int noisy[384];
+    build_frame(FULL, 40, bits, noisy);
+    add_noise(noisy, 22.0);
+    load_bank(1, noisy);
+    decode_command(4'hF, 1, 0, decode_tag);
+    expect_model_frames(4'hF, 1, 0, decode_tag, $sformatf("decode %0d in idle", d));
+    decode_tag++;
+    decodes_issued++;
+    wait_frames(0, "idle decodes", 400000);
   end
+
+  // The fingers lock early in the frame.
+  wait_edge(wrap_edge + 8 * SAMPLES_PER_SYMBOL);
   read_fingers(view);
   if (!view.locked[0] || !view.locked[1])
     fail($sformatf("fingers not locked in idle: %b %b", view.locked[0], view.locked[1]));
   check_fingers_on_rays(view, 2, "idle");
-  decisions = check_pc_decisions(first_pc, offset, "idle", 1);
-  if (decisions != 1)
-    fail($sformatf("%0d power-control decisions in idle up to group 1, expected 1", decisions));
-  wait_frames(0, "idle decodes", 400000);
-  note($sformatf("%0d four-rate decodes in idle", decodes_issued));
+
+  // A decode by command runs when the frame strobe comes, so the strobe's
+  // request waits in the pending slot.
+  wait_edge(wrap_edge + 385 * SAMPLES_PER_SYMBOL);
+  decode_command(4'hF, 1, 0, decode_tag);
+  expect_model_frames(4'hF, 1, 0, decode_tag, "decode by command before the frame strobe");
+  decode_tag++;
+  decodes_issued++;
+
+  // The combiner reads symbol 383 out at system symbol 388 and starts the
+  // decode of bank 0.
+  frames_free = 1;
+  end_edge = wrap_edge + 388 * SAMPLES_PER_SYMBOL + 40;
+  wait_edge(end_edge);
+
+  // Symbol writes stop, so that frame 1 leaves bank 1 to the decode by
+  // command. CONTROL bit 0 acts only when a symbol is read out, so the
+  // model takes the write anywhere in the middle of the symbol.
+  wait_edge(wrap_edge + 388 * SAMPLES_PER_SYMBOL + 200);
+  reg_write(COMB_CONTROL, 31'h7A, 6900);
+  wait_cmd_idle();
+  cycles(2);
+  rake_writes.push_back('{rx_edge: mark_rx_edges[6900], address: COMB_CONTROL, value: 31'h7A});
+  rake_feed(end_edge);
+  if (rake.frame_q.size() != 1 || rake.frame_q[0].bank != 0 || rake.frame_q[0].rates != 15 || rake.frame_q[0].cont != 0)
+    fail($sformatf("the rake model ended %0d frames", rake.frame_q.size()));
+  check_bank_against_rake(0, 0, words);
+
+  // the four packets of the frame strobe's decode, against the decoder
+  // model run on the bank as read back
+  for (int k = 0; k < 192; k++)
+    dec_model.di_write(k, words[k]);
+  rates = dec_model.decode_rates(4'hF, 0);
+  while (frame_log.size() < 4 * decodes_issued + 4 && rx_edges < end_edge + 12000)
+    cycles(100);
+  if (frame_log.size() != 4 * decodes_issued + 4)
+    fail($sformatf("%0d frame packets in idle, expected %0d", frame_log.size(), 4 * decodes_issued + 4));
+  else begin
+    foreach (rates[r]) begin
+      packet = dec_model.decode_rate(rates[r], 0, 0, 8'(frame_tag));
+      e = new();
+      e.packet_type = TYPE_FRAME;
+      e.tag = int'(packet[0][13:1]);
+      e.length = int'(packet[0][23:14]);
+      e.what = $sformatf("frame strobe decode, rate %0d", rates[r]);
+      for (int k = 1; k < packet.size(); k++) begin
+        e.words.push_back(packet[k]);
+        e.masks.push_back('1);
+      end
+      compare_packet(e, frame_log[4 * decodes_issued + r]);
+    end
+
+    // the full-rate packet carries the bits sent, and its CRC passes
+    g = frame_log[4 * decodes_issued];
+    if (g.words.size() != 7 || g.words[0][3:0] != 4'b1100)
+      fail($sformatf("frame strobe decode: full-rate information word %08h", g.words.size() > 0 ? g.words[0] : 0));
+    else
+      for (int k = 0; k < 184; k++)
+        if (g.words[1 + k / 32][31 - k % 32] != frame_bits[k]) begin
+          fail($sformatf("frame strobe decode: bit %0d differs from the bit sent", k));
+          break;
+        end
+    note($sformatf("frame from the rays decoded: information word %08h", g.words.size() > 0 ? g.words[0] : 0));
+  end
+  frames_free = 0;
+
+  // finger and combiner registers in the middle of a symbol, where no
+  // finger ends a symbol, against the model
+  while ((rx_edges + sys_base) % SAMPLES_PER_SYMBOL != 250)
+    @(posedge clk_rx);
+  id = reg_read(FINGER_BASE, 'h6B - FINGER_BASE);
+  end_edge = rx_edges;
+  wait_reply(id, g);
+  rake_feed(end_edge + 10);
+  if (g != null)
+    for (int a = FINGER_BASE; a < 'h6B; a++)
+      if (g.words[a - FINGER_BASE][30:0] != 31'(rake.read(a)))
+        fail($sformatf("register %02h reads %08h, the rake model gives %08h", a, g.words[a - FINGER_BASE],
+                       rake.read(a)));
+
+  // every decision of the frame, against the model and the bits sent
+  rake_match_decisions();
+  if (rake_pc_matched != pc_log.size() - rake_pc_first || rake.pc_q.size() != 0)
+    fail($sformatf("%0d decisions at the port, the rake model made %0d", pc_log.size() - rake_pc_first,
+                   rake_pc_matched + rake.pc_q.size()));
+  decisions = check_pc_decisions(first_pc, int'(sys_base), "idle", 1);
+  note($sformatf("%0d power-control decisions in idle, %0d matched with the rake model", decisions,
+                 rake_pc_matched));
+  if (decisions < 15)
+    fail($sformatf("%0d power-control decisions after group 0 in idle, expected 15 or 16", decisions));
+  rake_on = 0;
+
+  // a finger disabled while samples run
+  reg_write(finger_reg(1, F_CONTROL), 31'h0);
+  wait_ns(2 * SAMPLES_PER_SYMBOL * period_rx);
+  read_fingers(view);
+  if (!view.locked[0])
+    fail("finger 0 lost lock when finger 1 was disabled");
   wait_results(400000, "end of idle");
 endtask
 
@@ -797,7 +1145,7 @@ endtask
 // ---------------------------------------------------------------------
 // search, bit-exact against the searcher model
 
-localparam int NUM_CORRELATORS = 24;
+localparam int NUM_CORRELATORS = 16;
 
 typedef struct {
   int        start_time;
@@ -954,6 +1302,20 @@ task automatic test_search();
   if (status[0] || status[28:16] != 3)
     fail($sformatf("SEARCH_STATUS %08h after three sweeps", status));
 
+  // A strong ray and dwells of 3 and 7 chips, which are not powers of two,
+  // drive the scaled sums out of range and the energies into saturation.
+  ray_gain[0] = 9.0;
+  setup = '{start_time: 0, control: 31'h5, window: 0, dwell1: 3, dwell2: 7, threshold: 3000, freq0: 0, freq1: 800};
+  reg_write(SEARCH_WINDOW, 31'(setup.window));
+  reg_write(SEARCH_DWELL1, 31'(setup.dwell1));
+  reg_write(SEARCH_DWELL2, 31'(setup.dwell2));
+  reg_write(SEARCH_THRESHOLD, 31'(setup.threshold));
+  reg_write(SEARCH_FREQ0, 31'(setup.freq0));
+  reg_write(SEARCH_FREQ1, 31'(setup.freq1));
+  reg_write(SEARCH_CONTROL, setup.control);
+  setups.push_back(setup);
+  wait_reports(4, "strong sweep");
+
   // energies of the last sweep
   id = mem_read(OP_SE_READ, 0, SE_WORDS);
   wait_reply(id, g);
@@ -967,7 +1329,7 @@ task automatic test_search();
                    report_log[k].words[0][19:0], report_log[k].words[0][29:20], report_log[k].words[1],
                    report_log[k].words[2]));
   end
-  if (reports.size() != 3 || energies.size() != SE_WORDS) begin
+  if (reports.size() != 4 || energies.size() != SE_WORDS) begin
     fail("search run incomplete");
     return;
   end
@@ -983,6 +1345,25 @@ task automatic test_search();
   end
   if (!matched)
     void'(replay_sweeps(shift, NUM_CORRELATORS, setups, reports, energies, 1));
+
+  // An abort sends no report and is not counted, and busy falls by the
+  // 2 NC + 21st cycle after the write.
+  reg_write(SEARCH_CONTROL, 31'h5);
+  wait_cmd_idle();
+  cycles(3000);
+  read_reg_value(SEARCH_STATUS, status);
+  if (!status[0])
+    fail($sformatf("SEARCH_STATUS %08h during a sweep", status));
+  reg_write(SEARCH_CONTROL, 31'h0, 7000);
+  wait_cmd_idle();
+  while (cycle < mark_cycle[7000] + 2 * NUM_CORRELATORS + 21)
+    @(tick);
+  read_reg_value(SEARCH_STATUS, status);
+  if (status[0] || status[28:16] != 4)
+    fail($sformatf("SEARCH_STATUS %08h after an aborted sweep", status));
+  cycles(10000);
+  if (report_log.size() != 4)
+    fail($sformatf("%0d search reports after an aborted sweep, expected 4", report_log.size()));
 endtask
 
 // ---------------------------------------------------------------------
@@ -1231,6 +1612,20 @@ task automatic test_tracking();
     fail("combiner not writing frames after the frame boundary at the 80 ms wrap");
   symbols_after_wrap = int'((rx_edges + sys_base - net_retards) % TIME_MODULUS) / SAMPLES_PER_SYMBOL;
   check_frame_symbols(0, 0, symbols_after_wrap - 5, 8'h5A, 8, "first frame after the wrap");
+
+  // A later target makes time tracking advance until the earliest finger
+  // is within the hysteresis of it.
+  reg_write(COMB_TRACKING, 31'h0805A);
+  wait_ns(30 * 512.0 * period_rx);
+  read_reg_value(COMB_TRACKING_COUNT, value);
+  read_fingers(view);
+  earliest = time_signed(view.offset[0]);
+  for (int f = 1; f < 4; f++)
+    if (time_signed(view.offset[f]) < earliest)
+      earliest = time_signed(view.offset[f]);
+  note($sformatf("time tracking to target 90: %0d advances, earliest finger at %0d", value[15:0], earliest));
+  if (value[15:0] < 8 || earliest < 90 - 8 - 3 || earliest > 90 + 8 + 3)
+    fail($sformatf("time tracking to target 90: %0d advances, earliest finger at %0d", value[15:0], earliest));
 endtask
 
 // ---------------------------------------------------------------------
