@@ -142,6 +142,11 @@ What the chip's side must do
 FIFO backlog during a switch
 ----------------------------
 
+The sample pins are registered on one ``clk_rx`` edge and written into the
+FIFO on the next, so a sample is one sample period old when it is written.
+The core sees it two to three core cycles after the write, through the
+synchronised write pointer, and pops it into the output register (edge e0).
+
 The FIFO holds 32 samples. From E0 until the first read after the guard
 nothing is popped, while a sample arrives every 101.73 ns. The worst case
 takes every synchroniser at its longest, including one cycle of
@@ -310,7 +315,7 @@ has no reset for that reason. The read side then flushes and pulses
 ``rx_lost`` once, which the register file turns into the receive-reset and
 timing-lost events. Popping resumes about 10 sample periods after the
 release, once the write side's reset synchroniser, its settling count and the
-handshake are through.
+handshake are through (9 sample periods in the top-level testbench).
 Receive resets that start before the FIFO has restarted from the previous one
 give one pulse.
 
