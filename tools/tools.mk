@@ -7,7 +7,7 @@ THREADS := 8
 export PLATFORM_DIR SRAM_DIR SIGNOFF_DIR THREADS
 
 # every program and kit folder that the targets use
-TOOL_COMMANDS := sha256sum sed tclsh gatesyn laypnr eqcheck poppy openroad signoff verilator
+TOOL_COMMANDS := sha256sum sed tclsh gatesyn laypnr eqcheck poppy openroad klayout signoff verilator
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do \
@@ -23,6 +23,9 @@ SYNTH = gatesyn $(SYNTH_SCRIPT)
 PNR = laypnr -exit
 PNR_SETTINGS := tools/layout.tcl
 export PNR_SETTINGS
+
+# GDS merge
+KLAYOUT = klayout -zz
 
 # pictures and the project's own layout checks
 OPENROAD = openroad -no_init -exit
