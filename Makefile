@@ -15,7 +15,8 @@ export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS)
 
-.PHONY: all synth floorplan place image early floorplan-check floorplan-check-bad flow-checks-bad equivalence bench ci clean FORCE
+.PHONY: all synth floorplan place cts route gds handoff image image-route early floorplan-check \
+  floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
 all: place
 
 # $(call hashed,NAME,FILES,WORDS): $(BUILD)/NAME.hash, renewed only when the
@@ -55,10 +56,60 @@ $(BUILD)/3_place.odb: $(BUILD)/place.hash
 	  || { tail -30 $(BUILD)/3_place.log; exit 1; }
 	grep -h '^place:' $(BUILD)/3_place.log
 
+# clock trees, routing and the final database, timed in every mode
+ALL_SDC := constraints/traffic.sdc constraints/idle.sdc constraints/shift.sdc constraints/functional.tcl \
+  constraints/environment.tcl
+$(eval $(call hashed,cts,$(BUILD)/3_place.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/clock.tcl,$(THREADS)))
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(BUILD)/cts.hash
+	$(PNR) flow/demod/clock.tcl > $(BUILD)/4_cts.log 2>&1 \
+	  || { tail -30 $(BUILD)/4_cts.log; exit 1; }
+	grep -h '^cts' $(BUILD)/4_cts.log
+
+$(eval $(call hashed,route,$(BUILD)/4_cts.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/route.tcl,$(THREADS)))
+$(eval $(call hashed,final,$(BUILD)/5_route.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/finish.tcl,$(THREADS)))
+route: $(BUILD)/6_final.odb
+$(BUILD)/5_route.odb: $(BUILD)/route.hash
+	$(PNR) flow/demod/route.tcl > $(BUILD)/5_route.log 2>&1 \
+	  || { tail -30 $(BUILD)/5_route.log; exit 1; }
+	grep -h '^route' $(BUILD)/5_route.log
+$(BUILD)/6_final.odb: $(BUILD)/final.hash
+	$(PNR) flow/demod/finish.tcl > $(BUILD)/6_final.log 2>&1 \
+	  || { tail -30 $(BUILD)/6_final.log; exit 1; }
+	grep -h '^final' $(BUILD)/6_final.log
+
+# GDS from the final DEF and the kit's cell and SRAM layouts
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/demod/gds.py
+	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(BUILD)/6_final.def -rd target_gds=$@ \
+	  > $(BUILD)/6_final_gds.log 2>&1 || { tail $(BUILD)/6_final_gds.log; exit 1; }
+	grep -h '^gds:' $(BUILD)/6_final_gds.log
+
+# Hand-off views: abstract, netlist and each mode's constraints, and a
+# timing model and parasitics for each corner, each corner in a session
+# of its own
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+handoff: $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(PNR) flow/demod/handoff.tcl > $(BUILD)/7_handoff_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/7_handoff_$$corner.log; exit 1; }; \
+	  grep -h '^handoff' $(BUILD)/7_handoff_$$corner.log; \
+	done
+	cp $(BUILD)/6_final.gds $(BUILD)/handoff/demod.gds
+	ls $(BUILD)/handoff
+
 # picture of the placed layout
 image: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	$(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+
+# picture of the routed layout
+image-route: $(BUILD)/6_final.png
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_LAYERS="Metal4 Metal5" PICTURE_RESOLUTION=5 \
+	  $(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 \
+	  || { tail $(BUILD)/picture_route.log; exit 1; }
 
 # checks
 early: $(BUILD)/3_place.odb
@@ -90,6 +141,29 @@ equivalence: $(BUILD)/3_place.odb
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Clock insertion and skew by stage in traffic and idle; the report must
+# fail on the placed layout, whose clocks have no tree yet.
+clock-report: $(BUILD)/6_final.odb
+	CLOCK_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/clock_report.tcl
+
+clock-report-bad: $(BUILD)/3_place.odb
+	! CLOCK_DEF=$(BUILD)/3_place.def CLOCK_MODE=traffic $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
+	grep '^FAIL traffic insertion' $(BUILD)/clock_report_bad.log
+	@echo "clock report failed on the layout without a tree, as it must"
+
+# Every stage from a clean build to GDS and the hand-off views, the whole
+# sign-off run, and the project's own checks on the final layout; each
+# check runs whatever the others give, and any failure fails the target.
+signoff:
+	rm -rf $(BUILD) build/signoff/full
+	$(MAKE) handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) clock-report clock-report-bad || status=1; \
+	FLOORPLAN_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/6_final.v CLOCK_NETLIST=$(BUILD)/6_final.v || status=1; \
+	exit $$status
 
 ci: tools-present bench place flow-checks-bad equivalence early floorplan-check floorplan-check-bad
 

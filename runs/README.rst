@@ -4,8 +4,8 @@ Runs
 Each run below went through the flow from the RTL of its time; the ones
 that decided something have a record of their own. Slacks are at the slow
 corner in traffic with the 5% derates and 0.25 ns setup uncertainty, on
-ideal clocks before the clock tree. No run has reached global routing or
-hold analysis yet.
+ideal clocks up to r04 and on the built tree and extracted wires from r05
+on, where hold is the worst of every mode at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,34 @@ hold analysis yet.
      - not run
      - not run
      - 1,289,813 cells, 72.8% used
+
+   * - :doc:`r04_outline`
+     - uncommitted
+     - placement
+     - 0.97
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1,190,506 cells, 50.7% used
+   * - :doc:`r05_clock_tree`
+     - uncommitted
+     - clock tree
+     - 0.49
+     - 0
+     - 0.050
+     - not run
+     - not run
+     - tree and hold buffers added
+   * - :doc:`r06_first_signoff`
+     - uncommitted
+     - GDS, sign-off
+     - 0.65
+     - 0
+     - 0.060
+     - 1 track, adjusted capacity
+     - 0 (router)
+     - 1,235,603 cells, 51.9% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.

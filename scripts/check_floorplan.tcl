@@ -308,14 +308,24 @@ verdict pins $pin_problems "samples and commands west, results and power control
 if {$max_routing_layer ne $top_signal_layer} {
   lappend layer_problems "the settings route signals up to $max_routing_layer"
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend layer_problems "[$net getName] has a wire on [[$shape getTechLayer] getName]"
-      break
+# Signal wiring is read from the DEF's NETS section, one net a statement.
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+    lappend above [$layer getName]
+  }
+}
+set channel [open $def]
+set text [read $channel]
+close $channel
+set start [string first "\nNETS " $text]
+if {$start >= 0} {
+  foreach statement [split [string range $text $start [string first "\nEND NETS" $text $start]] ";"] {
+    foreach layer $above {
+      if {[regexp "(ROUTED|NEW) $layer " $statement]} {
+        lappend layer_problems "[lindex $statement 1] has a wire on $layer"
+        break
+      }
     }
   }
 }

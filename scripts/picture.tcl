@@ -16,4 +16,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
-save_image -area $area -resolution 3 $png
+
+# a routed layout shows the layers that PICTURE_LAYERS names, and no fill
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 3}]
+save_image -area $area -resolution $resolution $png

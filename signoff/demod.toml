@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/demod/1_synth.v"
-def = "build/demod/3_place.def"
+def = "build/demod/6_final.def"
+gds = "build/demod/6_final.gds"
 
 [[mode]]
 name = "traffic"
@@ -112,3 +113,10 @@ reason = "mux-D scan flops, eight chains and their lockup latches are added to t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
+
+# The decoder unit read through Yosys decodes wrongly with no mutant on
+# (symbol-error counts and CRC flags of every frame differ from the RTL as
+# written), and its modules with array ports cannot be kept one by one.
+[[mutants.keep]]
+module = "decoder"
+reason = "as Yosys reads it, the decoder gives wrong symbol-error counts and CRC flags in every frame with no mutant on, while the RTL as written passes, so the unit is simulated as written until that reading is explained"

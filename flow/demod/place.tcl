@@ -1,6 +1,6 @@
 # demod placement: timing-driven global placement, scan chains by place,
 # port buffers, repair and legal placement, then slow-corner timing
-set start build/demod/2_floorplan.odb
+set start 2_floorplan.odb
 set stage 3_place
 source flow/demod/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -1,8 +1,10 @@
 # demod layout settings, by stage. Lengths in um.
 
-# floorplan: a 1.6:1 core for 52% utilisation of cells and macros
-set core_width 2120.0
-set core_height 1325.0
+# floorplan: a 1.6:1 core for 52% utilisation of cells and macros. The
+# placed cells (1.191 mm2), about 0.05 mm2 for the clock tree and hold
+# buffers, and the macros (0.758 mm2) give 3.845 mm2 of core.
+set core_width 2480.0
+set core_height 1550.0
 set core_margin 11.34
 set macro_halo 30.0
 set clock_gap 140.0
@@ -42,7 +44,7 @@ set rail_width 0.44
 set strap_metal5_width 2.0
 set strap_metal5_pitch 75.6
 set strap_top_width 2.2
-set strap_top_pitch 75.6
+set strap_top_pitch 37.8
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 
@@ -55,3 +57,26 @@ set lockup_cell sg13g2_dllrq_1
 
 # placement
 set place_density 0.70
+
+# clock trees: IHP's fanout limit of 8 on every clock net, at most 512
+# sinks behind a clock gate, and at most eight gates and region buffers
+# on the root at the die centre
+set clock_fanout 8
+set gate_sinks 512
+set gate_span 700.0
+set trunk_buffer sg13g2_buf_16
+set trunk_step 600.0
+set region_buffer sg13g2_buf_8
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_skew 0.3
+set tree_slew 0.2
+set balance_window 0.35
+set pad_buffer sg13g2_buf_2
+set hold_margin 0.05
+
+# routing: the router's share of each layer kept free at global route,
+# most on the crowded lower layers
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 15
+set route_slack_floor -0.3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

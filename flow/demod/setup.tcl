@@ -4,15 +4,28 @@ source flow/demod/settings.tcl
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
-set build build/demod
+set build [expr {[info exists ::env(LAYOUT_BUILD)] ? $::env(LAYOUT_BUILD) : "build/demod"}]
 
+# a bare name is a database of the build folder
+if {[file dirname $start] eq "."} {
+  set start $build/$start
+}
 load_design $start
 if {[info exists ::env(PNR_SETTINGS)]} {
   source $::env(PNR_SETTINGS)
 }
-read_constraints constraints/traffic.sdc $build/$stage.sdc.log
+
+# traffic alone, or each mode that the stage names at each of its corners
+if {[info exists stage_modes]} {
+  define_scenes $stage_modes $stage_corners
+  foreach mode $stage_modes {
+    read_constraints constraints/$mode.sdc $build/$stage.$mode.sdc.log $mode
+  }
+} else {
+  read_constraints constraints/traffic.sdc $build/$stage.sdc.log
+}
 
 # Scan flops, lockup latches and clock gates are placed by the scan steps
 # or stand in the netlist; repair never picks them, nor the tri-states.
-set_dont_use {sg13g2_sdf* sg13g2_dl* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold
+set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}

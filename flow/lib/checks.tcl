@@ -6,12 +6,18 @@ proc fail {message} {
 
 # Every name in the constraints must match an object, so the timer's
 # warnings while they are read stop the stage.
-proc read_constraints {sdc log} {
+proc read_constraints {sdc log {mode ""}} {
   log_begin $log
-  read_sdc $sdc
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   log_end
   set channel [open $log]
-  set warnings [regexp -all -inline -line {^\[WARNING STA-.*$} [read $channel]]
+  # Where a mode has several scenes, a query without one takes the first
+  # (STA-1556), which the port budgets' helper does on purpose.
+  set warnings [regexp -all -inline -line {^\[WARNING STA-(?!1556\]).*$} [read $channel]]
   close $channel
   if {[llength $warnings]} {
     fail "$sdc: [join $warnings {; }]"
