@@ -407,34 +407,48 @@ Insertion delay budget
 The clock pins enter at the south edge near the centre, the two muxes sit
 just inside, and a double-width trunk on Metal4 and Metal5 carries
 ``clk_core`` to the root at the die centre. The first estimate, from the
-slow-corner Liberty, is:
+slow-corner Liberty, and the figures measured by ``scripts/clock_report.tcl``
+on the routed and extracted layout of run r05 (the latest register in
+traffic) are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 50 20 30
 
    * - stage
-     - delay
+     - estimate
+     - measured
    * - glitch-free mux (AND and OR cells)
      - 0.40 ns
+     - 0.342 ns
    * - test mux
      - 0.29 ns
+     - 0.253 ns
    * - trunk to the die centre
      - 0.24 ns
+     - 0.333 ns
    * - root
      - 0.43 ns
+     - 0.166 ns
+   * - region buffer
+     - none
+     - 0.338 ns
    * - clock gate
      - 0.29 ns
-   * - three buffer levels below the gate
-     - 0.55 ns
-   * - total
-     - 2.20 ns
+     - 0.260 ns
+   * - buffer levels below the gate
+     - 0.55 ns (three)
+     - 0.981 ns (six)
    * - total with the 5% derate
      - 2.31 ns
+     - 2.673 ns
 
-The specification's limit is 2.7 ns from the clock port, both muxes included.
-These figures are an estimate. The project's own script measures each stage
-on the built tree, in traffic and in idle, and replaces them.
+The specification's limit is 2.7 ns from the clock port, both muxes included,
+so the built tree keeps only 27 ps. The estimate lacked the region buffers
+that the root drives, and the decoder's and fingers' registers are spread
+far enough that their trees need six levels where three were planned. The
+script measures every stage in traffic and in idle (2.667 ns) and fails above
+the limit.
 
 Verification
 ------------

@@ -76,8 +76,8 @@ and a frame 384 symbols (20 ms).
        synchronisers around kit cells
 
 ``NUM_CORRELATORS`` sets the searcher's size, which moves the total most. It
-may lie between 16 and 32 and is set from the first synthesis so that the
-block comes nearest 32,000 instances (see :ref:`sizing`).
+may lie between 16 and 32 and was set from the first synthesis so that the
+block comes nearest 32,000 instances, which gave 16 (see :ref:`sizing`).
 
 Memories
 --------
@@ -128,8 +128,23 @@ tree. The core is then
    (0.758 + 0.70) mm2 / 0.52 = 2.80 mm2, and
    width = sqrt(2.80 mm2 x 1.6) = 2,117 um, height = 2,117 / 1.6 = 1,323 um,
 
-so the first runs use a core of 2,120 x 1,325 um. The outline is recomputed
-from the first full pass and fixed at RTL freeze.
+so the first runs used a core of 2,120 x 1,325 um. The whole design came
+out at about twice the planned size (see below), and that core was 73% full.
+The outline was recomputed from the first full pass (run r04) with 1.191 mm2
+of placed cells and 0.050 mm2 allowed for tree and hold buffers:
+
+   (1.191 + 0.050 + 0.758) mm2 / 0.52 = 3.845 mm2, and
+   width = 2,480 um, height = 1,550 um at 1.6:1,
+
+which, snapped to rows and sites, gives a core of 2,479.68 x 1,549.80 um and
+a die of 2,502.84 x 1,572.48 um. The routed layout holds 1.236 mm2 of cells
+at 51.9%.
+
+The first synthesis gave 80,959 cells at 24 correlators and 68,767 at 16,
+the smallest count allowed, against the 32,000 that the requirements
+expected. The fingers take about 6,750 cells each, the searcher about 640 per
+correlator plus 5,700 shared, and the decoder about 15,000, each about twice
+its first estimate.
 
 Floorplan
 ---------
@@ -157,8 +172,8 @@ logic, never rotated, and they sit flush with the north and south core edges.
      - PM1 directly above PM0 across a 150 um channel
 
 Row widths with 30 um halos: the north row takes 416.6 + 702.8 + 702.8 + 60 =
-1,882 um of 2,120, and the south row 402.6 + 685.5 + 140 + 702.8 + 30 = 1,961
-um. The add-compare-select sits where SM2, SM0 and SM1 meet, near the centre
+1,882 um of the 2,480 um core, and the south row 402.6 + 685.5 + 140 + 702.8 +
+30 = 1,961 um. The add-compare-select sits where SM2, SM0 and SM1 meet, near the centre
 of the east half, within about 1.2 mm of every metric pin. The channel between
 PM0 and PM1 holds both path memories' capture registers, the decision buffer,
 the traceback and the ties for their unused inputs. Every other channel
