@@ -21,7 +21,7 @@ on, where hold is the worst of every mode at the fast corner.
      - DRC
      - area (um2)
    * - :doc:`r01_floorplan_grid`
-     - uncommitted
+     - 3bfa077
      - placement
      - 0.84
      - 0
@@ -30,7 +30,7 @@ on, where hold is the worst of every mode at the fast corner.
      - not run
      - 1,161,570 cells, 68.3% used
    * - :doc:`r02_first_full_design`
-     - uncommitted
+     - 3bfa077
      - placement
      - -0.07
      - -0.07
@@ -39,7 +39,7 @@ on, where hold is the worst of every mode at the fast corner.
      - not run
      - 1,384,667 cells, 76.2% used
    * - :doc:`r03_equivalence_and_acs`
-     - uncommitted
+     - 3bfa077
      - placement
      - 0.97
      - 0
@@ -49,7 +49,7 @@ on, where hold is the worst of every mode at the fast corner.
      - 1,289,813 cells, 72.8% used
 
    * - :doc:`r04_outline`
-     - uncommitted
+     - 10f120c
      - placement
      - 0.97
      - 0
@@ -58,7 +58,7 @@ on, where hold is the worst of every mode at the fast corner.
      - not run
      - 1,190,506 cells, 50.7% used
    * - :doc:`r05_clock_tree`
-     - uncommitted
+     - 10f120c
      - clock tree
      - 0.49
      - 0
@@ -67,7 +67,7 @@ on, where hold is the worst of every mode at the fast corner.
      - not run
      - tree and hold buffers added
    * - :doc:`r06_first_signoff`
-     - uncommitted
+     - 10f120c
      - GDS, sign-off
      - 0.65
      - 0
