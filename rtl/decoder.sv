@@ -216,7 +216,7 @@ module decoder (
   logic              pair_valid;
   logic signed [5:0] pair_first;
   logic signed [5:0] pair_second;
-  logic [6:0]        table_metric [16];
+  logic [111:0]      table_metric;
 
   vit_branch u_branch (
     .clk            (clk_core),
@@ -260,8 +260,8 @@ module decoder (
     .read_after_preset (read_after_preset)
   );
 
-  logic [11:0] new_metric [8];
-  logic [1:0]  decision [8];
+  logic [95:0] new_metric;
+  logic [15:0] decision;
 
   vit_acs u_acs (
     .clk          (clk_core),
@@ -274,7 +274,7 @@ module decoder (
     .decision     (decision)
   );
 
-  logic [1:0]  state_decision [8];
+  logic [15:0] state_decision;
 
   vit_regroup u_regroup (
     .clk            (clk_core),

@@ -45,7 +45,7 @@ module decoder_regs (
 
   // registers
   logic        frame_start_enable;
-  logic [15:0] command;
+  logic [13:0] command;  // DEC_CMD bits 15:8 and 5:0
   logic [15:0] overrun_count;
   logic [15:0] packet_count;
   logic [14:0] crc_fail_count;
@@ -235,7 +235,7 @@ module decoder_regs (
         frame_start_enable <= reg_wdata[0];
       end
       if (write_cmd) begin
-        command <= reg_wdata[15:0];
+        command <= {reg_wdata[15:8], reg_wdata[5:0]};
       end
       if (write_frame_tag) begin
         frame_tag <= reg_wdata[7:0];
@@ -267,7 +267,7 @@ module decoder_regs (
   always_comb begin
     case (reg_addr)
       ADDR_CTRL: read_value = {30'd0, frame_start_enable};
-      ADDR_CMD: read_value = {15'd0, command};
+      ADDR_CMD: read_value = {15'd0, command[13:6], 2'b00, command[5:0]};
       ADDR_STATUS: read_value = {24'd0, stream_rate, stream_open, go_rate, pending, active};
       ADDR_OVERRUN: read_value = {15'd0, overrun_count};
       ADDR_PACKETS: read_value = {crc_fail_count, packet_count};

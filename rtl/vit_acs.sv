@@ -4,16 +4,18 @@
 // the regroup stage moves each output to its real state. The path from the
 // metric capture registers to the new-metric registers is one cycle.
 module vit_acs (
-  input  logic        clk,
-  input  logic        rst_n,
+  input  logic         clk,
+  input  logic         rst_n,
 
-  input  logic        valid,
-  input  logic [4:0]  cycle,
-  input  logic [95:0] metrics_in,
-  input  logic [6:0]  table_metric [16],
+  input  logic         valid,
+  input  logic [4:0]   cycle,
+  input  logic [95:0]  metrics_in,
+  // metric h at bits 7 h + 6:7 h
+  input  logic [111:0] table_metric,
 
-  output logic [11:0] new_metric [8],
-  output logic [1:0]  decision [8]
+  // output i = 4 b + u at bits 12 i + 11:12 i and 2 i + 1:2 i
+  output logic [95:0]  new_metric,
+  output logic [15:0]  decision
 );
 
   localparam logic [11:0] SPREAD_BOUND = 12'd1520;
@@ -49,7 +51,7 @@ module vit_acs (
       for (int u = 0; u < 4; u++) begin
         for (int j = 0; j < 4; j++) begin
           candidate[b][u][j] = metrics_in[48 * b + 12 * j +: 12]
-                               + 12'(table_metric[hypothesis(2'(u), 2'(j))]);
+                               + {5'd0, table_metric[7 * int'(hypothesis(2'(u), 2'(j))) +: 7]};
         end
 
         // Modulo compare; a tie goes to the lower predecessor j XOR dx.
@@ -88,16 +90,14 @@ module vit_acs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        new_metric[i] <= '0;
-        decision[i] <= '0;
-      end
+      new_metric <= 96'd0;
+      decision <= 16'd0;
     end else begin
       if (valid) begin
         for (int b = 0; b < 2; b++) begin
           for (int u = 0; u < 4; u++) begin
-            new_metric[4 * b + u] <= chosen[b][u];
-            decision[4 * b + u] <= chosen_input[b][u] ^ {input_offset[b][1], input_offset[b][0]};
+            new_metric[12 * (4 * b + u) +: 12] <= chosen[b][u];
+            decision[2 * (4 * b + u) +: 2] <= chosen_input[b][u] ^ {input_offset[b][1], input_offset[b][0]};
           end
         end
       end

@@ -6,10 +6,10 @@ module vit_best (
   input  logic        clk,
   input  logic        rst_n,
 
-  // ACS outputs in butterfly order, stage 3
+  // ACS outputs in butterfly order, stage 3, output i at bits 12 i + 11:12 i
   input  logic        load_valid,
   input  logic [4:0]  load_cycle,
-  input  logic [11:0] new_metric [8],
+  input  logic [95:0] new_metric,
 
   output logic [7:0]  best_state
 );
@@ -53,11 +53,11 @@ module vit_best (
       a_valid <= load_valid;
       a_first <= load_cycle == 5'd0;
       for (int i = 0; i < 4; i++) begin
-        if (better(new_metric[i + 4], state_number[i + 4], new_metric[i], state_number[i])) begin
-          a_metric[i] <= new_metric[i + 4];
+        if (better(new_metric[12 * (i + 4) +: 12], state_number[i + 4], new_metric[12 * i +: 12], state_number[i])) begin
+          a_metric[i] <= new_metric[12 * (i + 4) +: 12];
           a_state[i] <= state_number[i + 4];
         end else begin
-          a_metric[i] <= new_metric[i];
+          a_metric[i] <= new_metric[12 * i +: 12];
           a_state[i] <= state_number[i];
         end
       end

@@ -26,8 +26,8 @@ module vit_branch (
   output logic signed [5:0] pair_first,
   output logic signed [5:0] pair_second,
 
-  // double-step metrics, index 8 c0 + 4 c1 + 2 c0' + c1'
-  output logic [6:0]        table_metric [16]
+  // double-step metric h = 8 c0 + 4 c1 + 2 c0' + c1' at bits 7 h + 6:7 h
+  output logic [111:0]      table_metric
 );
 
   // read sequencer
@@ -192,12 +192,10 @@ module vit_branch (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int h = 0; h < 16; h++) begin
-        table_metric[h] <= '0;
-      end
+      table_metric <= 112'd0;
     end else if (table_load) begin
       for (int h = 0; h < 16; h++) begin
-        table_metric[h] <= 7'(first_step_metric[h >> 2]) + 7'(second_step_metric[h & 3]);
+        table_metric[7 * h +: 7] <= {1'b0, first_step_metric[h >> 2]} + {1'b0, second_step_metric[h & 3]};
       end
     end
   end

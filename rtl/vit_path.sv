@@ -7,10 +7,10 @@ module vit_path (
   input  logic        rst_n,
   input  logic        scan_mode,
 
-  // decisions in state order, stage 3
+  // decisions in state order, stage 3, bits 2 i + 1:2 i for index i = 4 b + U
   input  logic        load_valid,
   input  logic [4:0]  load_cycle,
-  input  logic [1:0]  state_decision [8],
+  input  logic [15:0] state_decision,
 
   // word write, stage 7
   input  logic        write_valid,
@@ -29,13 +29,18 @@ module vit_path (
   // decision buffer, 16 bits per quad cycle, bit pair 8 b + 2 U
   logic [63:0] decision_buffer;
 
+  // Fixed slices only: a loop of variable part-selects in one process was
+  // read differently by different front ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      decision_buffer <= '0;
+      decision_buffer <= 64'd0;
     end else if (load_valid) begin
-      for (int i = 0; i < 8; i++) begin
-        decision_buffer[16 * int'(load_cycle[1:0]) + 8 * (i >> 2) + 2 * (i & 3) +: 2] <= state_decision[i];
-      end
+      case (load_cycle[1:0])
+        2'd0: decision_buffer[15:0] <= state_decision;
+        2'd1: decision_buffer[31:16] <= state_decision;
+        2'd2: decision_buffer[47:32] <= state_decision;
+        default: decision_buffer[63:48] <= state_decision;
+      endcase
     end
   end
 

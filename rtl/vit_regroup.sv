@@ -7,14 +7,14 @@ module vit_regroup (
   input  logic        clk,
   input  logic        rst_n,
 
-  // ACS outputs, stage 3
+  // ACS outputs, stage 3, output i = 4 b + u at bits 12 i + 11:12 i and 2 i + 1:2 i
   input  logic        load_valid,
   input  logic [4:0]  load_cycle,
-  input  logic [11:0] new_metric [8],
-  input  logic [1:0]  decision [8],
+  input  logic [95:0] new_metric,
+  input  logic [15:0] decision,
 
-  // decisions in state order, index 4 b + U
-  output logic [1:0]  state_decision [8],
+  // decisions in state order, index i = 4 b + U at bits 2 i + 1:2 i
+  output logic [15:0] state_decision,
 
   // metric write, stage 7
   input  logic        write_valid,
@@ -25,17 +25,27 @@ module vit_regroup (
   output logic [95:0] sm_write_data
 );
 
+  // Every index below is a loop constant; the variable parts are compares.
+
   // du of group a = {c4, b, c3, c2, c1, c0}
   logic [11:0] state_metric [8];
   logic [1:0]  output_offset [2];
+  logic [1:0]  source_output [2][4];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       output_offset[b][1] = b[0] ^ load_cycle[3] ^ load_cycle[2] ^ load_cycle[1];
       output_offset[b][0] = load_cycle[3] ^ load_cycle[2] ^ load_cycle[0];
       for (int u = 0; u < 4; u++) begin
-        state_metric[4 * b + u] = new_metric[4 * b + (u ^ int'(output_offset[b]))];
-        state_decision[4 * b + u] = decision[4 * b + (u ^ int'(output_offset[b]))];
+        source_output[b][u] = 2'(u) ^ output_offset[b];
+        state_metric[4 * b + u] = 12'd0;
+        state_decision[2 * (4 * b + u) +: 2] = 2'd0;
+        for (int s = 0; s < 4; s++) begin
+          if (source_output[b][u] == 2'(s)) begin
+            state_metric[4 * b + u] = new_metric[12 * (4 * b + s) +: 12];
+            state_decision[2 * (4 * b + u) +: 2] = decision[2 * (4 * b + s) +: 2];
+          end
+        end
       end
     end
   end
@@ -53,17 +63,20 @@ module vit_regroup (
     if (!rst_n) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
-          buffer_cell[r][c][0] <= '0;
-          buffer_cell[r][c][1] <= '0;
+          buffer_cell[r][c][0] <= 12'd0;
+          buffer_cell[r][c][1] <= 12'd0;
         end
       end
     end else if (load_valid) begin
-      for (int line = 0; line < 4; line++) begin
-        for (int half = 0; half < 2; half++) begin
-          if (load_rows) begin
-            buffer_cell[load_position][line][half] <= state_metric[4 * (line & 1) + 2 * (line >> 1) + half];
-          end else begin
-            buffer_cell[line][load_position][half] <= state_metric[4 * (line & 1) + 2 * (line >> 1) + half];
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          for (int half = 0; half < 2; half++) begin
+            if (load_rows && load_position == 2'(r)) begin
+              buffer_cell[r][c][half] <= state_metric[4 * (c & 1) + 2 * (c >> 1) + half];
+            end
+            if (!load_rows && load_position == 2'(c)) begin
+              buffer_cell[r][c][half] <= state_metric[4 * (r & 1) + 2 * (r >> 1) + half];
+            end
           end
         end
       end
@@ -75,6 +88,7 @@ module vit_regroup (
   logic        write_rows;
   logic [11:0] line_entry [4][2];
   logic [1:0]  slot_offset [2];
+  logic [1:0]  slot_source [2][4];
 
   assign write_line = write_cycle[1:0];
   assign write_rows = ~write_cycle[2];
@@ -83,7 +97,12 @@ module vit_regroup (
   always_comb begin
     for (int y = 0; y < 4; y++) begin
       for (int half = 0; half < 2; half++) begin
-        line_entry[y][half] = write_rows ? buffer_cell[y][write_line][half] : buffer_cell[write_line][y][half];
+        line_entry[y][half] = 12'd0;
+        for (int x = 0; x < 4; x++) begin
+          if (write_line == 2'(x)) begin
+            line_entry[y][half] = write_rows ? buffer_cell[y][x][half] : buffer_cell[x][y][half];
+          end
+        end
       end
     end
     for (int half = 0; half < 2; half++) begin
@@ -92,7 +111,13 @@ module vit_regroup (
     end
     for (int half = 0; half < 2; half++) begin
       for (int z = 0; z < 4; z++) begin
-        sm_write_data[48 * half + 12 * z +: 12] = line_entry[z ^ int'(slot_offset[half])][half];
+        slot_source[half][z] = 2'(z) ^ slot_offset[half];
+        sm_write_data[48 * half + 12 * z +: 12] = 12'd0;
+        for (int y = 0; y < 4; y++) begin
+          if (slot_source[half][z] == 2'(y)) begin
+            sm_write_data[48 * half + 12 * z +: 12] = line_entry[y][half];
+          end
+        end
       end
     end
   end

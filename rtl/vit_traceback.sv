@@ -40,13 +40,22 @@ module vit_traceback (
   logic [5:0] remaining;
   logic       history_pending;
 
-  // decision of the current state: word bits i+1:i, i = 16 {s1, s0} + 8 s4 + 2 {s7, s6}
-  logic [5:0] decision_index;
+  // decision of the current state: word bits 2 p + 1:2 p, p = 8 {s1, s0} + 4 s4 + {s7, s6}
+  logic [4:0] decision_pair;
   logic [1:0] decision;
   logic [7:0] predecessor;
 
-  assign decision_index = {state[1:0], state[4], state[7:6], 1'b0};
-  assign decision = read_data[decision_index +: 2];
+  assign decision_pair = {state[1:0], state[4], state[7:6]};
+
+  always_comb begin
+    decision = 2'd0;
+    for (int p = 0; p < 32; p++) begin
+      if (decision_pair == 5'(p)) begin
+        decision = read_data[2 * p +: 2];
+      end
+    end
+  end
+
   assign predecessor = {state[5:0], decision};
 
   always_ff @(posedge clk or negedge rst_n) begin
