@@ -75,6 +75,15 @@ on, where hold is the worst of every mode at the fast corner.
      - 1 track, adjusted capacity
      - 0 (router)
      - 1,235,603 cells, 51.9% used
+   * - :doc:`r07_decoder_fix`
+     - see record
+     - routing
+     - 0.447
+     - 0
+     - 0.064
+     - 1 track, adjusted capacity
+     - 0 (router)
+     - 1,231,999 cells, 51.8% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.

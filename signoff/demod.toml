@@ -113,10 +113,3 @@ reason = "mux-D scan flops, eight chains and their lockup latches are added to t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
-
-# The decoder unit read through Yosys decodes wrongly with no mutant on
-# (symbol-error counts and CRC flags of every frame differ from the RTL as
-# written), and its modules with array ports cannot be kept one by one.
-[[mutants.keep]]
-module = "decoder"
-reason = "as Yosys reads it, the decoder gives wrong symbol-error counts and CRC flags in every frame with no mutant on, while the RTL as written passes, so the unit is simulated as written until that reading is explained"
