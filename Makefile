@@ -140,7 +140,7 @@ equivalence: $(BUILD)/3_place.odb
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/3_place_equivalence.v,$(BUILD)/synth/stages)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 # Clock insertion and skew by stage in traffic and idle; the report must
 # fail on the placed layout, whose clocks have no tree yet.
