@@ -47,3 +47,17 @@ The figures for r07 are the flow's own, on extracted wires, at the end of
 ``electrical`` checks were started on this layout; a whole sign-off run
 has not been made on it yet, so DRC, LVS, IR drop and the gate-level runs
 stand as r06 found them.
+
+On the routed netlist of r07 the project's own checks pass: the scan shift
+through all eight chains (1,167 or 1,168 flops each, 2,608 bits a chain, no
+mismatch) and the clock-switch test with 52 switches each way (51,068 mux
+output phases, the shortest 4.239 ns, every register read answered). The
+sign-off command's slack (69 of 69) and electrical (28 of 28) checks pass;
+its worst setup slack over every mode and corner is +0.330 ns and its worst
+hold slack +0.064 ns.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 652 s
+   PASS  slack        69 of 69 items passed, 657 s
+   figures: period_ns=8.4771 setup_slack_ns=0.32976 hold_slack_ns=0.064241
