@@ -77,3 +77,11 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_cycles_per_bit"
 max = 16.0
+
+# Outline, fixed at RTL freeze: a 1.6:1 rectangle at 52% utilisation
+# (die 2,502.84 x 1,572.48 um); the band only absorbs grid snapping
+
+[[goal]]
+figure = "die_area_um2"
+min = 3931000.0
+max = 3940000.0
