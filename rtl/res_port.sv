@@ -141,13 +141,31 @@ module res_port
       queue_count <= 2'd0;
     end else begin
       if (push) begin
-        queue_data[queue_wr] <= push_data;
+        // decoded write: the index never leaves 0 to QUEUE_DEPTH - 1
+        for (int i = 0; i < QUEUE_DEPTH; i++) begin
+          if (queue_wr == 2'(i)) begin
+            queue_data[i] <= push_data;
+          end
+        end
         queue_wr <= (queue_wr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (load) begin
         queue_rd <= (queue_rd == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_rd + 2'd1;
       end
       queue_count <= queue_count + {1'b0, push} - {1'b0, load};
+    end
+  end
+
+  // Decoded read of the queue's head: no index leaves the array, so an
+  // unknown never enters res_data, whatever queue_rd holds.
+  logic [31:0] queue_head;
+
+  always_comb begin
+    queue_head = queue_data[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (queue_rd == 2'(i)) begin
+        queue_head = queue_data[i];
+      end
     end
   end
 
@@ -161,7 +179,7 @@ module res_port
       out_full <= load | (out_full & ~res_take);
       res_valid <= ~port_hold & (load | (out_full & ~res_take));
       if (load) begin
-        res_data <= queue_data[queue_rd];
+        res_data <= queue_head;
       end
     end
   end

@@ -114,11 +114,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
 
-# The decoder's registers are proved equal to the RTL by the flow's
-# equivalence check (registers free, not paired one to one), but the
-# sign-off RTL check pairs them by name and finds no partner for the
-# regroup buffer cells and the control registers that synthesis renames.
-[[retimed]]
-registers = ["u_decoder.u_acs.*", "u_decoder.u_path.*", "u_decoder.u_regroup.*", "u_decoder.u_control.*"]
-reason = "synthesis renames and joins the decoder's regroup buffer cells and control registers, so the RTL check finds no partner for them; the flow's equivalence check proves the placed netlist equal to the RTL with registers free"
-
