@@ -62,7 +62,7 @@ define equivalence
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: 'demod'" "verilog_design2_top: 'demod'" \
 	  "liberty_files: ['$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib'$(foreach m,$(SRAM_MACROS),, '$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib')]" \
-	  "mode: replace" "golden_x: dont_care" "unset_registers: chosen_after_reset" "coarse_cells: true" "control_rule: off" \
+	  "mode: replace" "unset_registers: chosen_after_reset" "coarse_cells: true" "control_rule: off" \
 	  "clock: [clk_pll, clk_ref, clk_rx, clk_scan, clk_core_cut]" "constants: {scan_en: 0}" \
 	  "reset: {rst_n: 0, rx_rst_n: 0}" "reset_cycles: 4" "hints: ['in/stages']" \
 	  "report_json: report.json" "log_file: eqcheck.log" "budget_wall_s: 900" "threads: $(THREADS)" > $(1)/job.yaml
