@@ -122,6 +122,13 @@ module res_port
 
   // queue
   logic [31:0] queue_data [QUEUE_DEPTH];
+
+  // The pointers count 0 to 2, and the unused code 3 selects the last entry
+  // as the bit pattern does. Every code then reaches an entry, and the
+  // logic needs no unreachable state to be as small as synthesis makes it.
+  function automatic logic [1:0] queue_entry(input logic [1:0] pointer);
+    return pointer[1] ? 2'd2 : {1'b0, pointer[0]};
+  endfunction
   logic [1:0]  queue_wr;
   logic [1:0]  queue_rd;
   logic        load;
@@ -141,12 +148,7 @@ module res_port
       queue_count <= 2'd0;
     end else begin
       if (push) begin
-        // decoded write: the index never leaves 0 to QUEUE_DEPTH - 1
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          if (queue_wr == 2'(i)) begin
-            queue_data[i] <= push_data;
-          end
-        end
+        queue_data[queue_entry(queue_wr)] <= push_data;
         queue_wr <= (queue_wr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (load) begin
@@ -156,18 +158,6 @@ module res_port
     end
   end
 
-  // Decoded read of the queue's head: no index leaves the array, so an
-  // unknown never enters res_data, whatever queue_rd holds.
-  logic [31:0] queue_head;
-
-  always_comb begin
-    queue_head = queue_data[0];
-    for (int i = 1; i < QUEUE_DEPTH; i++) begin
-      if (queue_rd == 2'(i)) begin
-        queue_head = queue_data[i];
-      end
-    end
-  end
 
   // output registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -179,7 +169,7 @@ module res_port
       out_full <= load | (out_full & ~res_take);
       res_valid <= ~port_hold & (load | (out_full & ~res_take));
       if (load) begin
-        res_data <= queue_head;
+        res_data <= queue_data[queue_entry(queue_rd)];
       end
     end
   end

@@ -20,8 +20,9 @@ module vit_bits (
   output logic [31:0] word_value
 );
 
-  // byte 4 row + lane
-  logic [7:0] lane_byte [4][8];
+  // Byte 4 row + lane sits at bits 8 i + 7:8 i of one flat vector,
+  // i = 8 lane + row, so that every front end names its flops alike.
+  logic [255:0] lane_byte;
 
   logic [1:0] pair_lane;
   logic [2:0] pair_row;
@@ -33,19 +34,25 @@ module vit_bits (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        for (int row = 0; row < 8; row++) begin
-          lane_byte[lane][row] <= '0;
-        end
-      end
+      lane_byte <= '0;
     end else begin
       if (pair_write) begin
-        lane_byte[pair_lane][pair_row][pair_bit] <= pair_bits[0];
-        lane_byte[pair_lane][pair_row][pair_bit - 3'd1] <= pair_bits[1];
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int row = 0; row < 8; row++) begin
+            for (int b = 0; b < 8; b++) begin
+              if (pair_lane == 2'(lane) && pair_row == 3'(row) && pair_bit == 3'(b)) begin
+                lane_byte[8 * (8 * lane + row) + b] <= pair_bits[0];
+              end
+              if (pair_lane == 2'(lane) && pair_row == 3'(row) && pair_bit - 3'd1 == 3'(b)) begin
+                lane_byte[8 * (8 * lane + row) + b] <= pair_bits[1];
+              end
+            end
+          end
+        end
       end
       if (history_write) begin
         for (int i = 0; i < 8; i++) begin
-          lane_byte[3][7][i] <= history_state[7 - i];
+          lane_byte[8 * (8 * 3 + 7) + i] <= history_state[7 - i];
         end
       end
     end
@@ -53,10 +60,17 @@ module vit_bits (
 
   // Lane l holds word byte (l - word_byte) mod 4, from the next row when it wrapped.
   logic [7:0] lane_out [4];
+  logic [2:0] lane_row [4];
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_out[lane] = lane_byte[lane][word_byte[4:2] + 3'(lane < int'(word_byte[1:0]))];
+      lane_row[lane] = word_byte[4:2] + 3'(lane < int'(word_byte[1:0]));
+      lane_out[lane] = '0;
+      for (int row = 0; row < 8; row++) begin
+        if (lane_row[lane] == 3'(row)) begin
+          lane_out[lane] = lane_byte[8 * (8 * lane + row) +: 8];
+        end
+      end
     end
     for (int m = 0; m < 4; m++) begin
       word_value[31 - 8 * m -: 8] = lane_out[word_byte[1:0] + 2'(m)];

@@ -130,7 +130,7 @@ module vit_control (
   end
 
   // stage pipeline: read, capture, ACS, regroup load, best stages, write
-  logic       stage_valid [1:LAST_STAGE];
+  logic [LAST_STAGE:1] stage_valid;
   logic [4:0] stage_cycle [1:LAST_STAGE];
 
   always_ff @(posedge clk or negedge rst_n) begin

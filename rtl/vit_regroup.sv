@@ -50,8 +50,10 @@ module vit_regroup (
     end
   end
 
-  // buffer cells [row][column][U0]
-  logic [11:0] buffer_cell [4][4][2];
+  // Buffer cell (row r, column c, U0) sits at bits 12 i + 11:12 i of one
+  // flat vector, i = 8 r + 2 c + U0, so that every front end names its
+  // flops alike.
+  logic [383:0] buffer_cell;
   logic [1:0]  load_position;
   logic        load_rows;
 
@@ -61,21 +63,16 @@ module vit_regroup (
   // Line l = 2 U1 + b carries the metrics of output U = {U1, U0} of butterfly b.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 4; c++) begin
-          buffer_cell[r][c][0] <= 12'd0;
-          buffer_cell[r][c][1] <= 12'd0;
-        end
-      end
+      buffer_cell <= '0;
     end else if (load_valid) begin
       for (int r = 0; r < 4; r++) begin
         for (int c = 0; c < 4; c++) begin
           for (int half = 0; half < 2; half++) begin
             if (load_rows && load_position == 2'(r)) begin
-              buffer_cell[r][c][half] <= state_metric[4 * (c & 1) + 2 * (c >> 1) + half];
+              buffer_cell[12 * (8 * r + 2 * c + half) +: 12] <= state_metric[4 * (c & 1) + 2 * (c >> 1) + half];
             end
             if (!load_rows && load_position == 2'(c)) begin
-              buffer_cell[r][c][half] <= state_metric[4 * (r & 1) + 2 * (r >> 1) + half];
+              buffer_cell[12 * (8 * r + 2 * c + half) +: 12] <= state_metric[4 * (r & 1) + 2 * (r >> 1) + half];
             end
           end
         end
@@ -100,7 +97,8 @@ module vit_regroup (
         line_entry[y][half] = 12'd0;
         for (int x = 0; x < 4; x++) begin
           if (write_line == 2'(x)) begin
-            line_entry[y][half] = write_rows ? buffer_cell[y][x][half] : buffer_cell[x][y][half];
+            line_entry[y][half] = write_rows ? buffer_cell[12 * (8 * y + 2 * x + half) +: 12]
+                                         : buffer_cell[12 * (8 * x + 2 * y + half) +: 12];
           end
         end
       end
