@@ -5,6 +5,7 @@
 include tools/tools.mk
 
 BUILD := build/demod
+export LAYOUT_BUILD = $(BUILD)
 SIGNOFF_CONFIG := signoff/demod.toml
 SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist

@@ -1,5 +1,5 @@
 # demod floorplan: outline, rows, tracks, macros by the data flow, keep-outs
-set start build/demod/1_synth.v
+set start 1_synth.v
 set stage 2_floorplan
 source flow/demod/setup.tcl
 
