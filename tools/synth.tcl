@@ -44,7 +44,9 @@ set kept [get_cells {u_clk_mux.u_*_inv u_clk_mux.u_*_gate u_clk_core_test_mux.u_
 puts "kept as instantiated: [llength $kept] cells"
 set_dont_touch $kept
 
-synthesize -stages $out/stages
+# The RTL check compares next states from every state, reached or not, so
+# no rewrite may rest on states that the design never reaches.
+synthesize -provable -stages $out/stages
 write_netlist $out/demod.v
 
 report_results
