@@ -11,19 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
-# Each Metal5 strap lies over a rail of its own net (VDD on odd row
-# boundaries, VSS on even ones), so the stacks from the other net's rails
-# to TopMetal1 pass beside it. The rail under a strap joins it by one
-# two-cut stack; vias along the whole overlap would wall off Metal2 to
-# Metal4 across the core.
-set strap_offset [expr {5 * $row_height}]
+# The Metal5 straps run along the middle of a row, clear of every rail, so
+# that each rail reaches TopMetal1 by its own stack at every crossing. A
+# strap laid over a rail had taken that rail's stacks and fed its whole
+# length from one via in the middle.
+set strap_offset [expr {5.5 * $row_height}]
 set strap_spacing [expr {9 * $row_height - $strap_metal5_width}]
 add_pdn_stripe -grid core_grid -layer Metal5 -width $strap_metal5_width \
   -pitch $strap_metal5_pitch -offset $strap_offset -spacing $strap_spacing -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_top_width \
   -pitch $strap_top_pitch -offset [expr {$strap_top_pitch / 4}]
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 2
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
