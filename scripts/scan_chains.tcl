@@ -3,7 +3,8 @@
 #   tclsh scripts/scan_chains.tcl NETLIST LENGTHS ORDER
 # LENGTHS gets the lengths as the scan testbench's plusargs, and ORDER the
 # flops of each chain from scan_in on. Both are written even when a chain is
-# faulty, so that the shift test can still show the fault.
+# faulty, so that the shift test can still show the fault. Every flop must
+# be on a chain, but for the glitch-free mux's own.
 lassign $argv netlist lengths_file order_file
 if {$order_file eq ""} {
   puts "FAIL scan chains: usage: tclsh scripts/scan_chains.tcl NETLIST LENGTHS ORDER"
@@ -19,9 +20,16 @@ close $channel
 set output_pins {Q Q_N X Y GCLK L_HI L_LO}
 set chain_cells {sg13g2_sdf* sg13g2_dllrq* sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*}
 
+# The glitch-free mux's flops are clocked by clk_pll and clk_ref, the two
+# sources that it selects between, and not by clk_scan, so they must not be
+# shifted and stay off the chains. They must be the only plain flops, each
+# of u_clk_mux and clocked from one of those two ports.
+set mux_flops {u_clk_mux.*}
+set mux_sources {clk_pll clk_ref}
+
 # instances and the driver of each net
 set scan_flops {}
-set plain_flops 0
+set plain_flops {}
 set chains 0
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
@@ -36,7 +44,7 @@ foreach statement [split $text ";"] {
   if {[string match sg13g2_sdf* $cell]} {
     lappend scan_flops $inst
   } elseif {[string match sg13g2_df* $cell]} {
-    incr plain_flops
+    lappend plain_flops $inst
   }
   set keep 0
   foreach pattern $chain_cells {
@@ -48,12 +56,34 @@ foreach statement [split $text ";"] {
     if {$pin in $output_pins} {
       set driver($net) [list $inst $pin]
     }
-    if {$keep} {
+    if {$keep || $pin eq "CLK"} {
       set pin_net($inst,$pin) $net
     }
   }
 }
 unset text
+
+# port or cell output at the root of a flop's clock, through buffers and
+# inverters
+proc clock_source {inst} {
+  global pin_net driver cell_of
+  if {![info exists pin_net($inst,CLK)]} {
+    return "nothing"
+  }
+  set net $pin_net($inst,CLK)
+  while {[info exists driver($net)]} {
+    lassign $driver($net) from pin
+    set cell $cell_of($from)
+    if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell] && ![string match sg13g2_dlygate* $cell]} {
+      return "pin $pin of $cell $from"
+    }
+    if {![info exists pin_net($from,A)]} {
+      return "an open input of $from"
+    }
+    set net $pin_net($from,A)
+  }
+  return $net
+}
 
 set problems {}
 if {!$chains} {
@@ -143,10 +173,35 @@ if {$left_out} {
   }
   lappend problems "$left_out of [llength $scan_flops] scan flops are on no chain$example"
 }
+
+# mux flops off the chains, and on the two sources
+foreach source $mux_sources {
+  set on_source($source) 0
+}
+foreach inst $scan_flops {
+  if {[string match $mux_flops [string trimleft $inst \\]] && [info exists chain_of($inst)]} {
+    lappend problems "mux flop $inst is shifted on chain $chain_of($inst)"
+  }
+}
+foreach inst $plain_flops {
+  if {![string match $mux_flops [string trimleft $inst \\]]} {
+    lappend problems "plain flop $inst ($cell_of($inst)) is on no chain"
+    continue
+  }
+  set source [clock_source $inst]
+  if {$source ni $mux_sources} {
+    lappend problems "plain flop $inst is left off the chains as a mux flop, but is clocked from $source"
+    continue
+  }
+  incr on_source($source)
+}
+puts "plain flops: [llength $plain_flops], mux flops on [join [lmap source $mux_sources {
+  format "%s %d" $source $on_source($source)}] {, on }]"
+
 if {$chains} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  puts "scan chains: $chains chains of $shortest to $longest flops, [llength $scan_flops] scan flops, $plain_flops plain flops"
+  puts "scan chains: $chains chains of $shortest to $longest flops, [llength $scan_flops] scan flops, [llength $plain_flops] plain flops"
   if {$longest - $shortest > 1} {
     lappend problems "chains are unbalanced, $shortest to $longest flops"
   }

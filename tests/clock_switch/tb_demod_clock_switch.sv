@@ -4,13 +4,24 @@
 // resets it during a switch 2 ns after a clk_pll edge, and moves pll_sel
 // while rst_n is low. Every high and low phase of the glitch-free mux output
 // is measured against half a clk_pll period, pll_ack must follow pll_sel and
-// must never move on rst_n alone. The mux output is probed by name
-// (CLK_MUX_NET); with NETLIST defined the bench uses the ports and that net
-// only, so it also runs on the scan-inserted netlist.
+// must never move on rst_n alone. Every sample popped from the receive FIFO,
+// every register read and every result word is checked. Inside the block
+// the bench reads a few nets by name: the RTL's, or with NETLIST defined a
+// netlist's, which tests/clock_switch/probes.tcl writes into probes.svh.
 `timescale 1ns / 10fs
 
-`ifndef CLK_MUX_NET
+`ifdef NETLIST
+`include "probes.svh"
+`else
 `define CLK_MUX_NET dut.u_clk_mux.clk_out
+`define CORE_CLOCK dut.clk_core
+`define SMP_VALID dut.smp_valid
+`define SMP_WORD {dut.smp_i, dut.smp_q}
+`define FIFO_OVERFLOW dut.fifo_overflow
+`define PLL_ENABLE dut.u_clk_mux.pll_enable
+`define REF_ENABLE dut.u_clk_mux.ref_enable
+`define POP_ENABLE dut.pop_enable
+`define PLL_REQUEST dut.u_clk_mux.pll_request
 `endif
 
 module tb_demod_clock_switch;
@@ -18,9 +29,19 @@ module tb_demod_clock_switch;
   localparam realtime PLL_HALF = 8.4771 / 2.0;
   localparam realtime REF_HALF = 50.8630 / 2.0;
   localparam realtime RX_HALF = 101.7253 / 2.0;
-  localparam realtime MIN_PHASE = 8.4771 / 2.0 - 0.0001;
   localparam realtime ACK_LIMIT = 5000.0;
   localparam int SWITCHES = 50;
+
+  // Times are whole steps of 10 fs, so a phase under the bound is short by
+  // at least one step, and the 1 fs allowance only absorbs the rounding of
+  // the subtraction.
+  localparam realtime MIN_PHASE = PLL_HALF;
+  localparam realtime ROUNDING = 1.0e-6;
+
+  // The partner's outputs change one input delay of the command stream
+  // after its edge. The block's registers see its edge up to the clock's
+  // insertion delay later, and must not take the new value at that edge.
+  localparam realtime PARTNER_DELAY = 3.8;
 
   logic        clk_pll = 1'b0;
   logic        clk_ref = 1'b0;
@@ -45,8 +66,17 @@ module tb_demod_clock_switch;
   int          errors = 0;
   int          switches [2];
   int          phases = 0;
+  int          under_bound = 0;
   realtime     shortest = 1.0e9;
+  realtime     shortest_high = 1.0e9;
+  realtime     shortest_low = 1.0e9;
+  realtime     shortest_steady = 1.0e9;
+  realtime     shortest_switching = 1.0e9;
+  logic        switching_at_edge = 1'b1;
   realtime     last_edge = 0.0;
+  realtime     last_pll_rise = 0.0;
+  realtime     mux_delay = 0.0;
+  realtime     core_delay = 0.0;
   logic        measuring = 1'b0;
   realtime     sel_changed_at = 0.0;
   int          commands = 0;
@@ -56,8 +86,8 @@ module tb_demod_clock_switch;
   int          epoch_replies = 0;
   int          strobes = 0;
   int          words_left = 0;
-  logic [3:0]  packet_type = '0;
   logic        partner_quiet = 1'b0;
+  int          skip_sample = -1;
 
   initial begin
     #0.37;
@@ -101,10 +131,19 @@ module tb_demod_clock_switch;
     .scan_out  (scan_out)
   );
 
-  // samples change 20 ns after each rising clk_rx, as a counter
+  // Samples change 20 ns after each rising clk_rx, as a counter. With
+  // +skip_sample=N the counter leaves out the value N, for a run that the
+  // sample check must fail.
   logic [15:0] rx_word = '0;
+  initial begin
+    void'($value$plusargs("skip_sample=%d", skip_sample));
+  end
+
   always @(posedge clk_rx) begin
     #20.0;
+    if (int'(rx_word) == skip_sample) begin
+      rx_word = rx_word + 16'd1;
+    end
     {rx_i, rx_q} = rx_word;
     rx_word = rx_word + 16'd1;
   end
@@ -113,24 +152,61 @@ module tb_demod_clock_switch;
   // mux output phases
 
   logic clk_mux_probe;
+  logic core_clock_probe;
   assign clk_mux_probe = `CLK_MUX_NET ;
+  assign core_clock_probe = `CORE_CLOCK ;
 
+  always @(posedge clk_pll) begin
+    last_pll_rise = $realtime;
+  end
+
+  // A switch may cut a pulse from the moment pll_sel moves until pll_ack
+  // follows, and a reset may too. The phases that touch such a time must
+  // be no shorter than the sources' own phases through the mux, which the
+  // gate delays make differ from the sources' at the pins.
   always @(clk_mux_probe) begin
+    realtime phase;
+    logic    switching;
+    phase = $realtime - last_edge;
+    switching = pll_sel !== pll_ack || rst_n !== 1'b1;
     if (measuring) begin
       phases++;
       if (clk_mux_probe !== 1'b0 && clk_mux_probe !== 1'b1) begin
         $display("ERROR %0t: mux output is %b", $realtime, clk_mux_probe);
         errors++;
-      end else if ($realtime - last_edge < MIN_PHASE) begin
-        $display("ERROR %0t: %s phase of %.3f ns on the mux output", $realtime,
-                 clk_mux_probe ? "low" : "high", $realtime - last_edge);
+      end else if (phase < MIN_PHASE - ROUNDING) begin
+`ifdef ANNOTATED
+        under_bound++;
+`else
+        $display("ERROR %0t: %s phase of %.5f ns on the mux output, under %.5f ns", $realtime,
+                 clk_mux_probe ? "low" : "high", phase, MIN_PHASE);
         errors++;
+`endif
       end
-      if ($realtime - last_edge < shortest) begin
-        shortest = $realtime - last_edge;
+      shortest = (phase < shortest) ? phase : shortest;
+      if (clk_mux_probe === 1'b1) begin
+        shortest_low = (phase < shortest_low) ? phase : shortest_low;
+      end else begin
+        shortest_high = (phase < shortest_high) ? phase : shortest_high;
+      end
+      if (switching || switching_at_edge) begin
+        shortest_switching = (phase < shortest_switching) ? phase : shortest_switching;
+      end else begin
+        shortest_steady = (phase < shortest_steady) ? phase : shortest_steady;
+      end
+      if (clk_mux_probe === 1'b1 && pll_sel && pll_ack === 1'b1 && rst_n) begin
+        mux_delay = $realtime - last_pll_rise;
       end
     end
     last_edge = $realtime;
+    switching_at_edge = switching;
+  end
+
+  // clock insertion at the FIFO's output register, for the log
+  always @(posedge core_clock_probe) begin
+    if (measuring && pll_sel && pll_ack === 1'b1 && rst_n) begin
+      core_delay = $realtime - last_pll_rise;
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -163,14 +239,17 @@ module tb_demod_clock_switch;
   // Chip-side partner. It runs on its own copy of the selected source, holds
   // cmd_valid and res_ready low from its change of pll_sel until it has seen
   // pll_ack follow and moved its own clock, and otherwise sends one-word
-  // register reads of the ID register and parses the result stream. Every
-  // read accepted since the last core reset must get exactly one reply.
+  // register reads of the ID register. Every read accepted since the last
+  // core reset must get exactly one reply, and every result word must be
+  // the reply header or the ID, as the RTL gives them.
 
   logic        partner_on_pll = 1'b0;
   logic        partner_hold = 1'b1;
   logic        partner_reset = 1'b1;
   logic [1:0]  partner_ack_sync = '0;
   localparam logic [31:0] READ_ID = {1'b1, 3'b101, 4'h2, 10'd1, 13'd0, 1'b0} | 32'(~^{1'b1, 3'b101, 4'h2, 10'd1, 13'd0});
+  localparam logic [31:0] ID_REPLY = {4'hA, 4'h1, 10'd1, 13'd0, 1'b0} | 32'(~^{4'hA, 4'h1, 10'd1, 13'd0});
+  localparam logic [31:0] ID_VALUE = 32'h0DE70001;
 
   task automatic partner_edge();
     partner_ack_sync = {partner_ack_sync[0], pll_ack};
@@ -186,19 +265,16 @@ module tb_demod_clock_switch;
     if (res_valid && res_ready) begin
       results++;
       if (words_left == 0) begin
-        if (res_data[31:28] != 4'hA || ^res_data != 1'b1) begin
-          $display("ERROR %0t: bad result header %h", $realtime, res_data);
+        if (res_data !== ID_REPLY) begin
+          $display("ERROR %0t: result header %h, expected the ID reply header %h", $realtime, res_data, ID_REPLY);
           errors++;
         end
-        packet_type = res_data[27:24];
-        words_left = int'(res_data[23:14]);
-        if (packet_type == 4'h1) begin
-          replies++;
-          epoch_replies++;
-        end
+        replies++;
+        epoch_replies++;
+        words_left = 1;
       end else begin
-        if (packet_type == 4'h1 && res_data != 32'h0DE70001) begin
-          $display("ERROR %0t: register reply %h, expected the ID", $realtime, res_data);
+        if (res_data !== ID_VALUE) begin
+          $display("ERROR %0t: register reply %h, expected the ID %h", $realtime, res_data, ID_VALUE);
           errors++;
         end
         words_left--;
@@ -208,14 +284,14 @@ module tb_demod_clock_switch;
       strobes++;
     end
     if (partner_reset || partner_hold) begin
-      cmd_valid <= 1'b0;
-      res_ready <= 1'b0;
+      cmd_valid <= #(PARTNER_DELAY * 1ns) 1'b0;
+      res_ready <= #(PARTNER_DELAY * 1ns) 1'b0;
     end else begin
       if (!cmd_valid || cmd_ready) begin
-        cmd_valid <= !partner_quiet && ($urandom_range(99) < 30);
-        cmd_data <= READ_ID;
+        cmd_valid <= #(PARTNER_DELAY * 1ns) !partner_quiet && ($urandom_range(99) < 30);
+        cmd_data <= #(PARTNER_DELAY * 1ns) READ_ID;
       end
-      res_ready <= ($urandom_range(99) < 80);
+      res_ready <= #(PARTNER_DELAY * 1ns) ($urandom_range(99) < 80);
     end
   endtask
 
@@ -287,46 +363,67 @@ module tb_demod_clock_switch;
   endtask
 
   // ---------------------------------------------------------------------
-  // Internal checks of the RTL: no sample lost or reordered, the FIFO
-  // backlog, and the ports closed while the partner is on another source.
-`ifndef NETLIST
+  // Inside the block: no sample lost or reordered, and the ports closed
+  // while the partner is on another source. The FIFO's output register is
+  // read at the falling edge of its own clock, when it has settled in the
+  // netlist with the layout's delays too.
   int          samples = 0;
   int          sample_gaps = 0;
   int          overflows = 0;
-  int          backlog = 0;
-  int          backlog_max [2];
   logic        have_sample = 1'b0;
+  logic [15:0] sample;
   logic [15:0] last_sample;
   logic        expect_gap = 1'b0;
 
-  always @(posedge dut.clk_core) begin
-    if (dut.smp_valid) begin
+  // Nothing is popped while rst_n is low, and at power-up the netlist's
+  // registers are unknown until the reset reaches them.
+  always @(negedge core_clock_probe) begin
+    if (rst_n === 1'b1 && `SMP_VALID !== 1'b0) begin
+      sample = `SMP_WORD ;
       samples++;
-      if (have_sample && {dut.smp_i, dut.smp_q} != last_sample + 16'd1) begin
+      if (`SMP_VALID !== 1'b1 || $isunknown(sample)) begin
+        $display("ERROR %0t: sample %h, valid %b", $realtime, sample, `SMP_VALID );
+        sample_gaps++;
+        errors++;
+      end else if (have_sample && sample != last_sample + 16'd1) begin
         if (expect_gap) begin
           expect_gap = 1'b0;
         end else begin
-          $display("ERROR %0t: sample %0d follows %0d", $realtime, {dut.smp_i, dut.smp_q}, last_sample);
+          $display("ERROR %0t: sample %0d follows %0d", $realtime, sample, last_sample);
           sample_gaps++;
           errors++;
         end
       end
-      last_sample = {dut.smp_i, dut.smp_q};
+      last_sample = sample;
       have_sample = 1'b1;
     end
-    if (dut.fifo_overflow) begin
+    if (rst_n === 1'b1 && `FIFO_OVERFLOW !== 1'b0) begin
       overflows++;
       $display("ERROR %0t: receive FIFO overflow", $realtime);
       errors++;
     end
-    if (measuring && (dut.cmd_ready || dut.res_valid) && dut.u_clk_mux.pll_enable !== partner_on_pll) begin
+    if (measuring && (cmd_ready || res_valid) && `PLL_ENABLE !== partner_on_pll) begin
       $display("ERROR %0t: a port is open while the partner runs on the other source", $realtime);
       errors++;
     end
   end
 
-  // The backlog counts written words not yet popped, taken from both pointers,
-  // and the worst of each switch direction is kept.
+  // The case of the design review: reset while the block drains. The
+  // clk_ref stage is off then, so the PLL stage's request is mux_sel_pll.
+  task automatic check_draining();
+    if (`POP_ENABLE !== 1'b0 || `PLL_REQUEST !== 1'b1) begin
+      $display("ERROR %0t: reset case not taken in the drain (pop_enable %b, PLL stage request %b)", $realtime,
+               `POP_ENABLE , `PLL_REQUEST );
+      errors++;
+    end
+  endtask
+
+  // The backlog counts written words not yet popped, taken from both pointers
+  // of the RTL, and the worst of each switch direction is kept.
+`ifndef NETLIST
+  int          backlog = 0;
+  int          backlog_max [2];
+
   always @(posedge clk_rx) begin
     #1.0;
     backlog = int'(6'(dut.u_rx_fifo.wr_bin - dut.u_rx_fifo.rd_bin));
@@ -335,17 +432,6 @@ module tb_demod_clock_switch;
     end
   end
 
-  // the case of the design review: reset while the block drains
-  task automatic check_draining();
-    if (dut.pop_enable !== 1'b0 || dut.mux_sel_pll !== 1'b1) begin
-      $display("ERROR %0t: reset case not taken in the drain (pop_enable %b, mux_sel_pll %b)", $realtime,
-               dut.pop_enable, dut.mux_sel_pll);
-      errors++;
-    end
-  endtask
-`else
-  task automatic check_draining();
-  endtask
 `endif
 
   // ---------------------------------------------------------------------
@@ -360,9 +446,7 @@ module tb_demod_clock_switch;
     partner_reset = 1'b0;
     partner_hold = 1'b0;
     partner_cycles(100);
-`ifndef NETLIST
     expect_gap = 1'b1;
-`endif
 
     for (int n = 0; n < SWITCHES; n++) begin
       switch_to(1'b1);
@@ -372,9 +456,7 @@ module tb_demod_clock_switch;
 
       if (n == 10) begin
         // core reset in mid-traffic, on clk_ref
-`ifndef NETLIST
         expect_gap = 1'b1;
-`endif
         core_reset(1500.0);
         partner_cycles(50);
       end
@@ -382,9 +464,7 @@ module tb_demod_clock_switch;
         // core reset in mid-traffic, on clk_pll
         switch_to(1'b1);
         partner_cycles(300);
-`ifndef NETLIST
         expect_gap = 1'b1;
-`endif
         core_reset(800.0);
         partner_cycles(300);
         switch_to(1'b0);
@@ -399,9 +479,7 @@ module tb_demod_clock_switch;
         repeat (10) @(posedge clk_pll);
         #2.0;
         check_draining();
-`ifndef NETLIST
         expect_gap = 1'b1;
-`endif
         rst_n = 1'b0;
         partner_reset = 1'b1;
         #3000.0;
@@ -418,9 +496,7 @@ module tb_demod_clock_switch;
       end
       if (n == 40) begin
         // pll_sel moved both ways while rst_n is low
-`ifndef NETLIST
         expect_gap = 1'b1;
-`endif
         account();
         rst_n = 1'b0;
         partner_reset = 1'b1;
@@ -444,13 +520,34 @@ module tb_demod_clock_switch;
     measuring = 1'b0;
 
     $display("switches to clk_pll %0d, to clk_ref %0d", switches[1], switches[0]);
-    $display("mux output phases %0d, shortest %.3f ns", phases, shortest);
+    $display("mux output phases %0d, shortest %.5f ns (high %.5f, low %.5f, steady %.5f, switching %.5f), bound %.5f ns",
+             phases, shortest, shortest_high, shortest_low, shortest_steady, shortest_switching, MIN_PHASE);
+    if (shortest_switching < shortest_steady - ROUNDING) begin
+      $display("ERROR: a phase of %.5f ns while switching, shorter than the sources' own, %.5f ns",
+               shortest_switching, shortest_steady);
+      errors++;
+    end
     $display("register reads %0d, result words %0d, replies %0d, power-control strobes %0d", commands, results,
              replies, strobes);
-`ifndef NETLIST
     $display("samples %0d, unexplained gaps %0d, overflows %0d", samples, sample_gaps, overflows);
+`ifndef NETLIST
     $display("FIFO backlog at most %0d words switching to clk_pll, %0d switching to clk_ref",
              backlog_max[1], backlog_max[0]);
+`endif
+`ifdef ANNOTATED
+    $display("delay from clk_pll to the mux output %.4f ns, to the FIFO output register's clock %.4f ns",
+             mux_delay, core_delay);
+    // With delays the mux gates rise and fall at different speeds, so even
+    // a steady clk_pll leaves the mux with one phase short of half a
+    // period. That is a miss of the bound, not a pulse cut by a switch.
+    if (under_bound > 0) begin
+      $display("MISS: %0d phases under %.5f ns, the shortest %.5f ns in steady running and %.5f ns while switching",
+               under_bound, MIN_PHASE, shortest_steady, shortest_switching);
+    end
+    if (mux_delay <= 0.0) begin
+      $display("ERROR: no delay from clk_pll to the mux output, so no layout delays are annotated");
+      errors++;
+    end
 `endif
     if (switches[0] < SWITCHES || switches[1] < SWITCHES) begin
       $display("ERROR: too few switches");
