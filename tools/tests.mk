@@ -1,14 +1,40 @@
-# The project's own simulations: scan shift through every chain and the
-# clock-switch test on the RTL and on the placed netlist.
+# The project's own simulations and checks: scan chains and the shift
+# through every chain, and the clock-switch test on the RTL, on a layout
+# netlist and on the routed netlist with the layout's delays.
 
 TEST_THREADS := 3
+LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
-SCAN_BAD := build/scan/bad
+SDF_DATABASE ?= build/demod/6_final.odb
+SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
+SCAN_BAD = build/scan/$(SCAN_NAME)_shift_bad
 SCAN_SIMULATOR := poppy sim -nospecify --top tb_scan_shift --seed 1 --threads $(TEST_THREADS) \
   --build-threads $(TEST_THREADS) -f
 
-.PHONY: scan-shift scan-shift-bad clock-switch clock-switch-netlist own-checks
+.PHONY: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
+  clock-switch-netlist-bad clock-switch-sdf clock-switch-sdf-bad clock-switch-sdf-duty own-checks
+
+SCAN_CHAINS = build/scan/$(SCAN_NAME)_chains
+scan-chains: build/demod/3_place.odb
+	mkdir -p $(SCAN_CHAINS)
+	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAINS)/lengths.txt $(SCAN_CHAINS)/order.txt
+
+# The chain check must fail on a copy of the netlist with a flop taken off
+# its chain, another taken off and named as a mux flop, and a chain flop
+# named as a mux flop.
+SCAN_CHAINS_BAD = build/scan/$(SCAN_NAME)_chains_bad
+scan-chains-bad: build/demod/3_place.odb
+	rm -rf $(SCAN_CHAINS_BAD) && mkdir -p $(SCAN_CHAINS_BAD)
+	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_CHAINS_BAD)/lengths.txt $(SCAN_CHAINS_BAD)/order.txt \
+	  > $(SCAN_CHAINS_BAD)/good.log
+	tclsh tests/scan/unchained_flops.tcl $(SCAN_NETLIST) $(SCAN_CHAINS_BAD)/order.txt $(SCAN_CHAINS_BAD)/netlist.v
+	! tclsh scripts/scan_chains.tcl $(SCAN_CHAINS_BAD)/netlist.v $(SCAN_CHAINS_BAD)/bad_lengths.txt \
+	  $(SCAN_CHAINS_BAD)/bad_order.txt > $(SCAN_CHAINS_BAD)/chains.log
+	grep '^FAIL scan chains: plain flop .* is on no chain' $(SCAN_CHAINS_BAD)/chains.log
+	grep '^FAIL scan chains: plain flop .* as a mux flop, but is clocked from' $(SCAN_CHAINS_BAD)/chains.log
+	grep '^FAIL scan chains: mux flop .* is shifted' $(SCAN_CHAINS_BAD)/chains.log
+	@echo "chain check failed on the flops out of place, as it must"
 
 scan-shift: build/demod/3_place.odb
 	SIMULATOR="$(SCAN_SIMULATOR)" tests/scan/run.sh $(SCAN_NETLIST)
@@ -28,33 +54,109 @@ scan-shift-bad: build/demod/3_place.odb
 clock-switch:
 	tests/clock_switch/run.sh
 
-# The bench probes the glitch-free mux's output net, found by its driver.
-CLOCK_SWITCH_OUT := build/scan/clock_switch_netlist
+# A layout netlist from X with the kit's cell models and no delays, in a
+# folder named after it, on a copy that a layout run cannot change.
+clock_simulator = poppy sim $(1) --top tb_demod_clock_switch --seed 1 --threads $(TEST_THREADS) \
+  --build-threads $(TEST_THREADS) -f
+CLOCK_SIMULATOR := $(call clock_simulator,-nospecify)
+CLOCK_OUT = build/clock_switch/$(basename $(notdir $(CLOCK_NETLIST)))
 clock-switch-netlist: build/demod/3_place.odb
-	@command -v poppy > /dev/null || { echo "FAIL tb_demod_clock_switch: poppy is not installed"; exit 1; }
-	rm -rf $(CLOCK_SWITCH_OUT) && mkdir -p $(CLOCK_SWITCH_OUT)
-	cp $(CLOCK_NETLIST) $(CLOCK_SWITCH_OUT)/netlist.v
-	@net=$$(sed -n '/u_clk_mux\.u_out_gate /,/;/p' $(CLOCK_SWITCH_OUT)/netlist.v | tr -d '\n' | \
-	  sed -n 's/.*\.X(\([A-Za-z_][A-Za-z0-9_]*\) *).*/\1/p'); \
-	test -n "$$net" || { echo "FAIL tb_demod_clock_switch: no plain mux output net in $(CLOCK_NETLIST)"; exit 1; }; \
-	echo "mux output net $$net"; \
-	list=$$(tests/clock_switch/run.sh --netlist $(CLOCK_SWITCH_OUT)/netlist.v --net $$net) || { echo "$$list"; exit 1; }; \
-	cp $$list $(CLOCK_SWITCH_OUT)/files.f
-	@timeout 3600 poppy sim -f $(CLOCK_SWITCH_OUT)/files.f -nospecify --top tb_demod_clock_switch --seed 1 \
-	  --threads $(TEST_THREADS) --build-threads $(TEST_THREADS) > $(CLOCK_SWITCH_OUT)/run.log 2>&1; \
-	status=$$?; \
-	grep -e '^ERROR' $(CLOCK_SWITCH_OUT)/run.log | head -10; \
-	grep -e '^switches' -e '^mux output' -e '^register' $(CLOCK_SWITCH_OUT)/run.log; \
-	if [ $$status -eq 0 ] && grep '^PASS tb_demod_clock_switch' $(CLOCK_SWITCH_OUT)/run.log; then \
-	  echo "1 passed, 0 failed"; \
-	else \
-	  grep '^FAIL tb_demod_clock_switch' $(CLOCK_SWITCH_OUT)/run.log || \
-	    echo "FAIL tb_demod_clock_switch: exit $$status, see $(CLOCK_SWITCH_OUT)/run.log"; \
-	  echo "0 passed, 1 failed"; \
-	  exit 1; \
-	fi
+	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
+	cp $(CLOCK_NETLIST) $(CLOCK_OUT)/netlist.v
+	SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_OUT)/netlist.v --out $(CLOCK_OUT)
 
-own-checks: scan-shift scan-shift-bad clock-switch clock-switch-netlist
+# The test must fail on a copy of the netlist whose mux has no stages, on
+# one with two result bits swapped, on a sample stream with a value left
+# out, and on a netlist whose probe it cannot trust.
+CLOCK_BAD = $(CLOCK_OUT)_bad
+clock-switch-netlist-bad: build/demod/3_place.odb
+	rm -rf $(CLOCK_BAD) && mkdir -p $(CLOCK_BAD)
+	for fault in stages result_bits; do \
+	  tclsh tests/clock_switch/faults.tcl $(CLOCK_NETLIST) $$fault $(CLOCK_BAD)/$$fault/netlist.v || exit 1; \
+	  if SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/$$fault/netlist.v \
+	    --out $(CLOCK_BAD)/$$fault > $(CLOCK_BAD)/$$fault.log 2>&1; then \
+	    echo "the clock-switch test passed the netlist with the $$fault fault"; exit 1; fi; \
+	done
+	cp $(CLOCK_NETLIST) $(CLOCK_BAD)/netlist.v
+	! SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/netlist.v \
+	  --out $(CLOCK_BAD)/skip_sample +skip_sample=2000 > $(CLOCK_BAD)/skip_sample.log 2>&1
+	grep "^ERROR: a phase of .* while switching, shorter than the sources' own" $(CLOCK_BAD)/stages/run.log
+	grep -m 2 '^ERROR.* result header .*, expected' $(CLOCK_BAD)/result_bits/run.log
+	grep -m 2 '^ERROR.* register reply .*, expected' $(CLOCK_BAD)/result_bits/run.log
+	grep -m 2 '^ERROR.* sample 2001 follows 1999' $(CLOCK_BAD)/skip_sample/run.log
+	tclsh tests/clock_switch/faults.tcl $(CLOCK_NETLIST) reset_one $(CLOCK_BAD)/reset_one/netlist.v
+	! SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/reset_one/netlist.v \
+	  --out $(CLOCK_BAD)/reset_one > $(CLOCK_BAD)/reset_one.log 2>&1
+	grep '^FAIL probes: cannot read u_clock_switch.pop_enable, which resets to 1' $(CLOCK_BAD)/reset_one.log
+	@echo "clock-switch test failed on the mux without stages, the swapped result bits, the lost sample" \
+	  "and the doubtful probe, as it must"
+
+# The routed netlist with the layout's delays at the slow and the fast
+# corner. The SDF and the netlist are written from one copy of the routed
+# database, after the flow's extraction. Timing checks only report, into
+# the run's folder, because data that moves at any time fails them at
+# power-up, where rst_n falls and at the synchronisers' first stages.
+CLOCK_SDF := build/clock_switch/sdf
+SDF_SLOW := slow_1p08V_125C
+SDF_FAST := fast_1p32V_m40C
+clock_sdf_simulator = $(call clock_simulator,-DANNOTATED -sdf $(1):tb_demod_clock_switch.dut=$(2) \
+  -tchk_report $(3)/timing_checks.txt)
+
+$(CLOCK_SDF)/$(SDF_SLOW).sdf: $(SDF_DATABASE) scripts/write_sdf.tcl constraints/environment.tcl
+	rm -rf $(CLOCK_SDF) && mkdir -p $(CLOCK_SDF)
+	cp $(SDF_DATABASE) $(CLOCK_SDF)/layout.odb
+	THREADS=$(LAYOUT_TEST_THREADS) SDF_DATABASE=$(CLOCK_SDF)/layout.odb SDF_CORNER=$(SDF_SLOW) SDF_EXTRACT=1 \
+	  SDF_SPEF=$(CLOCK_SDF)/layout.spef SDF_OUT=$(CLOCK_SDF)/$(SDF_SLOW).sdf SDF_NETLIST=$(CLOCK_SDF)/netlist.v \
+	  $(PNR) scripts/write_sdf.tcl > $(CLOCK_SDF)/$(SDF_SLOW).log 2>&1 || { tail $(CLOCK_SDF)/$(SDF_SLOW).log; exit 1; }
+	THREADS=$(LAYOUT_TEST_THREADS) SDF_DATABASE=$(CLOCK_SDF)/layout.odb SDF_CORNER=$(SDF_FAST) \
+	  SDF_SPEF=$(CLOCK_SDF)/layout.spef SDF_OUT=$(CLOCK_SDF)/$(SDF_FAST).sdf \
+	  $(PNR) scripts/write_sdf.tcl > $(CLOCK_SDF)/$(SDF_FAST).log 2>&1 || { tail $(CLOCK_SDF)/$(SDF_FAST).log; exit 1; }
+	grep -h '^sdf:' $(CLOCK_SDF)/$(SDF_SLOW).log $(CLOCK_SDF)/$(SDF_FAST).log
+
+# Each corner runs whatever the other gives, and either failing fails.
+clock-switch-sdf: $(CLOCK_SDF)/$(SDF_SLOW).sdf
+	status=0; \
+	for run in max:$(SDF_SLOW) min:$(SDF_FAST); do \
+	  corner=$${run#*:}; out=build/clock_switch/sdf_$$corner; rm -rf $$out; mkdir -p $$out; \
+	  SIMULATOR="$(call clock_sdf_simulator,$${run%%:*},$(CLOCK_SDF)/$$corner.sdf,$$out)" \
+	    tests/clock_switch/run.sh --netlist $(CLOCK_SDF)/netlist.v --out $$out || status=1; \
+	  grep -h '^\[sdf\]' $$out/run.log | cut -c1-160; \
+	  echo "timing check violations: $$(($$(wc -l < $$out/timing_checks.txt) - 1)), listed in $$out/timing_checks.txt"; \
+	done; \
+	exit $$status
+
+# Half a clk_pll period at the mux output with the layout's delays, a
+# listed miss: the gates' rise and fall delays differ, so one phase of the
+# steady clock falls short of it. This target fails while any phase of the
+# two runs does.
+clock-switch-sdf-duty:
+	@for corner in $(SDF_SLOW) $(SDF_FAST); do \
+	  log=build/clock_switch/sdf_$$corner/run.log; \
+	  test -f $$log || { echo "FAIL duty: no run log $$log"; exit 1; }; \
+	  grep -h '^mux output phases' $$log; \
+	done; \
+	if grep -h '^MISS' build/clock_switch/sdf_$(SDF_SLOW)/run.log build/clock_switch/sdf_$(SDF_FAST)/run.log; then \
+	  echo "FAIL duty: phases under half a clk_pll period at the mux output"; exit 1; fi
+
+# With the delays, the test must fail on the netlist whose mux has no
+# stages, and it must see when no delays are annotated.
+CLOCK_SDF_BAD := build/clock_switch/sdf_bad
+clock-switch-sdf-bad: $(CLOCK_SDF)/$(SDF_SLOW).sdf
+	rm -rf $(CLOCK_SDF_BAD) && mkdir -p $(CLOCK_SDF_BAD)
+	tclsh tests/clock_switch/faults.tcl $(CLOCK_SDF)/netlist.v stages $(CLOCK_SDF_BAD)/stages/netlist.v
+	! SIMULATOR="$(call clock_sdf_simulator,max,$(CLOCK_SDF)/$(SDF_SLOW).sdf,$(CLOCK_SDF_BAD)/stages)" \
+	  tests/clock_switch/run.sh --netlist $(CLOCK_SDF_BAD)/stages/netlist.v --out $(CLOCK_SDF_BAD)/stages \
+	  > $(CLOCK_SDF_BAD)/stages.log 2>&1
+	! SIMULATOR="$(call clock_simulator,-nospecify -DANNOTATED)" tests/clock_switch/run.sh --netlist $(CLOCK_SDF)/netlist.v \
+	  --out $(CLOCK_SDF_BAD)/no_delays > $(CLOCK_SDF_BAD)/no_delays.log 2>&1
+	grep "^ERROR: a phase of .* while switching, shorter than the sources' own" $(CLOCK_SDF_BAD)/stages/run.log
+	grep '^ERROR: no delay from clk_pll' $(CLOCK_SDF_BAD)/no_delays/run.log
+	@echo "clock-switch test with delays failed on the mux without stages and on a run without delays, as it must"
+
+# The run with the layout's delays comes last of these, after its bad
+# inputs.
+own-checks: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
+  clock-switch-netlist-bad clock-switch-sdf-bad clock-switch-sdf
 
 # Four-state simulation: no control output unknown after reset. With
 # +unknown_input the bench writes an unknown word into a register, and the
