@@ -186,6 +186,14 @@ vertical straps, with Metal5 straps crossing each SRAM's Metal4 supply pins.
 The block's supply pins are on TopMetal1, which the chip joins from
 TopMetal2. Signals route on Metal1 to Metal5 only.
 
+The cells draw their current from the rails, and every rail is joined by a
+stacked via to each TopMetal1 strap of its net that crosses it (every
+37.8 um per net), so no cell is more than about 19 um of rail from a
+stack. The core's Metal5 straps (2 um, a VDD and a VSS strap every 75.6 um)
+run along the middle of a row, clear of the rails, and join TopMetal1
+only. A strap laid over a rail would take that rail's stacks, which is
+what limited the first grid (see run r08).
+
 Clocking and resets
 -------------------
 

@@ -25,5 +25,81 @@ if {[info exists ::env(PICTURE_LAYERS)]} {
     gui::set_display_controls "Layers/$layer" visible true
   }
 }
+# Units in highlight colours, each a group of instance name patterns;
+# clock tree and repair buffers carry no unit's name and stay plain.
+if {[info exists ::env(PICTURE_UNITS)]} {
+  set units {
+    0 {u_searcher.*}
+    1 {u_rake.u_finger*}
+    2 {u_rake.u_combiner* u_rake.u_long_code* u_timebase.*}
+    3 {u_decoder.u_deint*}
+    4 {u_decoder.*}
+    5 {u_cmd_port.* u_res_port.* u_reg_file.* u_pc_port.* u_rx_fifo.*}
+    6 {u_clk_* u_clock_switch.* u_reset_* *reset_sync* u_rx_reset*}
+  }
+  # Registers carry their unit's name. Gates and buffers of the flat
+  # netlist do not, so each takes the unit that most of its neighbours
+  # have, over a few rounds.
+  set block [ord::get_db_block]
+  array set unit_of {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach {group patterns} $units {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set unit_of($inst) $group
+          break
+        }
+      }
+      if {[info exists unit_of($inst)]} {
+        break
+      }
+    }
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[info exists unit_of($inst)] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      array unset votes
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {[info exists unit_of($neighbour)]} {
+            incr votes($unit_of($neighbour))
+          }
+        }
+      }
+      set best ""
+      set most 0
+      foreach {group count} [array get votes] {
+        if {$count > $most} {
+          set best $group
+          set most $count
+        }
+      }
+      if {$best ne ""} {
+        lappend found $inst $best
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach {inst group} $found {
+      set unit_of($inst) $group
+    }
+  }
+  foreach {inst group} [array get unit_of] {
+    gui::highlight_inst [$inst getName] $group
+  }
+}
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 3}]
 save_image -area $area -resolution $resolution $png
