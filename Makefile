@@ -16,7 +16,7 @@ export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS)
 
-.PHONY: all synth floorplan place cts route gds handoff image image-route early floorplan-check \
+.PHONY: all synth floorplan place cts route eco gds handoff image image-route early floorplan-check \
   floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
 all: place
 
@@ -79,26 +79,87 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	  || { tail -30 $(BUILD)/6_final.log; exit 1; }
 	grep -h '^final' $(BUILD)/6_final.log
 
-# GDS from the final DEF and the kit's cell and SRAM layouts
-gds: $(BUILD)/6_final.gds
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/demod/gds.py
-	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(BUILD)/6_final.def -rd target_gds=$@ \
-	  > $(BUILD)/6_final_gds.log 2>&1 || { tail $(BUILD)/6_final_gds.log; exit 1; }
-	grep -h '^gds:' $(BUILD)/6_final_gds.log
+# ECO on the routed database for the last misses of every mode, on the
+# flow's extraction or on the sign-off parasitics that ECO_PARASITICS names
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+$(eval $(call hashed,eco,$(BUILD)/6_final.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/eco.tcl \
+  $(wildcard $(ECO_PARASITICS)/*.spef),$(THREADS) $(ECO_PARASITICS)))
+eco: $(BUILD)/7_eco.odb
+$(BUILD)/7_eco.odb: $(BUILD)/eco.hash
+	$(PNR) flow/demod/eco.tcl > $(BUILD)/7_eco.log 2>&1 \
+	  || { tail -30 $(BUILD)/7_eco.log; exit 1; }
+	grep -h '^eco' $(BUILD)/7_eco.log
 
-# Hand-off views: abstract, netlist and each mode's constraints, and a
-# timing model and parasitics for each corner, each corner in a session
-# of its own
-HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-handoff: $(BUILD)/6_final.gds
-	rm -rf $(BUILD)/handoff
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(PNR) flow/demod/handoff.tcl > $(BUILD)/7_handoff_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/7_handoff_$$corner.log; exit 1; }; \
-	  grep -h '^handoff' $(BUILD)/7_handoff_$$corner.log; \
-	done
-	cp $(BUILD)/6_final.gds $(BUILD)/handoff/demod.gds
-	ls $(BUILD)/handoff
+# GDS from the final DEF and the kit's cell and SRAM layouts
+gds: $(BUILD)/7_eco.gds
+$(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb flow/demod/gds.py
+	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(BUILD)/7_eco.def -rd target_gds=$@ \
+	  > $(BUILD)/7_eco_gds.log 2>&1 || { tail $(BUILD)/7_eco_gds.log; exit 1; }
+	grep -h '^gds:' $(BUILD)/7_eco_gds.log
+
+# Hand-off views from the final routed database: GDS, abstract, netlists
+# with and without the physical-only cells, scan chains, each mode's
+# stand-alone constraints and timing model at each corner, parasitics,
+# power and a manifest (tools/handoff.mk)
+include tools/handoff.mk
+handoff: $(BUILD)/7_eco.gds
+	$(handoff_views)
+
+# Checks of the views. Each must fail on the copy that
+# tests/handoff/bad_views.sh spoils for it, in its -bad target.
+STA = sta -no_init -no_splash -exit
+HANDOFF_MODES := traffic idle shift
+HANDOFF_BAD := $(HANDOFF)/work/bad
+.PHONY: handoff-checks handoff-check-pins handoff-check-models handoff-check-sdc handoff-bad \
+  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad
+handoff-checks:
+	status=0; \
+	for check in pins models sdc; do $(MAKE) --no-print-directory handoff-check-$$check || status=1; done; \
+	exit $$status
+
+# pins and outline of the abstract against the GDS and the edges
+handoff-check-pins:
+	python3 scripts/handoff_pins.py $(HANDOFF)/demod.lef $(HANDOFF)/demod.gds $(HANDOFF)/demod_logic.v \
+	  $(HANDOFF)/work/pins.txt
+
+# each timing model against the flat block, port group by port group
+handoff-check-models:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(STA) scripts/handoff_models.tcl || status=1; \
+	done; done; exit $$status
+
+# each mode's constraints on the hand-off netlist alone
+handoff-check-sdc:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(STA) scripts/handoff_constraints.tcl || status=1; \
+	done; done; exit $$status
+
+handoff-bad:
+	tests/handoff/bad_views.sh $(HANDOFF) $(HANDOFF_BAD)
+
+handoff-check-pins-bad: handoff-bad
+	! python3 scripts/handoff_pins.py $(HANDOFF_BAD)/pins/demod.lef $(HANDOFF_BAD)/pins/demod.gds \
+	  $(HANDOFF_BAD)/pins/demod_logic.v > $(HANDOFF_BAD)/pins.log 2>&1
+	grep '^FAIL pins' $(HANDOFF_BAD)/pins.log
+	@echo "pin check failed on the spoilt abstract, as it must"
+
+handoff-check-models-bad: handoff-bad
+	! HANDOFF_DIR=$(HANDOFF_BAD)/models HANDOFF_MODE=traffic HANDOFF_CORNER=slow_1p08V_125C \
+	  $(STA) scripts/handoff_models.tcl > $(HANDOFF_BAD)/models.log 2>&1
+	grep -E '^traffic .* commands +setup .* MISS' $(HANDOFF_BAD)/models.log
+	grep '^FAIL models' $(HANDOFF_BAD)/models.log
+	@echo "model check failed on the fast view named as the slow one, as it must"
+
+handoff-check-sdc-bad: handoff-bad
+	! HANDOFF_DIR=$(HANDOFF_BAD)/constraints HANDOFF_MODE=traffic HANDOFF_CORNER=slow_1p08V_125C \
+	  $(STA) scripts/handoff_constraints.tcl > $(HANDOFF_BAD)/sdc.log 2>&1
+	grep '^FAIL constraints' $(HANDOFF_BAD)/sdc.log
+	@echo "constraint check failed on the spoilt constraints, as it must"
 
 # picture of the placed layout
 image: $(BUILD)/3_place.png
@@ -106,9 +167,9 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	$(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 
 # picture of the routed layout
-image-route: $(BUILD)/6_final.png
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$@ PICTURE_LAYERS="Metal4 Metal5" PICTURE_RESOLUTION=5 \
+image-route: $(BUILD)/7_eco.png
+$(BUILD)/7_eco.png: $(BUILD)/7_eco.odb scripts/picture.tcl
+	PICTURE_DEF=$(BUILD)/7_eco.def PICTURE_PNG=$@ PICTURE_LAYERS="Metal4 Metal5" PICTURE_RESOLUTION=5 \
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 \
 	  || { tail $(BUILD)/picture_route.log; exit 1; }
 
@@ -145,8 +206,8 @@ bench:
 
 # Clock insertion and skew by stage in traffic and idle; the report must
 # fail on the placed layout, whose clocks have no tree yet.
-clock-report: $(BUILD)/6_final.odb
-	CLOCK_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/clock_report.tcl
+clock-report: $(BUILD)/7_eco.odb
+	CLOCK_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/clock_report.tcl
 
 clock-report-bad: $(BUILD)/3_place.odb
 	! CLOCK_DEF=$(BUILD)/3_place.def CLOCK_MODE=traffic $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
@@ -162,8 +223,10 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) clock-report clock-report-bad || status=1; \
-	FLOORPLAN_DEF=$(BUILD)/6_final.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/6_final.v CLOCK_NETLIST=$(BUILD)/6_final.v || status=1; \
+	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \
+	$(MAKE) handoff-check-pins handoff-check-sdc handoff-check-pins-bad handoff-check-models-bad \
+	  handoff-check-sdc-bad || status=1; \
 	exit $$status
 
 ci: tools-present bench place flow-checks-bad equivalence early floorplan-check floorplan-check-bad

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/demod/1_synth.v"
-def = "build/demod/6_final.def"
-gds = "build/demod/6_final.gds"
+def = "build/demod/7_eco.def"
+gds = "build/demod/7_eco.gds"
 
 [[mode]]
 name = "traffic"
