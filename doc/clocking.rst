@@ -397,58 +397,164 @@ Clock gates
 Clock gates are ``clock_gate`` instances, each a kit ``sg13g2_slgcp_1`` whose
 test enable is ``scan_en``. They sit on each finger, on the decoder and on
 each group of about six searcher correlators, so that the searcher, the
-largest unit, can idle in slotted mode. No gate drives more than 512 sinks,
-which three buffer levels at a fanout of 8 reach. The root of the tree drives
-at most eight gates and region buffers directly.
+largest unit, can idle in slotted mode. The RTL's gates enable up to 512
+sinks each. The clock stage copies each gate by place, so that no copy
+drives more than 64 sinks within 200 um, and each copy drives one tap
+buffer and up to eight leaves (see Insertion delay and skew).
 
-Insertion delay budget
-----------------------
+Insertion delay and skew
+------------------------
 
-The clock pins enter at the south edge near the centre, the two muxes sit
-just inside, and a double-width trunk on Metal4 and Metal5 carries
-``clk_core`` to the root at the die centre. The first estimate, from the
-slow-corner Liberty, and the figures measured by ``scripts/clock_report.tcl``
-on the routed and extracted layout of run r05 (the latest register in
-traffic) are:
+The clock pins enter at the south edge, and both muxes sit in the gap just
+inside it, 1,185 um by the rows from the die centre. One ``buf_16`` beside the
+test mux drives a double-width trunk north to the middle row and on to two
+root buffers, one in the middle of each half of the die. Each root drives
+four region buffers, and each region buffer up to eight more, which drive the
+heads. A head is a clock gate, or a ``buf_2`` in its place for registers on
+no gate. The clock stage splits every gate into copies on the same enable
+and test enable, each over at most 64 sinks within 200 um, and cuts the free
+registers into parts of the same size. Each head drives a ``buf_8`` tap beside
+it, and the tap drives ``buf_4`` leaves of up to eight sinks each, cut evenly
+by place. An SRAM's clock pins get a leaf of their own, so that their load
+does not slow the edges at the registers beside them.
+
+Every register thus sees the same seven cells between the test mux and its
+clock pin, and the gate or its stand-in is the only cell that differs. The
+previous tree had nine on its latest path, four of them below one of the
+decoder's gates, and six or more below some gates in run r05. A tree that still ends more than 0.2 ns before the latest gets
+``buf_2`` pads in front of its tap, aimed 0.1 ns short of the latest so that no
+padded tree overtakes it. The tree builder is left only ``clk_rx`` and the
+glitch-free mux's own flops. On the current placement the stage builds 178
+clock gates, 144 free heads, 2 roots, 50 region buffers in two levels, 322 taps,
+1,249 leaves and 87 pads.
+
+``scripts/clock_report.tcl`` (``make clock-report``) measures every mode at the
+slow, typical and fast corners on wires extracted as sign-off extracts them
+(the kit's rules, with 12% more capacitance at the slow corner and 12% less at
+the fast one). It gives two figures for each tree:
+
+* insertion, the late arrival at the latest clock pin from the clock port,
+  both muxes and the 5% derate included. This is the figure that the
+  specification limits to 2.7 ns, and the report fails above it.
+* the mean latency of the registers, each taken midway between its early and
+  late arrival. The port budgets count from it, and sign-off's clock figures
+  (``clock_arrival_*``, ``clock_latency_ns``) are the same mean.
+
+Skew is the spread of the midway latencies over the registers and the SRAMs'
+clock pins together, since the SRAMs launch read data and capture address
+and data on the same edges as the registers. Sign-off's clock check leaves
+macros out of its sinks, so only this report holds the SRAMs to the 0.6 ns.
+
+Stage by stage to the latest clock pin in traffic at the slow corner, with
+estimates taken from the trial trees' stage delays at placement:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 30
+   :widths: 40 20 20 20
 
    * - stage
      - estimate
-     - measured
+     - previous tree
+     - now
    * - glitch-free mux (AND and OR cells)
      - 0.40 ns
-     - 0.342 ns
+     - 0.354 ns
+     - 0.360 ns
    * - test mux
      - 0.29 ns
-     - 0.253 ns
-   * - trunk to the die centre
-     - 0.24 ns
-     - 0.333 ns
+     - 0.265 ns
+     - 0.263 ns
+   * - trunk
+     - 0.20 ns
+     - 0.318 ns (two stages)
+     - 0.197 ns
    * - root
-     - 0.43 ns
-     - 0.166 ns
-   * - region buffer
-     - none
-     - 0.338 ns
+     - 0.20 ns
+     - 0.203 ns
+     - 0.309 ns
+   * - region buffers
+     - 0.40 ns (two)
+     - 0.334 ns (one)
+     - 0.526 ns (two)
    * - clock gate
      - 0.29 ns
-     - 0.260 ns
-   * - buffer levels below the gate
-     - 0.55 ns (three)
-     - 0.981 ns (six)
-   * - total with the 5% derate
-     - 2.31 ns
-     - 2.673 ns
+     - 0.297 ns
+     - 0.274 ns
+   * - tap
+     - 0.15 ns
+     - none
+     - 0.153 ns
+   * - levels below
+     - 0.15 ns (one)
+     - 0.952 ns (four)
+     - 0.194 ns (one)
+   * - total, late, with the derate
+     - 2.18 ns
+     - 2.723 ns
+     - 2.275 ns
 
-The specification's limit is 2.7 ns from the clock port, both muxes included,
-so the built tree keeps only 27 ps. The estimate lacked the region buffers
-that the root drives, and the decoder's and fingers' registers are spread
-far enough that their trees need six levels where three were planned. The
-script measures every stage in traffic and in idle (2.667 ns) and fails above
-the limit.
+Both layouts were built from one placed database, then routed and
+extracted. The previous tree's latest pin is a path-memory register of the
+decoder, the new tree's a branch-metric register of the decoder. The roots
+and the region buffers drive wires of several hundred microns each and come
+out slower than estimated, while the trunk and the levels below the gates
+lose the stages that the previous tree spent there.
+
+.. list-table:: Clock trees at the slow corner
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - tree, mode, from
+     - insertion, previous tree
+     - insertion, now
+     - mean, previous tree (sign-off)
+     - mean, now (sign-off)
+   * - ``clk_core``, traffic, ``clk_pll``
+     - 2.723 ns
+     - 2.275 ns
+     - 2.427 ns (2.419 ns)
+     - 2.018 ns (2.012 ns)
+   * - ``clk_core``, idle, ``clk_ref``
+     - 2.687 ns
+     - 2.263 ns
+     - 2.392 ns (2.390 ns)
+     - 2.007 ns (2.005 ns)
+   * - ``clk_core``, shift, ``clk_scan``
+     - 2.686 ns
+     - 2.240 ns
+     - 2.392 ns (2.336 ns)
+     - 1.986 ns (1.946 ns)
+   * - ``clk_rx``, traffic and idle, ``clk_rx``
+     - 1.462 ns
+     - 1.322 ns
+     - 1.376 ns (1.376 ns)
+     - 1.247 ns (1.247 ns)
+   * - ``clk_core`` skew, every mode
+     - 0.365 ns
+     - 0.242 ns
+     -
+     -
+
+Sign-off's mean for ``clk_pll`` also holds the glitch-free mux's own ``clk_pll``
+flops near the port, and its mean for ``clk_scan`` in shift also holds the
+receive FIFO's registers, which shift on ``clk_scan`` too, so both lie a little
+below the report's mean of the core registers. The 2.82 ns of the first
+sign-off run (r06) was this mean on the first routed layout, whose tree no
+longer exists. The 2.673 ns that the report gave then was the latest
+register's late arrival, on a later layout, with the flow's own extraction
+rules at nominal capacitance. On one layout (the previous tree above) the old
+way of measuring gave 2.614 ns where the report now gives 2.723 ns. The two
+kinds of figure thus differ by the mean against the latest register (about
+0.3 ns), by the extraction rules and the slow corner's capacitance (about
+0.11 ns), and by the layout. At the typical and fast corners every tree is
+well inside the limit (1.49 ns and 1.03 ns now).
+
+The sign-off run on the new layout (``--only clocks``) passed all 21 items.
+The worst clock-pin slew at the typical corner is 82 ps against the limit of
+150 ps (67 ps before). In a trial without the SRAMs' own leaves it was 135 ps, at a
+register that shared a leaf with the clock pins of a path-memory SRAM. Hold
+repair on the extracted wires of the final stage took 48 buffers, against
+311 with the previous tree.
 
 Verification
 ------------

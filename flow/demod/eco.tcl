@@ -25,10 +25,14 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 report_scenes "eco: start"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/7_1_electrical.txt
 
+# cells and their masters, fill aside
 proc netlist_signature {block} {
   set cells {}
   foreach inst [$block getInsts] {
-    lappend cells "[$inst getName] [[$inst getMaster] getName]"
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_fill* $master] && ![string match sg13g2_decap* $master]} {
+      lappend cells "[$inst getName] $master"
+    }
   }
   return [lsort $cells]
 }

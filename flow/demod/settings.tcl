@@ -58,19 +58,25 @@ set lockup_cell sg13g2_dllrq_1
 # placement
 set place_density 0.70
 
-# clock trees: IHP's fanout limit of 8 on every clock net, at most 512
-# sinks behind a clock gate, and at most eight gates and region buffers
-# on the root at the die centre
+# clock trees: IHP's fanout limit of 8 on every clock net. Gates and
+# free registers go in parts of at most 64 sinks within 200 um, and every
+# part's head sits at the same depth below the trunk. The tree builder's
+# cells and limits serve clk_rx and the glitch-free mux's own flops.
 set clock_fanout 8
-set gate_sinks 512
-set gate_span 700.0
+set head_sinks 64
+set head_span 200.0
+set head_buffer sg13g2_buf_2
+set tap_buffer sg13g2_buf_8
+set leaf_buffer sg13g2_buf_4
 set trunk_buffer sg13g2_buf_16
-set trunk_step 600.0
-set region_buffer sg13g2_buf_8
+set trunk_step 1200.0
+set root_count 2
+set root_buffer sg13g2_buf_16
+set region_buffer sg13g2_buf_16
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set tree_skew 0.3
 set tree_slew 0.2
-set balance_window 0.35
+set balance_window 0.2
 set pad_buffer sg13g2_buf_2
 set hold_margin 0.05
 

@@ -22,8 +22,13 @@ proc net_loads {net} {
   return $loads
 }
 
+# A cell's pin is taken at the cell's centre, an SRAM's at the pin itself.
 proc iterm_xy {iterm} {
-  set box [[$iterm getInst] getBBox]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -66,59 +71,6 @@ proc move_loads {iterms net} {
   }
 }
 
-# k groups of pins by place, from seeds spread along x
-proc split_by_place {iterms k} {
-  set points {}
-  foreach iterm $iterms {
-    lappend points [iterm_xy $iterm]
-  }
-  set sorted [lsort -real -index 0 $points]
-  set centres {}
-  for {set i 0} {$i < $k} {incr i} {
-    lappend centres [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $k)}]]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set groups [lrepeat $k {}]
-    set index 0
-    foreach point $points {
-      lassign $point x y
-      set best 0
-      set best_distance 1e30
-      for {set i 0} {$i < $k} {incr i} {
-        lassign [lindex $centres $i] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $i
-          set best_distance $distance
-        }
-      }
-      lset groups $best [concat [lindex $groups $best] $index]
-      incr index
-    }
-    set centres {}
-    foreach group $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $group {
-        lassign [lindex $points $member] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [expr {max(1, [llength $group])}]
-      lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    }
-  }
-  set result {}
-  foreach group $groups {
-    set members {}
-    foreach member $group {
-      lappend members [lindex $iterms $member]
-    }
-    lappend result $members
-  }
-  return $result
-}
-
 # Halves of pins cut at the median of the longer side, again and again
 # until each holds at most limit pins within span um each way
 proc bisect_by_place {iterms limit span} {
@@ -146,4 +98,31 @@ proc bisect_by_place {iterms limit span} {
   set half [expr {[llength $sorted] / 2}]
   concat [bisect_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
     [bisect_by_place [lrange $sorted $half end] $limit $span]
+}
+
+# parts of pins, their counts as even as the number of parts allows, cut
+# at the longer side again and again
+proc split_evenly {iterms parts} {
+  if {$parts <= 1 || [llength $iterms] <= 1} {
+    return [list $iterms]
+  }
+  set points {}
+  set x0 1e30
+  set x1 -1e30
+  set y0 1e30
+  set y1 -1e30
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend points [list $x $y $iterm]
+    set x0 [expr {min($x0, $x)}]
+    set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 0 : 1}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 2}]
+  set low [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($low) / $parts))}]
+  concat [split_evenly [lrange $sorted 0 [expr {$cut - 1}]] $low] \
+    [split_evenly [lrange $sorted $cut end] [expr {$parts - $low}]]
 }
