@@ -175,7 +175,7 @@ $(BUILD)/7_eco.png: $(BUILD)/7_eco.odb scripts/picture.tcl
 
 # checks
 early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
 
 floorplan-check: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
@@ -201,8 +201,11 @@ flow-checks-bad: $(BUILD)/3_place.odb
 equivalence: $(BUILD)/3_place.odb
 	$(call equivalence,$(BUILD)/equivalence,$(BUILD)/3_place_equivalence.v,$(BUILD)/synth/stages)
 
+# The bench's runs and mutants go side by side with the layout in CI,
+# so they take half the machine.
+BENCH_JOBS ?= 6
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
 # Clock insertion and skew by stage in traffic and idle; the report must
 # fail on the placed layout, whose clocks have no tree yet.
