@@ -69,14 +69,14 @@ on, where hold is the worst of every mode at the fast corner.
    * - :doc:`r06_first_signoff`
      - 10f120c
      - GDS, sign-off
-     - 0.65
+     - 0.550
      - 0
-     - 0.060
+     - 0.056
      - 1 track, adjusted capacity
      - 0 (router)
      - 1,235,603 cells, 51.9% used
    * - :doc:`r07_decoder_fix`
-     - see record
+     - d4813f6
      - routing
      - 0.447
      - 0

@@ -15,7 +15,8 @@ regroup buffer and traceback are compare-selects, and DEC_CMD keeps only its
 specified bits. The unit bench passes on the RTL and on its Yosys reading,
 and the top-level bench passes all ten runs.
 
-The layout was rebuilt from synthesis with the same scripts and outline.
+The layout was rebuilt from synthesis with the same scripts and outline,
+at commit d4813f6.
 
 .. list-table::
    :header-rows: 1
