@@ -267,7 +267,8 @@ pipeline. The registers, the local time, the PN generator and the slew
 control stay on the free clock. The first sample after an enable clears the
 datapath and loops: phase, accumulators, pilot filter, ``G``, ``Gp``,
 ``prev``, ``Ef``, the DLL accumulator, pending loop results and the lock
-state. ``FREQ`` keeps its value.
+state. ``FREQ`` keeps its value. A disabled finger keeps its lock state and
+energy, as its status reads them, until it is enabled again.
 
 Registers
 ~~~~~~~~~

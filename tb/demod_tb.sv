@@ -91,23 +91,52 @@ module demod_tb;
   bit  ref_stopped = 0;
   real drive_delay = 1.0;
 
+  // A stopped source sleeps until it is started again and then resumes on
+  // its own grid of half periods, as if it had ticked through the stop.
+  // Ticking idly through the PLL's stop took most of the idle run's time.
+  task automatic resume_on_grid(input realtime last, input realtime half);
+    longint steps;
+    steps = longint'((($realtime - last) / half) + 0.5);
+    while (last + steps * half <= $realtime)
+      steps++;
+    #(last + steps * half - $realtime);
+  endtask
+
   initial begin
+    realtime last;
+    realtime half;
     clk_pll = 1'b0;
     #(0.37);
+    last = $realtime;
+    #(period_pll / 2.0);
+    half = $realtime - last;
     forever begin
+      if (!clk_pll && pll_stopped) begin
+        last = $realtime;
+        wait (!pll_stopped);
+        resume_on_grid(last, half);
+      end
+      clk_pll = ~clk_pll;
       #(period_pll / 2.0);
-      if (clk_pll || !pll_stopped)
-        clk_pll = ~clk_pll;
     end
   end
 
   initial begin
+    realtime last;
+    realtime half;
     clk_ref = 1'b0;
     #(3.1);
+    last = $realtime;
+    #(period_ref / 2.0);
+    half = $realtime - last;
     forever begin
+      if (!clk_ref && ref_stopped) begin
+        last = $realtime;
+        wait (!ref_stopped);
+        resume_on_grid(last, half);
+      end
+      clk_ref = ~clk_ref;
       #(period_ref / 2.0);
-      if (clk_ref || !ref_stopped)
-        clk_ref = ~clk_ref;
     end
   end
 

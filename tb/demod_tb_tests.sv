@@ -1095,7 +1095,109 @@ task automatic test_rates();
       fail($sformatf("DEC_OVERRUN %0d after a request met a full queue", value[15:0]));
   end
   wait_results(100000, "after the overrun");
+
+  frame_strobes_both_banks(tag);
+  wait_results(100000, "after the frame strobes");
+  symbol_write_meets_read(tag + 2);
+  wait_results(100000, "after the symbol writes");
   note($sformatf("%0d frame packets checked", frame_log.size()));
+endtask
+
+// A combiner symbol write that meets a decoder read of its word waits one
+// cycle and keeps its byte mask (decoder chapter, deinterleaver). System
+// time is preset, in step with a clk_rx edge, to just before the read-out
+// of index 0 of frame 1, and an eighth-rate decode of bank 1 starts a swept
+// number of cycles later, so that one decode reads word 0 of the bank in
+// the cycle of the symbol write. Position 0 holds 0 already, so every
+// decode reads the same frame, and the other byte of the word must keep
+// its value. The sweep is centred on 376 cycles, where the decode's first
+// read meets the write in this RTL.
+localparam int MEET_PRESET_LEAD = 30;
+localparam int MEET_FIRST_DELTA = 368;
+localparam int MEET_DELTAS = 16;
+
+task automatic symbol_write_meets_read(input int tag);
+  bit bits[$];
+  int level[384];
+  int mark;
+  int id;
+  longint target;
+  got_packet g;
+
+  build_frame(EIGHTH, 40, bits, level);
+  level[0] = 0;
+  level[1] = 85;
+  load_bank(1, level);
+  reg_write(COMB_CONTROL, 31'h01);
+  wait_cmd_idle();
+  for (int delta = MEET_FIRST_DELTA; delta < MEET_FIRST_DELTA + MEET_DELTAS; delta++) begin
+    mark = 6500 + delta;
+    send_word(cmd_header(OP_REG_WRITE, 1, REG_SYSTIME));
+    wait_cmd_idle();
+    @(posedge clk_rx);
+    cycles(4);
+    send_word(data_word(31'(389 * SAMPLES_PER_SYMBOL - MEET_PRESET_LEAD)), -1, mark);
+    send_word(cmd_header(OP_REG_WRITE, 1, DEC_CMD));
+    wait_cmd_idle();
+    target = mark_cycle[mark] + delta;
+    while (cycle < target - 2)
+      @(tick);
+    send_word(data_word({15'd0, 8'(tag), 2'b00, 1'b0, 1'b1, 4'h8}), -1, mark + 1000);
+    expect_model_frames(4'h8, 1, 0, tag, $sformatf("decode against a symbol write, %0d cycles", delta));
+    wait_cmd_idle();
+    if (mark_cycle[mark + 1000] != target)
+      fail($sformatf("DEC_CMD taken %0d cycles after the preset, not %0d", mark_cycle[mark + 1000] - mark_cycle[mark],
+                     delta));
+    wait_frames(0, "decodes against symbol writes");
+    tag++;
+  end
+  reg_write(COMB_CONTROL, 31'h00);
+  id = mem_read(OP_DI_READ, 256, 16);
+  wait_reply(id, g);
+endtask
+
+// Frame strobes of frames 1 and 2, whose banks are 1 and 0. System time
+// jumps to just before the read-out of a frame's first symbol and later of
+// its last, so the combiner writes only indices 0 and 383 of each frame.
+// With no finger on, both are written as 0, and the strobe's full-rate
+// decode reads what was loaded by command around them.
+task automatic frame_strobes_both_banks(input int tag);
+  bit bits[$];
+  int level[384];
+  int frame_tag;
+
+  frame_tag = tag & 'hFF;
+  build_frame(FULL, 40, bits, level);
+  add_noise(level, 20.0);
+  load_bank(1, level);
+  build_frame(FULL, 40, bits, level);
+  add_noise(level, 20.0);
+  load_bank(0, level);
+  reg_write(DEC_FRAME_TAG, 31'(frame_tag));
+  reg_write(DEC_CTRL, 31'h1);
+  reg_write(COMB_CONTROL, 31'h09);
+  wait_cmd_idle();
+
+  // index 0 of frame 1 is read out at the boundary of system symbol 389,
+  // its index 383 at that of symbol 772
+  reg_write(REG_SYSTIME, 31'(389 * SAMPLES_PER_SYMBOL - 200));
+  wait_ns(400 * period_rx);
+  dec_model.symbol_write(1, 0, 8'd0);
+  dec_model.symbol_write(1, 383, 8'd0);
+  expect_model_frames(4'h1, 1, 0, frame_tag, "frame strobe of frame 1");
+  reg_write(REG_SYSTIME, 31'(772 * SAMPLES_PER_SYMBOL - 200));
+  wait_ns(400 * period_rx);
+
+  // index 0 of frame 2 follows one symbol later, its index 383 at the
+  // boundary of symbol 1156
+  wait_ns(SAMPLES_PER_SYMBOL * period_rx);
+  dec_model.symbol_write(0, 0, 8'd0);
+  dec_model.symbol_write(0, 383, 8'd0);
+  expect_model_frames(4'h1, 0, 0, (frame_tag + 1) & 'hFF, "frame strobe of frame 2");
+  reg_write(REG_SYSTIME, 31'(1156 * SAMPLES_PER_SYMBOL - 200));
+  wait_ns(400 * period_rx);
+  reg_write(COMB_CONTROL, 31'h08);
+  wait_frames(0, "frame strobes");
 endtask
 
 // ---------------------------------------------------------------------
@@ -1509,6 +1611,17 @@ task automatic test_workload();
       fail($sformatf("finger %0d not locked in the workload", f));
   check_fingers_on_rays(view, 4, "workload");
 
+  // A disabled finger keeps its lock and energy until it is enabled again
+  // (the rake chapter, enable and clock gating), whatever the bus writes to
+  // the other fingers while its pipeline drains.
+  reg_write(finger_reg(3, F_CONTROL), 31'h0);
+  reg_write(finger_reg(2, F_CONTROL), 31'(1 | (1 << 1) | (1 << 2) | (traffic_walsh << 3)));
+  wait_cmd_idle();
+  cycles(40);
+  read_fingers(view);
+  if (!view.locked[3] || view.energy[3] == 0)
+    fail($sformatf("disabled finger 3 reads lock %b and energy %0d", view.locked[3], view.energy[3]));
+
   // the decision of group 1, its bit and its latency at the port
   if (check_pc_decisions(first_pc, offset, "workload", 1) != 1)
     fail($sformatf("%0d power-control decisions in the workload, expected 1", pc_log.size() - first_pc));
@@ -1626,6 +1739,27 @@ task automatic test_tracking();
   note($sformatf("time tracking to target 90: %0d advances, earliest finger at %0d", value[15:0], earliest));
   if (value[15:0] < 8 || earliest < 90 - 8 - 3 || earliest > 90 + 8 + 3)
     fail($sformatf("time tracking to target 90: %0d advances, earliest finger at %0d", value[15:0], earliest));
+
+  // An earlier target makes time tracking retard once a symbol, and the
+  // retard count passes 64. Every count since the lock is in the net slew
+  // that the earliest finger's ray has moved to.
+  reg_write(COMB_TRACKING, 31'h08014);
+  wait_ns(90 * 512.0 * period_rx);
+  read_reg_value(COMB_TRACKING_COUNT, value);
+  read_fingers(view);
+  earliest = time_signed(view.offset[0]);
+  for (int f = 1; f < 4; f++)
+    if (time_signed(view.offset[f]) < earliest)
+      earliest = time_signed(view.offset[f]);
+  net_retards = int'(value[30:16]) - int'(value[15:0]);
+  note($sformatf("time tracking to target 20: %0d advances, %0d retards, earliest finger at %0d", value[15:0],
+                 value[30:16], earliest));
+  if (value[30:16] < 64 || earliest < 20 - 8 - 3 || earliest > 20 + 8 + 3)
+    fail($sformatf("time tracking to target 20: %0d retards, earliest finger at %0d", value[30:16], earliest));
+  if (real'(net_retards) < ray_delay_now(0) - real'(earliest) - 4.0 ||
+      real'(net_retards) > ray_delay_now(0) - real'(earliest) + 4.0)
+    fail($sformatf("%0d retards less %0d advances for the earliest ray at %0.1f and its finger at offset %0d",
+                   value[30:16], value[15:0], ray_delay_now(0), earliest));
 endtask
 
 // ---------------------------------------------------------------------
