@@ -220,11 +220,13 @@ clock-report-bad: $(BUILD)/3_place.odb
 # Every stage from a clean build to GDS and the hand-off views, the whole
 # sign-off run, and the project's own checks on the final layout; each
 # check runs whatever the others give, and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/full
 	$(MAKE) handoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \

@@ -85,5 +85,24 @@ on, where hold is the worst of every mode at the fast corner.
      - 0 (router)
      - 1,231,999 cells, 51.8% used
 
+   * - :doc:`r08_rtl_check_and_grid`
+     - 823399f
+     - GDS, sign-off
+     - 0.592
+     - 0
+     - 0.065
+     - 1 track, adjusted capacity
+     - 0 (router)
+     - 1,231,205 cells, 51.8% used
+   * - :doc:`r09_mutants`
+     - a24a905
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - testbench only
+
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
