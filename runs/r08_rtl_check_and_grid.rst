@@ -97,7 +97,18 @@ the Metal5 straps join TopMetal1 only.
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
 The whole sign-off run on this layout was made from a second checkout of
-commit 823399f, so the lock was not compared (N/A). Every check that ran
-passed but ``mutants``, whose draw changed with the RTL edits: 25 of 30
-drawn mutants were caught over all modules, one short of the bar. The
-survivors are answered in r09. The DRC result of the run is below.
+commit 823399f, outside the project's folder, so the lock was not compared
+(N/A). Of its checks 27 passed, DRC with the main and the extra rules among
+them (2,420 s). ``mutants`` failed, since its draw changed with the RTL
+edits: 25 of 30 drawn mutants were caught over all modules, one short of
+the bar; r09 answers the survivors. ``record`` was open, as no run had
+been recorded.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2420 s
+   figures: bench_cycles_per_bit=16 synth_cells=68885 die_area_um2=3.9357e+06
+     cell_area_um2=1.2312e+06 wire_length_um=3.6952e+06 power_mw=73.96 period_ns=8.4771
+     setup_slack_ns=0.48999 hold_slack_ns=0.064736
+   SIGNOFF FAIL demod (not signed off): 27 passed; failed: mutants; open: record;
+     not applicable: lock, frozen, rebuilt, levels, faults
