@@ -16,7 +16,7 @@ export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS)
 
-.PHONY: all synth floorplan place cts route eco gds handoff image image-route early floorplan-check \
+.PHONY: all synth floorplan place cts route eco gds pictures handoff image image-route early floorplan-check \
   floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
 all: place
 
@@ -160,6 +160,22 @@ handoff-check-sdc-bad: handoff-bad
 	  $(STA) scripts/handoff_constraints.tcl > $(HANDOFF_BAD)/sdc.log 2>&1
 	grep '^FAIL constraints' $(HANDOFF_BAD)/sdc.log
 	@echo "constraint check failed on the spoilt constraints, as it must"
+
+# pictures for the run records, in 16 colours: the placement with the
+# units coloured, the Metal4 and Metal5 wiring, and the static drop on VDD
+# of the last whole sign-off run
+PICTURES := $(BUILD)/pictures
+.PHONY: pictures
+pictures: $(BUILD)/7_eco.odb
+	mkdir -p $(PICTURES)
+	PICTURE_UNITS=1 PICTURE_RESOLUTION=2.1 PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(PICTURES)/place_full.png \
+	  $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/place.log 2>&1 || { tail $(PICTURES)/place.log; exit 1; }
+	PICTURE_RESOLUTION=2.1 PICTURE_LAYERS="Metal4 Metal5" PICTURE_DEF=$(BUILD)/7_eco.def \
+	  PICTURE_PNG=$(PICTURES)/route_full.png $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/route.log 2>&1 \
+	  || { tail $(PICTURES)/route.log; exit 1; }
+	python3 scripts/png_small.py $(PICTURES)/place_full.png $(PICTURES)/place.png
+	python3 scripts/png_small.py $(PICTURES)/route_full.png $(PICTURES)/route.png
+	python3 scripts/ir_map.py build/signoff/full/ir/VDD.voltage.csv VDD 1.2 $(PICTURES)/ir_vdd.png 300
 
 # picture of the placed layout
 image: $(BUILD)/3_place.png
