@@ -104,5 +104,15 @@ on, where hold is the worst of every mode at the fast corner.
      - 
      - testbench only
 
+   * - :doc:`r10_clock_tree_and_signoff`
+     - f944c2c
+     - GDS, sign-off (PASS)
+     - 0.674
+     - 0
+     - 0.063
+     - 2 tracks, adjusted capacity
+     - 0 (router, DRC)
+     - 1,236,760 cells, 51.9% used
+
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.

@@ -1,0 +1,150 @@
+r10: clock trees, ECO stage and the whole sign-off run
+=====================================================
+
+Commit: f944c2c (RTL, constraints and layout scripts); the whole run was
+made by ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+86d9773, whose layout inputs equal f944c2c's.
+
+Clock trees
+-----------
+
+On the layout of the r07 scripts the latest register's clock arrived 2.723 ns after the
+``clk_pll`` pin at the slow corner (kit extraction, 5% derate), over the
+2.7 ns budget. The flow's own report had read 2.673 ns on an earlier
+layout: it took the flow's extraction at nominal capacitance (0.11 ns
+less), and the sign-off command's 2.82 ns of r06 is a mean arrival over
+the registers, a different figure again. The clock report now extracts as
+sign-off does and prints the latest arrival against the budget and the
+mean beside it; it agreed with the sign-off mean within 8 ps.
+
+The trees below the gates were up to six levels deep and the trunk had two
+stages. Each clock gate is now copied by place into copies of at most 64
+sinks within 200 um, registers on no gate get a ``buf_2`` head of their
+own, and every head drives one ``buf_8`` tap and ``buf_4`` leaves of up
+to 8 sinks, each SRAM clock pin on a leaf of its own. One ``buf_16`` at the
+test mux drives the trunk to two roots, one per half of the die, and two
+levels of region buffers put every head at the same depth. The SRAM clock
+pins now count in the clock report's skew.
+
+.. code-block:: text
+
+   cts: 14 clock gates split into 166 by place
+   cts: 3623 free clock pins behind 134 head buffers
+   cts: 1246 leaf buffers
+   cts: 300 heads 2 levels below the roots, 50 distribution buffers
+   PASS traffic insertion: clk_core 2.278 ns at slow_1p08V_125C from clk_pll to
+        u_rake.u_finger3.u_datapath.product_ic[6]$_DFFE_PP0P_/CLK, limit 2.7 ns, margin 0.422 ns
+   PASS traffic skew: clk_core 0.233 ns at slow_1p08V_125C over 8773 registers and SRAM clock pins
+
+ECO stage
+---------
+
+``flow/demod/eco.tcl`` (``make eco``) takes the routed database, times all
+three modes at both corners on extracted wires (or on the sign-off
+parasitics that ``ECO_PARASITICS`` names), repairs what misses, and routes
+again only if a cell changed; the GDS, the hand-off and sign-off read its
+database. On this layout it found no miss and added 8 hold buffers where
+hold was met too narrowly for coupling, which were routed with no
+violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - previous tree
+     - r10
+   * - clk_core insertion, slow, traffic / idle / shift (ns)
+     - 2.723 / 2.687 / 2.686
+     - 2.278 / 2.264 / 2.240
+   * - clk_core skew, slow, SRAM pins counted (ns)
+     - 0.365
+     - 0.233
+   * - clk_rx insertion, slow (ns)
+     - 1.462
+     - 0.941
+   * - setup WNS, traffic, slow (sign-off, ns)
+     - +0.592 (flow, r08)
+     - +0.674
+   * - hold WNS, every mode (sign-off, ns)
+     - +0.065 (flow, r08)
+     - +0.063
+   * - hold buffers in the final stage
+     - 311
+     - 24
+   * - cells after routing
+     - 77,952 (r08)
+     - 78,423
+   * - static IR drop, VDD / VSS (sign-off)
+     - 0.053% / 0.038% (r08)
+     - 0.040% / 0.0425%
+   * - power, traffic workload, typical (sign-off)
+     - 73.96 mW (r08)
+     - 74.53 mW
+
+The tree figures of the first column come from the new clock report run on
+the layout of the r07 scripts, rebuilt from a clean build folder; the
+others name r08.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 86d9773 built
+the layout from synthesis (the same databases as the scripts of f944c2c
+give, at 8 threads), the hand-off views, then ran the whole sign-off with
+the lock compared, and wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        16 of 16 items passed, 175 s
+   PASS  slack        69 of 69 items passed, 179 s
+   PASS  clocks       21 of 21 items passed, 300 s
+   PASS  power        5 of 5 items passed, 432 s
+   PASS  ir           2 of 2 items passed, 518 s
+   PASS  gatesim      20 of 20 items passed, 530 s
+   PASS  mutants      2 of 2 items passed, 576 s
+   PASS  lvs          13 of 13 items passed, 610 s
+   PASS  rtl          7 of 7 items passed, 780 s
+   PASS  drc          3 of 3 items passed, 2104 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_cycles_per_bit=16 bench_cycles_per_bit_total=21.732 synth_cells=68885
+     die_area_um2=3.9357e+06 core_area_um2=3.843e+06 cell_area_um2=1.2368e+06
+     wire_length_um=3.7114e+06 power_mw=74.531 period_ns=8.4771 setup_slack_ns=0.67437
+     hold_slack_ns=0.063339
+   SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The 29 checks that passed also include design, size, placement, structure,
+grid, antenna, crossings, parasitics, electrical, corners, constrained,
+exceptions, sdc, coverage, macros, routing and equiv. DRC ran the kit's
+main and extra rules. ``record`` was not compared, since this run wrote
+the file.
+
+After the sign-off run the same ``make signoff`` ran the clock report,
+the floorplan check, the own checks on the routed netlist and the
+hand-off checks; their results are in the README. Two of the project's
+own checks miss and are kept as failing targets outside ``make signoff``:
+the mux output's steady phase with the layout's delays
+(``make clock-switch-sdf-duty``, 4.19535 ns at the slow corner against
+4.23855 ns) and the timing models on the asynchronous ports
+(``make handoff-check-models``).
+
+Not investigated: the delay-annotated clock-switch run at the slow corner
+logs 608 timing-check violations (1 at the fast corner), which that run
+only reports; most fall at power-up and where ``rst_n`` falls. On the
+same layout, the hand-off parasitics time ``clk_core`` 0.05 to 0.11 ns
+earlier (mean) than the clock report and sign-off do, although they use
+the same extraction rules.
+
+Pictures
+--------
+
+``r10_place.png``, ``r10_route.png`` and ``r10_ir_vdd.png`` are written by
+``make pictures`` from this run's databases and the whole run's voltage
+file, and copied here: the placement with the units coloured (see the
+README for the colours), the Metal4 and Metal5 wiring, and the drop on
+``VDD`` from none (dark blue) to 3% (red).
+
+.. image:: r10_route.png
+   :width: 600
+
+.. image:: r10_ir_vdd.png
