@@ -506,34 +506,39 @@ lose the stages that the previous tree spent there.
 
    * - tree, mode, from
      - insertion, previous tree
-     - insertion, now
+     - insertion, r10
      - mean, previous tree (sign-off)
-     - mean, now (sign-off)
+     - mean, r10 (sign-off)
    * - ``clk_core``, traffic, ``clk_pll``
      - 2.723 ns
-     - 2.275 ns
+     - 2.278 ns
      - 2.427 ns (2.419 ns)
-     - 2.018 ns (2.012 ns)
+     - 2.044 ns (2.038 ns)
    * - ``clk_core``, idle, ``clk_ref``
      - 2.687 ns
-     - 2.263 ns
+     - 2.264 ns
      - 2.392 ns (2.390 ns)
-     - 2.007 ns (2.005 ns)
+     - 2.031 ns (2.029 ns)
    * - ``clk_core``, shift, ``clk_scan``
      - 2.686 ns
-     - 2.240 ns
+     - 2.266 ns
      - 2.392 ns (2.336 ns)
-     - 1.986 ns (1.946 ns)
+     - 2.034 ns (1.984 ns)
    * - ``clk_rx``, traffic and idle, ``clk_rx``
      - 1.462 ns
-     - 1.322 ns
+     - 0.941 ns
      - 1.376 ns (1.376 ns)
-     - 1.247 ns (1.247 ns)
+     - 0.888 ns (0.888 ns)
    * - ``clk_core`` skew, every mode
      - 0.365 ns
-     - 0.242 ns
+     - 0.233 ns
      -
      -
+
+The stage table above and the previous tree's figures come from two
+layouts built from one placed database; the r10 column is the final
+layout, built from synthesis by ``make signoff`` and measured by the clock
+report and the whole sign-off run of r10.
 
 Sign-off's mean for ``clk_pll`` also holds the glitch-free mux's own ``clk_pll``
 flops near the port, and its mean for ``clk_scan`` in shift also holds the
@@ -547,14 +552,14 @@ way of measuring gave 2.614 ns where the report now gives 2.723 ns. The two
 kinds of figure thus differ by the mean against the latest register (about
 0.3 ns), by the extraction rules and the slow corner's capacitance (about
 0.11 ns), and by the layout. At the typical and fast corners every tree is
-well inside the limit (1.49 ns and 1.03 ns now).
+well inside the limit (1.48 ns and 1.02 ns in r10).
 
-The sign-off run on the new layout (``--only clocks``) passed all 21 items.
-The worst clock-pin slew at the typical corner is 82 ps against the limit of
-150 ps (67 ps before). In a trial without the SRAMs' own leaves it was 135 ps, at a
+The whole sign-off run of r10 passed all 21 clock items. The worst
+clock-pin slew at the typical corner is 72 ps against the limit of 150 ps
+(67 ps before). In a trial without the SRAMs' own leaves it was 135 ps, at a
 register that shared a leaf with the clock pins of a path-memory SRAM. Hold
-repair on the extracted wires of the final stage took 48 buffers, against
-311 with the previous tree.
+repair on the extracted wires of the final stage took 24 buffers in r10,
+against 311 with the previous tree.
 
 Verification
 ------------

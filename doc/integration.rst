@@ -3,21 +3,30 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open. The
-block is **not signed off** (see the README and ``signoff/pending``), so the
-hand-off views come from the best routed database and are marked with the
-run that made them.
+block is signed off on run r10: its whole sign-off run gave SIGNOFF PASS,
+and the project's own checks that ``make signoff`` runs pass. Two further
+checks of the project's miss and are listed under Known limits and open
+items. The hand-off views are marked with the run that made them.
 
-Every figure below was measured by ``make handoff`` (run ``handoff_dev``) on
-the final layout rebuilt on 2026-12-20, whose final stage reports the same
-figures as r07 (78,101 cells, 51.8% utilisation, setup WNS +0.447 ns in
-traffic at the slow corner). The manifest records the database's sha256
-(``4615d11c...``) and the commit. Slow is ``slow_1p08V_125C``, typical
-``typ_1p20V_25C`` and fast ``fast_1p32V_m40C``, with the 5% derates.
+Every figure below comes from run r10 unless it names another run. Its
+layout is built by the scripts of commit f944c2c (see the run record r10).
+The views and their figures were written by ``make handoff RUN=r10``, the
+insertion delays by the clock report and the IR drop, slacks and power by
+the whole sign-off run of r10, all on one layout, ``build/demod/7_eco.odb``
+(the whole run rebuilt it to the same DEF). Sign-off counts 78,416 cells
+placed after the ECO stage at 51.9% utilisation, with a setup WNS of
++0.674 ns in traffic at the slow corner and a hold WNS of +0.063 ns over
+every mode at the fast corner. The manifest records the
+database's sha256 (``7b75fc11...``) and the commit of the checkout that
+wrote the views (``0e7aab3``, whose layout inputs are those of f944c2c).
+Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C`` and fast
+``fast_1p32V_m40C``, with the 5% derates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``build/demod/6_final.odb`` into
+``make handoff`` builds the views from ``build/demod/7_eco.odb``, the
+database of the ECO stage that follows the final stage, into
 ``build/demod/handoff/`` (``HANDOFF=`` names another folder, ``RUN=`` the
 run). Each corner is written in a session of its own of the layout tool, so
 no view carries another corner's delays.
@@ -70,7 +79,7 @@ on a spoilt copy (``tests/handoff/bad_views.sh``):
 
    * - target
      - what it checks
-     - result, run ``handoff_dev``
+     - result, run r10
    * - ``handoff-check-pins``
      - the abstract's outline and every pin against the GDS's outline, pin
        shapes and labels, against the netlist's ports, and against the
@@ -80,7 +89,7 @@ on a spoilt copy (``tests/handoff/bad_views.sh``):
      - each model under its mode's constraints against the flat block under
        the same constraints, worst setup and hold slack of each port group
        within 20 ps
-     - **fails** on every model, see below
+     - **fails** on the asynchronous ports only, see Timing models
    * - ``handoff-check-sdc``
      - each mode's constraints on ``demod_logic.v`` alone: nothing sourced,
        no warning while reading, every clock on a port, every port a clock,
@@ -109,68 +118,75 @@ centres in um). ``demod.lef`` holds every pin's exact place.
      - ``rx_rst_n``
      - Metal3
      - in
-     - 950.46
-   * - west
-     - ``cmd_ready``
-     - Metal3
-     - out
-     - 1,021.86
-   * - west
-     - ``cmd_data[31:0]``, ``cmd_valid``
-     - Metal3
-     - in
-     - 1,022.70 to 1,049.58
+     - 304.50
    * - west
      - ``clk_rx``
      - Metal3
      - in
-     - 1,094.10
+     - 463.26
    * - west
      - ``rx_q[7:0]``, ``rx_i[7:0]``
      - Metal3
      - in
-     - 1,094.94 to 1,107.54
+     - 464.10 to 476.70
+   * - west
+     - ``cmd_ready``
+     - Metal3
+     - out
+     - 1,031.10
+   * - west
+     - ``cmd_data[31:0]``, ``cmd_valid``
+     - Metal3
+     - in
+     - 1,031.94 to 1,058.82
    * - east
      - ``pc_bit``, ``pc_strobe``
      - Metal3
      - out
-     - 834.54 and 835.38
+     - 889.14 and 895.02
    * - east
      - ``res_valid``, ``res_data[31:0]``
      - Metal3
      - out
-     - 1,048.74 to 1,075.62
+     - 1,144.50 to 1,171.38
    * - east
      - ``res_ready``
      - Metal3
      - in
-     - 1,076.46
+     - 1,172.22
    * - south
-     - ``pll_sel``, ``pll_ack``
+     - ``pll_sel``, ``scan_en``, ``pll_ack``
      - Metal2
-     - in, out
-     - 1,653.60 and 1,654.56
+     - in, in, out
+     - 1,653.60, 1,654.56 and 1,655.52
    * - south
-     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
+     - ``scan_in[7:0]``
      - Metal2
      - in
-     - 1,655.52 to 1,664.16
+     - 1,656.48 to 1,663.20
+   * - south
+     - ``scan_mode``
+     - Metal2
+     - in
+     - 1,670.88
    * - south
      - ``rst_n``
      - Metal2
      - in
-     - 1,681.44
+     - 1,683.36
    * - south
      - ``scan_out[7:0]``
      - Metal2
      - out
-     - 1,710.24 to 1,718.88
+     - 1,706.40 to 1,716.00
    * - south
      - ``clk_pll``, ``clk_ref``, ``clk_scan``
      - Metal2
      - in
      - 1,713.60, 1,718.40 and 1,723.20
 
+The scan pins are not in index order (``scan_in`` runs 2 to 6, 0, 1, 7 from
+the west), and ``clk_pll`` sits between ``scan_out[5]`` and ``scan_out[6]``.
 The clock pins stand 4.8 um apart over the two clock muxes, at the middle of
 the south gap between PM0 and SM1. The abstract holds the block's own
 wiring on Metal1 to TopMetal1 as obstructions.
@@ -178,8 +194,10 @@ wiring on Metal1 to TopMetal1 as obstructions.
 Supplies and grid
 -----------------
 
-The block's grid is Metal1 rails, Metal5 straps along the rows and TopMetal1
-straps across them. The TopMetal1 straps are the supply pins:
+The block's grid is Metal1 rails, Metal5 straps along the middle of the rows
+and TopMetal1 straps across them. Every rail is joined by a stacked via to
+each TopMetal1 strap of its net, and the Metal5 straps join TopMetal1 only.
+The TopMetal1 straps are the supply pins:
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +206,7 @@ straps across them. The TopMetal1 straps are the supply pins:
      - straps
      - width
      - pitch
-     - first and last strap (x)
+     - first and last strap, west edge (x)
      - span (y)
    * - ``VDD``
      - 65
@@ -209,7 +227,8 @@ with TopVia2 where the nets meet, as a macro grid with only
 
 Static IR drop adds across the levels. The block's target is 3% of the
 supply per rail, measured from its TopMetal1 pins, and the chip's drop to
-those pins comes on top of the block's own:
+those pins comes on top of the block's own. Sign-off measured the block with
+ideal supplies on its 65 ``VDD`` and 66 ``VSS`` straps:
 
 .. list-table::
    :header-rows: 1
@@ -218,17 +237,14 @@ those pins comes on top of the block's own:
      - block's drop from its pins
      - run
    * - ``VDD``
-     - measured figure for this layout: **to be filled from the next whole
-       sign-off run**; last measured 3.45%
-     - r06
+     - 0.040% (0.48 mV)
+     - r10
    * - ``VSS``
-     - measured figure for this layout: **to be filled from the next whole
-       sign-off run**; last measured 3.40%
-     - r06
+     - 0.0425% (0.51 mV)
+     - r10
 
-The last measurement is above the block's 3% target. This is an open item,
-and the chip's grid must allow for the block's figure as measured, not as
-targeted.
+Both are far inside the block's 3% target. The chip's grid must still allow
+for the block's figure as measured.
 
 Clocks
 ------
@@ -276,57 +292,68 @@ an ``sg13g2_buf_4``) is, in ns, with the latest register's late arrival:
      - latest, late
    * - ``clk_core`` from ``clk_pll``, traffic
      - slow
-     - 2.418
-     - 2.220 to 2.594
-     - 0.374
-     - 2.724
+     - 1.9899
+     - 1.8971 to 2.0855
+     - 0.1883
+     - 2.1897
    * - 
      - typical
-     - 1.491
-     - 1.361 to 1.588
-     - 0.227
-     - 1.667
+     - 1.2329
+     - 1.1769 to 1.2968
+     - 0.1199
+     - 1.3617
    * - 
      - fast
-     - 0.968
-     - 0.871 to 1.017
-     - 0.145
-     - 1.068
+     - 0.8029
+     - 0.7640 to 0.8461
+     - 0.0821
+     - 0.8884
    * - ``clk_core`` from ``clk_ref``, idle
      - slow
-     - 2.384
-     - 2.186 to 2.560
-     - 0.374
-     - 2.688
+     - 1.9763
+     - 1.8836 to 2.0719
+     - 0.1883
+     - 2.1755
    * - ``clk_core`` from ``clk_scan``, shift
      - slow
-     - 2.380
-     - 2.182 to 2.556
-     - 0.374
-     - 2.684
+     - 1.9678
+     - 1.8751 to 2.0634
+     - 0.1883
+     - 2.1666
    * - ``clk_rx``, traffic and idle
      - slow
-     - 1.358
-     - 1.349 to 1.375
-     - 0.026
-     - 1.443
+     - 0.8757
+     - 0.8695 to 0.8812
+     - 0.0118
+     - 0.9253
    * - ``clk_rx`` tree from ``clk_scan``, shift
      - slow
-     - 1.458
-     - 1.448 to 1.474
-     - 0.026
-     - 1.548
+     - 1.1977
+     - 1.1916 to 1.2033
+     - 0.0118
+     - 1.2635
 
-The counts leave out the SRAM clock pins, the clock gates and the
-glitch-free mux's own registers, which run on the sources ahead of the
-tree. The typical and fast figures of the other trees are in
-``demod_port_slack_CORNER.txt``. The skew is within the 0.6 ns and 0.5 ns
-targets. The latest late arrival in traffic, 2.724 ns, is over the 2.7 ns
-insertion target; ``scripts/clock_report.tcl`` on the same layout agrees
-(2.723 ns to ``u_decoder.u_path.u_pm1.b_rdata[7]``, a 23 ps miss). The
-timing models carry the tree's delays at their corner, so the top's tree
-balances against the models' clock-tree arcs rather than a number from
-this table.
+The table counts 8,767 registers on ``clk_core`` and 577 on ``clk_rx``. It
+leaves out the SRAM clock pins, the clock gates and the glitch-free mux's
+own registers, which run on the sources ahead of the tree. The typical and
+fast figures of the other trees are in ``demod_port_slack_CORNER.txt``.
+
+The insertion delay that the specification limits to 2.7 ns is measured by
+the clock report (``make clock-report``), which extracts the wires as
+sign-off does and counts the SRAM clock pins in the skew. In r10 it gives,
+at the slow corner, 2.278 ns on ``clk_core`` in traffic (to
+``u_rake.u_finger3.u_datapath.product_ic[6]``, 0.422 ns inside the limit),
+2.264 ns in idle and 2.266 ns in shift, and 0.941 ns on ``clk_rx``. Its skew
+is 0.233 ns on ``clk_core`` in every mode and 0.014 ns on ``clk_rx``, within
+the 0.6 ns and 0.5 ns targets. Its mean on ``clk_core`` in traffic is
+2.044 ns at the slow corner, and sign-off's means in traffic and idle agree
+with the report's within 6 ps at every corner. The table above is timed on
+the hand-off SPEF and reads earlier than both. On ``clk_core`` the mean is
+0.05 ns to 0.11 ns and the latest register 0.09 ns to 0.14 ns earlier over
+the modes and corners, and on ``clk_rx`` both are at most 0.03 ns earlier.
+The cause of this difference has not been found. The timing models carry
+the SPEF's tree delays at their corner, so the top's tree balances against
+the models' clock-tree arcs rather than a number from this table.
 
 The chip must keep these rules for the sources, which :doc:`clocking`
 explains cycle by cycle:
@@ -395,26 +422,26 @@ arrival to input ``-min`` and take it off output ``-max``:
      - idle, early and late
      - shift, early and late
    * - slow
-     - 2.2621, 2.5002 ns
-     - 2.3029, 2.5453 ns
-     - 2.2354, 2.4707 ns
+     - 1.9191, 2.1211 ns
+     - 1.9037, 2.1040 ns
+     - 1.8295, 2.0221 ns
    * - typical
-     - 1.3923, 1.5388 ns
-     - 1.3841, 1.5297 ns
-     - 1.3670, 1.5109 ns
+     - 1.1967, 1.3227 ns
+     - 1.1879, 1.3130 ns
+     - 1.1403, 1.2603 ns
    * - fast
-     - 0.9416, 1.0407 ns
-     - 0.9312, 1.0293 ns
-     - 0.8759, 0.9681 ns
+     - 0.7427, 0.8208 ns
+     - 0.7609, 0.8410 ns
+     - 0.7334, 0.8106 ns
 
 For example, at the slow corner in traffic ``cmd_data`` has an input delay
-of 6.3149 ns (3.8147 + 2.5002) for setup and 2.2621 ns for hold, and
-``res_data`` an output delay of 1.1379 ns (3.4 - 2.2621) for setup and
--2.5002 ns for hold. The plain numbers lose the reconvergence credit that
+of 5.9358 ns (3.8147 + 2.1211) for setup and 1.9191 ns for hold, and
+``res_data`` an output delay of 1.4809 ns (3.4 - 1.9191) for setup and
+-2.1211 ns for hold. The plain numbers lose the reconvergence credit that
 the block's own constraints get from the tree they share with the
 reference register, so they are pessimistic at the outputs: setup reads up
-to 0.19 ns and hold up to 0.18 ns worse than under the block's constraints.
-The inputs read the same under both.
+to 0.17 ns and hold up to 0.13 ns worse than under the block's constraints
+(both in shift at the slow corner). The inputs read the same under both.
 
 Worst slack under the hand-off constraints, setup at the slow corner and
 hold at the fast corner (``demod_port_slack_CORNER.txt``):
@@ -427,40 +454,40 @@ hold at the fast corner (``demod_port_slack_CORNER.txt``):
      - idle, setup and hold
      - shift, setup and hold
    * - ``cmd_valid``, ``cmd_data``
-     - 2.875, 0.139 ns
-     - 24.859, 0.140 ns
-     - 19.455, 0.108 ns
+     - 2.990, 0.117 ns
+     - 25.056, 0.140 ns
+     - 19.655, 0.138 ns
    * - ``cmd_ready``
-     - 3.208, 0.236 ns
-     - 27.475, 0.237 ns
-     - 21.394, 0.277 ns
+     - 3.689, 0.202 ns
+     - 27.878, 0.177 ns
+     - 21.796, 0.185 ns
    * - ``res_valid``, ``res_data``
-     - 2.472, 0.248 ns
-     - 26.739, 0.249 ns
-     - 20.658, 0.289 ns
+     - 2.812, 0.281 ns
+     - 27.001, 0.256 ns
+     - 20.918, 0.264 ns
    * - ``res_ready``
-     - 0.822, 0.269 ns
-     - 22.807, 0.270 ns
-     - 17.403, 0.238 ns
+     - 1.656, 0.183 ns
+     - 23.722, 0.206 ns
+     - 18.322, 0.203 ns
    * - ``pc_strobe``, ``pc_bit``
-     - 2.929, 0.312 ns
-     - 27.196, 0.313 ns
-     - 21.116, 0.354 ns
+     - 3.197, 0.261 ns
+     - 27.386, 0.236 ns
+     - 21.304, 0.244 ns
    * - ``rx_i``, ``rx_q``
-     - 52.299, 4.509 ns
-     - 51.049, 4.509 ns
-     - 19.448, 0.326 ns
+     - 51.297, 4.810 ns
+     - 50.047, 4.810 ns
+     - 19.106, 0.391 ns
    * - ``scan_in``
-     - 2.601, 0.156 ns
-     - 24.586, 0.157 ns
-     - 19.182, 0.125 ns
+     - 2.559, 0.115 ns
+     - 24.625, 0.138 ns
+     - 19.225, 0.136 ns
    * - ``scan_out``
-     - 2.071, 0.064 ns
-     - 26.338, 0.065 ns
-     - 20.257, 0.106 ns
+     - 2.256, 0.159 ns
+     - 26.445, 0.134 ns
+     - 20.362, 0.142 ns
 
 ``res_ready`` gates the result output registers directly, so it has the
-least setup slack in traffic, 0.822 ns. The chip must deliver it within the
+least setup slack in traffic, 1.656 ns. The chip must deliver it within the
 same 45% of the period as the other inputs.
 
 Asynchronous ports
@@ -534,8 +561,9 @@ no chain. ``scan_mode`` and ``scan_en`` are 0 in functional use.
      - 0
 
 ``demod_scan_chains.txt`` lists every flop of each chain in shift order
-from its scan-in, by its instance name in the layout. The scan shift test (``make scan-shift``) passed through
-all eight chains on the routed netlist of r07.
+from its scan-in, by its instance name in the layout. The scan shift test
+(``make scan-shift``) passed through all eight chains on the routed netlist
+of r10 (``build/demod/7_eco.v``), with no mismatch.
 
 Resets
 ------
@@ -561,50 +589,65 @@ case analysis of the mux stages is fixed by the mode of the model, and
 the check leaves those lines out.
 
 Under the hand-off constraints the models agree with the flat block within
-8.4 ps on every port group of the core clock and the scan ports, at every
-mode and corner. The check still fails, on two groups:
+4.2 ps on every synchronous port group, the sample ports included, at every
+mode and corner. The check still fails, on the asynchronous ports:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 38 38
 
    * - group
-     - model against the flat block
+     - model against the flat block, setup
      - what the top does
-   * - ``rx_i``, ``rx_q``
-     - setup 23 ps optimistic and hold 25 ps pessimistic at the slow corner
-       (traffic and idle), hold 21 ps pessimistic at typical
-     - nothing at these margins: the samples' setup slack is over 50 ns in
-       traffic and idle
-   * - ``rst_n``, ``rx_rst_n``, ``pll_sel``; ``pll_ack``
-     - the models time the latency-free bounds as clocked checks: up to
-       0.69 ns optimistic on the inputs and 0.19 ns pessimistic on
-       ``pll_ack``
-     - times these ports as crossings (above), not from the models
+   * - ``rst_n``, ``rx_rst_n``, ``pll_sel``
+     - optimistic by 0.368 ns at the slow corner, 0.228 ns at typical and
+       0.147 ns at fast in traffic and idle, and by 0.081 ns at most in
+       shift
+     - times these ports from the constraints, as crossings (see
+       Asynchronous ports), not from the models
+   * - ``pll_ack``
+     - pessimistic by 0.230 ns at the slow corner, 0.141 ns at typical and
+       0.092 ns at fast, in every mode
+     - the same
+
+Their bounds are maximum delays that leave the clock latency out, and the
+models time these latency-free bounds as clocked checks. Hold is untimed on
+these ports in both.
 
 Power
 -----
 
 ``demod_power.txt`` holds the power in traffic at the typical corner. The
-sign-off figure, with the top-level testbench's ``+test=workload`` run on
-the final netlist as its workload, is **to be quoted from the next whole
-sign-off run** on this layout. The last one, on the r06 layout, was
-76.2 mW. The timer's own estimate with its default activity and no workload
-is 32.79 mW, which is no substitute for the workload's figure.
+sign-off figure of this layout comes from the whole run of r10, with the
+top-level testbench's ``+test=workload`` run on the final netlist as its
+workload. It is 74.53 mW in traffic at the typical corner, of which
+62.39 mW is internal, 12.12 mW switching and 0.017 mW leakage. The
+activity comes from a run without cell delays, so glitch power is left
+out. The timer's own estimate for r10, with its default activity and no
+workload, is 29.63 mW, which is no substitute for the workload's figure.
 
 Known limits and open items
 ---------------------------
 
-* The block is not signed off. ``signoff/pending`` lists the open items.
-* Static IR drop was last measured at 3.45% (``VDD``) and 3.40% (``VSS``)
-  in r06, over the block's 3% target.
-* The latest register's clock arrives 2.724 ns after the port edge in
-  traffic at the slow corner, 24 ps over the 2.7 ns insertion target.
-* ``handoff-check-models`` fails on the sample ports by up to 25 ps and on
-  the asynchronous ports, as above.
+* Two of the project's own checks outside ``make signoff`` miss, and both
+  stay in as failing targets.
+* ``make handoff-check-models`` misses on the asynchronous inputs
+  (``rst_n``, ``rx_rst_n``, ``pll_sel``), up to 0.368 ns optimistic, and
+  on ``pll_ack``, 0.230 ns pessimistic, both at the slow corner. Their
+  bounds are maximum delays that ignore clock latency, so the top times
+  them from the constraints (see Timing models). Every other port group
+  agrees within 4.2 ps.
+* ``make clock-switch-sdf-duty`` misses. With the routed layout's delays
+  annotated, the glitch-free mux's output runs 4.19535 ns at the slow
+  corner and 4.22065 ns at the fast one in its shorter phase in steady
+  running, under half a ``clk_pll`` period (4.23855 ns), because its gates
+  rise and fall at different speeds. No switch makes a shorter phase. The
+  requirement's bound holds on the RTL and on the scan-inserted netlist,
+  where the shortest phase over 52 switches each way is 4.23855 ns.
 * The plain port budgets are pessimistic by the lost reconvergence credit,
-  up to 0.19 ns at the outputs.
+  up to 0.17 ns at the outputs.
 * The SPEF takes the via resistance of the flow's extraction, not the
-  kit's values that the sign-off timing sets.
-* The sign-off power figure and the IR-drop figure of this layout are
-  slots to fill.
+  kit's values that the sign-off timing sets. The clock arrivals timed on
+  it read up to 0.14 ns earlier on ``clk_core`` than the clock report's
+  (see Clocks), and the models' clock-tree arcs and the plain budgets
+  carry the same difference.

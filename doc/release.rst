@@ -1,0 +1,76 @@
+Release 1.0
+===========
+
+Release 1.0 of demod is the layout of run r10 with its hand-off views and
+the RTL, constraints and scripts that rebuild it. ``make signoff`` builds
+it from a clean checkout and signs it off; the run records in ``runs/``
+name the commit of each run.
+
+Contents
+--------
+
+* RTL of every unit (``rtl/``), frozen at d4813f6 apart from the changes
+  that the RTL check of r08 called for, with the bit-exact models, the
+  top-level testbench and the unit benches.
+* Constraints for the traffic, idle and shift modes (``constraints/``).
+* The layout flow from synthesis to the ECO stage and the GDS merge
+  (``flow/``, ``tools/``), and ``make handoff``, which writes the GDS, the
+  abstract, the netlists with and without physical-only cells, the scan
+  chain list, stand-alone constraints and timing models for each mode and
+  corner, parasitics per corner and a manifest with checksums.
+* The specification and integration notes (``doc/``) and the run records
+  (``runs/``).
+
+Figures of the release run
+--------------------------
+
+The whole sign-off run of r10 gave SIGNOFF PASS with 29 checks passed,
+the lock compared and nothing pending, in all three modes on one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, traffic, slow / fast
+     - +0.674 ns / +2.573 ns
+   * - setup WNS, idle and shift, slow
+     - +4.636 ns and +2.745 ns
+   * - hold WNS, every mode, fast
+     - +0.063 ns
+   * - clock insertion, ``clk_core``, slow (traffic, idle, shift)
+     - 2.278 ns, 2.264 ns, 2.266 ns against 2.7 ns
+   * - clock skew, ``clk_core`` with the SRAM clock pins, slow
+     - 0.233 ns against 0.6 ns
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.040% / 0.0425% against 3%
+   * - power, traffic workload, typical corner
+     - 74.53 mW
+   * - cells, synthesis / routed
+     - 68,885 / 78,416
+   * - die, utilisation
+     - 2,502.84 x 1,572.48 um, 51.9%
+   * - decoder cycles per bit
+     - 16.000
+   * - coverage, mutants
+     - 99.07% of lines, 97.34% of branches; 27 of 30 and 19 of 20 caught
+
+Open items
+----------
+
+* ``make clock-switch-sdf-duty`` fails: with the routed layout's delays the
+  glitch-free mux's output runs 4.19535 ns in its short phase at the slow
+  corner, under half a clk_pll period, from its gates' rise and fall
+  delays. No switch makes a shorter phase, and the bound holds on the RTL
+  and the scan-inserted netlist.
+* ``make handoff-check-models`` fails on the asynchronous inputs and
+  ``pll_ack``, whose bounds ignore clock latency; the integration notes
+  time them from the constraints.
+* The design has about 69,000 cells against the requirements' estimate of
+  about 32,000 instances (``doc/plan.rst``).
+* Not investigated: the timing-check reports of the delay-annotated
+  clock-switch run, and a 0.05 to 0.11 ns difference between the hand-off
+  parasitics and the sign-off extraction on ``clk_core``.
+
+The run with the release bars (``make signoff SIGNOFF_FLAGS=--release``)
+is recorded in ``runs/r10_clock_tree_and_signoff.rst``.
