@@ -72,5 +72,10 @@ Open items
   clock-switch run, and a 0.05 to 0.11 ns difference between the hand-off
   parasitics and the sign-off extraction on ``clk_core``.
 
-The run with the release bars (``make signoff SIGNOFF_FLAGS=--release``)
-is recorded in ``runs/r10_clock_tree_and_signoff.rst``.
+Release run
+-----------
+
+Release 1.0 is commit ea3a720. ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone of it gave SIGNOFF PASS under the release bars, with 30
+checks passed, the lock and the run record compared and nothing pending
+(``runs/r10_clock_tree_and_signoff.rst``).

@@ -121,7 +121,33 @@ the file.
 
 After the sign-off run the same ``make signoff`` ran the clock report,
 the floorplan check, the own checks on the routed netlist and the
-hand-off checks; their results are in the README. Two of the project's
+hand-off checks, each with its bad input, and ended with exit 0:
+
+.. code-block:: text
+
+   clock report: PASS
+   clock report failed on the layout without a tree, as it must
+   PASS chains: 8 chains of 1168 1167 1167 1167 1167 1167 1167 1167 flops, 43 clock mux flops left out
+   floorplan check: every item passes or is pending
+   PASS scan chains
+   chain check failed on the flops out of place, as it must
+   PASS scan_shift build/demod/7_eco.v
+   scan shift test failed on the swapped chains, as it must
+   mux output phases 48792, shortest 4.23855 ns (high 4.23855, low 4.23855, ...), bound 4.23855 ns
+   PASS tb_demod_clock_switch                                  (RTL)
+   mux output phases 49728, shortest 4.23855 ns (...), bound 4.23855 ns
+   PASS tb_demod_clock_switch                                  (routed netlist, no delays)
+   mux output phases 49536, shortest 4.19535 ns (high 4.28175, low 4.19535, steady 4.19535,
+     switching 4.19535), bound 4.23855 ns
+   PASS tb_demod_clock_switch                                  (routed netlist, slow delays)
+   mux output phases 49534, shortest 4.22065 ns (...), bound 4.23855 ns
+   PASS tb_demod_clock_switch                                  (routed netlist, fast delays)
+   XPROP PASS (37 result words)
+   four-state check failed on an unknown register word, as it must
+   PASS pins: outline 2502.84 x 1572.48 um as in the GDS, 112 signal pins on their edges and
+     in the GDS, 65 VDD and 66 VSS straps on TopMetal1
+   PASS constraints traffic at slow_1p08V_125C: read alone without a warning; ...  (9 of 9)
+   exit 0 Two of the project's
 own checks miss and are kept as failing targets outside ``make signoff``:
 the mux output's steady phase with the layout's delays
 (``make clock-switch-sdf-duty``, 4.19535 ns at the slow corner against
@@ -148,3 +174,24 @@ README for the colours), the Metal4 and Metal5 wiring, and the drop on
    :width: 600
 
 .. image:: r10_ir_vdd.png
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of ea3a720 (the
+release commit, with the run record of the whole run above committed)
+rebuilt the same layout and ran the sign-off command with the release
+bars, under which nothing may be open and a block of over 10,000 cells is
+checked without the kit's extra DRC rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 575 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures equal those of the whole run above, which ran the extra rules
+as well and passed them. The clock report, floorplan check, own checks and
+hand-off checks that follow in ``make signoff`` passed again, and the make
+ended with exit 0.
