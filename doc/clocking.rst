@@ -63,7 +63,12 @@ switch from one source to the other takes these steps:
    ``clk_ref`` enable is off, and 0 otherwise.
 
 Between steps 1 and 2 the output stays low, so no phase is ever shorter than
-the shorter of the two sources' own phases, 4.24 ns. The mux flops stay in
+the shorter of the two sources' own phases, half a ``clk_pll`` period
+(4.23855 ns) at the pins. Through real gates the mux's rise and fall delays
+differ, so the steady ``clk_pll`` phases at its output are 4.282 and
+4.195 ns at the slow corner (r10), and a switch makes no phase shorter
+than those. The short one misses half a period by 43 ps, a listed miss
+(``make clock-switch-sdf-duty``). The mux flops stay in
 this instance and are left out of the scan chains.
 
 ``pll_ack`` is an output of the ``clk_ref`` domain and the chip must
@@ -581,14 +586,25 @@ and prints ``PASS`` or ``FAIL`` for each:
   power-up with the PLL stopped and recovery from a PLL that stops.
 * ``tb_sram_wrappers``: the four SRAM wrappers on the kit's macro models.
 
-``tests/clock_switch/run.sh`` runs the whole block in Verilator through 50
-switches each way in mid-traffic, with a chip-side partner on ``clk_pll`` or
-``clk_ref``, a core reset in mid-traffic on each source, a reset in the drain
-2 ns after a ``clk_pll`` edge, and ``pll_sel`` moved both ways while ``rst_n``
-is low. It measures every phase of the mux output, found by name, and checks
-``pll_ack``, the reply to every register read and, on the RTL, every popped
-sample and the FIFO backlog. With ``--files-only`` it writes the RTL's file
-list for the simulator, which runs the same bench in four states. With
-``--netlist`` and ``--net`` it writes the list for the scan-inserted netlist
-with the kit's cell models, which run in the simulator only, since their
-flip-flops do not load in Verilator.
+``tests/clock_switch/run.sh`` runs the whole block through 50 switches
+each way in mid-traffic, with a chip-side partner on ``clk_pll`` or
+``clk_ref`` that drives the command stream and ``res_ready`` 3.8 ns after
+its own edge, a core reset in mid-traffic on each source, a reset in the
+drain 2 ns after a ``clk_pll`` edge, and ``pll_sel`` moved both ways while
+``rst_n`` is low. It measures every phase of the mux output, found by name,
+against 4.23855 ns, checks ``pll_ack``, every popped sample, the reply to
+every register read and every result word, and prints the FIFO backlog.
+On the RTL it runs in Verilator. With ``--netlist FILE --out DIR`` it runs
+a layout netlist with the kit's cell models in the four-state simulator,
+reading the few inner nets it needs by the names that
+``tests/clock_switch/probes.tcl`` finds in that netlist.
+
+``make clock-switch-netlist`` runs the routed (or placed) netlist with no
+delays. ``make clock-switch-sdf`` runs the routed netlist with the SDF of
+the slow and of the fast corner, written from the routed database after
+the flow's extraction (``scripts/write_sdf.tcl``); there the bound that
+must hold is that no phase while switching is shorter than the sources'
+own phases through the mux, and the steady phases are printed. Each run
+has a bad input that it must fail on (``*-bad`` targets): a mux without
+its stages, two result bits swapped, a lost sample, a probe it cannot
+trust and a run without delays.
