@@ -154,9 +154,15 @@ the mux output's steady phase with the layout's delays
 4.23855 ns) and the timing models on the asynchronous ports
 (``make handoff-check-models``).
 
-Not investigated: the delay-annotated clock-switch run at the slow corner
-logs 608 timing-check violations (1 at the fast corner), which that run
-only reports; most fall at power-up and where ``rst_n`` falls. On the
+Not investigated in full: the delay-annotated clock-switch run at the slow
+corner logs 608 timing-check violations, which that run only reports. Of
+them 601 fall in the first 10 ns after power-up, before any reset is
+released. The other 7 are setup checks at three moments (23.4 us,
+187.0 us and 271.7 us): one on the first stage of the ``pll_ack``
+synchroniser, whose input is asynchronous, and six on registers with an
+asynchronous reset, short by 0.5 to 10 ps. Whether those six fall at the
+bench's core resets was not checked. The fast corner logs 1 (the clock
+switch's ``hold`` register at 187.0 us). On the
 same layout, the hand-off parasitics time ``clk_core`` 0.05 to 0.11 ns
 earlier (mean) than the clock report and sign-off do, although they use
 the same extraction rules.
