@@ -160,7 +160,7 @@ them 601 fall in the first 10 ns after power-up, before any reset is
 released. The other 7 are setup checks at three moments (23.4 us,
 187.0 us and 271.7 us): one on the first stage of the ``pll_ack``
 synchroniser, whose input is asynchronous, and six on registers with an
-asynchronous reset, short by 0.5 to 10 ps. Whether those six fall at the
+asynchronous reset, short by 5 to 103 ps. Whether those six fall at the
 bench's core resets was not checked. The fast corner logs 1 (the clock
 switch's ``hold`` register at 187.0 us). On the
 same layout, the hand-off parasitics time ``clk_core`` 0.05 to 0.11 ns
