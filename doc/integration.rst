@@ -351,9 +351,14 @@ with the report's within 6 ps at every corner. The table above is timed on
 the hand-off SPEF and reads earlier than both. On ``clk_core`` the mean is
 0.05 ns to 0.11 ns and the latest register 0.09 ns to 0.14 ns earlier over
 the modes and corners, and on ``clk_rx`` both are at most 0.03 ns earlier.
-The cause of this difference has not been found. The timing models carry
-the SPEF's tree delays at their corner, so the top's tree balances against
-the models' clock-tree arcs rather than a number from this table.
+The hand-off SPEF comes from the layout tool's own extraction, which on
+the same rules gives the clock nets about a third of the resistance that
+the sign-off extraction gives them (the trunk net 423 ohm against
+1,391 ohm, summed over its segments) and about 8% more capacitance, so
+its tree delays come out shorter. The timing models carry the SPEF's
+tree delays at their corner, so a top that balances its tree against the
+models' clock-tree arcs should allow for this difference until the
+hand-off SPEF is written by the sign-off extraction.
 
 The chip must keep these rules for the sources, which :doc:`clocking`
 explains cycle by cycle:
@@ -646,8 +651,8 @@ Known limits and open items
   where the shortest phase over 52 switches each way is 4.23855 ns.
 * The plain port budgets are pessimistic by the lost reconvergence credit,
   up to 0.17 ns at the outputs.
-* The SPEF takes the via resistance of the flow's extraction, not the
-  kit's values that the sign-off timing sets. The clock arrivals timed on
-  it read up to 0.14 ns earlier on ``clk_core`` than the clock report's
-  (see Clocks), and the models' clock-tree arcs and the plain budgets
-  carry the same difference.
+* The SPEF comes from the layout tool's extraction, whose wire resistance
+  on the clock nets is about a third of the sign-off extraction's. The
+  clock arrivals timed on it read up to 0.14 ns earlier on ``clk_core``
+  than the clock report's (see Clocks), and the models' clock-tree arcs
+  and the plain budgets carry the same difference.

@@ -68,9 +68,12 @@ Open items
   time them from the constraints.
 * The design has about 69,000 cells against the requirements' estimate of
   about 32,000 instances (``doc/plan.rst``).
-* Not investigated: the timing-check reports of the delay-annotated
-  clock-switch run, and a 0.05 to 0.11 ns difference between the hand-off
-  parasitics and the sign-off extraction on ``clk_core``.
+* The hand-off SPEF comes from the layout tool's extraction, whose wire
+  resistance on the clock nets is about a third of the sign-off
+  extraction's, so the views time ``clk_core`` 0.05 to 0.11 ns early.
+* Not traced to their cause: 7 of the 608 timing-check reports of the
+  delay-annotated clock-switch run (the rest fall in the first 10 ns
+  after power-up).
 
 Release run
 -----------

@@ -162,10 +162,19 @@ released. The other 7 are setup checks at three moments (23.4 us,
 synchroniser, whose input is asynchronous, and six on registers with an
 asynchronous reset, short by 5 to 103 ps. Whether those six fall at the
 bench's core resets was not checked. The fast corner logs 1 (the clock
-switch's ``hold`` register at 187.0 us). On the
-same layout, the hand-off parasitics time ``clk_core`` 0.05 to 0.11 ns
-earlier (mean) than the clock report and sign-off do, although they use
-the same extraction rules.
+switch's ``hold`` register at 187.0 us). 
+
+On the same layout the hand-off parasitics time ``clk_core`` 0.05 to
+0.11 ns earlier (mean) than the clock report and sign-off do. Both
+extractions read the same rules; the layout tool's gives the clock nets
+about a third of the resistance that the open extraction of sign-off and
+the clock report gives (``clock_trunk_0_clk`` 423 ohm against 1,391 ohm,
+summed over segments; ``clock_root_0_clk`` 378 against 1,481 ohm) and
+about 8% more capacitance (median over all nets). The flow's own timing
+uses the same extraction, so it reads the clock trees early too; its
+final setup slack in traffic (+0.742 ns) was 68 ps above sign-off's. The
+hand-off SPEF was not rewritten from the sign-off extraction in this
+release.
 
 Pictures
 --------
