@@ -7,6 +7,7 @@ LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
 SDF_DATABASE ?= build/demod/7_eco.odb
+SDF_PARASITICS ?= $(patsubst %.odb,%_parasitics,$(SDF_DATABASE))
 SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
 SCAN_BAD = build/scan/$(SCAN_NAME)_shift_bad
 SCAN_SIMULATOR := poppy sim -nospecify --top tb_scan_shift --seed 1 --threads $(TEST_THREADS) \
@@ -93,9 +94,10 @@ clock-switch-netlist-bad: build/demod/3_place.odb
 
 # The routed netlist with the layout's delays at the slow and the fast
 # corner. The SDF and the netlist are written from one copy of the routed
-# database, after the flow's extraction. Timing checks only report, into
-# the run's folder, because data that moves at any time fails them at
-# power-up, where rst_n falls and at the synchronisers' first stages.
+# database, with the ECO stage's parasitics of each corner. Timing checks
+# only report, into the run's folder, because data that moves at any time
+# fails them at power-up, where rst_n falls and at the synchronisers'
+# first stages.
 CLOCK_SDF := build/clock_switch/sdf
 SDF_SLOW := slow_1p08V_125C
 SDF_FAST := fast_1p32V_m40C
@@ -105,11 +107,11 @@ clock_sdf_simulator = $(call clock_simulator,-DANNOTATED -sdf $(1):tb_demod_cloc
 $(CLOCK_SDF)/$(SDF_SLOW).sdf: $(SDF_DATABASE) scripts/write_sdf.tcl constraints/environment.tcl
 	rm -rf $(CLOCK_SDF) && mkdir -p $(CLOCK_SDF)
 	cp $(SDF_DATABASE) $(CLOCK_SDF)/layout.odb
-	THREADS=$(LAYOUT_TEST_THREADS) SDF_DATABASE=$(CLOCK_SDF)/layout.odb SDF_CORNER=$(SDF_SLOW) SDF_EXTRACT=1 \
-	  SDF_SPEF=$(CLOCK_SDF)/layout.spef SDF_OUT=$(CLOCK_SDF)/$(SDF_SLOW).sdf SDF_NETLIST=$(CLOCK_SDF)/netlist.v \
+	THREADS=$(LAYOUT_TEST_THREADS) SDF_DATABASE=$(CLOCK_SDF)/layout.odb SDF_CORNER=$(SDF_SLOW) \
+	  SDF_SPEF=$(SDF_PARASITICS)/$(SDF_SLOW).spef SDF_OUT=$(CLOCK_SDF)/$(SDF_SLOW).sdf SDF_NETLIST=$(CLOCK_SDF)/netlist.v \
 	  $(PNR) scripts/write_sdf.tcl > $(CLOCK_SDF)/$(SDF_SLOW).log 2>&1 || { tail $(CLOCK_SDF)/$(SDF_SLOW).log; exit 1; }
 	THREADS=$(LAYOUT_TEST_THREADS) SDF_DATABASE=$(CLOCK_SDF)/layout.odb SDF_CORNER=$(SDF_FAST) \
-	  SDF_SPEF=$(CLOCK_SDF)/layout.spef SDF_OUT=$(CLOCK_SDF)/$(SDF_FAST).sdf \
+	  SDF_SPEF=$(SDF_PARASITICS)/$(SDF_FAST).spef SDF_OUT=$(CLOCK_SDF)/$(SDF_FAST).sdf \
 	  $(PNR) scripts/write_sdf.tcl > $(CLOCK_SDF)/$(SDF_FAST).log 2>&1 || { tail $(CLOCK_SDF)/$(SDF_FAST).log; exit 1; }
 	grep -h '^sdf:' $(CLOCK_SDF)/$(SDF_SLOW).log $(CLOCK_SDF)/$(SDF_FAST).log
 
