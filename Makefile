@@ -68,7 +68,8 @@ $(BUILD)/4_cts.odb: $(BUILD)/cts.hash
 	grep -h '^cts' $(BUILD)/4_cts.log
 
 $(eval $(call hashed,route,$(BUILD)/4_cts.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/route.tcl,$(THREADS)))
-$(eval $(call hashed,final,$(BUILD)/5_route.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/finish.tcl,$(THREADS)))
+EXTRACTION := scripts/extract.tcl scripts/corner_spef.py
+$(eval $(call hashed,final,$(BUILD)/5_route.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/finish.tcl $(EXTRACTION),$(THREADS)))
 route: $(BUILD)/6_final.odb
 $(BUILD)/5_route.odb: $(BUILD)/route.hash
 	$(PNR) flow/demod/route.tcl > $(BUILD)/5_route.log 2>&1 \
@@ -79,12 +80,9 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 	  || { tail -30 $(BUILD)/6_final.log; exit 1; }
 	grep -h '^final' $(BUILD)/6_final.log
 
-# ECO on the routed database for the last misses of every mode, on the
-# flow's extraction or on the sign-off parasitics that ECO_PARASITICS names
-ECO_PARASITICS ?=
-export ECO_PARASITICS
-$(eval $(call hashed,eco,$(BUILD)/6_final.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/eco.tcl \
-  $(wildcard $(ECO_PARASITICS)/*.spef),$(THREADS) $(ECO_PARASITICS)))
+# ECO on the routed database for the last misses of every mode, timed on
+# the final stage's extraction of it
+$(eval $(call hashed,eco,$(BUILD)/6_final.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/eco.tcl $(EXTRACTION),$(THREADS)))
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/eco.hash
 	$(PNR) flow/demod/eco.tcl > $(BUILD)/7_eco.log 2>&1 \
@@ -153,7 +151,41 @@ handoff-check-models-bad: handoff-bad
 	  $(STA) scripts/handoff_models.tcl > $(HANDOFF_BAD)/models.log 2>&1
 	grep -E '^traffic .* commands +setup .* MISS' $(HANDOFF_BAD)/models.log
 	grep '^FAIL models' $(HANDOFF_BAD)/models.log
-	@echo "model check failed on the fast view named as the slow one, as it must"
+	! HANDOFF_DIR=$(HANDOFF_BAD)/arc HANDOFF_MODE=traffic HANDOFF_CORNER=slow_1p08V_125C \
+	  $(STA) scripts/handoff_models.tcl > $(HANDOFF_BAD)/arc.log 2>&1
+	grep -E '^traffic .* resets_select +bound .* MISS, clocked arcs in the model on rst_n' $(HANDOFF_BAD)/arc.log
+	grep '^FAIL models' $(HANDOFF_BAD)/arc.log
+	@echo "model check failed on the fast view named as the slow one and on the clocked arcs of rst_n, as it must"
+
+# The views alone (netlist, each mode's constraints, each corner's
+# parasitics) against the sign-off run's slack and clock arrival, and the
+# clock report's latest arrival, within HANDOFF_TOLERANCE in ns. A line
+# whose setup slack is 50 ps off must fail it.
+HANDOFF_TOLERANCE := 0.010
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+CLOCK_REPORT_LOG = $(BUILD)/clock_report.log
+HANDOFF_TIMING = $(HANDOFF)/work/timing
+.PHONY: handoff-timing handoff-check-signoff handoff-check-signoff-bad
+handoff-timing:
+	rm -rf $(HANDOFF_TIMING) && mkdir -p $(HANDOFF_TIMING)
+	for corner in $(HANDOFF_CORNERS); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(STA) scripts/handoff_timing.tcl > $(HANDOFF_TIMING)/$${mode}_$$corner.txt 2>&1 & \
+	done; done; wait
+	grep -h -e '^handoff timing' -e '^FAIL' $(HANDOFF_TIMING)/*.txt
+
+handoff-check-signoff: handoff-timing
+	python3 scripts/handoff_compare.py $(SIGNOFF_REPORT) $(CLOCK_REPORT_LOG) $(HANDOFF_TOLERANCE) \
+	  $(HANDOFF_TIMING)/*.txt
+
+handoff-check-signoff-bad:
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^handoff timing traffic slow_1p08V_125C/ { $$6 = sprintf("%.6f", $$6 + 0.05) } { print }' \
+	  $(HANDOFF_TIMING)/*.txt > $(HANDOFF_BAD)/timing.txt
+	! python3 scripts/handoff_compare.py $(SIGNOFF_REPORT) $(CLOCK_REPORT_LOG) $(HANDOFF_TOLERANCE) \
+	  $(HANDOFF_BAD)/timing.txt > $(HANDOFF_BAD)/compare.log 2>&1
+	grep '^FAIL compare: setup in traffic at slow_1p08V_125C off by +0.05' $(HANDOFF_BAD)/compare.log
+	@echo "comparison with the sign-off failed on the timing 50 ps off, as it must"
 
 handoff-check-sdc-bad: handoff-bad
 	! HANDOFF_DIR=$(HANDOFF_BAD)/constraints HANDOFF_MODE=traffic HANDOFF_CORNER=slow_1p08V_125C \
@@ -175,7 +207,7 @@ pictures: $(BUILD)/7_eco.odb
 	  || { tail $(PICTURES)/route.log; exit 1; }
 	python3 scripts/png_small.py $(PICTURES)/place_full.png $(PICTURES)/place.png
 	python3 scripts/png_small.py $(PICTURES)/route_full.png $(PICTURES)/route.png
-	python3 scripts/ir_map.py build/signoff/full/ir/VDD.voltage.csv VDD 1.2 $(PICTURES)/ir_vdd.png 300
+	python3 scripts/ir_map.py build/signoff/full/ir/VDD.voltage.csv VDD 1.2 $(PICTURES)/ir_vdd.png 800
 
 # picture of the placed layout
 image: $(BUILD)/3_place.png
@@ -226,7 +258,8 @@ bench:
 # Clock insertion and skew by stage in traffic and idle; the report must
 # fail on the placed layout, whose clocks have no tree yet.
 clock-report: $(BUILD)/7_eco.odb
-	CLOCK_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/clock_report.tcl
+	CLOCK_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_LOG) 2>&1; \
+	  status=$$?; cat $(CLOCK_REPORT_LOG); exit $$status
 
 clock-report-bad: $(BUILD)/3_place.odb
 	! CLOCK_DEF=$(BUILD)/3_place.def CLOCK_MODE=traffic $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
@@ -246,8 +279,23 @@ signoff:
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \
-	$(MAKE) handoff-check-pins handoff-check-sdc handoff-check-pins-bad handoff-check-models-bad \
-	  handoff-check-sdc-bad || status=1; \
+	$(MAKE) handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
+	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
+	$(MAKE) pending-checks || status=1; \
+	exit $$status
+
+# The project's own checks listed in signoff/pending (keys without a
+# colon) run too. Each must still fail, or its row must go.
+.PHONY: pending-checks
+pending-checks:
+	status=0; \
+	for key in $$(awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending); do \
+	  if $(MAKE) --no-print-directory $$key > $(BUILD)/pending_$$key.log 2>&1; then \
+	    echo "FAIL pending: $$key passes, so its row in signoff/pending must go"; status=1; \
+	  else \
+	    echo "OPEN $$key, listed in signoff/pending:"; tail -4 $(BUILD)/pending_$$key.log; \
+	  fi; \
+	done; \
 	exit $$status
 
 ci: tools-present bench place flow-checks-bad equivalence early floorplan-check floorplan-check-bad

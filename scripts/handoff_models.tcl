@@ -102,6 +102,34 @@ if {[llength $warnings]} {
 }
 
 source [file join [file dirname [info script]] handoff_ports.tcl]
+
+# ports that a set_max_delay of the hand-off constraints bounds with the
+# clock latency left out, or that case analysis holds
+set bounded {}
+foreach line [split [read [set channel [open $sdc]]] "\n"] {
+  if {[regexp {^(set_max_delay -ignore_clock_latency|set_case_analysis)} $line]} {
+    foreach {-> name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {
+      lappend bounded {*}$name
+    }
+  }
+}
+close $channel
+
+# A pin of the model has clocked arcs if its group holds a timing group,
+# or another pin's arc names it.
+set channel [open $model]
+set model_text [read $channel]
+close $channel
+proc clocked_arcs {text port} {
+  set start [string first "pin(\"$port\")" $text]
+  if {$start < 0} {
+    fail "no pin $port in the model"
+  }
+  set next [string first "pin(\"" $text [expr {$start + 1}]]
+  set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+  expr {[regexp {timing\s*\(\s*\)} $body] || [regexp "related_pin\\s*:\\s*\"$port\"" $text]}
+}
+
 set misses 0
 foreach {group direction names} $port_groups {
   if {![dict exists $flat $group]} {
@@ -110,6 +138,31 @@ foreach {group direction names} $port_groups {
   lassign [dict get $flat $group] flat_setup flat_hold
   set model_setup [group_slack "" $direction $names max]
   set model_hold [group_slack "" $direction $names min]
+
+  # An asynchronous port must have no arc in the model and a bound in the
+  # constraints, which the flat block meets.
+  if {$group in $asynchronous_groups} {
+    set unbounded [lmap name $names {expr {$name in $bounded ? [continue] : $name}}]
+    set timed [lmap name $names {expr {[clocked_arcs $model_text $name] ? $name : [continue]}}]
+    if {[llength $timed]} {
+      set verdict "MISS, clocked arcs in the model on $timed"
+      incr misses
+    } elseif {$model_hold ne "none"} {
+      set verdict "MISS, asynchronous but timed in the model"
+      incr misses
+    } elseif {[llength $unbounded]} {
+      set verdict "MISS, no set_max_delay bound on $unbounded"
+      incr misses
+    } elseif {$flat_setup ne "none" && $flat_setup < 0} {
+      set verdict "MISS, the flat block misses the bound"
+      incr misses
+    } else {
+      set verdict "ok, asynchronous: no arc in the model, bound in the constraints"
+    }
+    puts [format "%-8s %-16s %-14s %-5s model %10s flat %10s  %s" $mode $corner $group bound \
+      [expr {[llength $timed] ? "arcs" : "no arcs"}] $flat_setup $verdict]
+    continue
+  }
   foreach check {setup hold} {
     set flat_value [set flat_$check]
     set model_value [set model_$check]
@@ -129,6 +182,7 @@ foreach {group direction names} $port_groups {
   }
 }
 if {$misses} {
-  fail "$misses figures off the flat block by more than [format %.3f $tolerance] ns"
+  fail "$misses figures off the flat block by more than [format %.3f $tolerance] ns, or asynchronous ports timed"
 }
-puts "PASS models $label: every port group within [format %.3f $tolerance] ns of the flat block ($left_out lines on inner pins left out)"
+puts "PASS models $label: every synchronous port group within [format %.3f $tolerance] ns of the flat block,\
+  the asynchronous ones without arcs and bound by the constraints ($left_out lines on inner pins left out)"

@@ -12,6 +12,12 @@ set port_groups {
   pll_ack        out {pll_ack}
 }
 
+# Asynchronous ports: the constraints bound them from the pin to the first
+# stage, or from the register to the pin, with the clock latency left out,
+# so the timing models carry no clocked arc on them.
+set asynchronous_groups {resets_select pll_ack}
+set asynchronous_ports {rst_n rx_rst_n pll_sel pll_ack}
+
 # Worst slack in ns of the paths from an input group or to an output
 # group, or "none" where no path is timed. An empty scene takes the
 # session's only one.

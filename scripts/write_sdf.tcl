@@ -1,8 +1,7 @@
 # SDF of a routed database at one corner, and its netlist, for gate-level
 # simulation. SDF_DATABASE, SDF_CORNER (a corner of the libraries),
-# SDF_SPEF, SDF_OUT and SDF_NETLIST (if set) name the files. With
-# SDF_EXTRACT=1 the parasitics are extracted as the final stage does and
-# written to SDF_SPEF, else read from it.
+# SDF_SPEF (that corner's parasitics), SDF_OUT and SDF_NETLIST (if set)
+# name the files.
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }
@@ -14,11 +13,7 @@ set_thread_count $::env(THREADS)
 # drivers and loads at the ports, as every mode has them
 source constraints/environment.tcl
 
-if {[info exists ::env(SDF_EXTRACT)] && $::env(SDF_EXTRACT)} {
-  extract_for_timing $::env(SDF_SPEF)
-} else {
-  read_spef $::env(SDF_SPEF)
-}
+read_spef $::env(SDF_SPEF)
 
 # Arcs that no constrained path uses are written too: without a mode's
 # case analysis, both sources pass the glitch-free mux.

@@ -7,21 +7,9 @@ set ::clock_tree_built 1
 source flow/demod/setup.tcl
 set block [ord::get_db_block]
 
-# Parasitics from the sign-off extraction of this layout when ECO_PARASITICS
-# names its folder, else from the flow's own.
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-  foreach corner $stage_corners {
-    set spef $::env(ECO_PARASITICS)/$corner.spef
-    if {![file exists $spef]} {
-      fail "no parasitics $spef"
-    }
-    foreach mode $stage_modes {
-      read_spef -corner ${mode}_$corner $spef
-    }
-  }
-} else {
-  extract_for_timing $build/7_1_routed.spef
-}
+# parasitics of the routed database as the sign-off extracts them,
+# written by the final stage
+read_corner_parasitics $build/6_final_parasitics
 report_scenes "eco: start"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/7_1_electrical.txt
 
@@ -65,7 +53,7 @@ if {$before ne $after} {
 save_stage $build/$stage
 write_verilog $build/$stage.v
 
-extract_for_timing $build/$stage.spef
+extract_for_timing $build/$stage.def $build/${stage}_parasitics
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/$stage.timing.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/$stage.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage.electrical.txt

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # The estimates leave the clock wires to the SRAMs short, whose hold times
 # are long, so timing is repaired once more on extracted wires and the
 # changed nets are routed again.
-extract_for_timing $build/6_1_routed.spef
+extract_in_session $build/6_1_routed.spef
 report_scenes "final: routed"
 remove_fillers
 global_route -start_incremental
@@ -30,7 +30,9 @@ check_antennas -report_file $build/6_final.antenna.txt
 save_stage $build/$stage
 write_verilog $build/6_final.v
 
-extract_for_timing $build/6_final.spef
+# From here on, timing takes the sign-off's extraction of the saved DEF,
+# which the ECO stage reads too.
+extract_for_timing $build/6_final.def $build/6_final_parasitics
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/6_final.timing.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/6_final.hold.txt
 report_scenes final

@@ -21,21 +21,18 @@ proc set_driving_cell {args} {
 }
 source flow/demod/setup.tcl
 
-# Parasitics. The kit's extraction rules are nominal only, so the slow and
-# fast corners take the capacitance times 1.12 and 0.88, the spread that
-# the sign-off timing takes.
-set capacitance_scale [dict get {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $work/nominal_$corner.spef
-exec python3 scripts/handoff_spef.py $work/nominal_$corner.spef $capacitance_scale $corner $out/demod_$corner.spef
-file delete $work/nominal_$corner.spef
+# parasitics as the sign-off extracts them, from the ECO stage
+file copy -force $::env(HANDOFF_PARASITICS)/$corner.spef $out/demod_$corner.spef
 read_spef $out/demod_$corner.spef
 
-# timing model of each mode
+# timing model of each mode, without clocked arcs on the asynchronous
+# ports, whose bounds stand in the hand-off constraints
+source scripts/handoff_ports.tcl
 foreach mode $stage_modes {
   write_timing_model -scene ${mode}_$corner -library_name demod_${mode}_$corner \
     $out/demod_${mode}_$corner.lib
+  file copy -force $out/demod_${mode}_$corner.lib $work/written_demod_${mode}_$corner.lib
+  puts [exec python3 scripts/handoff_async.py $out/demod_${mode}_$corner.lib {*}$asynchronous_ports]
 }
 
 foreach {mode arguments} $driving_cells {

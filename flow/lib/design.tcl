@@ -67,11 +67,45 @@ proc save_stage {path} {
   puts "saved $path.odb and $path.def"
 }
 
-# Parasitics of the routed wires for the timer, by way of SPEF, which
-# either program reads back
-proc extract_for_timing {spef} {
+# Parasitics of the routed wires within the session, for the final
+# stage's repair only. This extraction leaves the cuts out and takes the
+# wires' drawn width, so it gives clock trunks about a third of the
+# sign-off resistance; the routed database of r10 was repaired on it.
+proc extract_in_session {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
+}
+
+# Parasitics of a routed DEF as the sign-off takes them: the open
+# extraction (scripts/extract.tcl), whose rules are nominal, with the
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one. Each
+# corner's SPEF goes to FOLDER, and every scene reads its corner's.
+set ::spef_scales {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+proc extract_for_timing {def folder} {
+  file delete -force $folder
+  file mkdir $folder
+  set nominal $folder/nominal.spef
+  set extractor [expr {[info exists ::env(EXTRACTOR)] ? $::env(EXTRACTOR) : "openroad"}]
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$nominal $extractor -no_init -exit scripts/extract.tcl \
+        >& $folder/extract.log} message] || ![file exists $nominal]} {
+    error "extraction of $def failed, see $folder/extract.log: $message"
+  }
+  dict for {corner scale} $::spef_scales {
+    exec python3 scripts/corner_spef.py $nominal $scale $corner $folder/$corner.spef
+  }
+  file delete $nominal
+  read_corner_parasitics $folder
+}
+
+proc read_corner_parasitics {folder} {
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    dict for {corner scale} $::spef_scales {
+      if {[string match *_$corner $name]} {
+        read_spef -corner $name $folder/$corner.spef
+      }
+    }
+  }
 }

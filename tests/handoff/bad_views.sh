@@ -3,14 +3,16 @@
 # -bad targets.
 #   tests/handoff/bad_views.sh VIEWS BAD
 # pins: the abstract's outline is 10 um narrower and cmd_valid moves to the
-# east edge. models: the fast traffic model stands as the slow one.
+# east edge. models: the fast traffic model stands as the slow one. arc:
+# the slow traffic model keeps its clocked arcs on rst_n, which are
+# optimistic since they count the clock latency that the bound leaves out.
 # constraints: the slow traffic constraints misname cmd_valid and source a
 # file.
 set -e
 views=$1
 bad=$2
 rm -rf "$bad"
-for fault in pins models constraints; do
+for fault in pins models arc constraints; do
   mkdir -p "$bad/$fault"
   for file in "$views"/*; do
     [ -f "$file" ] && ln -s "$(realpath "$file")" "$bad/$fault/$(basename "$file")"
@@ -29,6 +31,10 @@ awk -v width="$width" '
 
 rm "$bad/models/demod_traffic_slow_1p08V_125C.lib"
 cp "$views/demod_traffic_fast_1p32V_m40C.lib" "$bad/models/demod_traffic_slow_1p08V_125C.lib"
+
+rm "$bad/arc/demod_traffic_slow_1p08V_125C.lib"
+cp "$views/work/written_demod_traffic_slow_1p08V_125C.lib" "$bad/arc/demod_traffic_slow_1p08V_125C.lib"
+python3 scripts/handoff_async.py "$bad/arc/demod_traffic_slow_1p08V_125C.lib" rx_rst_n pll_sel pll_ack > /dev/null
 
 rm "$bad/constraints/demod_traffic_slow_1p08V_125C.sdc"
 sed -e 's/\bcmd_valid\b/cmd_vld/' -e '$a source constraints/environment.tcl' \

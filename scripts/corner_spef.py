@@ -1,6 +1,6 @@
 """Copy of a SPEF file with every capacitance scaled, for one corner.
 
-    python3 scripts/handoff_spef.py NOMINAL.spef SCALE CORNER OUT.spef
+    python3 scripts/corner_spef.py NOMINAL.spef SCALE CORNER OUT.spef
 """
 import sys
 
@@ -21,7 +21,7 @@ with open(source) as nominal, open(target, "w") as out:
         if in_header and line.startswith("*L_UNIT"):
             out.write(line)
             out.write("// %s: capacitance %.2f times the nominal extraction, "
-                      "written by flow/demod/handoff.tcl\n" % (corner, scale))
+                      "written by scripts/corner_spef.py\n" % (corner, scale))
             in_header = False
             continue
         if line.startswith("*"):
@@ -38,5 +38,5 @@ with open(source) as nominal, open(target, "w") as out:
         out.write(line)
 
 if in_header or not nets:
-    sys.exit("handoff_spef: %s has no header end or no net" % source)
-print("handoff: %s, %d nets, capacitance x%.2f" % (target, nets, scale))
+    sys.exit("corner_spef: %s has no header end or no net" % source)
+print("spef: %s, %d nets, capacitance x%.2f" % (target, nets, scale))
