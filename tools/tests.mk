@@ -14,7 +14,8 @@ SCAN_SIMULATOR := poppy sim -nospecify --top tb_scan_shift --seed 1 --threads $(
   --build-threads $(TEST_THREADS) -f
 
 .PHONY: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
-  clock-switch-netlist-bad clock-switch-sdf clock-switch-sdf-bad clock-switch-sdf-duty own-checks
+  clock-switch-netlist-bad clock-switch-sdf clock-switch-sdf-bad clock-switch-sdf-duty timing-checks \
+  timing-checks-bad own-checks
 
 SCAN_CHAINS = build/scan/$(SCAN_NAME)_chains
 scan-chains: build/demod/3_place.odb
@@ -154,6 +155,40 @@ clock-switch-sdf-bad: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 	grep "^ERROR: a phase of .* while switching, shorter than the sources' own" $(CLOCK_SDF_BAD)/stages/run.log
 	grep '^ERROR: no delay from clk_pll' $(CLOCK_SDF_BAD)/no_delays/run.log
 	@echo "clock-switch test with delays failed on the mux without stages and on a run without delays, as it must"
+
+# The timing-check reports of the two runs with the layout's delays. Their
+# times are steps of the bench's 10 fs precision. A report passes before
+# the power-up reset ends at 500 ns, on a synchroniser's first stage, or as
+# a data check inside one of the bench's later core resets, which are its
+# rst_n times with --seed 1 and move with the seed or the bench's sequence.
+TIMING_CHECK_UNIT_FS := 10
+CLOCK_SDF_RESETS := 0:500 104399.4075:105899.4075 186958.57195:187758.57195 271689.18645:274689.18645 \
+  365428.3235:375028.3235
+timing_checks = python3 scripts/timing_checks.py $(1) --unit-fs $(TIMING_CHECK_UNIT_FS) \
+  $(addprefix --reset ,$(CLOCK_SDF_RESETS))
+
+timing-checks:
+	status=0; \
+	for corner in $(SDF_SLOW) $(SDF_FAST); do \
+	  $(call timing_checks,build/clock_switch/sdf_$$corner/timing_checks.txt) || status=1; \
+	done; \
+	exit $$status
+
+# The check must fail on a copy of the slow corner's report with the
+# pll_ack synchroniser's report moved to its second stage, and on one with
+# a line cut short.
+TIMING_CHECKS_BAD := build/clock_switch/timing_checks_bad
+timing-checks-bad:
+	rm -rf $(TIMING_CHECKS_BAD) && mkdir -p $(TIMING_CHECKS_BAD)
+	sed 's/u_clock_switch\.u_ack_sync\.meta/u_clock_switch.u_ack_sync.q/' \
+	  build/clock_switch/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/second_stage.txt
+	! $(call timing_checks,$(TIMING_CHECKS_BAD)/second_stage.txt) > $(TIMING_CHECKS_BAD)/second_stage.log
+	grep '^other: .*u_clock_switch\.u_ack_sync\.q' $(TIMING_CHECKS_BAD)/second_stage.log
+	awk -F '\t' -v OFS='\t' 'NR == 2 { NF = 5 } { print }' \
+	  build/clock_switch/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/short_line.txt
+	! $(call timing_checks,$(TIMING_CHECKS_BAD)/short_line.txt) > $(TIMING_CHECKS_BAD)/short_line.log
+	grep '^FAIL timing checks: line 2 cannot be parsed' $(TIMING_CHECKS_BAD)/short_line.log
+	@echo "timing-check classification failed on the second-stage report and the short line, as it must"
 
 # The run with the layout's delays comes last of these, after its bad
 # inputs.
