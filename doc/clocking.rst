@@ -324,6 +324,85 @@ handshake are through (9 sample periods in the top-level testbench).
 Receive resets that start before the FIFO has restarted from the previous one
 give one pulse.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each domain's reset leaves the second flop of its ``reset_sync``
+(``u_core_reset_sync.u_release.q`` and ``u_rx_reset_sync.u_release.q``),
+passes the scan bypass mux and reaches the ``RESET_B`` pins of its registers
+through a tree of buffers that the layout flow inserts for load and slew.
+Assertion is asynchronous and needs no timing. The release leaves the
+synchroniser on a clock edge, so the timer checks it at every reset pin
+against that register's own edge: recovery (the release must arrive before the
+next edge) and removal (it must not arrive so early that it overlaps the same
+edge). In traffic and idle every reset pin below both synchronisers carries
+both checks. In shift the constraints hold ``rst_n`` and ``rx_rst_n`` at 1 and
+the bypass mux passes the ports, so no reset pin has a check in that mode.
+
+On the r10 layout the core synchroniser drives 8,534 reset pins through the mux
+and 1,696 buffers, and the receive synchroniser drives 63 pins through the mux
+and 17 buffers. The worst slacks, on the parasitics of the whole sign-off run
+of r10 with the 5% derates, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - mode, corner
+     - core recovery
+     - core removal
+     - receive recovery
+     - receive removal
+   * - traffic, slow
+     - +2.053 ns
+     - +0.987 ns
+     - +99.916 ns
+     - +0.854 ns
+   * - traffic, fast
+     - +5.795 ns
+     - +0.355 ns
+     - +100.837 ns
+     - +0.318 ns
+   * - idle, slow
+     - +43.189 ns
+     - +0.987 ns
+     - +98.666 ns
+     - +0.854 ns
+   * - idle, fast
+     - +46.930 ns
+     - +0.355 ns
+     - +99.587 ns
+     - +0.318 ns
+   * - shift, both
+     - no check
+     - no check
+     - no check
+     - no check
+
+The least recovery slack is at the combiner's deskew registers
+(``u_rake.u_combiner.deskew``) and the least removal slack at the decoder's
+add-compare-select (``u_decoder.u_acs.new_metric``). The receive tree is at
+most four buffers deep.
+
+The core tree is the weak point of the reset. No stage builds it as a
+balanced tree. The buffers are those that the layout flow's load, slew and
+timing repair put on the net (``load_slew*`` and ``rebuffer*``), and its
+deepest branch, the one to the deskew registers, runs through the mux and 29
+buffers in series (15 ``buf_2``, 10 ``buf_1`` and 4 ``buf_8``). In traffic at
+the slow corner this branch takes 5.846 ns of the 8.4771 ns period from the
+synchroniser's clock pin (5.520 ns from its output), which leaves the 2.053 ns
+above. No other branch is as deep (the report finds at most 30 cells in series),
+and a chain of small buffers this long is sensitive to the wire and load
+along it. The reset tree is left as it is in release 1.0.1.
+
+The figures are printed by ``scripts/reset_report.tcl``, which reads the
+routed DEF and the sign-off run's SPEF of each corner (``RESET_DEF`` and
+``RESET_SPEF`` name others) and times each mode with its own constraints,
+propagated clocks and the built tree. It needs the kit variables that the
+``Makefile`` exports (``PLATFORM_DIR``, ``SRAM_DIR``, ``SRAM_MACROS``). After a
+whole sign-off run it is started as
+``openroad -no_init -exit scripts/reset_report.tcl``.
+
 Overflow
 ~~~~~~~~
 

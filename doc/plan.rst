@@ -149,10 +149,15 @@ its first estimate.
 Floorplan
 ---------
 
-Data flows west to east: samples and commands enter on the west edge, the
-searcher and its energy memory take the west third, the fingers and the
-combiner the centre, and the decoder and the result and power-control ports
-the east. Clocks and scan enter on the south edge, at a gap near the centre.
+Samples, ``clk_rx`` and commands enter on the west edge, results and power
+control leave on the east edge, and clocks and scan enter on the south edge at
+a gap near the centre. The plan had the data flow west to east, with the
+searcher and its energy memory in the west third, the fingers and the combiner
+in the centre and the decoder in the east. The macros stand where the plan put
+them. The floorplan holds only the add-compare-select registers in a region,
+at the meeting point of the metric memories, so the placer sites every other
+unit by its connections alone, and in the layout that was built the searcher
+is not beside its memory (see Placement as built below).
 
 The SRAMs have all their pins on one long edge, on Metal2, which runs
 vertically. They are placed only in R0 or MX with the pin edge facing the
@@ -164,7 +169,8 @@ logic, never rotated, and they sit flush with the north and south core edges.
    * - row
      - west to east
    * - north edge, R0, pins south
-     - SE over the searcher, SM2 over the centre, SM0 in the north-east corner
+     - SE in the north-west corner, SM2 over the centre, SM0 in the north-east
+       corner
    * - south edge, MX, pins north
      - DI in the south-west corner, PM0, a 140 um gap for the clock and test
        pins, SM1 in the south-east corner
@@ -193,6 +199,136 @@ stack. The core's Metal5 straps (2 um, a VDD and a VSS strap every 75.6 um)
 run along the middle of a row, clear of the rails, and join TopMetal1
 only. A strap laid over a rail would take that rail's stacks, which is
 what limited the first grid (see run r08).
+
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The table gives where each unit sits in the routed layout of run r10. A unit is
+found by the registers, clock gates and ties that keep its hierarchical name
+through synthesis, since the combinational cells are renamed. Coordinates are
+cell centres in um from the die's south-west corner (the die is 2,502.84 by
+1,572.48 um), and the extent is the range from the 10th to the 90th
+percentile, so a few stray cells do not stretch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - unit
+     - named cells
+     - centroid x, y
+     - extent x
+     - extent y
+   * - searcher correlators
+     - 1,858
+     - 1,963, 1,192
+     - 1,460 to 2,356
+     - 992 to 1,344
+   * - searcher, shared logic
+     - 917
+     - 1,437, 1,143
+     - 1,120 to 1,810
+     - 985 to 1,276
+   * - searcher, SE wrapper
+     - 143
+     - 223, 1,334
+     - 57 to 385
+     - 1,332 to 1,336
+   * - finger 0
+     - 650
+     - 456, 719
+     - 168 to 682
+     - 588 to 856
+   * - finger 1
+     - 663
+     - 967, 627
+     - 822 to 1,149
+     - 312 to 856
+   * - finger 2
+     - 653
+     - 593, 1,193
+     - 331 to 789
+     - 1,045 to 1,317
+   * - finger 3
+     - 649
+     - 667, 545
+     - 456 to 805
+     - 312 to 860
+   * - combiner
+     - 616
+     - 609, 944
+     - 214 to 1,016
+     - 830 to 1,041
+   * - receive FIFO
+     - 654
+     - 164, 451
+     - 44 to 276
+     - 327 to 584
+   * - time base
+     - 57
+     - 832, 1,037
+     - 787 to 882
+     - 1,007 to 1,068
+   * - command side
+     - 546
+     - 936, 1,060
+     - 300 to 1,386
+     - 981 to 1,125
+   * - deinterleaver
+     - 282
+     - 316, 562
+     - 79 to 432
+     - 266 to 1,026
+   * - decoder, metric memories
+     - 876
+     - 1,888, 959
+     - 1,248 to 2,379
+     - 183 to 1,389
+   * - decoder, path memories
+     - 644
+     - 1,314, 307
+     - 1,036 to 1,586
+     - 266 to 346
+   * - decoder, other
+     - 1,627
+     - 1,621, 784
+     - 1,269 to 1,983
+     - 558 to 947
+   * - result side
+     - 151
+     - 1,632, 1,105
+     - 1,573 to 1,713
+     - 1,049 to 1,166
+
+The fingers, the combiner and the receive FIFO lie in the west half, near the
+sample pins, as planned. The searcher does not. Its correlators sit in the
+north-east, under SM2 and SM0 on the north edge and above the decoder, and
+its shared logic lies between them and the centre. The centroid of the
+searcher's registers, the wrapper's capture registers left out, is at
+1,790, 1,176 um. SE sits in the north-west corner with the middle of its pin
+edge at 220, 1,370 um, which is 1,582 um away in a straight line and 1,764 um
+in x plus y.
+
+The memory's paths to the searcher are therefore long. We count
+them from SE's input pins back to the registers that drive them, and from its
+capture registers on to the registers that take the data, through any gates
+and buffers on the way. Those that end at one of the searcher's registers are
+178 nets, 43.4 mm of routed wire (42.8 mm half-perimeter), and reach 42
+registers of the searcher's drain, 681 to 1,186 um from SE's pin edge
+(10th to 90th percentile). 48 of these nets are longer than 500 um
+half-perimeter and hold 30.8 mm of the wire. With the 138 command-side
+registers that reach SE through its window in the register file, the
+memory's paths come to 548 nets and 96.3 mm.
+
+This placement is a weak point of the layout. The searcher's memory traffic
+runs across the north half of the die, and the searcher's cells take area
+next to the metric memories that the plan left to the decoder. The r10 layout
+meets timing with it (see the README's table of targets), and it is not
+changed in this release. ``scripts/unit_extents.py`` prints these figures from
+a routed DEF and the kit's standard-cell and SRAM LEFs::
+
+   python3 scripts/unit_extents.py build/demod/7_eco.def \
+     $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_*_c2_bm_bist.lef
 
 Clocking and resets
 -------------------

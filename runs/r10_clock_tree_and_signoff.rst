@@ -183,7 +183,8 @@ Pictures
 ``make pictures`` from this run's databases and the whole run's voltage
 file, and copied here: the placement with the units coloured (see the
 README for the colours), the Metal4 and Metal5 wiring, and the drop on
-``VDD`` from none (dark blue) to 3% (red).
+``VDD``, redrawn 800 pixels wide for release 1.0.1 with its scale set to
+the measured range, 0 to 0.480 mV (0.040%), which the legend prints.
 
 .. image:: r10_route.png
    :width: 600
