@@ -222,3 +222,50 @@ xprop-bad:
 	@echo "four-state check failed on an unknown register word, as it must"
 
 own-checks: xprop xprop-bad
+
+# Mutants that the bench cannot catch, proved to change no output from reset
+# on. Each entry names the patch under tools/mutant_proofs/, the top of the
+# proof and, above one module, the wrapper that joins the modules as their
+# parent does. The mutated RTL copy is made in the proof's folder.
+#
+# The unreset late PN of a finger takes two proofs, since the whole finger
+# does not finish: the local time with the late PN seen only beside the
+# chip-boundary flag, and the datapath, which gives the same outputs when
+# its late PN input is masked by that flag. The late PN flop of the mutant
+# has no reset, so that job lets its value be chosen after the reset and
+# turns the control rule off, which otherwise stops at the unpaired flop.
+#
+# The time base's chip-carry mutant (timebase_111.patch) is not in the list:
+# on timebase_combiner it ends in a difference at tb_chip, where a time
+# preset lands between a tracking decision and the step that it requests.
+MUTANT_PROOFS := combiner_288:timebase_combiner:timebase_combiner.sv \
+  finger_timing_149:finger_timing_boundary:finger_timing_boundary.sv \
+  finger_datapath_149:finger_datapath \
+  crc_check_24:decoder_crc_path:decoder_crc_path.sv \
+  search_drain_192:search_control_drain:search_control_drain.sv
+MUTANT_PROOF_OUT := build/mutant_proofs
+# eqcheck runs its certificate check beside the search, so a job of 2
+# threads keeps about 4 cores busy.
+MUTANT_PROOF_THREADS := 2
+
+.PHONY: mutant-proofs mutant-proofs-bad
+mutant-proofs:
+	@passed=0; failed=0; \
+	for proof in $(MUTANT_PROOFS); do \
+	  set -- $$(echo $$proof | tr ':' ' '); \
+	  if PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh $$1 $$2 $(MUTANT_PROOF_OUT)/$$1 $$3; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The same proof must fail on a mutant that the bench catches (bit 6 of the
+# retard count stuck at 0, seen by the tracking run).
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_PROOF_OUT)
+	@! PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh caught_combiner_tracking_104 \
+	  timebase_combiner $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104 timebase_combiner.sv \
+	  > $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104.log 2>&1
+	@grep 'Verdict: NOT-EQUIVALENT (exit 1)' $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104/run.log
+	@grep '^FAIL caught_combiner_tracking_104' $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104.log
+	@echo "mutant proof failed on a mutant that the bench catches, as it must"
