@@ -279,7 +279,7 @@ signoff:
 	$(MAKE) clock-report clock-report-bad || status=1; \
 	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \
-	$(MAKE) timing-checks timing-checks-bad || status=1; \
+	$(MAKE) timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
 	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
 	$(MAKE) pending-checks || status=1; \
