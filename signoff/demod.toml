@@ -2,6 +2,11 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
 
+# Every tool's time-out doubled: at 78,000 cells the RTL check's second
+# proof pass needs about 2 min 47 s, and with the default 2 minutes 186
+# compare points fell back to random cycles.
+patience = 2
+
 [files]
 synth = "build/demod/1_synth.v"
 def = "build/demod/7_eco.def"
