@@ -3,22 +3,22 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open. The
-block is signed off on run r10: its whole sign-off run gave SIGNOFF PASS,
-and the project's own checks that ``make signoff`` runs pass. Two further
-checks of the project's miss and are listed under Known limits and open
-items. The hand-off views are marked with the run that made them.
+block is signed off on run r11 (release 1.0.1): its whole sign-off run gave
+SIGNOFF PASS, and the project's own checks that ``make signoff`` runs pass,
+but for one that is listed in ``signoff/pending`` (see Known limits and
+open items). The hand-off views are marked with the run that made them.
 
-Every figure below comes from run r10 unless it names another run. Its
-layout is built by the scripts of commit f944c2c (see the run record r10).
-The views and their figures were written by ``make handoff RUN=r10``, the
-insertion delays by the clock report and the IR drop, slacks and power by
-the whole sign-off run of r10, all on one layout, ``build/demod/7_eco.odb``
-(the whole run rebuilt it to the same DEF). Sign-off counts 78,416 cells
-placed after the ECO stage at 51.9% utilisation, with a setup WNS of
-+0.674 ns in traffic at the slow corner and a hold WNS of +0.063 ns over
-every mode at the fast corner. The manifest records the
-database's sha256 (``7b75fc11...``) and the commit of the checkout that
-wrote the views (``0e7aab3``, whose layout inputs are those of f944c2c).
+Every figure below comes from run r11 unless it names another run. Its
+routed database is that of r10, rebuilt unchanged, and its ECO stage and
+views are made by the scripts of commit 118d3e6 (see the run record r11).
+The views and their figures were written by ``make handoff`` within the
+whole run's ``make signoff``, the insertion delays by the clock report and
+the IR drop, slacks and power by the whole sign-off run, all on one layout,
+``build/demod/7_eco.odb``. Sign-off counts 78,653 cells placed after the
+ECO stage at 52.0% utilisation, with a setup WNS of +0.674 ns in traffic at
+the slow corner and a hold WNS of +0.063 ns over every mode at the fast
+corner. The manifest records the database's sha256 (``52180ddb...``) and
+the commit of the checkout that wrote the views (``118d3e6``).
 Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C`` and fast
 ``fast_1p32V_m40C``, with the 5% derates.
 
@@ -66,12 +66,18 @@ no view carries another corner's delays.
      - sha256 and size of each view, the run, the commit, the state of the
        working tree and the database's sha256
 
-The SPEF is the flow's extraction with the kit's rules, which are nominal
-only. The slow corner takes its capacitance times 1.12 and the fast corner
-times 0.88, as the sign-off timing does.
+The SPEF is the sign-off's own extraction of the layout (OpenROAD with the
+kit's rules and the technology's cut resistance), which the ECO stage
+writes for each corner. The rules are nominal only, so the slow corner
+takes its capacitance times 1.12 and the fast corner times 0.88, as the
+sign-off timing does. Its resistance on the wide clock wires (the 0.4 um
+trunk rule) is that of the 0.2 um default width, about 44% high on the
+trunk net against a hand calculation, which puts ``clk_core`` about 60 to
+80 ps later at the slow corner than a width-correct extraction would (run
+record r11). The views carry this as signed off.
 
-Three checks read the views, and each has a ``-bad`` target that must fail
-on a spoilt copy (``tests/handoff/bad_views.sh``):
+Four checks read the views, and each has a ``-bad`` target that must fail
+on a spoilt copy:
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +85,7 @@ on a spoilt copy (``tests/handoff/bad_views.sh``):
 
    * - target
      - what it checks
-     - result, run r10
+     - result, run r11
    * - ``handoff-check-pins``
      - the abstract's outline and every pin against the GDS's outline, pin
        shapes and labels, against the netlist's ports, and against the
@@ -87,14 +93,22 @@ on a spoilt copy (``tests/handoff/bad_views.sh``):
      - pass: 112 signal pins, 65 ``VDD`` and 66 ``VSS`` straps
    * - ``handoff-check-models``
      - each model under its mode's constraints against the flat block under
-       the same constraints, worst setup and hold slack of each port group
-       within 20 ps
-     - **fails** on the asynchronous ports only, see Timing models
+       the same constraints, worst setup and hold slack of each synchronous
+       port group within 20 ps; no clocked arc on an asynchronous port, and
+       a bound on it in the constraints that the flat block meets
+     - pass at every mode and corner, synchronous groups within 6.4 ps
    * - ``handoff-check-sdc``
      - each mode's constraints on ``demod_logic.v`` alone: nothing sourced,
        no warning while reading, every clock on a port, every port a clock,
        held by case analysis or timed
      - pass at every mode and corner
+   * - ``handoff-check-signoff``
+     - the hand-off netlist, each mode's constraints and each corner's SPEF
+       timed alone in OpenSTA against the whole sign-off run: worst setup
+       and hold slack and the mean clock arrival at the registers, and the
+       latest ``clk_core`` arrival against the clock report, within 10 ps
+     - pass at every mode and corner, slack within 0.1 ps, latest arrival
+       within 0.4 ps, mean within 6.2 ps
 
 Outline and pins
 ----------------
@@ -238,10 +252,10 @@ ideal supplies on its 65 ``VDD`` and 66 ``VSS`` straps:
      - run
    * - ``VDD``
      - 0.040% (0.48 mV)
-     - r10
+     - r11
    * - ``VSS``
-     - 0.0425% (0.51 mV)
-     - r10
+     - 0.042% (0.51 mV)
+     - r11
 
 Both are far inside the block's 3% target. The chip's grid must still allow
 for the block's figure as measured.
@@ -292,46 +306,46 @@ an ``sg13g2_buf_4``) is, in ns, with the latest register's late arrival:
      - latest, late
    * - ``clk_core`` from ``clk_pll``, traffic
      - slow
-     - 1.9899
-     - 1.8971 to 2.0855
-     - 0.1883
-     - 2.1897
+     - 2.0441
+     - 1.9352 to 2.1683
+     - 0.2331
+     - 2.2767
    * - 
      - typical
-     - 1.2329
-     - 1.1769 to 1.2968
-     - 0.1199
-     - 1.3617
+     - 1.3168
+     - 1.2389 to 1.4065
+     - 0.1676
+     - 1.4768
    * - 
      - fast
-     - 0.8029
-     - 0.7640 to 0.8461
-     - 0.0821
-     - 0.8884
+     - 0.9000
+     - 0.8408 to 0.9680
+     - 0.1272
+     - 1.0164
    * - ``clk_core`` from ``clk_ref``, idle
      - slow
-     - 1.9763
-     - 1.8836 to 2.0719
-     - 0.1883
-     - 2.1755
+     - 2.0301
+     - 1.9212 to 2.1543
+     - 0.2331
+     - 2.2620
    * - ``clk_core`` from ``clk_scan``, shift
      - slow
-     - 1.9678
-     - 1.8751 to 2.0634
-     - 0.1883
-     - 2.1666
+     - 2.0348
+     - 1.9259 to 2.1590
+     - 0.2331
+     - 2.2669
    * - ``clk_rx``, traffic and idle
      - slow
-     - 0.8757
-     - 0.8695 to 0.8812
-     - 0.0118
-     - 0.9253
+     - 0.8880
+     - 0.8803 to 0.8947
+     - 0.0144
+     - 0.9394
    * - ``clk_rx`` tree from ``clk_scan``, shift
      - slow
-     - 1.1977
-     - 1.1916 to 1.2033
-     - 0.0118
-     - 1.2635
+     - 1.2199
+     - 1.2122 to 1.2266
+     - 0.0144
+     - 1.2879
 
 The table counts 8,767 registers on ``clk_core`` and 577 on ``clk_rx``. It
 leaves out the SRAM clock pins, the clock gates and the glitch-free mux's
@@ -340,25 +354,17 @@ fast figures of the other trees are in ``demod_port_slack_CORNER.txt``.
 
 The insertion delay that the specification limits to 2.7 ns is measured by
 the clock report (``make clock-report``), which extracts the wires as
-sign-off does and counts the SRAM clock pins in the skew. In r10 it gives,
+sign-off does and counts the SRAM clock pins in the skew. In r11 it gives,
 at the slow corner, 2.278 ns on ``clk_core`` in traffic (to
 ``u_rake.u_finger3.u_datapath.product_ic[6]``, 0.422 ns inside the limit),
 2.264 ns in idle and 2.266 ns in shift, and 0.941 ns on ``clk_rx``. Its skew
 is 0.233 ns on ``clk_core`` in every mode and 0.014 ns on ``clk_rx``, within
-the 0.6 ns and 0.5 ns targets. Its mean on ``clk_core`` in traffic is
-2.044 ns at the slow corner, and sign-off's means in traffic and idle agree
-with the report's within 6 ps at every corner. The table above is timed on
-the hand-off SPEF and reads earlier than both. On ``clk_core`` the mean is
-0.05 ns to 0.11 ns and the latest register 0.09 ns to 0.14 ns earlier over
-the modes and corners, and on ``clk_rx`` both are at most 0.03 ns earlier.
-The hand-off SPEF comes from the layout tool's own extraction, which on
-the same rules gives the clock nets about a third of the resistance that
-the sign-off extraction gives them (the trunk net 423 ohm against
-1,391 ohm, summed over its segments) and about 8% more capacitance, so
-its tree delays come out shorter. The timing models carry the SPEF's
-tree delays at their corner, so a top that balances its tree against the
-models' clock-tree arcs should allow for this difference until the
-hand-off SPEF is written by the sign-off extraction.
+the 0.6 ns and 0.5 ns targets. The hand-off SPEF is the same extraction,
+so the table above, the views and the clock report agree: timed on the
+views alone, the latest ``clk_core`` arrival is within 0.4 ps of the clock
+report's and the mean within 6.2 ps of sign-off's in every mode and corner
+(``make handoff-check-signoff``). The timing models carry these tree
+delays at their corner.
 
 The chip must keep these rules for the sources, which :doc:`clocking`
 explains cycle by cycle:
@@ -427,22 +433,22 @@ arrival to input ``-min`` and take it off output ``-max``:
      - idle, early and late
      - shift, early and late
    * - slow
-     - 1.9191, 2.1211 ns
-     - 1.9037, 2.1040 ns
-     - 1.8295, 2.0221 ns
+     - 2.0044, 2.2154 ns
+     - 1.9848, 2.1937 ns
+     - 1.8668, 2.0633 ns
    * - typical
-     - 1.1967, 1.3227 ns
-     - 1.1879, 1.3130 ns
-     - 1.1403, 1.2603 ns
+     - 1.3062, 1.4437 ns
+     - 1.2937, 1.4298 ns
+     - 1.2500, 1.3816 ns
    * - fast
-     - 0.7427, 0.8208 ns
-     - 0.7609, 0.8410 ns
-     - 0.7334, 0.8106 ns
+     - 0.8130, 0.8986 ns
+     - 0.8615, 0.9522 ns
+     - 0.8537, 0.9435 ns
 
 For example, at the slow corner in traffic ``cmd_data`` has an input delay
-of 5.9358 ns (3.8147 + 2.1211) for setup and 1.9191 ns for hold, and
-``res_data`` an output delay of 1.4809 ns (3.4 - 1.9191) for setup and
--2.1211 ns for hold. The plain numbers lose the reconvergence credit that
+of 6.0301 ns (3.8147 + 2.2154) for setup and 2.0044 ns for hold, and
+``res_data`` an output delay of 1.3956 ns (3.4 - 2.0044) for setup and
+-2.2154 ns for hold. The plain numbers lose the reconvergence credit that
 the block's own constraints get from the tree they share with the
 reference register, so they are pessimistic at the outputs: setup reads up
 to 0.17 ns and hold up to 0.13 ns worse than under the block's constraints
@@ -459,40 +465,40 @@ hold at the fast corner (``demod_port_slack_CORNER.txt``):
      - idle, setup and hold
      - shift, setup and hold
    * - ``cmd_valid``, ``cmd_data``
-     - 2.990, 0.117 ns
-     - 25.056, 0.140 ns
-     - 19.655, 0.138 ns
+     - 2.972, 0.133 ns
+     - 25.043, 0.186 ns
+     - 19.703, 0.189 ns
    * - ``cmd_ready``
-     - 3.689, 0.202 ns
-     - 27.878, 0.177 ns
-     - 21.796, 0.185 ns
+     - 3.686, 0.238 ns
+     - 27.871, 0.180 ns
+     - 21.731, 0.179 ns
    * - ``res_valid``, ``res_data``
-     - 2.812, 0.281 ns
-     - 27.001, 0.256 ns
-     - 20.918, 0.264 ns
+     - 2.871, 0.276 ns
+     - 27.056, 0.218 ns
+     - 20.916, 0.217 ns
    * - ``res_ready``
-     - 1.656, 0.183 ns
-     - 23.722, 0.206 ns
-     - 18.322, 0.203 ns
+     - 1.601, 0.189 ns
+     - 23.672, 0.242 ns
+     - 18.332, 0.245 ns
    * - ``pc_strobe``, ``pc_bit``
-     - 3.197, 0.261 ns
-     - 27.386, 0.236 ns
-     - 21.304, 0.244 ns
+     - 3.262, 0.256 ns
+     - 27.448, 0.198 ns
+     - 21.307, 0.197 ns
    * - ``rx_i``, ``rx_q``
-     - 51.297, 4.810 ns
-     - 50.047, 4.810 ns
-     - 19.106, 0.391 ns
+     - 51.313, 4.792 ns
+     - 50.063, 4.792 ns
+     - 19.089, 0.481 ns
    * - ``scan_in``
-     - 2.559, 0.115 ns
-     - 24.625, 0.138 ns
-     - 19.225, 0.136 ns
+     - 2.553, 0.118 ns
+     - 24.624, 0.172 ns
+     - 19.284, 0.175 ns
    * - ``scan_out``
-     - 2.256, 0.159 ns
-     - 26.445, 0.134 ns
-     - 20.362, 0.142 ns
+     - 2.260, 0.209 ns
+     - 26.445, 0.151 ns
+     - 20.305, 0.150 ns
 
 ``res_ready`` gates the result output registers directly, so it has the
-least setup slack in traffic, 1.656 ns. The chip must deliver it within the
+least setup slack in traffic, 1.601 ns. The chip must deliver it within the
 same 45% of the period as the other inputs.
 
 Asynchronous ports
@@ -532,8 +538,11 @@ Asynchronous ports
 
 The constraints bound ``rst_n``, ``rx_rst_n`` and ``pll_sel`` from the pin to
 the first stage, and ``pll_ack`` from its register to the pin, by one
-``clk_pll`` period with the clock latency left out, and take them off hold.
-The top should time them the same way, as crossings, and not by a clocked
+``clk_pll`` period (8.4771 ns) with the clock latency left out, and take
+them off hold. The block meets these bounds with 4.78 ns to spare on the
+inputs and 7.40 ns on ``pll_ack`` at the slow corner in traffic. The
+timing models carry no clocked arc on these four ports, so the top times
+them as the hand-off constraints do, as crossings and not by a clocked
 budget.
 
 Scan
@@ -568,7 +577,7 @@ no chain. ``scan_mode`` and ``scan_en`` are 0 in functional use.
 ``demod_scan_chains.txt`` lists every flop of each chain in shift order
 from its scan-in, by its instance name in the layout. The scan shift test
 (``make scan-shift``) passed through all eight chains on the routed netlist
-of r10 (``build/demod/7_eco.v``), with no mismatch.
+of r11 (``build/demod/7_eco.v``), with no mismatch.
 
 Resets
 ------
@@ -594,65 +603,48 @@ case analysis of the mux stages is fixed by the mode of the model, and
 the check leaves those lines out.
 
 Under the hand-off constraints the models agree with the flat block within
-4.2 ps on every synchronous port group, the sample ports included, at every
-mode and corner. The check still fails, on the asynchronous ports:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - group
-     - model against the flat block, setup
-     - what the top does
-   * - ``rst_n``, ``rx_rst_n``, ``pll_sel``
-     - optimistic by 0.368 ns at the slow corner, 0.228 ns at typical and
-       0.147 ns at fast in traffic and idle, and by 0.081 ns at most in
-       shift
-     - times these ports from the constraints, as crossings (see
-       Asynchronous ports), not from the models
-   * - ``pll_ack``
-     - pessimistic by 0.230 ns at the slow corner, 0.141 ns at typical and
-       0.092 ns at fast, in every mode
-     - the same
-
-Their bounds are maximum delays that leave the clock latency out, and the
-models time these latency-free bounds as clocked checks. Hold is untimed on
-these ports in both.
+6.4 ps on every synchronous port group, the sample ports included, at every
+mode and corner. ``rst_n``, ``rx_rst_n``, ``pll_sel`` and ``pll_ack`` keep
+their pins and capacitance but no clocked arc: their bounds are maximum
+delays that leave the clock latency out, which a clocked check can't
+express (timed that way, the inputs read 0.37 ns optimistic and
+``pll_ack`` 0.23 ns pessimistic at the slow corner). The hand-off
+constraints hold these bounds, and the check requires both that no model
+times these ports and that the flat block meets the bounds. Hold is
+untimed on these ports.
 
 Power
 -----
 
 ``demod_power.txt`` holds the power in traffic at the typical corner. The
-sign-off figure of this layout comes from the whole run of r10, with the
+sign-off figure of this layout comes from the whole run of r11, with the
 top-level testbench's ``+test=workload`` run on the final netlist as its
-workload. It is 74.53 mW in traffic at the typical corner, of which
-62.39 mW is internal, 12.12 mW switching and 0.017 mW leakage. The
+workload. It is 74.56 mW in traffic at the typical corner, of which
+62.41 mW is internal, 12.13 mW switching and 0.017 mW leakage. The
 activity comes from a run without cell delays, so glitch power is left
-out. The timer's own estimate for r10, with its default activity and no
-workload, is 29.63 mW, which is no substitute for the workload's figure.
+out. The timer's own estimate for r11, with its default activity and no
+workload, is 29.43 mW, which is no substitute for the workload's figure.
 
 Known limits and open items
 ---------------------------
 
-* Two of the project's own checks outside ``make signoff`` miss, and both
-  stay in as failing targets.
-* ``make handoff-check-models`` misses on the asynchronous inputs
-  (``rst_n``, ``rx_rst_n``, ``pll_sel``), up to 0.368 ns optimistic, and
-  on ``pll_ack``, 0.230 ns pessimistic, both at the slow corner. Their
-  bounds are maximum delays that ignore clock latency, so the top times
-  them from the constraints (see Timing models). Every other port group
-  agrees within 4.2 ps.
-* ``make clock-switch-sdf-duty`` misses. With the routed layout's delays
-  annotated, the glitch-free mux's output runs 4.19535 ns at the slow
-  corner and 4.22065 ns at the fast one in its shorter phase in steady
-  running, under half a ``clk_pll`` period (4.23855 ns), because its gates
-  rise and fall at different speeds. No switch makes a shorter phase. The
-  requirement's bound holds on the RTL and on the scan-inserted netlist,
-  where the shortest phase over 52 switches each way is 4.23855 ns.
+* One of the project's own checks misses and stands in
+  ``signoff/pending``. ``make clock-switch-sdf-duty``: with the routed
+  layout's delays annotated, the glitch-free mux's output runs
+  4.19575 ns at the slow corner and 4.22025 ns at the fast one in its
+  shorter phase in steady running, under half a ``clk_pll`` period
+  (4.23855 ns), because its gates rise and fall at different speeds. No
+  switch makes a shorter phase. The requirement's bound holds on the RTL
+  and on the scan-inserted netlist, where the shortest phase over 52
+  switches each way is 4.23855 ns.
 * The plain port budgets are pessimistic by the lost reconvergence credit,
   up to 0.17 ns at the outputs.
-* The SPEF comes from the layout tool's extraction, whose wire resistance
-  on the clock nets is about a third of the sign-off extraction's. The
-  clock arrivals timed on it read up to 0.14 ns earlier on ``clk_core``
-  than the clock report's (see Clocks), and the models' clock-tree arcs
-  and the plain budgets carry the same difference.
+* The SPEF takes the wide clock wires at the resistance of the default
+  width, so the views place ``clk_core`` about 60 to 80 ps later at the
+  slow corner than a width-correct extraction would. This is the
+  extraction that the block is signed off with.
+* The core reset's release reaches the combiner's deskew registers through
+  29 repair buffers in series, 5.846 ns of the period in traffic at the
+  slow corner, with 2.053 ns of recovery slack (:doc:`clocking`).
+* The searcher's logic lies about 1.6 mm from its energy memory, whose
+  nets cross the north half of the die (:doc:`plan`).
