@@ -113,6 +113,15 @@ on, where hold is the worst of every mode at the fast corner.
      - 2 tracks, adjusted capacity
      - 0 (router, DRC)
      - 1,236,760 cells, 51.9% used
+   * - :doc:`r11_handoff_views`
+     - 118d3e6
+     - GDS, hand-off, sign-off (PASS)
+     - 0.674
+     - 0
+     - 0.063
+     - as r10 (same routed database)
+     - 0 (router, DRC)
+     - 1,238,450 cells, 52.0% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
