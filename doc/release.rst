@@ -1,5 +1,80 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of demod keeps the RTL, floorplan and routed database of
+release 1.0 (run r10) and corrects its hand-off views, which the sign-off
+does not read. Run r11 made it; ``runs/r11_handoff_views.rst`` is its
+record.
+
+* Every step after routing reads the sign-off's own extraction of the
+  layout (``scripts/extract.tcl``): the final stage's report, the ECO
+  stage, the hand-off SPEF and the SDF of the clock-switch runs. The
+  layout tool's extraction left the clock nets' cuts out, so the release
+  1.0 views timed ``clk_core`` 0.05 to 0.11 ns early. The views timed alone
+  now agree with the whole sign-off run within 10 ps in setup, hold and
+  clock arrival, in every mode and corner (``make handoff-check-signoff``).
+* The ECO stage, timed on that extraction, found no miss and padded 245
+  hold buffers where hold was met narrowly; the changed nets routed clean.
+* The timing models carry no clocked arc on ``rst_n``, ``rx_rst_n``,
+  ``pll_sel`` and ``pll_ack``, whose bounds leave the clock latency out
+  and stand in the hand-off constraints. ``make handoff-check-models``
+  passes.
+* ``signoff/pending`` lists the project's own checks that miss, and
+  ``make signoff`` runs them. Every timing-check report of the clock-switch
+  runs with delays is classified (``make timing-checks``), four surviving
+  mutants are proved unobservable from reset (``make mutant-proofs``), and
+  the RTL check's time-outs are doubled.
+* The documents describe the reset distribution, the placement as built,
+  and the IR map is drawn on its measured range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value, run r11
+   * - setup WNS, traffic, slow / fast
+     - +0.674 ns / +2.573 ns
+   * - setup WNS, idle and shift, slow
+     - +4.521 ns and +2.745 ns
+   * - hold WNS, every mode, fast
+     - +0.063 ns
+   * - clock insertion, ``clk_core``, slow (traffic, idle, shift)
+     - 2.278 ns, 2.264 ns, 2.266 ns against 2.7 ns
+   * - clock skew, ``clk_core`` with the SRAM clock pins, slow
+     - 0.233 ns against 0.6 ns
+   * - static IR drop, ``VDD`` / ``VSS``
+     - 0.040% / 0.042% against 3%
+   * - power, traffic workload, typical corner
+     - 74.56 mW
+   * - cells, synthesis / routed
+     - 68,885 / 78,653
+   * - die, utilisation
+     - 2,502.84 x 1,572.48 um, 52.0%
+
+Open items of release 1.0.1:
+
+* ``clock-switch-sdf-duty`` (``signoff/pending``): with the layout's delays
+  the mux output's shorter phase is 4.19575 ns at the slow corner and
+  4.22025 ns at the fast one, under half a clk_pll period, from its gates'
+  rise and fall delays. No switch makes a shorter phase, and the bound
+  holds on the RTL and the scan-inserted netlist.
+* 169 of 30,186 compare points of the RTL check rest on random cycles:
+  the radix-4 products and the power-control sum (README).
+* The survivor ``timebase.sv:111`` is observable, through a time preset
+  that lands between a tracking decision and its step.
+* The sign-off extraction takes the wide clock wires at the default
+  width's resistance, which places ``clk_core`` about 60 to 80 ps late at
+  the slow corner; the reset release reaches the deskew registers through
+  29 buffers in series; the searcher lies about 1.6 mm from its energy
+  memory.
+* The design has about 69,000 cells against the requirements' estimate of
+  about 32,000 instances (``doc/plan.rst``).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of demod is the layout of run r10 with its hand-off views and
 the RTL, constraints and scripts that rebuild it. ``make signoff`` builds
@@ -7,7 +82,7 @@ it from a clean checkout and signs it off; the run records in ``runs/``
 name the commit of each run.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of every unit (``rtl/``), frozen at d4813f6 apart from the changes
   that the RTL check of r08 called for, with the bit-exact models, the
@@ -22,7 +97,7 @@ Contents
   (``runs/``).
 
 Figures of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole sign-off run of r10 gave SIGNOFF PASS with 29 checks passed,
 the lock compared and nothing pending, in all three modes on one layout.
@@ -56,7 +131,7 @@ the lock compared and nothing pending, in all three modes on one layout.
      - 99.07% of lines, 97.34% of branches; 27 of 30 and 19 of 20 caught
 
 Open items
-----------
+~~~~~~~~~~
 
 * ``make clock-switch-sdf-duty`` fails: with the routed layout's delays the
   glitch-free mux's output runs 4.19535 ns in its short phase at the slow
@@ -76,7 +151,7 @@ Open items
   after power-up).
 
 Release run
------------
+~~~~~~~~~~~
 
 Release 1.0 is commit ea3a720. ``make signoff SIGNOFF_FLAGS=--release``
 in a clean clone of it gave SIGNOFF PASS under the release bars, with 30
