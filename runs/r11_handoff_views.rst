@@ -106,6 +106,14 @@ The final stage's report on the sign-off extraction now reads +0.678 ns
 setup in traffic at the slow corner against the sign-off's +0.674 ns; on
 the layout tool's extraction it read +0.742 ns.
 
+The clock stage times the tree before routing, on the placement estimate
+of the platform's wire resistance and capacitance. On this tree the clock
+report with those estimates puts the ``clk_core`` mean at 2.293 ns and the
+latest register at 2.606 ns in traffic at the slow corner, 0.25 and
+0.33 ns later than the routed tree on the sign-off extraction (2.044 and
+2.278 ns). The stage therefore errs late, not early. Calibrating its
+estimate would rebuild the tree, which this release does not.
+
 Timing models on the asynchronous ports
 ---------------------------------------
 
