@@ -107,6 +107,7 @@
       "+test=resets",
       "+test=search",
       "+test=tracking",
+      "+test=preset_advance",
       "+test=rates",
       "+test=continuous",
       "+test=packets",

@@ -405,7 +405,8 @@ written from this specification. Its runs are a sustained workload that
 prints ``FIGURE cycles_per_bit`` (the marginal decode cost at the ports: full
 rate minus half rate over 96 bits, each measured from a one-rate decode
 command's acceptance to its frame packet's header in a quiet window), the
-clock switch in mid-traffic, each reset alone, search, tracking, power-control
+clock switch in mid-traffic, each reset alone, search, tracking, a time
+preset that lands between a tracking decision and its step, power-control
 latency, every rate, continuous decoding, malformed packets, backpressure and
 overflow, and idle mode. Unit testbenches under ``tests/unit/`` compare each
 unit with its model. The project's own scripts cover what the sign-off

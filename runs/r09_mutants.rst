@@ -127,7 +127,10 @@ output, by the same kind of argument, and neither got a test:
        raises ``tb_valid``.
 
 These four arguments were not proved, and the mutants check gave up on each
-within its time limit.
+within its time limit. Run r11 proved three of them and 109 from reset
+with the equivalence checker; the argument for 30 is wrong, since a time
+preset between a tracking decision and its step moves the step, and the
+bench's ``preset_advance`` run now catches that mutant.
 
 Bench time
 ----------

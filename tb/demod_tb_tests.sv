@@ -1763,6 +1763,224 @@ task automatic test_tracking();
 endtask
 
 // ---------------------------------------------------------------------
+// SYSTIME preset between a time-tracking decision and its advance step
+
+// The preset lands two samples after the decision sample, at that sample's
+// time plus 2, so the advance step goes from a time ending in 6 to the next
+// chip. The long code must take that chip boundary, or it stays one chip
+// behind system time and descrambles the later symbols wrongly.
+localparam int PRESET_ADVANCE_LEAD = 300;
+localparam int PRESET_ADVANCE_SYMBOLS = 12;
+
+task automatic test_preset_advance();
+  int offset;
+  int offset_after;
+  int preset;
+  int decision_time;
+  int window_symbol;
+  int earliest;
+  int mark;
+  int position;
+  int value;
+  int checked;
+  int bad;
+  bit found;
+  longint wrap_edge;
+  longint decision_sample;
+  longint preset_edge;
+  longint read_edge;
+  logic [41:0] lc_mask;
+  logic [41:0] lc_state;
+  bit [15:0] fill[$];
+  bit [15:0] words[192];
+  finger_view_t view;
+  got_packet g;
+  int id;
+
+  watchdog_ns = 4.0e6;
+  sample_mode = 1;
+  start_clocks_and_reset(1);
+  exact_time_offset(offset);
+  rake_start(offset);
+
+  // bank 0 filled, so that unwritten indices show
+  for (int k = 0; k < 192; k++)
+    fill.push_back(16'h5A5A);
+  di_write(0, fill);
+  wait_cmd_idle();
+
+  // frame 0 and its long code start at the 80 ms wrap
+  preset = TIME_MODULUS - PRESET_ADVANCE_LEAD;
+  timed_write(REG_SYSTIME, 31'(preset));
+  sys_base = longint'(preset) - (rake_writes[rake_writes.size() - 1].rx_edge + 1);
+  wrap_edge = longint'(TIME_MODULUS) - sys_base;
+
+  // two rays before the tracking target, so every decision is an advance
+  lc_mask = 42'h2B5_1C3A_9E47;
+  lc_state = 42'h1F0_6D2B_3C85;
+  channel_start = rx_edges;
+  ray_count = 0;
+  add_ray(1.0, 24.0, 200.0);
+  add_ray(0.6, 150.0, -350.0);
+  noise_sigma = 2.0;
+  for (int k = 0; k < 1536; k++)
+    tx_code[k] = $urandom_range(1);
+  for (int grp = 0; grp < 64; grp++)
+    tx_pc_bit[grp] = $urandom_range(1);
+  scramble_from_load(lc_state, lc_mask);
+  tx_pc_enable = 1;
+  sample_mode = 2;
+
+  for (int f = 0; f < 2; f++) begin
+    timed_write(finger_reg(f, F_FREQ), 31'(int'(ray_freq[f] / FREQ_UNIT_HZ) & 'hFFFF));
+    timed_write(finger_reg(f, F_ASSIGN), 31'(int'(ray_delay_now(f) + 0.5)));
+    timed_write(finger_reg(f, F_CONTROL), 31'(1 | (1 << 1) | (1 << 2) | (traffic_walsh << 3)));
+  end
+  timed_write(COMB_LC_MASK_LO, 31'(lc_mask[30:0]));
+  timed_write(COMB_LC_MASK_HI, 31'(lc_mask[41:31]));
+  timed_write(COMB_LC_STATE_LO, 31'(lc_state[30:0]));
+  timed_write(COMB_LC_STATE_HI, 31'(lc_state[41:31]));
+  timed_write(COMB_LC_LOAD, 31'h1);
+  timed_write(COMB_SCALE, 31'h806);
+  timed_write(COMB_CONTROL, 31'h7F);
+  if (rx_edges + 20 > wrap_edge)
+    fail("the setup ran past the 80 ms wrap");
+
+  // fingers locked, then system time from the middle of a symbol
+  wait_locked(2, 8, view);
+  earliest = (view.offset[0] < view.offset[1]) ? view.offset[0] : view.offset[1];
+  if (earliest > 64 - 8 - 4)
+    fail($sformatf("earliest finger at offset %0d, too late for an advance", earliest));
+  while ((rx_edges + sys_base) % SAMPLES_PER_SYMBOL < 100 || (rx_edges + sys_base) % SAMPLES_PER_SYMBOL > 300)
+    @(posedge clk_rx);
+  exact_time_offset(offset);
+
+  // The next symbol boundary decides an advance. The preset is taken by the
+  // second sample after the decision sample, three before the advance step.
+  decision_time = ((int'(rx_edges) + offset + 1) / SAMPLES_PER_SYMBOL + 1) * SAMPLES_PER_SYMBOL;
+  window_symbol = (decision_time % TIME_MODULUS) / SAMPLES_PER_SYMBOL;
+  decision_sample = longint'(decision_time) - offset - 1;
+  preset_edge = decision_sample + 2;
+  preset = (decision_time + 4) % TIME_MODULUS;
+  wait_cmd_idle();
+  wait_edge(preset_edge - 3);
+  cycles(2);
+  send_word(cmd_header(OP_REG_WRITE, 1, REG_SYSTIME));
+  wait_cmd_idle();
+  while (rx_edges < preset_edge - 1) begin
+    @(posedge clk_rx);
+    cycles(1);
+  end
+  if (rx_edges != preset_edge - 1)
+    fail($sformatf("SYSTIME header taken after rx edge %0d, the preset is due at %0d", rx_edges, preset_edge));
+  @(posedge clk_rx);
+  cycles(6);
+  mark = 6900;
+  send_word(data_word(31'(preset)), -1, mark);
+  wait_cmd_idle();
+  cycles(1);
+  if (!mark_rx_edges.exists(mark) || mark_rx_edges[mark] != preset_edge || mark_phase[mark] < 45.0 ||
+      mark_phase[mark] > 95.0) begin
+    fail($sformatf("SYSTIME preset not taken 45 to 95 ns after rx edge %0d (taken %0.1f ns after rx edge %0d)",
+                   preset_edge, mark_phase.exists(mark) ? mark_phase[mark] : -1.0,
+                   mark_rx_edges.exists(mark) ? mark_rx_edges[mark] : -1));
+    finish_run();
+  end
+  rake_writes.push_back('{rx_edge: preset_edge - 1, address: REG_SYSTIME, value: 31'(preset)});
+
+  // after the step: the preset value, one sample per sample, and the advance
+  wait_edge(preset_edge + 8);
+  exact_time_offset(offset_after);
+  if (offset_after != time_signed(preset - int'(preset_edge % TIME_MODULUS)))
+    fail($sformatf("SYSTIME preset to %0d with an advance pending reads %0d samples from the rx edges, expected %0d",
+                   preset, offset_after, time_signed(preset - int'(preset_edge % TIME_MODULUS))));
+
+  // the model decided the advance at the symbol boundary before the preset
+  rake_feed(preset_edge + 8);
+  found = 0;
+  foreach (rake.slew_q[k])
+    if (rake.slew_q[k].advance && rake_first_edge + rake.slew_q[k].decided == decision_sample)
+      found = 1;
+  if (!found)
+    fail($sformatf("no advance decided at the sample of time %0d before the preset", decision_time));
+  note($sformatf("SYSTIME preset to %0d between the decision at %0d and its advance, in symbol %0d", preset,
+                 decision_time, window_symbol));
+
+  // Bank 0 is read in the middle of a symbol, after the symbols that follow
+  // the preset have been read out of the deskew buffer.
+  wait_edge(decision_sample + (PRESET_ADVANCE_SYMBOLS + 6) * SAMPLES_PER_SYMBOL + 256);
+  for (int k = 0; k < 192; k++)
+    di_known[k] = 0;
+  read_edge = rx_edges;
+  id = mem_read(OP_DI_READ, 0, 192);
+  wait_reply(id, g);
+  if (g == null)
+    finish_run();
+  for (int k = 0; k < 192; k++)
+    words[k] = g.words[k][15:0];
+
+  // every soft symbol written before the read, against the model
+  rake_feed(read_edge - 2);
+  checked = 0;
+  bad = 0;
+  foreach (rake.sym_q[k]) begin
+    if (rake.sym_q[k].bank != 0 || rake.sym_q[k].symbol >= 384)
+      continue;
+    position = position_of(rake.sym_q[k].index);
+    value = int'($signed(words[position / 2][8 * (position % 2) +: 8]));
+    checked++;
+    if (value != rake.sym_q[k].value) begin
+      bad++;
+      if (bad <= 5)
+        fail($sformatf("soft symbol %0d reads %0d, the rake model wrote %0d", rake.sym_q[k].index, value,
+                       rake.sym_q[k].value));
+    end
+  end
+  note($sformatf("%0d soft symbols against the rake model, %0d differ", checked, bad));
+  if (checked < window_symbol + PRESET_ADVANCE_SYMBOLS)
+    fail($sformatf("the rake model wrote %0d symbols, expected %0d or more", checked,
+                   window_symbol + PRESET_ADVANCE_SYMBOLS));
+
+  // The symbols after the preset carry the code bits sent, descrambled with
+  // the long code of system time.
+  bad = 0;
+  for (int i = window_symbol + 1; i <= window_symbol + PRESET_ADVANCE_SYMBOLS; i++) begin
+    position = position_of(i);
+    value = int'($signed(words[position / 2][8 * (position % 2) +: 8]));
+    if (i % 24 == 0 || i % 24 == 1) begin
+      if (value != 0) begin
+        bad++;
+        fail($sformatf("power-control symbol %0d after the preset holds %0d, not 0", i, value));
+      end
+    end else if ((value <= 4 && !tx_code[i]) || (value >= -4 && tx_code[i])) begin
+      bad++;
+      if (bad <= 4)
+        fail($sformatf("soft symbol %0d after the preset holds %0d for code bit %b", i, value, tx_code[i]));
+    end
+  end
+  if (bad > 0)
+    fail($sformatf("%0d of %0d soft symbols after the preset do not carry the bits sent", bad,
+                   PRESET_ADVANCE_SYMBOLS));
+
+  // decisions and combiner registers, against the model
+  rake_match_decisions();
+  if (rake_pc_matched != pc_log.size() - rake_pc_first)
+    fail($sformatf("%0d decisions at the port, the rake model made %0d", pc_log.size() - rake_pc_first,
+                   rake_pc_matched + rake.pc_q.size()));
+  id = reg_read(COMB_CONTROL, 'h6B - COMB_CONTROL);
+  read_edge = rx_edges;
+  wait_reply(id, g);
+  rake_feed(read_edge + 4);
+  if (g != null)
+    for (int a = COMB_CONTROL; a < 'h6B; a++)
+      if (g.words[a - COMB_CONTROL][30:0] != 31'(rake.read(a)))
+        fail($sformatf("register %02h reads %08h, the rake model gives %08h", a, g.words[a - COMB_CONTROL],
+                       rake.read(a)));
+  rake_on = 0;
+  wait_results(100000, "end of the preset with an advance pending");
+endtask
+
+// ---------------------------------------------------------------------
 
 task automatic run_test(input string name);
   case (name)
@@ -1776,6 +1994,7 @@ task automatic run_test(input string name);
     "tracking": test_tracking();
     "idle": test_idle();
     "continuous": test_continuous();
+    "preset_advance": test_preset_advance();
     default: begin
       fail($sformatf("no run named test=%s", name));
     end
