@@ -324,7 +324,31 @@ r09's survivor 26, which the ``tracking`` run catches, and sees it fail.
        difference at ``tb_chip``. A time preset that lands between a
        tracking decision and its advance step moves the step onto a time
        ending in 2; the long code then runs a chip behind. r09's argument
-       missed the preset. A bench test for it follows below.
+       missed the preset. The new bench run ``preset_advance`` catches it
+       (below)
+
+The run ``preset_advance`` locks two fingers on rays before the tracking
+target, so that every tracking decision is an advance, loads the long
+code at the 80 ms wrap and times a SYSTIME write to land two samples after
+a decision, at that sample's time plus 2. It checks that system time
+continues from the preset with the one advance, that the rake model did
+decide an advance at that sample (so the window was hit), that the 17 soft
+symbols written match the model bit for bit, and that the 12 symbols after
+the preset carry the signs of the code bits sent. On the RTL it passes for
+seeds 1 to 24; on a copy with the mutant it fails for all 24:
+
+.. code-block:: text
+
+   [1164187.7 ns] ERROR: soft symbol 4 reads 65, the rake model wrote -65
+   [1164187.7 ns] 17 soft symbols against the rake model, 8 differ
+   [1164187.7 ns] ERROR: 7 of 12 soft symbols after the preset do not carry the bits sent
+   BENCH FAIL (10 errors in test=preset_advance)
+
+It takes 0.40 s of the bench's Verilator time (the bench's total went from
+4.96 to 5.52 s). It was run by hand on the synthesized and final netlists
+of an earlier build from three random starts and from all ones and passed;
+the sign-off's gatesim, coverage and mutants checks take it in the final
+whole run below.
 
 RTL check: points left to random cycles
 ---------------------------------------
