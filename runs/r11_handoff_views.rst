@@ -423,3 +423,56 @@ north-west corner, and the memory's 178 nets to the searcher run 43.4 mm
 (``scripts/unit_extents.py``); listed as a weak point. The IR map
 ``r10_ir_vdd.png`` is now 800 pixels wide with its scale on the measured
 range, 0 to 0.480 mV.
+
+Whole runs
+----------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 118d3e6 gave
+SIGNOFF PASS with 29 checks, DRC with the kit's extra rules included, in
+46 minutes, and renewed ``runs/signoff.csv``; the own checks that followed
+passed but for the listed ``clock-switch-sdf-duty``, and make ended with
+exit 0. The same target in a clean clone of 76d66a4, which adds the
+``preset_advance`` run, the timing-check classification, the mutant proofs
+and ``patience = 2``, rebuilt a byte-identical final DEF and gave, in 49
+minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  antenna      1 of 1 items passed, 50 s
+   PASS  grid         7 of 7 items passed, 61 s
+   PASS  parasitics   3 of 3 items passed, 233 s
+   PASS  electrical   28 of 28 items passed, 235 s
+   PASS  bench        17 of 17 items passed, 237 s
+   PASS  slack        69 of 69 items passed, 238 s
+   PASS  corners      15 of 15 items passed, 238 s
+   PASS  crossings    12 of 12 items passed, 275 s
+   PASS  exceptions   3 of 3 items passed, 314 s
+   PASS  constrained  26 of 26 items passed, 314 s
+   PASS  clocks       21 of 21 items passed, 314 s
+   PASS  sdc          32 of 32 items passed, 314 s
+   PASS  routing      6 of 6 items passed, 377 s
+   PASS  coverage     3 of 3 items passed, 393 s
+   PASS  macros       19 of 19 items passed, 402 s
+   PASS  equiv        6 of 6 items passed, 460 s
+   PASS  gatesim      22 of 22 items passed, 479 s
+   PASS  power        5 of 5 items passed, 479 s
+   PASS  lvs          13 of 13 items passed, 535 s
+   PASS  ir           2 of 2 items passed, 540 s
+   PASS  mutants      2 of 2 items passed, 557 s
+   PASS  rtl          7 of 7 items passed, 739 s
+   PASS  drc          3 of 3 items passed, 1896 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its mutants check caught 28 of 30 and 19 of 20; the three survivors are
+the ones that ``make mutant-proofs`` proves, which passed in the same run
+(5 proofs), as did the hand-off comparison, the timing-check
+classification at both corners, every ``-bad`` target, and the pending
+check, which printed ``clock-switch-sdf-duty`` as open. The RTL check left
+169 compare points to random cycles. ``runs/signoff.csv`` came out
+unchanged, and make ended with exit 0.
