@@ -25,8 +25,10 @@ record.
 * ``signoff/pending`` lists the project's own checks that miss, and
   ``make signoff`` runs them. Every timing-check report of the clock-switch
   runs with delays is classified (``make timing-checks``), four surviving
-  mutants are proved unobservable from reset (``make mutant-proofs``), and
-  the RTL check's time-outs are doubled.
+  mutants are proved unobservable from reset (``make mutant-proofs``), a
+  fifth is caught by the new bench run ``preset_advance``, and the RTL
+  check's time-outs are doubled, which halves its points left to random
+  cycles.
 * The documents describe the reset distribution, the placement as built,
   and the IR map is drawn on its measured range.
 
@@ -53,6 +55,8 @@ record.
      - 68,885 / 78,653
    * - die, utilisation
      - 2,502.84 x 1,572.48 um, 52.0%
+   * - coverage, mutants
+     - 99.06% of lines, 97.33% of branches; 28 of 30 and 19 of 20 caught
 
 Open items of release 1.0.1:
 
@@ -63,8 +67,6 @@ Open items of release 1.0.1:
   holds on the RTL and the scan-inserted netlist.
 * 169 of 30,186 compare points of the RTL check rest on random cycles:
   the radix-4 products and the power-control sum (README).
-* The survivor ``timebase.sv:111`` is observable, through a time preset
-  that lands between a tracking decision and its step.
 * The sign-off extraction takes the wide clock wires at the default
   width's resistance, which places ``clk_core`` about 60 to 80 ps late at
   the slow corner; the reset release reaches the deskew registers through
@@ -72,6 +74,13 @@ Open items of release 1.0.1:
   memory.
 * The design has about 69,000 cells against the requirements' estimate of
   about 32,000 instances (``doc/plan.rst``).
+
+Release 1.0.1 is commit 570ef1a. ``make signoff SIGNOFF_FLAGS=--release``
+in a clean clone of it gave SIGNOFF PASS under the release bars, with 30
+checks passed, the lock and the run record compared, and only the
+project's own row in ``signoff/pending``; the own checks that ``make
+signoff`` runs after it passed but for that row, and make ended with exit 0
+(``runs/r11_handoff_views.rst``).
 
 Release 1.0
 -----------

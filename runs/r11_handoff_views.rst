@@ -476,3 +476,50 @@ classification at both corners, every ``-bad`` target, and the pending
 check, which printed ``clock-switch-sdf-duty`` as open. The RTL check left
 169 compare points to random cycles. ``runs/signoff.csv`` came out
 unchanged, and make ended with exit 0.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 570ef1a (the
+commit after the whole run's record) rebuilt the same final DEF and ran
+the sign-off command with the release bars, under which a block of over
+10,000 cells is checked without the kit's extra DRC rules. The lock and
+the run record were compared; ``signoff/pending`` held only the project's
+own row. It took 28 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  placement    3 of 3 items passed, 15 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 49 s
+   PASS  crossings    12 of 12 items passed, 118 s
+   PASS  parasitics   3 of 3 items passed, 196 s
+   PASS  electrical   28 of 28 items passed, 203 s
+   PASS  corners      15 of 15 items passed, 210 s
+   PASS  slack        69 of 69 items passed, 226 s
+   PASS  bench        17 of 17 items passed, 259 s
+   PASS  coverage     3 of 3 items passed, 294 s
+   PASS  constrained  26 of 26 items passed, 337 s
+   PASS  clocks       21 of 21 items passed, 337 s
+   PASS  sdc          32 of 32 items passed, 337 s
+   PASS  exceptions   3 of 3 items passed, 337 s
+   PASS  macros       19 of 19 items passed, 415 s
+   PASS  routing      6 of 6 items passed, 444 s
+   PASS  equiv        6 of 6 items passed, 529 s
+   PASS  power        5 of 5 items passed, 565 s
+   PASS  gatesim      22 of 22 items passed, 577 s
+   PASS  lvs          13 of 13 items passed, 577 s
+   PASS  drc          3 of 3 items passed, 626 s
+   PASS  ir           2 of 2 items passed, 626 s
+   PASS  mutants      2 of 2 items passed, 642 s
+   PASS  rtl          7 of 7 items passed, 816 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The own checks that followed passed as in the whole run, the pending check
+printed ``clock-switch-sdf-duty`` as open, and make ended with exit 0.
