@@ -86,7 +86,7 @@ a width-correct extraction would. The integration notes say so.
 ECO on the sign-off extraction
 ------------------------------
 
-The ECO stage read the laypnr extraction in r10 and found no miss; it
+The ECO stage read the layout tool's extraction in r10 and found no miss; it
 padded 8 endpoints whose hold was met too narrowly for coupling. On the
 sign-off extraction it still finds no miss, but pads 249 endpoints with 245
 hold buffers and resizes 36 cells, which cost 0.115 ns of idle setup slack
