@@ -257,7 +257,11 @@ corner gives 725 reports and the fast corner none:
 
 The 718 power-up reports (703 setup, 15 hold) lie between 5.99 and
 7.42 ns, all before the first release of ``rst_n`` and ``rx_rst_n`` at
-500 ns and of the core reset at about 590 ns. They come from the clock
+500 ns and of the core reset at about 590 ns. By unit: fingers 394 flop
+and 9 clock-gate setup checks, combiner 93, searcher 109, command port 28,
+decoder 49, receive FIFO 14, register file 5, time base 2, all setup, and
+15 hold checks on SRAM pins (metric memories 9, deinterleaver 3, searcher
+energies 3). They come from the clock
 mux, whose enable stages ``rst_n`` does not clear: the first ``clk_pll``
 rise sends an unknown edge down ``clk_core`` at about 6.5 ns while the
 registers' data still settles to the reset values.
