@@ -9,6 +9,7 @@ module cmd_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        port_hold,
 
   // command stream
@@ -109,15 +110,12 @@ module cmd_port
   // raised only while the skid buffer keeps a place for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_data[0] <= '0;
-      skid_data[1] <= '0;
       skid_count <= 2'd0;
       skid_rd <= 1'b0;
       skid_wr <= 1'b0;
       cmd_ready <= 1'b0;
     end else begin
       if (skid_push) begin
-        skid_data[skid_wr] <= in_data;
         skid_wr <= ~skid_wr;
       end
       if (skid_pop) begin
@@ -268,18 +266,34 @@ module cmd_port
   assign rpl_last = reply_mem[reply_rd][32];
   assign rpl_data = reply_mem[reply_rd][31:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reply queue clock
+  logic clk_reply;
+
+  clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (~rst_n | reply_push),
+    .test_en   (test_en),
+    .clk_gated (clk_reply)
+  );
+
+  always_ff @(posedge clk_reply or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < REPLY_DEPTH; i++) begin
         reply_mem[i] <= '0;
       end
+    end else begin
+      reply_mem[reply_wr] <= reply_entry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       reply_wr <= 2'd0;
       reply_rd <= 2'd0;
       reply_count <= 3'd0;
       credits <= 3'(REPLY_DEPTH);
     end else begin
       if (reply_push) begin
-        reply_mem[reply_wr] <= reply_entry;
         reply_wr <= reply_wr + 2'd1;
       end
       if (reply_pop) begin
@@ -364,16 +378,41 @@ module cmd_port
     end
   end
 
+  // skid and register bus data clock
+  logic clk_skid;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (~rst_n | skid_push | write_reg | issue_reg),
+    .test_en   (test_en),
+    .clk_gated (clk_skid)
+  );
+
+  always_ff @(posedge clk_skid or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_data[0] <= '0;
+      skid_data[1] <= '0;
+    end else if (skid_push) begin
+      skid_data[skid_wr] <= in_data;
+    end
+  end
+
   // register bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_wr_en <= 1'b0;
       reg_rd_en <= 1'b0;
-      reg_addr <= 8'd0;
-      reg_wdata <= '0;
     end else begin
       reg_wr_en <= write_reg;
       reg_rd_en <= issue_reg;
+    end
+  end
+
+  always_ff @(posedge clk_skid or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_addr <= 8'd0;
+      reg_wdata <= '0;
+    end else begin
       if (write_reg | issue_reg) begin
         reg_addr <= addr[7:0];
       end

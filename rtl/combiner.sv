@@ -9,6 +9,7 @@ module combiner
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_en,
 
   input  logic                    smp_valid,
   input  logic                    tb_valid,
@@ -129,7 +130,19 @@ module combiner
   assign tracking_enable = control[2];
 
   // register writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  // These gates also open while rst_n is low. A simulator applies an
+  // asynchronous reset at its falling edge, and the core reset can be low
+  // from time 0, so the gated flops need clock edges to take their reset.
+  logic clk_config;
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (reg_wr_en & hit)),
+    .test_en   (test_en),
+    .clk_gated (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       control <= 8'h78;
       soft_shift <= 5'd8;
@@ -139,7 +152,7 @@ module combiner
       tracking_target <= 12'd64;
       tracking_hysteresis <= 8'd8;
       tracking_interval <= 4'd0;
-    end else if (reg_wr_en && hit) begin
+    end else begin
       case (reg_addr[3:0])
         4'h0: control <= reg_wdata[7:0];
         4'h1: begin
@@ -207,6 +220,7 @@ module combiner
   long_code_gen u_long_code (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_en    (test_en),
     .step       (tb_valid & tb_chip),
     .load       (lc_load),
     .load_state (lc_load_state),
@@ -325,11 +339,26 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+    end else begin
+      pending <= request & ~select_mask;
+    end
+  end
+
+  logic clk_deskew;
+
+  clock_gate u_deskew_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (request != '0) | readout_pipe[3]),
+    .test_en   (test_en),
+    .clk_gated (clk_deskew)
+  );
+
+  always_ff @(posedge clk_deskew or negedge rst_n) begin
+    if (!rst_n) begin
       for (int n = 0; n < 8; n++) begin
         deskew[n] <= '0;
       end
     end else begin
-      pending <= request & ~select_mask;
       if (request != '0) begin
         deskew[select_slot] <= deskew[select_slot] + select_data;
       end

@@ -221,6 +221,9 @@ module decoder (
   vit_branch u_branch (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_en        (test_en),
+    .clk_free       (clk),
+    .core_enable    (core_enable),
     .rate           (decode_rate),
     .bank           (decode_bank),
     .burst_start    (burst_start),
@@ -276,9 +279,14 @@ module decoder (
 
   logic [15:0] state_decision;
 
+  // The regroup buffer and the bit buffer run on the free clock behind
+  // gates of their own that take the decoder's enable in, so that no gate
+  // stands behind the decoder's.
   vit_regroup u_regroup (
-    .clk            (clk_core),
+    .clk            (clk),
     .rst_n          (rst_n),
+    .test_en        (test_en),
+    .core_enable    (core_enable),
     .load_valid     (load_valid),
     .load_cycle     (load_cycle),
     .new_metric     (new_metric),
@@ -352,8 +360,10 @@ module decoder (
   logic [31:0] word_value;
 
   vit_bits u_bits (
-    .clk           (clk_core),
+    .clk           (clk),
     .rst_n         (rst_n),
+    .test_en       (test_en),
+    .core_enable   (core_enable),
     .pair_write    (pair_write),
     .pair_index    (pair_index),
     .pair_bits     (pair_bits),

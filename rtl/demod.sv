@@ -213,6 +213,7 @@ module demod #(
   cmd_port u_cmd_port (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .port_hold   (port_hold),
     .cmd_valid   (cmd_valid),
     .cmd_data    (cmd_data),
@@ -374,6 +375,7 @@ module demod #(
   res_port u_res_port (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .port_hold   (port_hold),
     .rpl_valid   (rpl_valid),
     .rpl_ready   (rpl_ready),

@@ -83,8 +83,17 @@ module finger #(
   assign write_control = reg_wr_en && hit && (reg_addr[3:0] == 4'd0);
   assign assign_write = reg_wr_en && hit && (reg_addr[3:0] == 4'd1);
 
-  // register writes
-  always_ff @(posedge clk or negedge rst_n) begin
+  // register writes, on their own clock
+  logic clk_config;
+
+  clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (~rst_n | (reg_wr_en & hit)),
+    .test_en   (test_en),
+    .clk_gated (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       enable <= 1'b0;
       dll_enable <= 1'b0;
@@ -93,7 +102,7 @@ module finger #(
       target <= '0;
       loop_field <= 17'h0b255;
       lock_threshold <= 11'd64;
-    end else if (reg_wr_en && hit) begin
+    end else begin
       case (reg_addr[3:0])
         4'd0: begin
           enable <= reg_wdata[0];

@@ -4,6 +4,7 @@
 module long_code_gen (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        step,
   input  logic        load,
   input  logic [41:0] load_state,
@@ -15,13 +16,21 @@ module long_code_gen (
   localparam logic [41:0] TAPS = 42'h0a8e6f04ef;
 
   logic [41:0] state;
+  logic        clk_state;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (~rst_n | load | step),
+    .test_en   (test_en),
+    .clk_gated (clk_state)
+  );
+
+  always_ff @(posedge clk_state or negedge rst_n) begin
     if (!rst_n) begin
       state <= '0;
     end else if (load) begin
       state <= load_state;
-    end else if (step) begin
+    end else begin
       state <= {state[40:0], 1'b0} ^ (state[41] ? TAPS : 42'd0);
     end
   end

@@ -168,6 +168,7 @@ module rake
   combiner u_combiner (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_en         (test_en),
     .smp_valid       (smp_valid),
     .tb_valid        (tb_valid),
     .tb_time         (tb_time),

@@ -7,6 +7,7 @@ module res_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        port_hold,
 
   // read replies
@@ -138,17 +139,33 @@ module res_port
   assign res_take = res_valid & res_ready;
   assign load = ~port_hold & (queue_count != 2'd0) & (~out_full | res_take);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue and output data clock
+  logic clk_data;
+
+  clock_gate u_data_gate (
+    .clk       (clk),
+    .enable    (~rst_n | push | load),
+    .test_en   (test_en),
+    .clk_gated (clk_data)
+  );
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_data[i] <= '0;
       end
+    end else if (push) begin
+      queue_data[queue_entry(queue_wr)] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_wr <= 2'd0;
       queue_rd <= 2'd0;
       queue_count <= 2'd0;
     end else begin
       if (push) begin
-        queue_data[queue_entry(queue_wr)] <= push_data;
         queue_wr <= (queue_wr == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_wr + 2'd1;
       end
       if (load) begin
@@ -164,13 +181,17 @@ module res_port
     if (!rst_n) begin
       out_full <= 1'b0;
       res_valid <= 1'b0;
-      res_data <= '0;
     end else begin
       out_full <= load | (out_full & ~res_take);
       res_valid <= ~port_hold & (load | (out_full & ~res_take));
-      if (load) begin
-        res_data <= queue_data[queue_entry(queue_rd)];
-      end
+    end
+  end
+
+  always_ff @(posedge clk_data or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else if (load) begin
+      res_data <= queue_data[queue_entry(queue_rd)];
     end
   end
 

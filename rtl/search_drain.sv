@@ -9,6 +9,7 @@ module search_drain #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_en,
 
   // control
   input  logic                 start,
@@ -210,6 +211,15 @@ module search_drain #(
   end
 
   // four strongest, ties to the lower offset
+  logic clk_rank;
+
+  clock_gate u_rank_gate (
+    .clk       (clk),
+    .enable    (~rst_n | sweep_start | write_valid),
+    .test_en   (test_en),
+    .clk_gated (clk_rank)
+  );
+
   for (genvar k = 0; k < 4; k++) begin : g_rank
     logic [15:0] next_energy;
     logic        next_bin;
@@ -227,7 +237,7 @@ module search_drain #(
       assign next_offset = greater[k - 1] ? best_offset[k - 1] : write_address;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_rank or negedge rst_n) begin
       if (!rst_n) begin
         best_energy[k] <= '0;
         best_bin[k] <= 1'b0;

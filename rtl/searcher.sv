@@ -241,6 +241,7 @@ module searcher #(
   ) u_drain (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .test_en                (test_en),
     .start                  (drain_start),
     .second                 (drain_second),
     .flush                  (drain_flush),

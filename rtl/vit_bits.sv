@@ -5,6 +5,9 @@
 module vit_bits (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
+  // the decoder's enable, taken into this unit's own gates
+  input  logic        core_enable,
 
   // traceback writes, steps 2 index and 2 index + 1
   input  logic        pair_write,
@@ -32,7 +35,17 @@ module vit_bits (
   assign pair_row = pair_index[6:4];
   assign pair_bit = 3'd7 - {pair_index[1:0], 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // buffer clock
+  logic clk_buffer;
+
+  clock_gate u_buffer_gate (
+    .clk       (clk),
+    .enable    (core_enable & (~rst_n | pair_write | history_write)),
+    .test_en   (test_en),
+    .clk_gated (clk_buffer)
+  );
+
+  always_ff @(posedge clk_buffer or negedge rst_n) begin
     if (!rst_n) begin
       lane_byte <= '0;
     end else begin

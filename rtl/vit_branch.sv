@@ -6,6 +6,10 @@
 module vit_branch (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
+  // free clock and the decoder's enable, so that no gate stands behind another
+  input  logic              clk_free,
+  input  logic              core_enable,
   input  logic [1:0]        rate,
   input  logic              bank,
 
@@ -190,10 +194,20 @@ module vit_branch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // table clock
+  logic clk_table;
+
+  clock_gate u_table_gate (
+    .clk       (clk_free),
+    .enable    (core_enable & (~rst_n | table_load)),
+    .test_en   (test_en),
+    .clk_gated (clk_table)
+  );
+
+  always_ff @(posedge clk_table or negedge rst_n) begin
     if (!rst_n) begin
       table_metric <= 112'd0;
-    end else if (table_load) begin
+    end else begin
       for (int h = 0; h < 16; h++) begin
         table_metric[7 * h +: 7] <= {1'b0, first_step_metric[h >> 2]} + {1'b0, second_step_metric[h & 3]};
       end

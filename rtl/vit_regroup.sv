@@ -6,6 +6,9 @@
 module vit_regroup (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
+  // the decoder's enable, taken into this unit's own gates
+  input  logic        core_enable,
 
   // ACS outputs, stage 3, output i = 4 b + u at bits 12 i + 11:12 i and 2 i + 1:2 i
   input  logic        load_valid,
@@ -51,8 +54,7 @@ module vit_regroup (
   end
 
   // Buffer cell (row r, column c, U0) sits at bits 12 i + 11:12 i of one
-  // flat vector, i = 8 r + 2 c + U0, so that every front end names its
-  // flops alike.
+  // flat vector, i = 8 r + 2 c + U0.
   logic [383:0] buffer_cell;
   logic [1:0]  load_position;
   logic        load_rows;
@@ -60,23 +62,38 @@ module vit_regroup (
   assign load_position = load_cycle[1:0];
   assign load_rows = ~load_cycle[2];
 
-  // Line l = 2 U1 + b carries the metrics of output U = {U1, U0} of butterfly b.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      buffer_cell <= '0;
-    end else if (load_valid) begin
-      for (int r = 0; r < 4; r++) begin
-        for (int c = 0; c < 4; c++) begin
+  // One clock gate per buffer position (row r, column c). A position is
+  // loaded in one cycle of four, by its row or by its column.
+  logic [15:0] clk_cell;
+
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    for (genvar c = 0; c < 4; c++) begin : g_column
+      clock_gate u_cell_gate (
+        .clk       (clk),
+        .enable    (core_enable & (~rst_n | (load_valid & (load_rows ? load_position == 2'(r) : load_position == 2'(c))))),
+        .test_en   (test_en),
+        .clk_gated (clk_cell[4 * r + c])
+      );
+
+      // Line l = 2 U1 + b carries the metrics of output U = {U1, U0} of butterfly b.
+      logic [23:0] metric_pair;
+
+      always_ff @(posedge clk_cell[4 * r + c] or negedge rst_n) begin
+        if (!rst_n) begin
+          metric_pair <= '0;
+        end else begin
           for (int half = 0; half < 2; half++) begin
             if (load_rows && load_position == 2'(r)) begin
-              buffer_cell[12 * (8 * r + 2 * c + half) +: 12] <= state_metric[4 * (c & 1) + 2 * (c >> 1) + half];
+              metric_pair[12 * half +: 12] <= state_metric[4 * (c & 1) + 2 * (c >> 1) + half];
             end
             if (!load_rows && load_position == 2'(c)) begin
-              buffer_cell[12 * (8 * r + 2 * c + half) +: 12] <= state_metric[4 * (r & 1) + 2 * (r >> 1) + half];
+              metric_pair[12 * half +: 12] <= state_metric[4 * (r & 1) + 2 * (r >> 1) + half];
             end
           end
         end
       end
+
+      assign buffer_cell[24 * (4 * r + c) +: 24] = metric_pair;
     end
   end
 

@@ -16,7 +16,7 @@ rm -rf "$work/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
     --top-module ports_tb -Mdir "$work/obj" \
     "$rtl/demod_pkg.sv" "$rtl/cmd_port.sv" "$rtl/reg_file.sv" "$rtl/res_port.sv" \
-    "$rtl/pc_port.sv" "$here/ports_tb.sv" >"$work/build.log" 2>&1; then
+    "$rtl/pc_port.sv" "$here/../rake/bench_clock_gate.sv" "$here/ports_tb.sv" >"$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "FAIL (build)"
   exit 1
