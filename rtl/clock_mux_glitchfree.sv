@@ -25,8 +25,8 @@ module clock_mux_glitchfree (
   logic                        ref_request;
   logic                        pll_enable;
   logic                        ref_enable;
-  logic                        pll_gated;
-  logic                        ref_gated;
+  logic                        pll_gated_n;
+  logic                        ref_gated_n;
   logic                        pll_count_run;
   logic                        ref_count_run;
   logic [PLL_CLEAR_CYCLES-1:0] pll_clear_count;
@@ -65,23 +65,26 @@ module clock_mux_glitchfree (
   );
 
   // Output gates are kit cells by name, so that synthesis cannot fold them
-  // into a mux cell that glitches when its select moves.
-  sg13g2_and2_1 u_pll_gate (
+  // into a mux cell that glitches when its select moves. NAND-NAND rather
+  // than AND-OR, so that each edge of a source passes one falling and one
+  // rising stage and keeps its half period to a few ps at clk_out. The OR
+  // gate of AND-OR, slow to fall, took tens of ps off one clk_pll phase.
+  sg13g2_nand2_1 u_pll_gate (
     .A (clk_pll),
     .B (pll_enable),
-    .X (pll_gated)
+    .Y (pll_gated_n)
   );
 
-  sg13g2_and2_1 u_ref_gate (
+  sg13g2_nand2_1 u_ref_gate (
     .A (clk_ref),
     .B (ref_enable),
-    .X (ref_gated)
+    .Y (ref_gated_n)
   );
 
-  sg13g2_or2_2 u_out_gate (
-    .A (pll_gated),
-    .B (ref_gated),
-    .X (clk_out)
+  sg13g2_nand2_1 u_out_gate (
+    .A (ref_gated_n),
+    .B (pll_gated_n),
+    .Y (clk_out)
   );
 
   // Counted clears. Each count is a shift register of ones, held at zero

@@ -203,7 +203,7 @@ proc stages {pin} {
       }
     }
   } else {
-    lappend marks {glitch-free mux} [arrival u_clk_mux.u_out_gate/X]
+    lappend marks {glitch-free mux} [arrival u_clk_mux.u_out_gate/Y]
   }
   lappend marks {test mux} [arrival $core_root/X]
   set levels 0

@@ -52,7 +52,7 @@ foreach part {smp_i smp_q} {
   }
 }
 set probes [list \
-  CLK_MUX_NET [net u_clk_mux.u_out_gate X] \
+  CLK_MUX_NET [net u_clk_mux.u_out_gate Y] \
   CORE_CLOCK [net u_rx_fifo.smp_valid CLK] \
   SMP_VALID [net u_rx_fifo.smp_valid Q] \
   SMP_WORD "\{[join $word {, }]\}" \
