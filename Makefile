@@ -221,6 +221,22 @@ $(BUILD)/7_eco.png: $(BUILD)/7_eco.odb scripts/picture.tcl
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 \
 	  || { tail $(BUILD)/picture_route.log; exit 1; }
 
+# The clock stage's estimate of clk_core against the routed tree on the
+# final extraction, within 0.1 ns in mean and latest arrival; the
+# platform's own clock wire figures must fail it.
+CLOCK_ESTIMATE = ESTIMATE_DEF=$(BUILD)/4_cts.def ROUTED_DEF=$(BUILD)/7_eco.def \
+  ROUTED_SPEF=$(BUILD)/7_eco_parasitics/slow_1p08V_125C.spef
+.PHONY: clock-estimate clock-estimate-bad
+clock-estimate: $(BUILD)/7_eco.odb
+	$(CLOCK_ESTIMATE) $(OPENROAD) scripts/clock_estimate.tcl > $(BUILD)/clock_estimate.log 2>&1; \
+	  status=$$?; grep -h -e '^PASS' -e '^FAIL' $(BUILD)/clock_estimate.log; exit $$status
+
+clock-estimate-bad: $(BUILD)/7_eco.odb
+	! $(CLOCK_ESTIMATE) CLOCK_WIRE_RC="2.48603E-03 1.44812E-04" $(OPENROAD) scripts/clock_estimate.tcl \
+	  > $(BUILD)/clock_estimate_bad.log 2>&1
+	grep '^FAIL clock estimate' $(BUILD)/clock_estimate_bad.log
+	@echo "clock estimate check failed on the platform's clock wire figures, as it must"
+
 # checks
 early: $(BUILD)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff/early
@@ -229,13 +245,14 @@ floorplan-check: $(BUILD)/3_place.odb
 	FLOORPLAN_DEF=$(BUILD)/3_place.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must fail on a layout with a turned macro, a pin on the
-# wrong edge and a broken chain.
+# wrong edge, a broken chain and the searcher far from its memory.
 floorplan-check-bad: $(BUILD)/3_place.odb
 	$(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/floorplan_bad.log 2>&1
 	! FLOORPLAN_DEF=$(BUILD)/floorplan_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad_check.log 2>&1
 	grep -q 'FAIL orientation' $(BUILD)/floorplan_bad_check.log
 	grep -q 'FAIL pins' $(BUILD)/floorplan_bad_check.log
 	grep -q 'FAIL chains' $(BUILD)/floorplan_bad_check.log
+	grep -q 'FAIL searcher' $(BUILD)/floorplan_bad_check.log
 	@echo "floorplan check failed on the bad layout, as it must"
 
 # The layout stages' own checks must stop on each fault they guard against.
@@ -276,7 +293,7 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report clock-report-bad || status=1; \
+	$(MAKE) clock-report clock-report-bad clock-estimate clock-estimate-bad floorplan-check-bad || status=1; \
 	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \
 	$(MAKE) timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \

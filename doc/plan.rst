@@ -151,13 +151,74 @@ Floorplan
 
 Samples, ``clk_rx`` and commands enter on the west edge, results and power
 control leave on the east edge, and clocks and scan enter on the south edge at
-a gap near the centre. The plan had the data flow west to east, with the
-searcher and its energy memory in the west third, the fingers and the combiner
-in the centre and the decoder in the east. The macros stand where the plan put
-them. The floorplan holds only the add-compare-select registers in a region,
-at the meeting point of the metric memories, so the placer sites every other
-unit by its connections alone, and in the layout that was built the searcher
-is not beside its memory (see Placement as built below).
+a gap near the centre. The data flow runs west to east. The searcher and the
+fingers both take the samples from the receive FIFO near the sample pins, the
+combiner sums the fingers, the deinterleaver holds the symbols in DI, and the
+decoder's add-compare-select and traceback work between the metric and path
+memories in the east.
+
+We placed the macros and the units from the nets between them. The table
+counts, in the synthesized netlist, the nets that join each pair (clock and
+reset pins left out). Registers and memories keep their unit's name through
+synthesis, and each other cell is counted with the unit that most of its
+neighbours belong to (``scripts/unit_nets.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - nets
+   * - command port
+     - fingers
+     - 769
+   * - combiner
+     - fingers
+     - 500
+   * - decoder control
+     - regroup
+     - 455
+   * - combiner
+     - command port
+     - 411
+   * - command port
+     - searcher
+     - 354
+   * - decoder control
+     - traceback
+     - 253
+   * - command port
+     - register file
+     - 242
+   * - fingers
+     - time base
+     - 136
+   * - PM0, PM1
+     - traceback
+     - 81 each
+   * - SE
+     - searcher
+     - 77
+   * - DI
+     - deinterleaver
+     - 72
+   * - SM0, SM1, SM2
+     - add-compare-select
+     - 44 each
+   * - combiner, branch metrics
+     - deinterleaver
+     - 35 each
+   * - receive FIFO
+     - searcher, fingers
+     - 32, 21
+
+The command port is the hub of the west part. It writes every unit's
+settings and reads their status, so it sits in the middle, between the
+searcher, the rake and the decoder. SE has no other partner than the
+searcher, and the searcher's registers belong beside SE's pin edge. DI's
+partners are the deinterleaver and, through it, the combiner and the branch
+metrics, so DI stands between the rake and the decoder. The metric and path
+memories have only the decoder as partner.
 
 The SRAMs have all their pins on one long edge, on Metal2, which runs
 vertically. They are placed only in R0 or MX with the pin edge facing the
@@ -169,23 +230,35 @@ logic, never rotated, and they sit flush with the north and south core edges.
    * - row
      - west to east
    * - north edge, R0, pins south
-     - SE in the north-west corner, SM2 over the centre, SM0 in the north-east
-       corner
+     - SE centred over the searcher, SM2 over the centre, SM0 in the
+       north-east corner
    * - south edge, MX, pins north
-     - DI in the south-west corner, PM0, a 140 um gap for the clock and test
+     - DI one channel west of PM0, PM0, a 140 um gap for the clock and test
        pins, SM1 in the south-east corner
    * - inner row, R0, pins south
      - PM1 directly above PM0 across a 150 um channel
 
-Row widths with 30 um halos: the north row takes 416.6 + 702.8 + 702.8 + 60 =
-1,882 um of the 2,480 um core, and the south row 402.6 + 685.5 + 140 + 702.8 +
-30 = 1,961 um. The add-compare-select sits where SM2, SM0 and SM1 meet, near the centre
-of the east half, within about 1.2 mm of every metric pin. The channel between
-PM0 and PM1 holds both path memories' capture registers, the decision buffer,
-the traceback and the ties for their unused inputs. Every other channel
-between macros stays free of standard cells except their own capture
-registers. DI is far from the decoder in the south-west corner, so its read
-and write paths each get a transport register stage.
+The south edge cannot take all four of its macros and the gap, and the north
+edge cannot take PM1 beside SE and the metric memories, so PM1 stands over
+PM0. The add-compare-select sits where SM2, SM0 and SM1 meet, near the centre
+of the east half, within about 1.2 mm of every metric pin. The channel
+between PM0 and PM1 holds both path memories' capture registers, the
+decision buffer, the traceback and the ties for their unused inputs. The
+transport register stages on DI's read and write paths were sized for DI in
+the south-west corner. They stay, and cost only latency.
+
+Units are placed by fences during global placement. The floorplan finds each
+unit's registers by hierarchy and gives every other cell the unit of most of
+its neighbours, as above. The west part is as wide as the searcher, the rake
+(fingers, combiner and deinterleaver) and the band units (command port,
+register file, receive FIFO and time base) need at a density of 0.70, with
+SE and DI and their halos, plus a 60 um strip. The searcher's fence takes
+the north of the west part under SE, and the rake's fence the south over
+DI, with a band between them for the band units. The decoder and the ports
+are not fenced and take the east. The placement stage lifts the fences
+after global placement, so that repair, reset and clock buffers can go where
+their loads are. ``scripts/arrangement.tcl`` gives each arrangement's
+figures at placement.
 
 The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps, with Metal5 straps crossing each SRAM's Metal4 supply pins.

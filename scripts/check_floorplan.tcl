@@ -13,6 +13,7 @@ set least_halo 30.0
 set target_channel 150.0
 set target_gap 140.0
 set acs_reach 1260.0 ;# about 1.2 mm
+set searcher_reach 600.0
 set top_signal_layer Metal5
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -141,8 +142,11 @@ if {![llength $placement_problems]} {
   if {!($di_x1 < $pm0_x0 && $pm0_x1 < $sm1_x0)} {
     lappend placement_problems "south row is not DI, PM0, SM1 from west to east"
   }
-  if {abs($se_x0 - $core_x0) > 0.5 || abs($di_x0 - $core_x0) > 0.5} {
-    lappend placement_problems "SE or DI is not flush with the west edge"
+  if {$se_x1 > ($core_x0 + $core_x1) / 2} {
+    lappend placement_problems "SE is not in the west half, over the searcher"
+  }
+  if {abs($pm0_x0 - $di_x1 - 2 * $least_halo) > 1.0} {
+    lappend placement_problems [format "DI is %.1f um from PM0, not a channel of two halos" [expr {$pm0_x0 - $di_x1}]]
   }
   if {abs($sm0_x1 - $core_x1) > 0.5 || abs($sm1_x1 - $core_x1) > 0.5} {
     lappend placement_problems "SM0 or SM1 is not flush with the east edge"
@@ -158,6 +162,35 @@ if {![llength $placement_problems]} {
   }
 }
 verdict macros $placement_problems "rows and order as the floorplan, flush with the edges"
+
+# the searcher's registers beside their energy memory's pin edge
+set searcher_problems {}
+set count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_searcher.* [$inst getName]] && ![string match u_searcher.u_se_ram.* [$inst getName]] \
+      && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+    incr count
+  }
+}
+set searcher_distance 0.0
+if {!$count || ![info exists se_x0]} {
+  lappend searcher_problems "no searcher registers or no SE"
+} else {
+  set centroid_x [expr {$sum_x / $count}]
+  set centroid_y [expr {$sum_y / $count}]
+  set edge_x [expr {min(max($centroid_x, $se_x0), $se_x1)}]
+  set searcher_distance [expr {hypot($centroid_x - $edge_x, $centroid_y - $se_y0)}]
+  if {$searcher_distance > $searcher_reach} {
+    lappend searcher_problems [format "the searcher's %d registers centre %.0f um from SE's pin edge" $count $searcher_distance]
+  }
+}
+verdict searcher $searcher_problems [format "searcher register centroid %.0f um from SE's pin edge, within %.0f um" \
+  $searcher_distance $searcher_reach]
 
 # the add-compare-select within reach of every metric memory pin
 set acs_problems {}
@@ -230,7 +263,6 @@ foreach inst $macros {
     [expr {$x1 + $least_halo - 0.01}] [expr {$y1 + $least_halo - 0.01}] {}]
 }
 if {[info exists se_x1]} {
-  lappend zones [list "SE to SM2 channel" $se_x1 [expr {$core_y1 - 190}] $sm2_x0 $core_y1 {}]
   lappend zones [list "DI to PM0 channel" $di_x1 $core_y0 $pm0_x0 [expr {$core_y0 + 200}] {}]
   lappend zones [list "clock gap" $pm0_x1 $core_y0 $sm1_x0 [expr {$core_y0 + 200}] $clock_root_cells]
 }

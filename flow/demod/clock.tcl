@@ -8,6 +8,12 @@ set stage_corners {slow_1p08V_125C fast_1p32V_m40C}
 set stage_modes {traffic idle shift}
 source flow/demod/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# OpenROAD's estimate prices the tree's nets by these figures. The layout
+# tool's own estimate prices them by their layers, so the tree does not
+# change with them.
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+
 set block [ord::get_db_block]
 
 set core_mux [$block findInst u_clk_core_test_mux.u_cell]

@@ -8,7 +8,8 @@ proc port_names {patterns} {
   return $names
 }
 
-# Edges are free of pins where a macro stands on them, and a halo beyond.
+# West pins stay between the heights of the two macro rows; east and south
+# pins keep a halo clear of the macros on their edge.
 set west_from [expr {[lindex $macro_box(di) 3] + $macro_halo}]
 set west_to [expr {[lindex $macro_box(se) 1] - $macro_halo}]
 set east_from [expr {[lindex $macro_box(sm1) 3] + $macro_halo}]

@@ -8,7 +8,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -timing_driven -density $place_density
 save_stage $build/3_1_global
 
+# the units' fences served global placement only
+foreach region [[ord::get_db_block] getRegions] {
+  if {[$region getName] in {searcher_region drain_region rake_region decoder_region}} {
+    odb::dbRegion_destroy $region
+  }
+}
+
 source flow/demod/stitch.tcl
+
+# reset release trees, kept from the repair below
+foreach {label synchroniser} $reset_synchronisers {
+  build_reset_tree $synchroniser $label $reset_buffers $reset_fanout $reset_slew
+}
 detailed_placement
 
 estimate_parasitics -placement

@@ -7,6 +7,23 @@ set core_width 2480.0
 set core_height 1550.0
 set core_margin 11.34
 set macro_halo 30.0
+
+# Units by region: the searcher and the rake (with the deinterleaver) in
+# fences over the west part, the searcher's drain in a fence under SE, with a band between them for the command
+# port, register file, receive FIFO and time base; the decoder in the
+# east. The fences are planned at region_density, and a free strip of
+# free_strip um runs between the rake and the decoder.
+set region_density 0.70
+set free_strip 60.0
+set unit_fences {searcher drain rake}
+set unit_patterns {
+  drain {u_searcher.u_drain.*}
+  searcher {u_searcher.*}
+  rake {u_rake.* u_decoder.u_deint.*}
+  band {u_cmd_port.* u_reg_file.* u_rx_fifo.* u_timebase.*}
+  free {u_res_port.* u_pc_port.* u_clk* u_clock* u_*reset*}
+  decoder {u_decoder.*}
+}
 set clock_gap 140.0
 set path_channel 150.0
 
@@ -79,6 +96,9 @@ set tree_slew 0.2
 set balance_window 0.2
 set pad_buffer sg13g2_buf_2
 set hold_margin 0.05
+# clock wires of the placement estimate (kohm/um, pF/um), fitted to r11's routed clk_core tree at the slow corner
+set clock_wire_resistance 1.66e-3
+set clock_wire_capacitance 1.15e-4
 
 # routing: the router's share of each layer kept free at global route,
 # most on the crowded lower layers
@@ -86,3 +106,11 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 15
 set route_slack_floor -0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# reset release: a balanced tree below each synchroniser's bypass mux,
+# built at placement, at most reset_fanout pins a net and the slew at every
+# pin within reset_slew (ns) at the slow corner
+set reset_synchronisers {core u_core_reset_sync receive u_rx_reset_sync}
+set reset_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_fanout 8
+set reset_slew 0.25

@@ -1,6 +1,10 @@
 # demod: settings, libraries, design and constraints for a layout stage.
 # The stage script sets start (netlist or database) and stage.
 source flow/demod/settings.tcl
+# a trial's changed settings, never set in a committed build
+if {[info exists ::env(LAYOUT_OVERRIDES)]} {
+  source $::env(LAYOUT_OVERRIDES)
+}
 foreach file [lsort [glob flow/lib/*.tcl]] {
   source $file
 }

@@ -1,6 +1,6 @@
-# A placed layout with three faults for the floorplan check: SM0 mirrored
-# so its pins face north, res_valid moved to the north edge, and a chain
-# cut at one flop's scan data pin.
+# A placed layout with four faults for the floorplan check: SM0 mirrored
+# so its pins face north, res_valid moved to the north edge, a chain cut at
+# one flop's scan data pin, and the searcher's registers moved 1.4 mm east.
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(SRAM_MACROS) {
@@ -30,6 +30,12 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     [$inst findITerm SCD] disconnect
     break
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_searcher.* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 1400 * [$block getDbUnitsPerMicron]}] $y
   }
 }
 write_def build/demod/floorplan_bad.def
