@@ -40,7 +40,7 @@ module vit_bits (
 
   clock_gate u_buffer_gate (
     .clk       (clk),
-    .enable    (core_enable & (~rst_n | pair_write | history_write)),
+    .enable    (~rst_n | (core_enable & (pair_write | history_write))),
     .test_en   (test_en),
     .clk_gated (clk_buffer)
   );

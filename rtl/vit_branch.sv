@@ -199,7 +199,7 @@ module vit_branch (
 
   clock_gate u_table_gate (
     .clk       (clk_free),
-    .enable    (core_enable & (~rst_n | table_load)),
+    .enable    (~rst_n | (core_enable & table_load)),
     .test_en   (test_en),
     .clk_gated (clk_table)
   );

@@ -70,7 +70,7 @@ module vit_regroup (
     for (genvar c = 0; c < 4; c++) begin : g_column
       clock_gate u_cell_gate (
         .clk       (clk),
-        .enable    (core_enable & (~rst_n | (load_valid & (load_rows ? load_position == 2'(r) : load_position == 2'(c))))),
+        .enable    (~rst_n | (core_enable & load_valid & (load_rows ? load_position == 2'(r) : load_position == 2'(c)))),
         .test_en   (test_en),
         .clk_gated (clk_cell[4 * r + c])
       );
