@@ -251,14 +251,20 @@ Units are placed by fences during global placement. The floorplan finds each
 unit's registers by hierarchy and gives every other cell the unit of most of
 its neighbours, as above. The west part is as wide as the searcher, the rake
 (fingers, combiner and deinterleaver) and the band units (command port,
-register file, receive FIFO and time base) need at a density of 0.70, with
-SE and DI and their halos, plus a 60 um strip. The searcher's fence takes
-the north of the west part under SE, and the rake's fence the south over
-DI, with a band between them for the band units. The decoder and the ports
-are not fenced and take the east. The placement stage lifts the fences
-after global placement, so that repair, reset and clock buffers can go where
-their loads are. ``scripts/arrangement.tcl`` gives each arrangement's
-figures at placement.
+register file, receive FIFO and time base) need at a density of 0.80, with
+SE and DI and their 30 um halos, plus a 60 um strip along its east side. The
+searcher's fence takes the north of the west part under SE, and its drain,
+which reads and writes SE, has a fence of its own right under SE's pin edge.
+The rake's fence takes the south over DI, and a band between the two fences
+takes the band units. The decoder and the ports are not fenced and take the
+east. Fences are closed to every other cell, and macros and their halos
+inside a fence hold no cells, so a fence's own density is the cell area over
+its box less those. The placement stage lifts the fences after global
+placement, so that repair, reset and clock buffers can go where their loads
+are, and so that the capture registers at PM0's, PM1's and SM2's pin edges,
+which lie next to the west part, stay free. ``scripts/arrangement.tcl``
+gives each arrangement's figures at placement, and the run record r12
+compares the arrangements that were tried.
 
 The power grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
 vertical straps, with Metal5 straps crossing each SRAM's Metal4 supply pins.

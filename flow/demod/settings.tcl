@@ -9,11 +9,13 @@ set core_margin 11.34
 set macro_halo 30.0
 
 # Units by region: the searcher and the rake (with the deinterleaver) in
-# fences over the west part, the searcher's drain in a fence under SE, with a band between them for the command
-# port, register file, receive FIFO and time base; the decoder in the
-# east. The fences are planned at region_density, and a free strip of
-# free_strip um runs between the rake and the decoder.
-set region_density 0.70
+# fences over the west part, the searcher's drain in a fence under SE,
+# with a band between them for the command port, register file, receive
+# FIFO and time base; the decoder in the east. The fences are planned at
+# region_density: at 0.80 the layout routed 1.5% less wire than at 0.70,
+# with 0.25 ns less setup slack. A free strip of free_strip um runs
+# between the rake and the decoder.
+set region_density 0.80
 set free_strip 60.0
 set unit_fences {searcher drain rake}
 set unit_patterns {

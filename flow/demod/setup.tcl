@@ -33,3 +33,7 @@ if {[info exists stage_modes]} {
 # or stand in the netlist; repair never picks them, nor the tri-states.
 set_dont_use {sg13g2_sdf* sg13g2_dlh* sg13g2_dll* sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# The glitch-free mux's gates keep the cells and pins chosen for equal rise
+# and fall delays.
+set_dont_touch [get_cells u_clk_mux.u_*_gate]

@@ -7,6 +7,18 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# A run whose last flop is the first stage of a synchroniser ends on the
+# last other flop instead, since that flop would feed a lockup latch or
+# scan_out as well as its second stage.
+proc settled {run} {
+  set last [expr {[llength $run] - 1}]
+  for {set k $last} {$k > 0 && [string match $::sync_first_stage [[lindex $run $k] getName]]} {incr k -1} {}
+  if {$k == $last} {
+    return $run
+  }
+  concat [lrange $run 0 [expr {$k - 1}]] [lrange $run [expr {$k + 1}] end] [list [lindex $run $k]]
+}
+
 # The tree a clock pin hangs on: the test mux that drives it, through
 # buffers, inverters and clock gates.
 proc clock_root {net} {
@@ -73,14 +85,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set middle [expr {[llength $core] / 2}]
-  set order [concat [lrange $core 0 [expr {$middle - 1}]] $rx [lrange $core $middle end]]
-
-  # no chain ends on the first stage of a synchroniser
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k > 0 && [string match $sync_first_stage [[lindex $order $k] getName]]} {incr k -1} {}
-  if {$k != $last} {
-    set order [concat [lrange $order 0 [expr {$k - 1}]] [lrange $order [expr {$k + 1}] end] [list [lindex $order $k]]]
-  }
+  set order [concat [settled [lrange $core 0 [expr {$middle - 1}]]] [settled $rx] \
+    [settled [lrange $core $middle end]]]
   lappend chains [list $order [llength $rx]]
 }
 
