@@ -1,10 +1,13 @@
 # clk_core insertion at the slow corner in traffic: the placement estimate
 # of a tree, with the clock stage's wire figures, against the routed tree on
 # its sign-off extraction. Prints PASS or FAIL, and exits 1 on FAIL.
-#   ESTIMATE_DEF  tree before routing (4_cts.def)
-#   ROUTED_DEF    routed layout (7_eco.def), and ROUTED_SPEF its slow SPEF
-#   CLOCK_WIRE_RC "R C" in kohm/um and pF/um, in place of the clock
-#                 stage's own figures from flow/demod/settings.tcl
+#   ESTIMATE_DEF     tree before routing (4_cts.def)
+#   ESTIMATE_COMMAND the program that makes the estimate, by default
+#                    OpenROAD; the clock stage's own layout tool gives the
+#                    estimate that the trees are built on
+#   ROUTED_DEF       routed layout (7_eco.def), and ROUTED_SPEF its slow SPEF
+#   CLOCK_WIRE_RC    "R C" in kohm/um and pF/um, in place of the clock
+#                    stage's own figures from flow/demod/settings.tcl
 set tolerance 0.1
 set corner slow_1p08V_125C
 
@@ -19,7 +22,11 @@ if {![info exists ::env(ESTIMATE_SIDE)]} {
   set figures {}
   foreach side {estimate routed} {
     set ::env(ESTIMATE_SIDE) $side
-    set channel [open "|openroad -no_init -exit [info script] 2>@1"]
+    set command "openroad -no_init -exit"
+    if {$side eq "estimate" && [info exists ::env(ESTIMATE_COMMAND)]} {
+      set command $::env(ESTIMATE_COMMAND)
+    }
+    set channel [open "|$command [info script] 2>@1"]
     set output [read $channel]
     set failed [catch {close $channel}]
     set line [lindex [regexp -all -inline -line {^insertion .*$} $output] end]
