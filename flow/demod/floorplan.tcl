@@ -268,6 +268,34 @@ foreach {unit boxes} $unit_boxes {
     [llength $boxes] $box_area $held $area [expr {$area / $box_area}]]
 }
 
+# The sample registers stand beside the sample pins, as in the layout that
+# the input budget and the hand-off models were set on: 250 um of wire from
+# the pins had put the models' sample arcs 30 ps off the flat block.
+set sample_y0 ""
+foreach bterm [$block getBTerms] {
+  if {![string match {rx_[iq]\[*} [$bterm getName]]} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    if {$sample_y0 eq ""} {
+      set sample_y0 [um [$box yMin]]
+      set sample_y1 [um [$box yMax]]
+    }
+    set sample_y0 [expr {min($sample_y0, [um [$box yMin]])}]
+    set sample_y1 [expr {max($sample_y1, [um [$box yMax]])}]
+  }
+}
+set region [odb::dbRegion_create $block samples_region]
+odb::dbBox_create $region [expr {round($core_x0 * $dbu)}] [expr {round(($sample_y0 - $sample_margin) * $dbu)}] \
+  [expr {round(($core_x0 + $sample_depth) * $dbu)}] [expr {round(($sample_y1 + $sample_margin) * $dbu)}]
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match $sample_registers [$inst getName]] && [$inst getRegion] eq "NULL"} {
+    $region addInst $inst
+    incr held
+  }
+}
+puts [format "floorplan: %d sample registers held within %.0f um of their pins" $held $sample_depth]
+
 source flow/demod/pdn.tcl
 
 # The glitch-free mux and the core test mux stand in the middle of the
@@ -310,6 +338,16 @@ foreach inst $root_cells {
   set cluster_y1 [expr {max($cluster_y1, [um [$box yMax]])}]
 }
 puts "floorplan: [llength $root_cells] clock root cells fixed in the south gap"
+
+# The receive test mux stands just inside clk_rx on the west edge, so that
+# the receive clock takes no detour; clk_scan reaches it only in shift.
+set rx_mux [$block findInst $rx_clock_mux]
+set box [[lindex [[$block findBTerm clk_rx] getBPins] 0] getBBox]
+set y [expr {floor(([um [$box yMin]] - $core_y0) / $row_height) * $row_height + $core_y0}]
+$rx_mux setOrient $row_orient([expr {round($y * $dbu)}])
+$rx_mux setLocation [expr {round(($core_x0 + 2 * $site_width) * $dbu)}] [expr {round($y * $dbu)}]
+$rx_mux setPlacementStatus FIRM
+puts [format "floorplan: %s fixed at %.2f %.2f beside clk_rx" $rx_clock_mux [expr {$core_x0 + 2 * $site_width}] $y]
 
 # the rest of the gap is kept free, so the root cells' box is its only opening
 clip_blockage $gap_x0 $core_y0 $cluster_x0 $gap_y1

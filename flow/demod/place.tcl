@@ -10,7 +10,7 @@ save_stage $build/3_1_global
 
 # the units' fences served global placement only
 foreach region [[ord::get_db_block] getRegions] {
-  if {[$region getName] in {searcher_region drain_region rake_region decoder_region}} {
+  if {[$region getName] in {searcher_region drain_region rake_region decoder_region samples_region}} {
     odb::dbRegion_destroy $region
   }
 }

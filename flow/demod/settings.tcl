@@ -26,6 +26,9 @@ set unit_patterns {
   free {u_res_port.* u_pc_port.* u_clk* u_clock* u_*reset*}
   decoder {u_decoder.*}
 }
+set sample_registers {u_rx_fifo.in_*}
+set sample_depth 60.0
+set sample_margin 20.0
 set clock_gap 140.0
 set path_channel 150.0
 
@@ -45,6 +48,7 @@ set acs_box_size 110.0
 
 # cells held in the south gap beside the clock pins
 set clock_root_cells {u_clk_mux.* u_clk_core_test_mux.*}
+set rx_clock_mux u_clk_rx_test_mux.u_cell
 
 # pins by edge
 set west_pins {rx_i[*] rx_q[*] clk_rx rx_rst_n cmd_valid cmd_data[*] cmd_ready}
