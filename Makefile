@@ -315,6 +315,15 @@ signoff:
 	$(MAKE) pending-checks || status=1; \
 	exit $$status
 
+# Release 1.1's target of less routed wire than r11's 3,713,297 um, from
+# the whole sign-off run's figures; listed in signoff/pending while missed.
+R11_WIRE_LENGTH_UM := 3713297.01
+.PHONY: wire-length-target
+wire-length-target:
+	@python3 -c "import json, sys; length = json.load(open('$(SIGNOFF_REPORT)'))['figures']['wire_length_um']; \
+	  print('routed wire %.0f um against %.0f um in r11' % (length, $(R11_WIRE_LENGTH_UM))); \
+	  sys.exit(0 if length < $(R11_WIRE_LENGTH_UM) else 1)"
+
 # The project's own checks listed in signoff/pending (keys without a
 # colon) run too. Each must still fail, or its row must go.
 .PHONY: pending-checks
