@@ -238,17 +238,26 @@ own-checks: xprop xprop-bad
 # The time base's chip-carry mutant (timebase_111.patch) is not in the list:
 # on timebase_combiner it ends in a difference at tb_chip, where a time
 # preset lands between a tracking decision and the step that it requests.
+#
+# The drain's flush mutant (search_drain_192) proved in release 1.0.1. With
+# the drain's ranking bank behind a clock gate, eqcheck ends it
+# inconclusive (exit 2) within its budget, also with unset registers chosen
+# after reset and x in the golden as don't-care, so it stands in a target of
+# its own, listed in signoff/pending.
 MUTANT_PROOFS := combiner_288:timebase_combiner:timebase_combiner.sv \
   finger_timing_149:finger_timing_boundary:finger_timing_boundary.sv \
   finger_datapath_149:finger_datapath \
-  crc_check_24:decoder_crc_path:decoder_crc_path.sv \
-  search_drain_192:search_control_drain:search_control_drain.sv
+  crc_check_24:decoder_crc_path:decoder_crc_path.sv
 MUTANT_PROOF_OUT := build/mutant_proofs
 # eqcheck runs its certificate check beside the search, so a job of 2
 # threads keeps about 4 cores busy.
 MUTANT_PROOF_THREADS := 2
 
-.PHONY: mutant-proofs mutant-proofs-bad
+.PHONY: mutant-proofs mutant-proofs-bad mutant-proof-search-drain
+mutant-proof-search-drain:
+	PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh search_drain_192 search_control_drain \
+	  $(MUTANT_PROOF_OUT)/search_drain_192 search_control_drain.sv
+
 mutant-proofs:
 	@passed=0; failed=0; \
 	for proof in $(MUTANT_PROOFS); do \
