@@ -47,9 +47,9 @@ two-flop synchroniser clocked on the falling edge of its own source, and its
 input is the request for that source ANDed with the other stage's enable
 inverted. A stage therefore turns on only after it has seen the other one off,
 and both turn on and off while their own clock is low. The output is
-``(clk_pll AND pll_enable) OR (clk_ref AND ref_enable)``, built from kit cells
-instantiated by name (two ``sg13g2_and2_1`` and one ``sg13g2_or2_2``) so that
-synthesis cannot turn it into a mux cell that glitches when its select moves.
+``NOT (NOT (clk_pll AND pll_enable) AND NOT (clk_ref AND ref_enable))``,
+built from three ``sg13g2_nand2_1`` instantiated by name so that synthesis
+cannot turn it into a mux cell that glitches when its select moves.
 
 The request ``sel_pll`` comes from the core's ``clock_switch`` (see below). A
 switch from one source to the other takes these steps:
@@ -64,12 +64,18 @@ switch from one source to the other takes these steps:
 
 Between steps 1 and 2 the output stays low, so no phase is ever shorter than
 the shorter of the two sources' own phases, half a ``clk_pll`` period
-(4.23855 ns) at the pins. Through real gates the mux's rise and fall delays
-differ, so the steady ``clk_pll`` phases at its output are 4.282 and
-4.195 ns at the slow corner (r10), and a switch makes no phase shorter
-than those. The short one misses half a period by 43 ps, a listed miss
-(``make clock-switch-sdf-duty``). The mux flops stay in
-this instance and are left out of the scan chains.
+(4.23855 ns) at the pins. Through real gates a rising and a falling edge take
+different times, so even a steady ``clk_pll`` leaves one phase at the mux
+output a little short of half a period. We chose NAND-NAND for the output so
+that each edge passes one falling and one rising stage, whose differences
+cancel. The earlier AND-OR output lost 43 ps (slow) and 18 ps (fast), mostly
+in the OR gate's slow fall. With all three gates ``nand2_1`` and ``clk_pll``
+on the output gate's faster input, the short phase misses half a period by
+about 2 ps at both corners. The bound asks for equal rise and fall delays to
+10 fs, which the delays' 1 ps resolution cannot show, so
+``make clock-switch-sdf-duty`` stays a listed miss. A switch makes no phase
+shorter than the steady ones. The mux flops stay in this instance and are
+left out of the scan chains.
 
 ``pll_ack`` is an output of the ``clk_ref`` domain and the chip must
 synchronise it. Inside the block it is synchronised into ``clk_core`` and
@@ -339,10 +345,35 @@ edge). In traffic and idle every reset pin below both synchronisers carries
 both checks. In shift the constraints hold ``rst_n`` and ``rx_rst_n`` at 1 and
 the bypass mux passes the ports, so no reset pin has a check in that mode.
 
-On the r10 layout the core synchroniser drives 8,534 reset pins through the mux
-and 1,696 buffers, and the receive synchroniser drives 63 pins through the mux
-and 17 buffers. The worst slacks, on the parasitics of the whole sign-off run
-of r10 with the 5% derates, are:
+Release 1.0.1 left the release to the layout flow's load, slew and timing
+repair, which strung the core's deepest branch through 29 small buffers in
+series (5.846 ns of the 8.4771 ns period at the slow corner, +2.053 ns of
+recovery slack). The release is now designed. Two ways were open:
+
+* A balanced buffer tree from the synchroniser, built by place. With the
+  library's fanout limit of 8 the core's 8,561 loads need five levels
+  (8^4 = 4,096 is too few, 8^5 = 32,768 enough), and at about 0.3 to 0.4 ns a
+  level at the slow corner the release reaches every pin 1.5 to 2 ns after
+  the synchroniser's output, which leaves over 5 ns of recovery slack.
+* A pipelined stage per region in the reset wrapper, every region released
+  in the same cycle. It needs a tree below each stage all the same, adds a
+  cycle to the release and changes the specification's reset timing.
+
+We chose the tree, which keeps the RTL and the reset timing as they are. The
+placement stage builds it right after global placement and the scan chains
+(``flow/lib/reset_tree.tcl``). It takes out the buffers that placement had
+put on the release, cuts the reset pins evenly by place into parts of at most
+eight, puts a buffer at each part's centre, and repeats on those buffers
+until one is left. Every pin is therefore the same number of buffers from the
+synchroniser. Each buffer is sized from ``buf_2`` up until the slew at its
+loads is within 0.25 ns. The synchroniser's two flops and the bypass gates
+after them stand in a row beside the top buffer, and the tree's nets are
+marked so that no later repair or timing fix touches them. The receive
+reset's 63 pins get a tree of two levels the same way.
+
+On the layout of release 1.1 (run r12) the core release runs through five
+buffers (1,225 in all) and the receive release through two (9 in all). The
+worst slacks, on the parasitics of the whole sign-off run of r12, are:
 
 .. list-table::
    :header-rows: 1
@@ -354,46 +385,39 @@ of r10 with the 5% derates, are:
      - receive recovery
      - receive removal
    * - traffic, slow
-     - +2.053 ns
-     - +0.987 ns
-     - +99.916 ns
-     - +0.854 ns
+     - +5.276 ns
+     - +1.861 ns
+     - +100.088 ns
+     - +1.038 ns
    * - traffic, fast
-     - +5.795 ns
-     - +0.355 ns
-     - +100.837 ns
-     - +0.318 ns
+     - +7.024 ns
+     - +0.701 ns
+     - +100.902 ns
+     - +0.376 ns
    * - idle, slow
-     - +43.189 ns
-     - +0.987 ns
-     - +98.666 ns
-     - +0.854 ns
+     - +46.412 ns
+     - +1.861 ns
+     - +98.838 ns
+     - +1.038 ns
    * - idle, fast
-     - +46.930 ns
-     - +0.355 ns
-     - +99.587 ns
-     - +0.318 ns
+     - +48.160 ns
+     - +0.701 ns
+     - +99.652 ns
+     - +0.376 ns
    * - shift, both
      - no check
      - no check
      - no check
      - no check
 
-The least recovery slack is at the combiner's deskew registers
-(``u_rake.u_combiner.deskew``) and the least removal slack at the decoder's
-add-compare-select (``u_decoder.u_acs.new_metric``). The receive tree is at
-most four buffers deep.
-
-The core tree is the weak point of the reset. No stage builds it as a
-balanced tree. The buffers are those that the layout flow's load, slew and
-timing repair put on the net (``load_slew*`` and ``rebuffer*``), and its
-deepest branch, the one to the deskew registers, runs through the mux and 29
-buffers in series (15 ``buf_2``, 10 ``buf_1`` and 4 ``buf_8``). In traffic at
-the slow corner this branch takes 5.846 ns of the 8.4771 ns period from the
-synchroniser's clock pin (5.520 ns from its output), which leaves the 2.053 ns
-above. No other branch is as deep (the report finds at most 30 cells in series),
-and a chain of small buffers this long is sensitive to the wire and load
-along it. The reset tree is left as it is in release 1.0.1.
+The least recovery slack is at the deinterleaver's command registers and
+the least removal slack at the path memories' decision buffer, each five
+buffers below the synchroniser, 1.866 ns after its output at the slow
+corner (5.520 ns through the repaired chain of release 1.0.1). Besides the
+8,534 reset pins, 31 other loads hang on the core tree (the gates that hold
+the ports and the clock switch in reset, and the 29 clock gates' reset
+terms), and the sign-off's slew, capacitance and fanout items hold them like
+every other load.
 
 The figures are printed by ``scripts/reset_report.tcl``, which reads the
 routed DEF and the sign-off run's SPEF of each corner (``RESET_DEF`` and
@@ -479,15 +503,78 @@ Clock gates
 -----------
 
 Clock gates are ``clock_gate`` instances, each a kit ``sg13g2_slgcp_1`` whose
-test enable is ``scan_en``. They sit on each finger, on the decoder and on
-each group of about six searcher correlators, so that the searcher, the
-largest unit, can idle in slotted mode. The RTL's gates enable up to 512
+test enable is ``scan_en``, so that every register shifts in scan. They sit
+on each finger, on the decoder and on each group of about six searcher
+correlators, so that the searcher, the largest unit, can idle in slotted
+mode. Twenty-nine more gate register banks that load in few cycles of the
+traffic workload, where the power report showed their clock pins and tree
+as the largest share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - gates
+     - enable
+   * - decoder bit buffer (``vit_bits``)
+     - 256
+     - 1
+     - a traceback pair or history write
+   * - decoder branch table (``vit_branch``)
+     - 112
+     - 1
+     - a table load, once a double step
+   * - decoder regroup buffer (``vit_regroup``)
+     - 384
+     - 16
+     - its row or column loads
+   * - command port reply queue and skid buffer
+     - 235
+     - 2
+     - a push, or a register access
+   * - result queue and output data
+     - 128
+     - 1
+     - a push or an output load
+   * - combiner configuration and deskew buffer
+     - 301
+     - 2
+     - a register write, or a request in flight
+   * - long-code state
+     - 42
+     - 1
+     - a load or a chip step
+   * - searcher ranking (``search_drain``)
+     - 104
+     - 1
+     - a sweep start or a write
+   * - finger configuration
+     - 4 x 57
+     - 4
+     - a register write to that finger
+
+Every new gate's enable is also high while the unit's reset is asserted, so
+that the gated registers take their reset values whatever the clock. The
+decoder's banks do not sit behind the decoder's own gate. They take the free
+clock and AND the decoder's enable into their own, because the clock stage
+builds one level of gates below the trunk. The RTL's gates enable up to 512
 sinks each. The clock stage copies each gate by place, so that no copy
 drives more than 64 sinks within 200 um, and each copy drives one tap
 buffer and up to eight leaves (see Insertion delay and skew).
 
 Insertion delay and skew
 ------------------------
+
+In release 1.1 (run r12) the clock report gives ``clk_core`` 2.228 ns of
+insertion in traffic, 2.220 ns in idle and 2.366 ns in shift at the slow
+corner, with 0.240 ns of skew over the registers and the SRAM clock pins,
+and ``clk_rx`` 1.007 ns with 0.014 ns of skew. The receive test mux stands
+beside ``clk_rx`` on the west edge. The clock stage builds the trees on its
+layout tool's own estimate of the wires, which came within 0.058 ns (mean)
+and 0.045 ns (latest) of the routed tree on the sign-off extraction
+(``make clock-estimate``). The rest of this section describes the tree as
+designed, with the figures of r10.
 
 The clock pins enter at the south edge, and both muxes sit in the gap just
 inside it, 1,185 um by the rows from the die centre. One ``buf_16`` beside the
@@ -529,8 +616,10 @@ clock pins together, since the SRAMs launch read data and capture address
 and data on the same edges as the registers. Sign-off's clock check leaves
 macros out of its sinks, so only this report holds the SRAMs to the 0.6 ns.
 
-Stage by stage to the latest clock pin in traffic at the slow corner, with
-estimates taken from the trial trees' stage delays at placement:
+Stage by stage to the latest clock pin in traffic at the slow corner in r10,
+with estimates taken from the trial trees' stage delays at placement (the
+estimates' total is their sum with the 5% derate). The layout of release
+1.1 has the same stages, and its figures are in the run record r12:
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +629,7 @@ estimates taken from the trial trees' stage delays at placement:
      - estimate
      - previous tree
      - now
-   * - glitch-free mux (AND and OR cells)
+   * - glitch-free mux (AND and OR cells in r10)
      - 0.40 ns
      - 0.354 ns
      - 0.360 ns

@@ -166,3 +166,161 @@ and the test or run that covers it. Bench runs are named by their plusarg
        of the requested source shows that the other has stopped.
      - The project's clock-switch test: reset during a switch and
        ``pll_sel`` changed in reset, on the RTL and the scan-inserted netlist
+
+Review of the release 1.1 plan
+------------------------------
+
+Release 1.1 changed the architecture in four places: the floorplan by the
+data flow with unit fences, a designed reset tree, 29 register-bank clock
+gates and a NAND-NAND clock mux output. The changed plan (:doc:`plan` and
+:doc:`clocking`) was reviewed against the requirements alone, before the
+layout work built on it, by working concrete cases through it: pin and net
+counts against the floorplan, the reset release in every mode, the clock
+gates in scan shift and at a clock switch, and the power budget. The
+findings below are DR-17 to DR-31. Where a finding holds for release 1.0.1
+as well, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-17
+     - high
+     - The plan's reset slack table held no figures and no idle rows, and
+       the tree is kept from repair, so a removal or slew miss found late
+       would have no way out in the flow.
+     - The table in :doc:`clocking` now gives the slacks of the layout that
+       was signed off, for traffic and idle at the slow and fast corners. A
+       miss would be mended by building the tree again, not by repair.
+     - ``scripts/reset_report.tcl`` on the sign-off parasitics of r12; the
+       sign-off's recovery and removal items and its slew, capacitance and
+       fanout items, which take the tree's nets like any other
+   * - DR-18
+     - high
+     - The west part, sized from cell area, runs 30 to 130 um into the
+       columns of PM0, PM1 and SM2, whose capture registers sit at their
+       pin edges, and the plan gave no fence boxes or their densities.
+     - The floorplan prints each fence's boxes, cell area and density; the
+       fences are closed to the decoder's cells only during global
+       placement and are lifted before repair and legal placement, and the
+       memories' capture registers belong to no fence. :doc:`plan` gives
+       the boxes as built.
+     - The floorplan's own log; the sign-off's slack items on the memories'
+       read paths (setup WNS +0.76 ns in traffic at the slow corner in r12)
+   * - DR-19
+     - high
+     - A gate enable that misses a load condition of its bank loses writes
+       (the combiner's deskew buffer from four fingers, the ranking bank,
+       a finger's configuration written while the finger is idle).
+     - Each bank's enable is the OR of every condition under which one of
+       its registers loads; the load condition inside the bank was removed
+       where the enable equals it. Finger configuration banks take the free
+       clock and a write to that finger alone, never the finger's own gate.
+     - Each changed unit proved equivalent to its release 1.0.1 version
+       from reset by the equivalence checker (the finger and the combiner
+       on a reset release clear of the clock edge), a copy with a term
+       dropped from an enable failing with a difference
+       (``tools/logs/equivalence_release_1.0.1.txt``); the locked
+       testbench's 17 runs, the unit benches, coverage and mutants
+   * - DR-20
+     - medium
+     - The searcher's size figures in the plan (about 640 cells a
+       correlator) disagree with the built design, so fences sized from
+       them would be wrong.
+     - The fences are sized from the area of each unit's cells in the
+       synthesized netlist, which the floorplan measures itself.
+     - The floorplan's log of unit areas and fence densities
+   * - DR-21
+     - medium
+     - SE has a second partner, the command port's window into it, which
+       the net table leaves out; its paths cross the searcher's fence.
+     - The window's paths go through the searcher's capture registers, which
+       the drain fence holds at SE's pin edge, so only the register bus
+       crosses to the band.
+     - ``scripts/unit_extents.py`` on the routed layout, which counts the
+       window's paths with SE's (r12 run record)
+   * - DR-22
+     - medium
+     - Input ports now end at clock-gate enables (the reply and skid
+       buffers on ``cmd_valid``, the result queue on ``res_ready``), whose
+       clock pins see the clock up to 0.6 ns before their registers do.
+     - None needed beyond timing: the gates' enable pins are setup and hold
+       endpoints of the sign-off timing like any register.
+     - The sign-off's slack items in traffic and idle at every corner
+   * - DR-23
+     - medium
+     - The decoder's banks were to open in reset only when the decoder's
+       enable was also high, unlike every other new gate.
+     - Their enables are now the core reset OR the decoder's enable AND
+       the bank's load condition.
+     - The locked testbench from power-up, with the core reset low from
+       time zero
+   * - DR-24
+     - medium
+     - The mux request can glitch when reset switches where it comes from
+       (the ``pll_sel`` pin in reset, the switch register after it). This
+       holds for release 1.0.1 too.
+     - Not changed in this release; listed.
+     - The project's clock-switch test: reset during a switch and
+       ``pll_sel`` changed in reset, on the RTL and the routed netlist with
+       its delays
+   * - DR-25
+     - medium
+     - Scan capture (``scan_mode`` 1, ``scan_en`` 0 on ``clk_scan``) is
+       timed in no mode. This holds for release 1.0.1 too.
+     - Not changed in this release; listed as a weakness in the README.
+     - None
+   * - DR-26
+     - low
+     - A reset that overlaps a clock switch opens the ports on the old
+       source before ``pll_ack`` follows. This holds for release 1.0.1
+       too.
+     - The chip-side rule to wait for ``pll_ack`` stands
+       (:doc:`integration`).
+     - The clock-switch test's reset during a switch
+   * - DR-27
+     - low
+     - The overflow count across a reset of one domain alone is not
+       specified. This holds for release 1.0.1 too.
+     - Not changed in this release; listed.
+     - The receive FIFO's unit bench runs each reset alone but does not
+       check the count across it
+   * - DR-28
+     - low
+     - Reset assertion reaches the FIFO's pointers and flags at different
+       times, which with a late-resolving synchroniser could cost the
+       flag's margin of one cycle.
+     - The designed tree arrives within about 0.5 ns at every pin, against
+       up to 4.6 ns with the repaired chains of release 1.0.1; the margin is
+       not otherwise changed.
+     - ``scripts/reset_report.tcl`` (spread of arrival)
+   * - DR-29
+     - low
+     - The NAND-NAND's balance rests on three ``nand2_1`` with ``clk_pll``
+       on a given input, which later steps could change.
+     - The layout keeps the three gates from repair, and synthesis keeps
+       them as instantiated.
+     - ``make clock-switch-sdf-duty`` on the final layout (a listed miss of
+       about 2 ps)
+   * - DR-30
+     - low
+     - Power-up with a source already running is not covered: the mux's
+       stage flops and counts have no reset. This holds for release 1.0.1
+       too.
+     - Not changed; the integration notes ask for power-up with the PLL
+       off and ``rst_n`` held low with ``pll_sel`` at 0 for 1 us
+       (:doc:`integration`).
+     - None
+   * - DR-31
+     - low
+     - The clocking chapter still named AND and OR cells for the mux, and
+       its stage table's estimate column seemed not to add up.
+     - The mux is described as NAND-NAND, the stage table names r10's cells
+       and says that its estimates' total carries the 5% derate
+       (2.08 ns x 1.05).
+     - Reading

@@ -3,22 +3,25 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open. The
-block is signed off on run r11 (release 1.0.1): its whole sign-off run gave
-SIGNOFF PASS, and the project's own checks that ``make signoff`` runs pass,
-but for one that is listed in ``signoff/pending`` (see Known limits and
-open items). The hand-off views are marked with the run that made them.
+block is at release 1.1, whose whole sign-off run is r12 and gave
+SIGNOFF PASS. Three of the project's own checks that ``make signoff``
+runs are listed in ``signoff/pending`` (see Known limits and open items).
+The earlier release is 1.0.1 (commit 570ef1a, run r11). Release 1.1 has a
+new layout, so its views replace those of release 1.0.1 entirely. Only the
+clock pins, ``pll_sel`` and ``pll_ack`` keep their places, and every other
+signal pin has moved. The hand-off views are marked with the run that made
+them.
 
-Every figure below comes from run r11 unless it names another run. Its
-routed database is that of r10, rebuilt unchanged, and its ECO stage and
-views are made by the scripts of commit 118d3e6 (see the run record r11).
-The views and their figures were written by ``make handoff`` within the
-whole run's ``make signoff``, the insertion delays by the clock report and
-the IR drop, slacks and power by the whole sign-off run, all on one layout,
-``build/demod/7_eco.odb``. Sign-off counts 78,653 cells placed after the
-ECO stage at 52.0% utilisation, with a setup WNS of +0.674 ns in traffic at
-the slow corner and a hold WNS of +0.063 ns over every mode at the fast
-corner. The manifest records the database's sha256 (``52180ddb...``) and
-the commit of the checkout that wrote the views (``118d3e6``).
+Every figure below comes from run r12 unless it names another run. The
+views and their figures were written by ``make handoff`` within the whole
+run's ``make signoff``, the insertion delays by the clock report and the IR
+drop, slacks and power by the whole sign-off run, all on one layout,
+``build/demod/7_eco.odb``. Sign-off counts 77,789 cells placed
+after the ECO stage at 52.0% utilisation, with a setup WNS of
++0.757 ns in traffic at the slow corner
+and a hold WNS of +0.053 ns over every mode and corner. The
+manifest records the database's sha256 (``5a26d11e...``) and the commit of
+the checkout that wrote the views (92fa8ea).
 Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C`` and fast
 ``fast_1p32V_m40C``, with the 5% derates.
 
@@ -72,9 +75,9 @@ writes for each corner. The rules are nominal only, so the slow corner
 takes its capacitance times 1.12 and the fast corner times 0.88, as the
 sign-off timing does. Its resistance on the wide clock wires (the 0.4 um
 trunk rule) is that of the 0.2 um default width, about 44% high on the
-trunk net against a hand calculation, which puts ``clk_core`` about 60 to
-80 ps later at the slow corner than a width-correct extraction would (run
-record r11). The views carry this as signed off.
+trunk net against a hand calculation, which put ``clk_core`` about 60 to
+80 ps later at the slow corner than a width-correct extraction would on the
+layout of run r11 (run record r11). The views carry this as signed off.
 
 Four checks read the views, and each has a ``-bad`` target that must fail
 on a spoilt copy:
@@ -85,7 +88,7 @@ on a spoilt copy:
 
    * - target
      - what it checks
-     - result, run r11
+     - result, release 1.1 views
    * - ``handoff-check-pins``
      - the abstract's outline and every pin against the GDS's outline, pin
        shapes and labels, against the netlist's ports, and against the
@@ -96,7 +99,7 @@ on a spoilt copy:
        the same constraints, worst setup and hold slack of each synchronous
        port group within 20 ps; no clocked arc on an asynchronous port, and
        a bound on it in the constraints that the flat block meets
-     - pass at every mode and corner, synchronous groups within 6.4 ps
+     - pass at every mode and corner, synchronous groups within 7.8 ps
    * - ``handoff-check-sdc``
      - each mode's constraints on ``demod_logic.v`` alone: nothing sourced,
        no warning while reading, every clock on a port, every port a clock,
@@ -107,8 +110,7 @@ on a spoilt copy:
        timed alone in OpenSTA against the whole sign-off run: worst setup
        and hold slack and the mean clock arrival at the registers, and the
        latest ``clk_core`` arrival against the clock report, within 10 ps
-     - pass at every mode and corner, slack within 0.1 ps, latest arrival
-       within 0.4 ps, mean within 6.2 ps
+     - pass: setup and hold within 0.1 ps, the latest clock arrival within 0.5 ps and the mean within 6.0 ps of the sign-off run in every mode and corner
 
 Outline and pins
 ----------------
@@ -132,78 +134,77 @@ centres in um). ``demod.lef`` holds every pin's exact place.
      - ``rx_rst_n``
      - Metal3
      - in
-     - 304.50
+     - 1,052.94
    * - west
      - ``clk_rx``
      - Metal3
      - in
-     - 463.26
+     - 1,078.14
    * - west
      - ``rx_q[7:0]``, ``rx_i[7:0]``
      - Metal3
      - in
-     - 464.10 to 476.70
+     - 1,078.98 to 1,091.58
    * - west
      - ``cmd_ready``
      - Metal3
      - out
-     - 1,031.10
+     - 1,183.98
    * - west
      - ``cmd_data[31:0]``, ``cmd_valid``
      - Metal3
      - in
-     - 1,031.94 to 1,058.82
+     - 1,184.82 to 1,211.70
    * - east
-     - ``pc_bit``, ``pc_strobe``
+     - ``pc_strobe``, ``pc_bit``
      - Metal3
      - out
-     - 889.14 and 895.02
+     - 716.94 and 717.78
    * - east
      - ``res_valid``, ``res_data[31:0]``
      - Metal3
      - out
-     - 1,144.50 to 1,171.38
+     - 1,099.98 to 1,126.86
    * - east
      - ``res_ready``
      - Metal3
      - in
-     - 1,172.22
+     - 1,127.70
    * - south
-     - ``pll_sel``, ``scan_en``, ``pll_ack``
+     - ``pll_sel``, ``rst_n``, ``pll_ack``
      - Metal2
      - in, in, out
      - 1,653.60, 1,654.56 and 1,655.52
    * - south
+     - ``scan_mode``, ``scan_en``
+     - Metal2
+     - in
+     - 1,656.48 and 1,657.44
+   * - south
      - ``scan_in[7:0]``
      - Metal2
      - in
-     - 1,656.48 to 1,663.20
-   * - south
-     - ``scan_mode``
-     - Metal2
-     - in
-     - 1,670.88
-   * - south
-     - ``rst_n``
-     - Metal2
-     - in
-     - 1,683.36
+     - 1,658.40 to 1,665.12
    * - south
      - ``scan_out[7:0]``
      - Metal2
      - out
-     - 1,706.40 to 1,716.00
+     - 1,714.08 to 1,722.72
    * - south
      - ``clk_pll``, ``clk_ref``, ``clk_scan``
      - Metal2
      - in
      - 1,713.60, 1,718.40 and 1,723.20
 
-The scan pins are not in index order (``scan_in`` runs 2 to 6, 0, 1, 7 from
-the west), and ``clk_pll`` sits between ``scan_out[5]`` and ``scan_out[6]``.
-The clock pins stand 4.8 um apart over the two clock muxes, at the middle of
-the south gap between PM0 and SM1. The abstract holds the block's own
-wiring on Metal1 to TopMetal1 as obstructions.
+The scan pins are not in index order. From the west, ``scan_in`` runs 2, 3,
+4, 1, 6, 7, 5, 0 and ``scan_out`` runs 0 to 7 with 6 before 5. The clock
+pins lie among the scan outputs: ``clk_pll`` just west of ``scan_out[0]``,
+``clk_ref`` between ``scan_out[3]`` and ``scan_out[4]``, and ``clk_scan``
+just east of ``scan_out[7]``. They stand 4.8 um apart over the glitch-free
+mux and the core test mux, in the middle of the south gap between PM0 and
+SM1. The receive test mux is fixed just inside ``clk_rx`` on the west edge,
+so in shift ``clk_scan`` crosses the die to reach it. The abstract holds the
+block's own wiring on Metal1 to TopMetal1 as obstructions.
 
 Supplies and grid
 -----------------
@@ -242,7 +243,8 @@ with TopVia2 where the nets meet, as a macro grid with only
 Static IR drop adds across the levels. The block's target is 3% of the
 supply per rail, measured from its TopMetal1 pins, and the chip's drop to
 those pins comes on top of the block's own. Sign-off measured the block with
-ideal supplies on its 65 ``VDD`` and 66 ``VSS`` straps:
+ideal supplies on its 65 ``VDD`` and 66 ``VSS`` straps and reports the worse
+of the two rails:
 
 .. list-table::
    :header-rows: 1
@@ -250,15 +252,11 @@ ideal supplies on its 65 ``VDD`` and 66 ``VSS`` straps:
    * - rail
      - block's drop from its pins
      - run
-   * - ``VDD``
-     - 0.040% (0.48 mV)
-     - r11
-   * - ``VSS``
-     - 0.042% (0.51 mV)
-     - r11
+   * - worse of ``VDD`` and ``VSS``
+     - 0.077% (0.92 mV)
+     - r12
 
-Both are far inside the block's 3% target. The chip's grid must still allow
-for the block's figure as measured.
+The chip's grid must allow for the block's figure as measured.
 
 Clocks
 ------
@@ -306,46 +304,46 @@ an ``sg13g2_buf_4``) is, in ns, with the latest register's late arrival:
      - latest, late
    * - ``clk_core`` from ``clk_pll``, traffic
      - slow
-     - 2.0441
-     - 1.9352 to 2.1683
-     - 0.2331
-     - 2.2767
+     - 1.9975
+     - 1.8702 to 2.1097
+     - 0.2395
+     - 2.2152
    * - 
      - typical
-     - 1.3168
-     - 1.2389 to 1.4065
-     - 0.1676
-     - 1.4768
+     - 1.2996
+     - 1.2127 to 1.3822
+     - 0.1694
+     - 1.4513
    * - 
      - fast
-     - 0.9000
-     - 0.8408 to 0.9680
-     - 0.1272
-     - 1.0164
+     - 0.8953
+     - 0.8335 to 0.9585
+     - 0.1250
+     - 1.0064
    * - ``clk_core`` from ``clk_ref``, idle
      - slow
-     - 2.0301
-     - 1.9212 to 2.1543
-     - 0.2331
-     - 2.2620
+     - 1.9892
+     - 1.8619 to 2.1014
+     - 0.2395
+     - 2.2064
    * - ``clk_core`` from ``clk_scan``, shift
      - slow
-     - 2.0348
-     - 1.9259 to 2.1590
-     - 0.2331
-     - 2.2669
+     - 2.1364
+     - 2.0091 to 2.2486
+     - 0.2395
+     - 2.3610
    * - ``clk_rx``, traffic and idle
      - slow
-     - 0.8880
-     - 0.8803 to 0.8947
+     - 0.9378
+     - 0.9298 to 0.9441
      - 0.0144
-     - 0.9394
+     - 0.9914
    * - ``clk_rx`` tree from ``clk_scan``, shift
      - slow
-     - 1.2199
-     - 1.2122 to 1.2266
+     - 1.5302
+     - 1.5221 to 1.5365
      - 0.0144
-     - 1.2879
+     - 1.6133
 
 The table counts 8,767 registers on ``clk_core`` and 577 on ``clk_rx``. It
 leaves out the SRAM clock pins, the clock gates and the glitch-free mux's
@@ -354,17 +352,20 @@ fast figures of the other trees are in ``demod_port_slack_CORNER.txt``.
 
 The insertion delay that the specification limits to 2.7 ns is measured by
 the clock report (``make clock-report``), which extracts the wires as
-sign-off does and counts the SRAM clock pins in the skew. In r11 it gives,
-at the slow corner, 2.278 ns on ``clk_core`` in traffic (to
-``u_rake.u_finger3.u_datapath.product_ic[6]``, 0.422 ns inside the limit),
-2.264 ns in idle and 2.266 ns in shift, and 0.941 ns on ``clk_rx``. Its skew
-is 0.233 ns on ``clk_core`` in every mode and 0.014 ns on ``clk_rx``, within
-the 0.6 ns and 0.5 ns targets. The hand-off SPEF is the same extraction,
-so the table above, the views and the clock report agree: timed on the
-views alone, the latest ``clk_core`` arrival is within 0.4 ps of the clock
-report's and the mean within 6.2 ps of sign-off's in every mode and corner
-(``make handoff-check-signoff``). The timing models carry these tree
-delays at their corner.
+sign-off does and counts the SRAM clock pins in the skew. In r12 it gives,
+at the slow corner, 2.228 ns on ``clk_core`` in
+traffic (to ``u_rake.u_finger1.u_datapath.phase[9]``),
+2.220 ns in idle and
+2.366 ns in shift, and
+1.007 ns on ``clk_rx``. Its skew is
+0.240 ns on ``clk_core`` and
+0.014 ns on ``clk_rx``, against the 0.6 ns and 0.5 ns
+targets. The whole sign-off run puts the mean ``clk_core`` arrival in
+traffic at the slow corner at
+1.997 ns. The hand-off SPEF
+is the same extraction, and ``make handoff-check-signoff`` holds the views
+to the clock report and to sign-off (see Hand-off views). The timing models
+carry these tree delays at their corner.
 
 The chip must keep these rules for the sources, which :doc:`clocking`
 explains cycle by cycle:
@@ -433,26 +434,26 @@ arrival to input ``-min`` and take it off output ``-max``:
      - idle, early and late
      - shift, early and late
    * - slow
-     - 2.0044, 2.2154 ns
-     - 1.9848, 2.1937 ns
-     - 1.8668, 2.0633 ns
+     - 1.8875, 2.0862 ns
+     - 1.7977, 1.9870 ns
+     - 1.9484, 2.1535 ns
    * - typical
-     - 1.3062, 1.4437 ns
-     - 1.2937, 1.4298 ns
-     - 1.2500, 1.3816 ns
+     - 1.2219, 1.3505 ns
+     - 1.1716, 1.2949 ns
+     - 1.2821, 1.4170 ns
    * - fast
-     - 0.8130, 0.8986 ns
-     - 0.8615, 0.9522 ns
-     - 0.8537, 0.9435 ns
+     - 0.8354, 0.9233 ns
+     - 0.8112, 0.8966 ns
+     - 0.8449, 0.9338 ns
 
 For example, at the slow corner in traffic ``cmd_data`` has an input delay
-of 6.0301 ns (3.8147 + 2.2154) for setup and 2.0044 ns for hold, and
-``res_data`` an output delay of 1.3956 ns (3.4 - 2.0044) for setup and
--2.2154 ns for hold. The plain numbers lose the reconvergence credit that
+of 5.9009 ns (3.8147 + 2.0862) for setup and 1.8875 ns for hold, and
+``res_data`` an output delay of 1.5125 ns (3.4 - 1.8875) for setup and
+-2.0862 ns for hold. The plain numbers lose the reconvergence credit that
 the block's own constraints get from the tree they share with the
-reference register, so they are pessimistic at the outputs: setup reads up
-to 0.17 ns and hold up to 0.13 ns worse than under the block's constraints
-(both in shift at the slow corner). The inputs read the same under both.
+reference register, so they are pessimistic at the outputs: setup and hold
+read up to 0.14 ns worse than under the block's constraints (both on
+``pc_strobe`` and ``pc_bit`` in shift at the slow corner). The inputs read the same under both.
 
 Worst slack under the hand-off constraints, setup at the slow corner and
 hold at the fast corner (``demod_port_slack_CORNER.txt``):
@@ -465,40 +466,40 @@ hold at the fast corner (``demod_port_slack_CORNER.txt``):
      - idle, setup and hold
      - shift, setup and hold
    * - ``cmd_valid``, ``cmd_data``
-     - 2.972, 0.133 ns
-     - 25.043, 0.186 ns
-     - 19.703, 0.189 ns
+     - 2.585, 0.154 ns
+     - 24.738, 0.134 ns
+     - 19.237, 0.122 ns
    * - ``cmd_ready``
-     - 3.686, 0.238 ns
-     - 27.871, 0.180 ns
-     - 21.731, 0.179 ns
+     - 2.754, 0.398 ns
+     - 26.864, 0.422 ns
+     - 20.842, 0.426 ns
    * - ``res_valid``, ``res_data``
-     - 2.871, 0.276 ns
-     - 27.056, 0.218 ns
-     - 20.916, 0.217 ns
+     - 2.379, 0.352 ns
+     - 26.489, 0.375 ns
+     - 20.467, 0.379 ns
    * - ``res_ready``
-     - 1.601, 0.189 ns
-     - 23.672, 0.242 ns
-     - 18.332, 0.245 ns
+     - 1.784, 0.224 ns
+     - 23.937, 0.204 ns
+     - 18.437, 0.191 ns
    * - ``pc_strobe``, ``pc_bit``
-     - 3.262, 0.256 ns
-     - 27.448, 0.198 ns
-     - 21.307, 0.197 ns
+     - 3.095, 0.288 ns
+     - 27.204, 0.311 ns
+     - 21.182, 0.316 ns
    * - ``rx_i``, ``rx_q``
-     - 51.313, 4.792 ns
-     - 50.063, 4.792 ns
-     - 19.089, 0.481 ns
+     - 49.532, 5.388 ns
+     - 48.282, 5.388 ns
+     - 17.466, 0.937 ns
    * - ``scan_in``
-     - 2.553, 0.118 ns
-     - 24.624, 0.172 ns
-     - 19.284, 0.175 ns
+     - 2.473, 0.167 ns
+     - 24.626, 0.146 ns
+     - 19.125, 0.134 ns
    * - ``scan_out``
-     - 2.260, 0.209 ns
-     - 26.445, 0.151 ns
-     - 20.305, 0.150 ns
+     - 2.703, 0.149 ns
+     - 26.812, 0.172 ns
+     - 20.791, 0.177 ns
 
 ``res_ready`` gates the result output registers directly, so it has the
-least setup slack in traffic, 1.601 ns. The chip must deliver it within the
+least setup slack in traffic, 1.784 ns. The chip must deliver it within the
 same 45% of the period as the other inputs.
 
 Asynchronous ports
@@ -539,8 +540,8 @@ Asynchronous ports
 The constraints bound ``rst_n``, ``rx_rst_n`` and ``pll_sel`` from the pin to
 the first stage, and ``pll_ack`` from its register to the pin, by one
 ``clk_pll`` period (8.4771 ns) with the clock latency left out, and take
-them off hold. The block meets these bounds with 4.78 ns to spare on the
-inputs and 7.40 ns on ``pll_ack`` at the slow corner in traffic. The
+them off hold. The block meets these bounds with 4.59 ns to spare on the
+inputs and 7.53 ns on ``pll_ack`` at the slow corner in traffic. The
 timing models carry no clocked arc on these four ports, so the top times
 them as the hand-off constraints do, as crossings and not by a clocked
 budget.
@@ -551,9 +552,10 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. They shift on
 rising edges of ``clk_scan`` with ``scan_mode`` and ``scan_en`` at 1, and
 ``rst_n`` and ``rx_rst_n`` held at 1, as the shift constraints state. No
-chain inverts. Chain 0 crosses between the ``clk_rx`` and ``clk_core``
-trees through its two lockup latches. The glitch-free mux's own flops are on
-no chain. ``scan_mode`` and ``scan_en`` are 0 in functional use.
+chain inverts. Chains 0 to 6 each hold a run of the 577 ``clk_rx`` flops
+(6 to 176 of them) and cross into the ``clk_rx`` tree and back through two
+lockup latches. The glitch-free mux's 43 flops are on no chain.
+``scan_mode`` and ``scan_en`` are 0 in functional use.
 
 .. list-table::
    :header-rows: 1
@@ -568,16 +570,21 @@ no chain. ``scan_mode`` and ``scan_en`` are 0 in functional use.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 2
-   * - 1 to 7
+   * - 1 to 6
      - 1,167 each
-     - ``scan_in[1]`` to ``scan_in[7]``
-     - ``scan_out[1]`` to ``scan_out[7]``
+     - ``scan_in[1]`` to ``scan_in[6]``
+     - ``scan_out[1]`` to ``scan_out[6]``
+     - 2 each
+   * - 7
+     - 1,167
+     - ``scan_in[7]``
+     - ``scan_out[7]``
      - 0
 
 ``demod_scan_chains.txt`` lists every flop of each chain in shift order
 from its scan-in, by its instance name in the layout. The scan shift test
-(``make scan-shift``) passed through all eight chains on the routed netlist
-of r11 (``build/demod/7_eco.v``), with no mismatch.
+(``make scan-shift``) on the routed netlist of r12 (``build/demod/7_eco.v``)
+gave no mismatch through all eight chains.
 
 Resets
 ------
@@ -589,6 +596,27 @@ with the RF transceiver's interface and may be asserted alone. ``rst_n``
 alone never moves the clock mux or ``pll_ack``. Only the counted clear of a
 stopped source does, while ``rst_n`` is low and the other source is
 requested (:doc:`clocking`).
+
+Inside the block each release leaves its synchroniser through a balanced
+buffer tree, so every reset pin is the same number of buffers from it. The
+core's tree has 5 levels of 1,225 buffers over 8,560 pins, and the receive
+side's 2 levels of 9 buffers over 63 pins. The release is checked for
+recovery and removal at every reset pin in traffic and idle (in shift the
+ports are held at 1 and bypass the synchronisers). The worst slacks in
+traffic are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - recovery, slow
+     - removal, fast
+   * - ``rst_n``, core
+     - 5.276 ns
+     - 0.701 ns
+   * - ``rx_rst_n``, receive
+     - 100.088 ns
+     - 0.376 ns
 
 Timing models
 -------------
@@ -603,12 +631,11 @@ case analysis of the mux stages is fixed by the mode of the model, and
 the check leaves those lines out.
 
 Under the hand-off constraints the models agree with the flat block within
-6.4 ps on every synchronous port group, the sample ports included, at every
+7.8 ps on every synchronous port group, the sample ports included, at every
 mode and corner. ``rst_n``, ``rx_rst_n``, ``pll_sel`` and ``pll_ack`` keep
 their pins and capacitance but no clocked arc: their bounds are maximum
 delays that leave the clock latency out, which a clocked check can't
-express (timed that way, the inputs read 0.37 ns optimistic and
-``pll_ack`` 0.23 ns pessimistic at the slow corner). The hand-off
+express. The hand-off
 constraints hold these bounds, and the check requires both that no model
 times these ports and that the flat block meets the bounds. Hold is
 untimed on these ports.
@@ -617,34 +644,56 @@ Power
 -----
 
 ``demod_power.txt`` holds the power in traffic at the typical corner. The
-sign-off figure of this layout comes from the whole run of r11, with the
+sign-off figure of this layout comes from the whole run of r12, with the
 top-level testbench's ``+test=workload`` run on the final netlist as its
-workload. It is 74.56 mW in traffic at the typical corner, of which
-62.41 mW is internal, 12.13 mW switching and 0.017 mW leakage. The
-activity comes from a run without cell delays, so glitch power is left
-out. The timer's own estimate for r11, with its default activity and no
-workload, is 29.43 mW, which is no substitute for the workload's figure.
+workload. It is 65.01 mW in traffic at the typical corner, of which
+54.091 mW is internal, 10.898 mW switching
+and 0.017 mW leakage. Release 1.0.1 drew 74.56 mW in the
+same workload, without the 29 clock gates on register banks that release
+1.1 adds (:doc:`clocking`). The activity comes from a run without cell
+delays, so glitch power is left out. The timer's own estimate for r12, with
+its default activity and no workload, is 38.93 mW, which is no substitute
+for the workload's figure.
 
 Known limits and open items
 ---------------------------
 
-* One of the project's own checks misses and stands in
-  ``signoff/pending``. ``make clock-switch-sdf-duty``: with the routed
-  layout's delays annotated, the glitch-free mux's output runs
-  4.19575 ns at the slow corner and 4.22025 ns at the fast one in its
-  shorter phase in steady running, under half a ``clk_pll`` period
-  (4.23855 ns), because its gates rise and fall at different speeds. No
-  switch makes a shorter phase. The requirement's bound holds on the RTL
-  and on the scan-inserted netlist, where the shortest phase over 52
-  switches each way is 4.23855 ns.
+Three of the project's own checks miss and stand in ``signoff/pending``:
+
+* ``make clock-switch-sdf-duty``: with the routed layout's delays
+  annotated, the glitch-free mux's output runs 4.23465 ns at the slow
+  corner and 4.23785 ns at the fast one in its shorter phase in steady
+  running, under half a ``clk_pll`` period (4.23855 ns). The NAND-NAND
+  output gates still rise and fall a few ps apart, and the bound asks them
+  equal to 10 fs. No switch makes a shorter phase. The requirement's bound
+  holds on the RTL and on the scan-inserted netlist.
+* ``make wire-length-target``: release 1.1 routes 3,874,605 um of
+  wire against r11's 3,713,297 um. The units placed by the data flow
+  lengthen the nets they share (the samples, the command port's settings
+  and status, the fingers' common inputs).
+* ``make mutant-proof-search-drain``: the searcher drain's flush mutant,
+  which no bench run catches, was proved unobservable from reset in release
+  1.0.1; with the drain's ranking bank gated the proof ends inconclusive.
+  It concerns the verification of the RTL, not the views.
+
+Other limits of the views and of the release:
+
 * The plain port budgets are pessimistic by the lost reconvergence credit,
-  up to 0.17 ns at the outputs.
+  up to 0.14 ns at the outputs.
 * The SPEF takes the wide clock wires at the resistance of the default
-  width, so the views place ``clk_core`` about 60 to 80 ps later at the
-  slow corner than a width-correct extraction would. This is the
+  width, so the views place ``clk_core`` later at the slow corner than a
+  width-correct extraction would (see Hand-off views). This is the
   extraction that the block is signed off with.
-* The core reset's release reaches the combiner's deskew registers through
-  29 repair buffers in series, 5.846 ns of the period in traffic at the
-  slow corner, with 2.053 ns of recovery slack (:doc:`clocking`).
-* The searcher's logic lies about 1.6 mm from its energy memory, whose
-  nets cross the north half of the die (:doc:`plan`).
+* 166 compare points of the sign-off RTL check (the radix-4 products and
+  the power-control sum) rest on its random cycles. The equivalence proof of
+  the placed netlist covers them only through the outputs and memory pins
+  (README).
+* The RTL of release 1.1 is proved equivalent to that of release 1.0.1
+  unit by unit, not as a whole: each changed unit from reset, the finger
+  and the combiner on the assumption that the core reset's release never
+  meets a clock edge, which the removal checks hold, and the clock mux as a
+  logic function, whose pulses rest on the clock-switch tests.
+* Scan capture (``scan_mode`` at 1, ``scan_en`` at 0 on ``clk_scan``) is
+  timed in no mode.
+* The design has 68,414 cells after synthesis against the
+  requirements' estimate of about 32,000 instances.

@@ -282,12 +282,13 @@ what limited the first grid (see run r08).
 Placement as built
 ~~~~~~~~~~~~~~~~~~
 
-The table gives where each unit sits in the routed layout of run r10. A unit is
-found by the registers, clock gates and ties that keep its hierarchical name
-through synthesis, since the combinational cells are renamed. Coordinates are
-cell centres in um from the die's south-west corner (the die is 2,502.84 by
-1,572.48 um), and the extent is the range from the 10th to the 90th
-percentile, so a few stray cells do not stretch it.
+The table gives where each unit sits in the routed layout of run r12
+(release 1.1). A unit is found by the registers, clock gates and ties that
+keep its hierarchical name through synthesis, since the combinational cells
+are renamed. Coordinates are cell centres in um from the die's south-west
+corner (the die is 2,502.84 by 1,572.48 um), and the extent is the range
+from the 10th to the 90th percentile, so a few stray cells do not stretch
+it.
 
 .. list-table::
    :header-rows: 1
@@ -299,112 +300,106 @@ percentile, so a few stray cells do not stretch it.
      - extent x
      - extent y
    * - searcher correlators
-     - 1,858
-     - 1,963, 1,192
-     - 1,460 to 2,356
-     - 992 to 1,344
+     - 1,861
+     - 446, 1,329
+     - 61 to 885
+     - 1,136 to 1,521
    * - searcher, shared logic
-     - 917
-     - 1,437, 1,143
-     - 1,120 to 1,810
-     - 985 to 1,276
+     - 919
+     - 483, 1,174
+     - 101 to 799
+     - 1,057 to 1,314
    * - searcher, SE wrapper
      - 143
-     - 223, 1,334
-     - 57 to 385
-     - 1,332 to 1,336
+     - 482, 1,328
+     - 304 to 667
+     - 1,317 to 1,336
    * - finger 0
-     - 650
-     - 456, 719
-     - 168 to 682
-     - 588 to 856
+     - 659
+     - 247, 429
+     - 24 to 494
+     - 127 to 705
    * - finger 1
-     - 663
-     - 967, 627
-     - 822 to 1,149
-     - 312 to 856
+     - 652
+     - 351, 341
+     - 152 to 526
+     - 51 to 637
    * - finger 2
-     - 653
-     - 593, 1,193
-     - 331 to 789
-     - 1,045 to 1,317
+     - 655
+     - 229, 681
+     - 34 to 503
+     - 505 to 796
    * - finger 3
-     - 649
-     - 667, 545
-     - 456 to 805
-     - 312 to 860
+     - 658
+     - 653, 400
+     - 436 to 822
+     - 168 to 656
    * - combiner
-     - 616
-     - 609, 944
-     - 214 to 1,016
-     - 830 to 1,041
-   * - receive FIFO
-     - 654
-     - 164, 451
-     - 44 to 276
-     - 327 to 584
-   * - time base
-     - 57
-     - 832, 1,037
-     - 787 to 882
-     - 1,007 to 1,068
-   * - command side
-     - 546
-     - 936, 1,060
-     - 300 to 1,386
-     - 981 to 1,125
+     - 630
+     - 677, 597
+     - 485 to 846
+     - 414 to 777
    * - deinterleaver
      - 282
-     - 316, 562
-     - 79 to 432
-     - 266 to 1,026
+     - 770, 357
+     - 575 to 880
+     - 266 to 535
+   * - receive FIFO
+     - 654
+     - 565, 951
+     - 308 to 841
+     - 883 to 1,015
+   * - time base
+     - 57
+     - 797, 868
+     - 722 to 862
+     - 841 to 894
+   * - command side
+     - 553
+     - 983, 989
+     - 876 to 1,101
+     - 826 to 1,170
    * - decoder, metric memories
      - 876
-     - 1,888, 959
-     - 1,248 to 2,379
+     - 1,888, 980
+     - 1,251 to 2,379
      - 183 to 1,389
    * - decoder, path memories
      - 644
-     - 1,314, 307
-     - 1,036 to 1,586
+     - 1,311, 307
+     - 1,035 to 1,577
      - 266 to 346
    * - decoder, other
-     - 1,627
-     - 1,621, 784
-     - 1,269 to 1,983
-     - 558 to 947
+     - 1,684
+     - 1,476, 887
+     - 1,095 to 1,805
+     - 720 to 1,087
    * - result side
-     - 151
-     - 1,632, 1,105
-     - 1,573 to 1,713
-     - 1,049 to 1,166
+     - 154
+     - 1,188, 1,129
+     - 1,120 to 1,241
+     - 1,087 to 1,196
 
-The fingers, the combiner and the receive FIFO lie in the west half, near the
-sample pins, as planned. The searcher does not. Its correlators sit in the
-north-east, under SM2 and SM0 on the north edge and above the decoder, and
-its shared logic lies between them and the centre. The centroid of the
-searcher's registers, the wrapper's capture registers left out, is at
-1,790, 1,176 um. SE sits in the north-west corner with the middle of its pin
-edge at 220, 1,370 um, which is 1,582 um away in a straight line and 1,764 um
-in x plus y.
+The searcher lies under SE in the north-west, the fingers, the combiner and
+the deinterleaver in the south-west over DI, and the receive FIFO and the
+command side in the band between them, as planned. The decoder takes the
+middle and east of the die around its memories, and the result side sits
+north of PM1, about 1.2 mm from the east pins, with 2.38 ns of setup slack
+on its outputs in traffic at the slow corner (see :doc:`integration`). The centroid of the searcher's
+registers, the wrapper's capture registers left out, is at 458, 1,278 um,
+94 um from the middle of SE's pin edge (480, 1,370 um) in a straight line
+and 113 um in x plus y. In release 1.0.1 it was 1,582 um.
 
-The memory's paths to the searcher are therefore long. We count
-them from SE's input pins back to the registers that drive them, and from its
-capture registers on to the registers that take the data, through any gates
-and buffers on the way. Those that end at one of the searcher's registers are
-178 nets, 43.4 mm of routed wire (42.8 mm half-perimeter), and reach 42
-registers of the searcher's drain, 681 to 1,186 um from SE's pin edge
-(10th to 90th percentile). 48 of these nets are longer than 500 um
-half-perimeter and hold 30.8 mm of the wire. With the 138 command-side
-registers that reach SE through its window in the register file, the
-memory's paths come to 548 nets and 96.3 mm.
-
-This placement is a weak point of the layout. The searcher's memory traffic
-runs across the north half of the die, and the searcher's cells take area
-next to the metric memories that the plan left to the decoder. The r10 layout
-meets timing with it (see the README's table of targets), and it is not
-changed in this release. ``scripts/unit_extents.py`` prints these figures from
-a routed DEF and the kit's standard-cell and SRAM LEFs::
+We count the memory's paths from SE's input pins back to the registers that
+drive them, and from its capture registers on to the registers that take the
+data, through any gates and buffers on the way. Those that end at one of the
+searcher's registers are 174 nets, 14.05 mm of routed wire (13.60 mm
+half-perimeter), and reach 47 registers, 75 to 164 um from SE's pin edge
+(10th to 90th percentile); in release 1.0.1 they were 178 nets and 43.4 mm.
+With the 138 command-side registers that reach SE through its window in the
+register file, the memory's paths come to 531 nets and 53.8 mm (548 nets
+and 96.3 mm in release 1.0.1). ``scripts/unit_extents.py`` prints these
+figures from a routed DEF and the kit's standard-cell and SRAM LEFs::
 
    python3 scripts/unit_extents.py build/demod/7_eco.def \
      $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_*_c2_bm_bist.lef

@@ -1,6 +1,94 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 of demod redesigns the layout from the data flow on the same
+outline, clocks and limits, and recovers power, with no change of what the
+block does at its ports. Run r12 made it; ``runs/r12_floorplan_reset_power.rst``
+is its record.
+
+* The macros and units are placed by the nets between them. SE stands
+  centred over the searcher on the north edge and DI one channel west of PM0,
+  between the rake and the decoder. The searcher, its drain and the rake are
+  fenced during global placement, sized from their cell area at 0.80 density.
+  The searcher's registers centre 94 um from SE's pin
+  edge (1,582 um in release 1.0.1), and SE's nets to them route
+  14.05 mm (43.4 mm).
+* The core reset's release runs through a balanced tree of five buffer
+  levels built at placement (29 buffers in series in release 1.0.1), with
+  +5.276 ns of recovery slack in traffic at the slow corner
+  (+2.053 ns).
+* Twenty-nine clock gates on register banks that hold in most cycles bring
+  the traffic workload's power at the typical corner to 65.01 mW
+  (74.56 mW), 12.8% less.
+* The clock mux's output gates are NAND-NAND, which brings its steady phase
+  with the layout's delays to within 4 ps of half a clk_pll period (43 ps
+  in release 1.0.1).
+* The clock stage's own estimate of ``clk_core`` agrees with the routed
+  tree within 0.1 ns (``make clock-estimate``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value, run r12
+   * - setup WNS, traffic, slow / fast
+     - +0.757 ns /
+       +2.712 ns
+   * - setup WNS, idle and shift, slow
+     - +4.562 ns and
+       +2.713 ns
+   * - hold WNS, every mode, fast
+     - +0.053 ns
+   * - clock insertion, ``clk_core``, slow (traffic, idle, shift)
+     - 2.228 ns, 2.220 ns,
+       2.366 ns against 2.7 ns
+   * - clock skew, ``clk_core`` with the SRAM clock pins, slow
+     - 0.240 ns against 0.6 ns
+   * - static IR drop, worse rail
+     - 0.077% against 3%
+   * - power, traffic workload, typical corner
+     - 65.01 mW
+   * - routed wire
+     - 3.875 m (3.713 m in release 1.0.1)
+   * - cells, synthesis / routed
+     - 68,414 / 77,789
+   * - die, utilisation
+     - 2,502.84 x 1,572.48 um, 52.0%
+   * - coverage, mutants
+     - 99.07% of lines, 97.35% of branches; 28 of 30 and 18 of 20 mutants caught
+
+Open items of release 1.1, each in ``signoff/pending``:
+
+* ``clock-switch-sdf-duty``: with the layout's delays the mux output's
+  shorter phase is 4.23465 ns at the slow corner and 4.23785 ns at the fast
+  one, under half a clk_pll period (4.23855 ns).
+* ``wire-length-target``: the layout routes 3.875 m of wire against
+  release 1.0.1's 3.713 m. The units placed by their data flow lengthen the
+  nets that run between them by more than they shorten the searcher's and
+  the command port's own.
+* ``mutant-proof-search-drain``: the drain's flush mutant, which no bench
+  run catches, was proved unobservable from reset in release 1.0.1; with the
+  ranking bank now gated the proof ends inconclusive.
+
+Weak points of release 1.1: no proof shows the whole gated RTL equal to release 1.0.1's, but every
+changed unit is proved equal to its release 1.0.1 version from reset by the
+equivalence checker, the finger and the combiner on the assumption that the
+core reset's release never meets a clock edge (which the removal checks
+hold) and the clock mux as a logic function, in one-off runs whose excerpt
+is ``tools/logs/equivalence_release_1.0.1.txt``, not by a make target; 169 compare points of
+the sign-off RTL check rest on random cycles, covered by the equivalence
+proof of the placed netlist only through the outputs and memory pins; scan
+capture is timed in no mode; the sign-off extraction takes the wide clock
+wires at the default width's resistance; and the design has about 69,000
+cells against the requirements' estimate of about 32,000 instances.
+
+Release 1.1 is the commit that carries this note. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of it, under the release bars,
+is recorded here once made.
+
 Release 1.0.1
 -------------
 

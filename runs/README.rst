@@ -122,6 +122,15 @@ on, where hold is the worst of every mode at the fast corner.
      - as r10 (same routed database)
      - 0 (router, DRC)
      - 1,238,450 cells, 52.0% used
+   * - :doc:`r12_floorplan_reset_power`
+     - 92fa8ea
+     - GDS, hand-off, sign-off (PASS)
+     - 0.757
+     - 0
+     - 0.053
+     - 172 gcell edges, adjusted capacity
+     - 0 (router, DRC)
+     - 1,239,261 cells, 52.0% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
