@@ -6,7 +6,9 @@ with demod, what it must do around the block, and what is still open. The
 block is at release 1.1, whose whole sign-off run is r12 and gave
 SIGNOFF PASS. Three of the project's own checks that ``make signoff``
 runs are listed in ``signoff/pending`` (see Known limits and open items).
-The earlier release is 1.0.1 (commit 570ef1a, run r11). Release 1.1 has a
+Release 1.1 is commit 85e603b, whose release run under the release bars
+also gave SIGNOFF PASS on the same layout. The earlier release is 1.0.1
+(commit 570ef1a, run r11). Release 1.1 has a
 new layout, so its views replace those of release 1.0.1 entirely. Only the
 clock pins, ``pll_sel`` and ``pll_ack`` keep their places, and every other
 signal pin has moved. The hand-off views are marked with the run that made

@@ -73,21 +73,26 @@ Open items of release 1.1, each in ``signoff/pending``:
   run catches, was proved unobservable from reset in release 1.0.1; with the
   ranking bank now gated the proof ends inconclusive.
 
-Weak points of release 1.1: no proof shows the whole gated RTL equal to release 1.0.1's, but every
-changed unit is proved equal to its release 1.0.1 version from reset by the
-equivalence checker, the finger and the combiner on the assumption that the
-core reset's release never meets a clock edge (which the removal checks
-hold) and the clock mux as a logic function, in one-off runs whose excerpt
-is ``tools/logs/equivalence_release_1.0.1.txt``, not by a make target; 169 compare points of
-the sign-off RTL check rest on random cycles, covered by the equivalence
-proof of the placed netlist only through the outputs and memory pins; scan
-capture is timed in no mode; the sign-off extraction takes the wide clock
-wires at the default width's resistance; and the design has about 69,000
-cells against the requirements' estimate of about 32,000 instances.
+Weak points of release 1.1:
 
-Release 1.1 is the commit that carries this note. ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean clone of it, under the release bars,
-is recorded here once made.
+* The whole gated RTL is not proved equal to release 1.0.1's; every changed
+  unit is, the finger and the combiner on the assumption that the core
+  reset's release never meets a clock edge, and the clock mux as a logic
+  function (``tools/logs/equivalence_release_1.0.1.txt``).
+* 166 compare points of the sign-off RTL check rest on random cycles,
+  covered by the equivalence proof of the placed netlist only through the
+  outputs and memory pins.
+* Scan capture is timed in no mode.
+* The sign-off extraction takes the wide clock wires at the default
+  width's resistance.
+* The design has about 68,000 cells against the requirements' estimate of
+  about 32,000 instances.
+
+Release 1.1 is commit 85e603b. ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone of it gave SIGNOFF PASS under the release bars, with 30
+checks passed, the lock and the run record compared, and the project's own
+checks passing but for the three rows of ``signoff/pending``; make ended
+with exit 0.
 
 Release 1.0.1
 -------------

@@ -4,7 +4,7 @@ r12: the floorplan by the data flow, a designed reset tree and clock gates (rele
 Commit: 92fa8ea. The whole run was made by ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of 92fa8ea, and the release run by
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of the release
-commit (see Release run).
+commit 85e603b (see Release run).
 r11 (release 1.0.1, on r10's routed database) is the baseline throughout.
 
 Arrangements at placement
@@ -397,5 +397,19 @@ now takes either. The release run below ran every check again.
 Release run
 -----------
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
-release 1.1's commit, is recorded here once made.
+Release 1.1 is commit 85e603b, which adds this record and the documents to
+the layout of 92fa8ea and corrects ``mutant-proofs-bad``. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of it rebuilt the same layout
+(the same figures, 17 of them compared with ``runs/signoff.csv``)::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 480 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks that the run makes after the sign-off passed as in
+the whole run of 92fa8ea, each bad case failing as it must, now with
+``mutant-proofs-bad`` too: its caught mutant ended inconclusive (exit 2)
+after 510 s, which fails the proof. The three rows of ``signoff/pending``
+still failed, as listed, and make ended with exit 0.
