@@ -16,7 +16,7 @@ export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS)
 
-.PHONY: all synth floorplan place cts route eco gds pictures handoff image image-route early floorplan-check \
+.PHONY: all synth floorplan place cts route eco late-eco gds pictures handoff image image-route early floorplan-check \
   floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
 all: place
 
@@ -89,25 +89,40 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.hash
 	  || { tail -30 $(BUILD)/7_eco.log; exit 1; }
 	grep -h '^eco' $(BUILD)/7_eco.log
 
+# Late ECO on release 1.1's routed database: the capture fix, spare cells
+# and wider spacing on coupled reset and clock nets. It starts only from
+# the exact database of release 1.1 (the digest of its DEF at 85e603b).
+RELEASE_1_1_DEF_SHA256 := 8abc699455551119a2b39c1ff5bd2347c23f5100145f772d16a5026c978fa0df
+LATE_ECO_INPUTS := flow/demod/late_eco.tcl flow/demod/eco_spares.tcl flow/demod/eco_spacing.tcl \
+  flow/demod/eco_spacing_nets.txt constraints/capture.sdc
+$(eval $(call hashed,late_eco,$(BUILD)/7_eco.odb $(LAYOUT_COMMON) $(ALL_SDC) $(LATE_ECO_INPUTS) $(EXTRACTION),$(THREADS)))
+FINAL := $(BUILD)/8_late_eco
+late-eco: $(FINAL).odb
+$(FINAL).odb: $(BUILD)/late_eco.hash $(BUILD)/7_eco.odb
+	echo '$(RELEASE_1_1_DEF_SHA256)  $(BUILD)/7_eco.def' | sha256sum --check --quiet \
+	  || { echo "FAIL late eco: $(BUILD)/7_eco.def is not release 1.1's routed database"; exit 1; }
+	$(PNR) flow/demod/late_eco.tcl > $(FINAL).log 2>&1 || { tail -30 $(FINAL).log; exit 1; }
+	grep -h '^late eco' $(FINAL).log
+
 # GDS from the final DEF and the kit's cell and SRAM layouts
-gds: $(BUILD)/7_eco.gds
-$(BUILD)/7_eco.gds: $(BUILD)/7_eco.odb flow/demod/gds.py
-	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(BUILD)/7_eco.def -rd target_gds=$@ \
-	  > $(BUILD)/7_eco_gds.log 2>&1 || { tail $(BUILD)/7_eco_gds.log; exit 1; }
-	grep -h '^gds:' $(BUILD)/7_eco_gds.log
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).odb flow/demod/gds.py
+	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(FINAL).def -rd target_gds=$@ \
+	  > $(FINAL)_gds.log 2>&1 || { tail $(FINAL)_gds.log; exit 1; }
+	grep -h '^gds:' $(FINAL)_gds.log
 
 # Hand-off views from the final routed database: GDS, abstract, netlists
 # with and without the physical-only cells, scan chains, each mode's
 # stand-alone constraints and timing model at each corner, parasitics,
 # power and a manifest (tools/handoff.mk)
 include tools/handoff.mk
-handoff: $(BUILD)/7_eco.gds
+handoff: $(FINAL).gds
 	$(handoff_views)
 
 # Checks of the views. Each must fail on the copy that
 # tests/handoff/bad_views.sh spoils for it, in its -bad target.
 STA = sta -no_init -no_splash -exit
-HANDOFF_MODES := traffic idle shift
+HANDOFF_MODES := traffic idle shift capture
 HANDOFF_BAD := $(HANDOFF)/work/bad
 .PHONY: handoff-checks handoff-check-pins handoff-check-models handoff-check-sdc handoff-bad \
   handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad
@@ -198,11 +213,11 @@ handoff-check-sdc-bad: handoff-bad
 # of the last whole sign-off run
 PICTURES := $(BUILD)/pictures
 .PHONY: pictures
-pictures: $(BUILD)/7_eco.odb
+pictures: $(FINAL).odb
 	mkdir -p $(PICTURES)
 	PICTURE_UNITS=1 PICTURE_RESOLUTION=2.1 PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(PICTURES)/place_full.png \
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/place.log 2>&1 || { tail $(PICTURES)/place.log; exit 1; }
-	PICTURE_RESOLUTION=2.1 PICTURE_LAYERS="Metal4 Metal5" PICTURE_DEF=$(BUILD)/7_eco.def \
+	PICTURE_RESOLUTION=2.1 PICTURE_LAYERS="Metal4 Metal5" PICTURE_DEF=$(FINAL).def \
 	  PICTURE_PNG=$(PICTURES)/route_full.png $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/route.log 2>&1 \
 	  || { tail $(PICTURES)/route.log; exit 1; }
 	python3 scripts/png_small.py $(PICTURES)/place_full.png $(PICTURES)/place.png
@@ -215,9 +230,9 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/picture.tcl
 	$(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 
 # picture of the routed layout
-image-route: $(BUILD)/7_eco.png
-$(BUILD)/7_eco.png: $(BUILD)/7_eco.odb scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/7_eco.def PICTURE_PNG=$@ PICTURE_LAYERS="Metal4 Metal5" PICTURE_RESOLUTION=5 \
+image-route: $(FINAL).png
+$(FINAL).png: $(FINAL).odb scripts/picture.tcl
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_LAYERS="Metal4 Metal5" PICTURE_RESOLUTION=5 \
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(BUILD)/picture_route.log 2>&1 \
 	  || { tail $(BUILD)/picture_route.log; exit 1; }
 
@@ -226,24 +241,24 @@ $(BUILD)/7_eco.png: $(BUILD)/7_eco.odb scripts/picture.tcl
 # and latest arrival; the placed layout, which has no tree yet, must fail
 # it. clock-estimate-openroad holds OpenROAD's estimate with the fitted
 # clock wire figures to the same bound, and must fail with the platform's.
-CLOCK_ESTIMATE = ROUTED_DEF=$(BUILD)/7_eco.def ROUTED_SPEF=$(BUILD)/7_eco_parasitics/slow_1p08V_125C.spef
+CLOCK_ESTIMATE = ROUTED_DEF=$(FINAL).def ROUTED_SPEF=$(FINAL)_parasitics/slow_1p08V_125C.spef
 .PHONY: clock-estimate clock-estimate-bad clock-estimate-openroad clock-estimate-openroad-bad
-clock-estimate: $(BUILD)/7_eco.odb
+clock-estimate: $(FINAL).odb
 	$(CLOCK_ESTIMATE) ESTIMATE_DEF=$(BUILD)/4_cts.def ESTIMATE_COMMAND="$(PNR)" $(OPENROAD) scripts/clock_estimate.tcl \
 	  > $(BUILD)/clock_estimate.log 2>&1; status=$$?; grep -h -e '^PASS' -e '^FAIL' $(BUILD)/clock_estimate.log; exit $$status
 
-clock-estimate-bad: $(BUILD)/7_eco.odb
+clock-estimate-bad: $(FINAL).odb
 	! $(CLOCK_ESTIMATE) ESTIMATE_DEF=$(BUILD)/3_place.def ESTIMATE_COMMAND="$(PNR)" $(OPENROAD) scripts/clock_estimate.tcl \
 	  > $(BUILD)/clock_estimate_bad.log 2>&1
 	grep '^FAIL clock estimate' $(BUILD)/clock_estimate_bad.log
 	@echo "clock estimate check failed on the layout without a tree, as it must"
 
-clock-estimate-openroad: $(BUILD)/7_eco.odb
+clock-estimate-openroad: $(FINAL).odb
 	$(CLOCK_ESTIMATE) ESTIMATE_DEF=$(BUILD)/4_cts.def $(OPENROAD) scripts/clock_estimate.tcl \
 	  > $(BUILD)/clock_estimate_openroad.log 2>&1; status=$$?; \
 	  grep -h -e '^PASS' -e '^FAIL' $(BUILD)/clock_estimate_openroad.log; exit $$status
 
-clock-estimate-openroad-bad: $(BUILD)/7_eco.odb
+clock-estimate-openroad-bad: $(FINAL).odb
 	! $(CLOCK_ESTIMATE) ESTIMATE_DEF=$(BUILD)/4_cts.def CLOCK_WIRE_RC="2.48603E-03 1.44812E-04" $(OPENROAD) \
 	  scripts/clock_estimate.tcl > $(BUILD)/clock_estimate_openroad_bad.log 2>&1
 	grep '^FAIL clock estimate' $(BUILD)/clock_estimate_openroad_bad.log
@@ -286,14 +301,64 @@ bench:
 
 # Clock insertion and skew by stage in traffic and idle; the report must
 # fail on the placed layout, whose clocks have no tree yet.
-clock-report: $(BUILD)/7_eco.odb
-	CLOCK_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_LOG) 2>&1; \
+clock-report: $(FINAL).odb
+	CLOCK_DEF=$(FINAL).def $(OPENROAD) scripts/clock_report.tcl > $(CLOCK_REPORT_LOG) 2>&1; \
 	  status=$$?; cat $(CLOCK_REPORT_LOG); exit $$status
 
 clock-report-bad: $(BUILD)/3_place.odb
 	! CLOCK_DEF=$(BUILD)/3_place.def CLOCK_MODE=traffic $(OPENROAD) scripts/clock_report.tcl > $(BUILD)/clock_report_bad.log 2>&1
 	grep '^FAIL traffic insertion' $(BUILD)/clock_report_bad.log
 	@echo "clock report failed on the layout without a tree, as it must"
+
+# Spare groups on the final layout; release 1.1's layout, which has none,
+# must fail the check.
+.PHONY: spares-check spares-check-bad
+spares-check: $(FINAL).odb
+	python3 scripts/check_spares.py $(FINAL).def
+
+spares-check-bad: $(BUILD)/7_eco.odb
+	! python3 scripts/check_spares.py $(BUILD)/7_eco.def > $(BUILD)/spares_bad.log 2>&1
+	grep '^FAIL spares: .* grid points have no group' $(BUILD)/spares_bad.log
+	@echo "spare check failed on release 1.1's layout, as it must"
+
+# Coupled fraction of every reset, clock and clock-mux net against its
+# bound (doc/clocking.rst). coupling-nets writes the spacing ECO's list
+# from release 1.1's layout, which must fail the check.
+COUPLING_REPORT = $(OPENROAD) -threads $(THREADS) scripts/coupling_report.tcl
+.PHONY: coupling-check coupling-check-bad coupling-nets
+coupling-check: $(FINAL).odb
+	COUPLING_DEF=$(FINAL).def COUPLING_TABLE=$(FINAL)_coupling.csv $(COUPLING_REPORT) > $(FINAL)_coupling.log 2>&1 \
+	  || { tail $(FINAL)_coupling.log; exit 1; }
+	python3 scripts/check_coupling.py $(FINAL)_coupling.csv
+
+coupling-check-bad: $(BUILD)/7_eco.odb
+	COUPLING_DEF=$(BUILD)/7_eco.def COUPLING_TABLE=$(BUILD)/7_eco_coupling.csv $(COUPLING_REPORT) \
+	  > $(BUILD)/7_eco_coupling.log 2>&1 || { tail $(BUILD)/7_eco_coupling.log; exit 1; }
+	! python3 scripts/check_coupling.py $(BUILD)/7_eco_coupling.csv > $(BUILD)/coupling_bad.log 2>&1
+	grep '^FAIL .* coupled fraction' $(BUILD)/coupling_bad.log
+	@echo "coupling check failed on release 1.1's layout, as it must"
+
+coupling-nets: coupling-check-bad
+	python3 scripts/check_coupling.py $(BUILD)/7_eco_coupling.csv --nets-out flow/demod/eco_spacing_nets.txt || true
+
+# The three worst setup paths at the slow corner and hold paths at the
+# fast corner in every mode, for the run records. Each mode's worst slack
+# must agree with the sign-off run's within 1 ps.
+WORST_PATHS ?= $(BUILD)/worst_paths
+.PHONY: worst-paths worst-paths-bad
+worst-paths: $(FINAL).odb
+	WORST_NETLIST=$(FINAL).v WORST_SPEF_DIR=$(FINAL)_parasitics WORST_CSV=$(WORST_PATHS).csv \
+	  WORST_SIGNOFF=$(SIGNOFF_REPORT) WORST_JOBS=2 $(OPENROAD) scripts/worst_paths.tcl > $(WORST_PATHS).log 2>&1; \
+	  status=$$?; cat $(WORST_PATHS).log; exit $$status
+
+# The report must fail on a parasitics folder without the fast corner.
+worst-paths-bad: $(FINAL).odb
+	rm -rf $(WORST_PATHS)_bad && mkdir -p $(WORST_PATHS)_bad/spef
+	ln -s $(abspath $(FINAL)_parasitics/slow_1p08V_125C.spef) $(WORST_PATHS)_bad/spef/
+	! WORST_MODES=traffic WORST_NETLIST=$(FINAL).v WORST_SPEF_DIR=$(WORST_PATHS)_bad/spef \
+	  WORST_CSV=$(WORST_PATHS)_bad/worst_paths.csv $(OPENROAD) scripts/worst_paths.tcl > $(WORST_PATHS)_bad.log 2>&1
+	grep '^FAIL worst paths: traffic at fast_1p32V_m40C: .*/fast_1p32V_m40C.spef is missing' $(WORST_PATHS)_bad.log
+	@echo "worst path report failed without the fast corner's parasitics, as it must"
 
 # Every stage from a clean build to GDS and the hand-off views, the whole
 # sign-off run, and the project's own checks on the final layout; each
@@ -305,12 +370,14 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) clock-report clock-report-bad clock-estimate clock-estimate-bad \
+	$(MAKE) -k clock-report clock-report-bad clock-estimate clock-estimate-bad \
 	  clock-estimate-openroad-bad floorplan-check-bad || status=1; \
-	FLOORPLAN_DEF=$(BUILD)/7_eco.def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) own-checks SCAN_NETLIST=$(BUILD)/7_eco.v CLOCK_NETLIST=$(BUILD)/7_eco.v || status=1; \
-	$(MAKE) timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
-	$(MAKE) handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
+	FLOORPLAN_DEF=$(FINAL).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v || status=1; \
+	$(MAKE) -k timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) -k spares-check spares-check-bad coupling-check coupling-check-bad layout-crosstalk layout-crosstalk-bad \
+	  worst-paths worst-paths-bad || status=1; \
+	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
 	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
 	$(MAKE) pending-checks || status=1; \
 	exit $$status
@@ -343,3 +410,4 @@ ci: tools-present bench place flow-checks-bad equivalence early floorplan-check 
 clean:
 	rm -rf $(BUILD)
 include tools/tests.mk
+include tools/eco.mk

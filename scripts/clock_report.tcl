@@ -5,7 +5,7 @@
 #   CLOCK_MODE    one mode, and CLOCK_CORNER one corner (default the slow
 #                 one); without CLOCK_MODE the script runs itself for each
 #                 mode at each corner
-set modes {traffic idle shift}
+set modes {traffic idle shift capture}
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set insertion_limit 2.7
 set core_skew_limit 0.6
@@ -59,8 +59,8 @@ if {![info exists ::env(CLOCK_MODE)]} {
 
 set mode $::env(CLOCK_MODE)
 set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow_1p08V_125C"}]
-set core_port [dict get {traffic clk_pll idle clk_ref shift clk_scan} $mode]
-set rx_port [dict get {traffic clk_rx idle clk_rx shift clk_scan} $mode]
+set core_port [dict get {traffic clk_pll idle clk_ref shift clk_scan capture clk_scan} $mode]
+set rx_port [dict get {traffic clk_rx idle clk_rx shift clk_scan capture clk_scan} $mode]
 source flow/lib/design.tcl
 
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -195,7 +195,7 @@ proc verdict {ok text} {
 proc stages {pin} {
   global budget mode core_root
   set marks {}
-  if {$mode eq "shift"} {
+  if {$mode in {shift capture}} {
     set scan_input [[[ord::get_db_block] findInst $core_root] findITerm A1]
     foreach iterm [[$scan_input getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -327,7 +327,7 @@ proc register_to {net depth} {
   }
   return {}
 }
-if {$mode ne "shift"} {
+if {$mode ni {shift capture}} {
   set port_registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]

@@ -14,7 +14,7 @@ import sys
 
 report_path, clock_path, tolerance = sys.argv[1], sys.argv[2], float(sys.argv[3])
 timing_paths = sys.argv[4:]
-modes = ("traffic", "idle", "shift")
+modes = ("traffic", "idle", "shift", "capture")
 corners = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 failures = []
 

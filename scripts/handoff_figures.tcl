@@ -3,7 +3,7 @@ set start $::env(HANDOFF_DATABASE)
 set corner $::env(HANDOFF_CORNER)
 set stage 7_figures_$corner
 set stage_corners [list $corner]
-set stage_modes {traffic idle shift}
+set stage_modes {traffic idle shift capture}
 set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 set work $out/work

@@ -5,7 +5,7 @@
 set views $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
-set core_clock [dict get {traffic clk_pll idle clk_ref shift clk_scan} $mode]
+set core_clock [dict get {traffic clk_pll idle clk_ref shift clk_scan capture clk_scan} $mode]
 
 proc fail {message} {
   puts "FAIL timing $::mode at $::corner: $message"

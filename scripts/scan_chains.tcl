@@ -4,7 +4,7 @@
 # LENGTHS gets the lengths as the scan testbench's plusargs, and ORDER the
 # flops of each chain from scan_in on. Both are written even when a chain is
 # faulty, so that the shift test can still show the fault. Every flop must
-# be on a chain, but for the glitch-free mux's own.
+# be on a chain, but for the glitch-free mux's own and the spares.
 lassign $argv netlist lengths_file order_file
 if {$order_file eq ""} {
   puts "FAIL scan chains: usage: tclsh scripts/scan_chains.tcl NETLIST LENGTHS ORDER"
@@ -27,14 +27,27 @@ set chain_cells {sg13g2_sdf* sg13g2_dllrq* sg13g2_buf_* sg13g2_dlygate* sg13g2_i
 set mux_flops {u_clk_mux.*}
 set mux_sources {clk_pll clk_ref}
 
-# instances and the driver of each net
+# Spare flops of the ECO stay off the chains until a change uses them. A
+# flop passes as a spare only by its name, a clock pin held by a tie cell
+# and outputs that drive nothing.
+set spare_flops {spare_*}
+
+# instances, the driver of each net and the count of its loads
 set scan_flops {}
 set plain_flops {}
+set output_ports {}
 set chains 0
 foreach statement [split $text ";"] {
   set statement [string trim $statement]
   if {[regexp {^output\s+\[(\d+):0\]\s+scan_out$} $statement -> msb]} {
     set chains [expr {$msb + 1}]
+  }
+  if {[regexp {^output\s+(?:\[\d+:\d+\]\s+)?(\S+)$} $statement -> port]} {
+    lappend output_ports $port
+    continue
+  }
+  if {[regexp {^assign\s+(\S+)\s*=\s*(\S+)$} $statement -> target source]} {
+    incr loads($source)
     continue
   }
   if {![regexp {^(sg13g2_\w+|RM_\w+)\s+(\S+)\s*\((.*)\)$} $statement -> cell inst pins]} {
@@ -55,6 +68,8 @@ foreach statement [split $text ";"] {
   foreach {-> pin net} [regexp -all -inline {\.(\w+)\(\s*([^()]*?)\s*\)} $pins] {
     if {$pin in $output_pins} {
       set driver($net) [list $inst $pin]
+    } else {
+      incr loads($net)
     }
     if {$keep || $pin eq "CLK"} {
       set pin_net($inst,$pin) $net
@@ -161,16 +176,51 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $chain $length $latches $buffers $inverters $start $chain]
 }
 
-# every scan flop on one chain, and the chains balanced
-set left_out [expr {[llength $scan_flops] - $total}]
-if {$left_out} {
-  set example ""
-  foreach inst $scan_flops {
-    if {![info exists chain_of($inst)]} {
-      set example " (such as $inst)"
-      break
+# why a flop named as a spare is none: a clock that no tie cell holds, or
+# an output with loads
+proc spare_faults {inst} {
+  global pin_net driver cell_of loads output_ports
+  set faults {}
+  if {![info exists pin_net($inst,CLK)]} {
+    lappend faults "its clock pin is open"
+  } elseif {![info exists driver($pin_net($inst,CLK))]
+    || ![string match sg13g2_tie* $cell_of([lindex $driver($pin_net($inst,CLK)) 0])]} {
+    lappend faults "its clock comes from [clock_source $inst]"
+  }
+  foreach pin {Q Q_N} {
+    if {![info exists pin_net($inst,$pin)]} continue
+    set net $pin_net($inst,$pin)
+    set count [expr {[info exists loads($net)] ? $loads($net) : 0}]
+    if {[regexp {^\\?(\w+)(\[\d+\])?$} $net -> base] && $base in $output_ports} {
+      incr count
+    }
+    if {$count} {
+      lappend faults "its $pin drives $count pins or ports"
     }
   }
+  return $faults
+}
+
+# every scan flop on one chain but the spares, and the chains balanced
+set left_out 0
+set spares 0
+set example ""
+foreach inst $scan_flops {
+  if {[info exists chain_of($inst)]} continue
+  if {[string match $spare_flops [string trimleft $inst \\]]} {
+    set faults [spare_faults $inst]
+    if {![llength $faults]} {
+      incr spares
+      continue
+    }
+    lappend problems "flop $inst is named as a spare, but [join $faults { and }]"
+  }
+  incr left_out
+  if {$example eq ""} {
+    set example " (such as $inst)"
+  }
+}
+if {$left_out} {
   lappend problems "$left_out of [llength $scan_flops] scan flops are on no chain$example"
 }
 
@@ -201,7 +251,8 @@ puts "plain flops: [llength $plain_flops], mux flops on [join [lmap source $mux_
 if {$chains} {
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  puts "scan chains: $chains chains of $shortest to $longest flops, [llength $scan_flops] scan flops, [llength $plain_flops] plain flops"
+  puts "scan chains: $chains chains of $shortest to $longest flops, [llength $scan_flops] scan flops,\
+    [llength $plain_flops] plain flops, $spares spare flops off the chains"
   if {$longest - $shortest > 1} {
     lappend problems "chains are unbalanced, $shortest to $longest flops"
   }

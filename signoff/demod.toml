@@ -9,8 +9,16 @@ patience = 2
 
 [files]
 synth = "build/demod/1_synth.v"
-def = "build/demod/7_eco.def"
-gds = "build/demod/7_eco.gds"
+def = "build/demod/8_late_eco.def"
+gds = "build/demod/8_late_eco.gds"
+
+# The late ECO changes release 1.1's routed database. Everything but its
+# own cells keeps its place; the router may move wires around them.
+[frozen]
+start = "build/demod/7_eco.def"
+keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_*"]
+reason = "spare_* are the spare groups of the late ECO, whose flops are registers that the RTL lacks, clocked by a tie cell; the buffers that it adds on the reset nets are changes that logic allows"
 
 [[mode]]
 name = "traffic"
@@ -23,6 +31,22 @@ sdc = ["constraints/idle.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# capture, the project's own mode: clk_scan and its uncertainty as the
+# specification gives them for shift
+[[timing.clock]]
+name = ["clk_scan"]
+modes = ["capture"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+uncertainty_ns = [0.05, 1.0]
 
 # outside the block: every input driven by a buf_4, every output loading 20 fF
 [[timing.port]]
@@ -41,7 +65,7 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 40.0]
 

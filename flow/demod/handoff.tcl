@@ -3,8 +3,8 @@ set start $::env(HANDOFF_DATABASE)
 set corner $::env(HANDOFF_CORNER)
 set stage 7_handoff_$corner
 set stage_corners [list $corner]
-set stage_modes {traffic idle shift}
-set core_clocks {traffic clk_pll idle clk_ref shift clk_scan}
+set stage_modes {traffic idle shift capture}
+set core_clocks {traffic clk_pll idle clk_ref shift clk_scan capture clk_scan}
 set ::clock_tree_built 1
 set out $::env(HANDOFF_DIR)
 set work $out/work
