@@ -6,7 +6,7 @@ TEST_THREADS := 3
 LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
-SDF_DATABASE ?= build/demod/7_eco.odb
+SDF_DATABASE ?= build/demod/8_late_eco.odb
 SDF_PARASITICS ?= $(patsubst %.odb,%_parasitics,$(SDF_DATABASE))
 SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
 SCAN_BAD = build/scan/$(SCAN_NAME)_shift_bad
@@ -15,7 +15,7 @@ SCAN_SIMULATOR := poppy sim -nospecify --top tb_scan_shift --seed 1 --threads $(
 
 .PHONY: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
   clock-switch-netlist-bad clock-switch-sdf clock-switch-sdf-bad clock-switch-sdf-duty timing-checks \
-  timing-checks-bad own-checks
+  timing-checks-bad own-checks scan-chains-spares-bad
 
 SCAN_CHAINS = build/scan/$(SCAN_NAME)_chains
 scan-chains: build/demod/3_place.odb
@@ -37,6 +37,21 @@ scan-chains-bad: build/demod/3_place.odb
 	grep '^FAIL scan chains: plain flop .* as a mux flop, but is clocked from' $(SCAN_CHAINS_BAD)/chains.log
 	grep '^FAIL scan chains: mux flop .* is shifted' $(SCAN_CHAINS_BAD)/chains.log
 	@echo "chain check failed on the flops out of place, as it must"
+
+# The chain check must fail on two flops named as spares that are none,
+# one on a clock tree and one driving logic, and pass a true spare.
+SCAN_SPARES_BAD = build/scan/$(SCAN_NAME)_spares_bad
+scan-chains-spares-bad: build/demod/3_place.odb
+	rm -rf $(SCAN_SPARES_BAD) && mkdir -p $(SCAN_SPARES_BAD)
+	tclsh scripts/scan_chains.tcl $(SCAN_NETLIST) $(SCAN_SPARES_BAD)/lengths.txt $(SCAN_SPARES_BAD)/order.txt \
+	  > $(SCAN_SPARES_BAD)/good.log
+	tclsh tests/scan/fake_spares.tcl $(SCAN_NETLIST) $(SCAN_SPARES_BAD)/order.txt $(SCAN_SPARES_BAD)/netlist.v
+	! tclsh scripts/scan_chains.tcl $(SCAN_SPARES_BAD)/netlist.v $(SCAN_SPARES_BAD)/bad_lengths.txt \
+	  $(SCAN_SPARES_BAD)/bad_order.txt > $(SCAN_SPARES_BAD)/chains.log
+	grep '^FAIL scan chains: flop spare_0_0_flop_8 is named as a spare, but its clock comes from' $(SCAN_SPARES_BAD)/chains.log
+	grep '^FAIL scan chains: flop spare_0_1_flop_8 is named as a spare, but its Q drives' $(SCAN_SPARES_BAD)/chains.log
+	grep ', 1 spare flops off the chains$$' $(SCAN_SPARES_BAD)/chains.log
+	@echo "chain check failed on the false spares and passed the true one, as it must"
 
 scan-shift: build/demod/3_place.odb
 	SIMULATOR="$(SCAN_SIMULATOR)" tests/scan/run.sh $(SCAN_NETLIST)
@@ -192,7 +207,7 @@ timing-checks-bad:
 
 # The run with the layout's delays comes last of these, after its bad
 # inputs.
-own-checks: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
+own-checks: scan-chains scan-chains-bad scan-chains-spares-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
   clock-switch-netlist-bad clock-switch-sdf-bad clock-switch-sdf
 
 # Four-state simulation: no control output unknown after reset. With
