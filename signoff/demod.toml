@@ -55,8 +55,8 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # scan ports, with the streams' fractions of the core clock in the
-# functional modes and of clk_scan in shift, where the other ports that
-# the chains reach take the same
+# functional modes and of clk_scan in shift and capture, where the other
+# ports take the same
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["traffic", "idle"]
@@ -97,7 +97,17 @@ scheme = "qualified"
 from = ["u_rx_fifo.storage"]
 reason = "FIFO words are read only once the synchronised write pointer shows them written, and stay unchanged until the synchronised read pointer frees them"
 
-# glitch-free clock mux, between clk_pll and clk_ref
+# glitch-free clock mux, between clk_pll and clk_ref. In capture the
+# request comes from clk_scan registers that the scan data moves; the test
+# program holds clk_pll and clk_ref low (doc/integration.rst, Test), so no
+# stage takes an edge, and the capture test leaves the stages out as unknown.
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["u_clk_mux.u_pll_stage.q", "u_clk_mux.u_ref_stage.q", "u_clock_switch.sel_request", "u_clock_switch.bypass", "pll_sel"]
+to = ["u_clk_mux.u_pll_stage.meta", "u_clk_mux.u_ref_stage.meta"]
+reason = "capture on clk_scan with clk_pll and clk_ref held low by the test program: the mux request moves with the scan data, and the stages, which take no edge, keep their state"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clk_mux.u_pll_stage.q", "u_clk_mux.u_ref_stage.q", "u_clock_switch.sel_request", "pll_sel"]
