@@ -411,3 +411,4 @@ clean:
 	rm -rf $(BUILD)
 include tools/tests.mk
 include tools/eco.mk
+include tools/capture.mk
