@@ -215,7 +215,7 @@ PICTURES := $(BUILD)/pictures
 .PHONY: pictures
 pictures: $(FINAL).odb
 	mkdir -p $(PICTURES)
-	PICTURE_UNITS=1 PICTURE_RESOLUTION=2.1 PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(PICTURES)/place_full.png \
+	PICTURE_UNITS=1 PICTURE_RESOLUTION=2.1 PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(PICTURES)/place_full.png \
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/place.log 2>&1 || { tail $(PICTURES)/place.log; exit 1; }
 	PICTURE_RESOLUTION=2.1 PICTURE_LAYERS="Metal4 Metal5" PICTURE_DEF=$(FINAL).def \
 	  PICTURE_PNG=$(PICTURES)/route_full.png $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/route.log 2>&1 \

@@ -26,9 +26,12 @@ if {[info exists ::env(PICTURE_LAYERS)]} {
   }
 }
 # Units in highlight colours, each a group of instance name patterns;
-# clock tree and repair buffers carry no unit's name and stay plain.
+# clock tree and repair buffers carry no unit's name and stay plain. The
+# spare cells of the late ECO take the last colour, and fill is hidden.
 if {[info exists ::env(PICTURE_UNITS)]} {
+  gui::set_display_controls "Instances/Physical/*" visible false
   set units {
+    7 {spare_*}
     0 {u_searcher.*}
     1 {u_rake.u_finger*}
     2 {u_rake.u_combiner* u_rake.u_long_code* u_timebase.*}
