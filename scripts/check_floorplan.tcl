@@ -433,13 +433,31 @@ proc clock_root {net} {
   return $root
 }
 
+# A spare flop of the late ECO stays off the chains while a tie cell
+# holds its clock.
+proc tie_held {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set chain_problems {}
 set lengths {}
 set all_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[scan_flop $inst]} {
+  if {[scan_flop $inst] && [string match spare_* [$inst getName]] && [tie_held [$inst findITerm CLK]]} {
+    incr spare_flops
+  } elseif {[scan_flop $inst]} {
     incr all_flops
     foreach pattern $scan_excluded {
       if {[string match $pattern [$inst getName]]} {
@@ -523,7 +541,7 @@ if {$stitched != $all_flops} {
 if {$scan_chains != 8} {
   lappend chain_problems "the settings make $scan_chains chains, not 8"
 }
-verdict chains $chain_problems "$scan_chains chains of $lengths flops, $plain_flops clock mux flops left out"
+verdict chains $chain_problems "$scan_chains chains of $lengths flops, $plain_flops clock mux flops and $spare_flops spare flops left out"
 
 if {$failures} {
   puts "floorplan check: $failures items fail"
