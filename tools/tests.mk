@@ -50,7 +50,8 @@ scan-chains-spares-bad: build/demod/3_place.odb
 	  $(SCAN_SPARES_BAD)/bad_order.txt > $(SCAN_SPARES_BAD)/chains.log
 	grep '^FAIL scan chains: flop spare_0_0_flop_8 is named as a spare, but its clock comes from' $(SCAN_SPARES_BAD)/chains.log
 	grep '^FAIL scan chains: flop spare_0_1_flop_8 is named as a spare, but its Q drives' $(SCAN_SPARES_BAD)/chains.log
-	grep ', 1 spare flops off the chains$$' $(SCAN_SPARES_BAD)/chains.log
+	test "$$(grep -o '[0-9]* spare flops off' $(SCAN_SPARES_BAD)/chains.log | cut -d ' ' -f 1)" = \
+	  "$$(( $$(grep -o '[0-9]* spare flops off' $(SCAN_SPARES_BAD)/good.log | cut -d ' ' -f 1) + 1 ))"
 	@echo "chain check failed on the false spares and passed the true one, as it must"
 
 scan-shift: build/demod/3_place.odb
