@@ -241,8 +241,9 @@ own-checks: xprop xprop-bad
 
 # Mutants that the bench cannot catch, proved to change no output from reset
 # on. Each entry names the patch under tools/mutant_proofs/, the top of the
-# proof and, above one module, the wrapper that joins the modules as their
-# parent does. The mutated RTL copy is made in the proof's folder.
+# proof, above one module the wrapper that joins the modules as their parent
+# does, and where needed a patch applied to both designs first. The patched
+# RTL copies are made in the proof's folder.
 #
 # The unreset late PN of a finger takes two proofs, since the whole finger
 # does not finish: the local time with the late PN seen only beside the
@@ -255,46 +256,54 @@ own-checks: xprop xprop-bad
 # on timebase_combiner it ends in a difference at tb_chip, where a time
 # preset lands between a tracking decision and the step that it requests.
 #
-# The drain's flush mutant (search_drain_192) proved in release 1.0.1. With
-# the drain's ranking bank behind a clock gate, eqcheck ends it
-# inconclusive (exit 2) within its budget, also with unset registers chosen
-# after reset and x in the golden as don't-care, so it stands in a target of
-# its own, listed in signoff/pending.
+# The drain's flush mutant (search_drain_192) takes three proofs. With the
+# ranking bank behind its clock gate, eqcheck finds no relation for the pass
+# flags and ends inconclusive (exit 2) after about 870 s at 3 threads, while
+# on a copy with the bank on clk (search_drain_ungated.patch) it proves the
+# mutant in about 2 minutes. The RTL and the mutated RTL each prove equal to
+# their copy without the gate, and the three claims, equal outputs from
+# reset for every input sequence, chain into the mutant's.
+SEARCH_DRAIN_PROOFS := search_drain_ungated:search_control_drain:search_control_drain.sv \
+  search_drain_192:search_control_drain:search_control_drain.sv:search_drain_ungated \
+  search_drain_ungated:search_control_drain:search_control_drain.sv:search_drain_192
 MUTANT_PROOFS := combiner_288:timebase_combiner:timebase_combiner.sv \
   finger_timing_149:finger_timing_boundary:finger_timing_boundary.sv \
   finger_datapath_149:finger_datapath \
-  crc_check_24:decoder_crc_path:decoder_crc_path.sv
+  crc_check_24:decoder_crc_path:decoder_crc_path.sv \
+  $(SEARCH_DRAIN_PROOFS)
 MUTANT_PROOF_OUT := build/mutant_proofs
-# eqcheck runs its certificate check beside the search, so a job of 2
-# threads keeps about 4 cores busy.
+# eqcheck runs its certificate check beside the search, so a job keeps
+# more cores busy than its thread count.
 MUTANT_PROOF_THREADS := 2
+
+mutant_proof_list = passed=0; failed=0; \
+  for proof in $(1); do \
+    set -- $$(echo $$proof | tr ':' ' '); \
+    if PROOF_BASE=$$4 PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh $$1 $$2 \
+      $(MUTANT_PROOF_OUT)/$$1$${4:+_over_$$4} $$3; then \
+      passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+  done; \
+  echo "$$passed passed, $$failed failed"; \
+  test $$failed -eq 0
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-proof-search-drain
 mutant-proof-search-drain:
-	PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh search_drain_192 search_control_drain \
-	  $(MUTANT_PROOF_OUT)/search_drain_192 search_control_drain.sv
+	@$(call mutant_proof_list,$(SEARCH_DRAIN_PROOFS))
 
 mutant-proofs:
-	@passed=0; failed=0; \
-	for proof in $(MUTANT_PROOFS); do \
-	  set -- $$(echo $$proof | tr ':' ' '); \
-	  if PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh $$1 $$2 $(MUTANT_PROOF_OUT)/$$1 $$3; then \
-	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@$(call mutant_proof_list,$(MUTANT_PROOFS))
 
-# The same proof, with combiner_288's settings, must fail on a mutant that
-# the bench catches (bit 6 of the retard count stuck at 0, seen by the
-# tracking run). With the combiner's registers gated, eqcheck found the
-# difference after 320 s at 3 threads but ended inconclusive after 510 s
-# at 2; either verdict fails the proof, since only exit 0 passes.
+# The same proof, with combiner_288's settings, must find the difference in
+# a mutant that the bench catches (bit 6 of the retard count stuck at 0,
+# seen by the tracking run): exit 1 with a trace at the retard count. An
+# inconclusive end shows nothing, so exit 2 fails this target.
+CAUGHT_PROOF_OUT = $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_PROOF_OUT)
-	@! PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh caught_combiner_tracking_104 \
-	  timebase_combiner $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104 timebase_combiner.sv \
-	  > $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104.log 2>&1
-	@grep -E 'Verdict: (NOT-EQUIVALENT \(exit 1\)|INCONCLUSIVE \(exit 2\))' \
-	  $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104/run.log
-	@grep '^FAIL caught_combiner_tracking_104' $(MUTANT_PROOF_OUT)/caught_combiner_tracking_104.log
-	@echo "mutant proof failed on a mutant that the bench catches, as it must"
+	@! tools/mutant_proofs/prove.sh caught_combiner_tracking_104 timebase_combiner $(CAUGHT_PROOF_OUT) \
+	  timebase_combiner.sv > $(CAUGHT_PROOF_OUT).log 2>&1
+	@grep -F 'Verdict: NOT-EQUIVALENT (exit 1)' $(CAUGHT_PROOF_OUT)/run.log
+	@grep -E 'Found difference for PO: reg_rdata\[(2[2-9]|30)\]' $(CAUGHT_PROOF_OUT)/run.log
+	@test -s $(CAUGHT_PROOF_OUT)/difference.vcd
+	@grep '^FAIL caught_combiner_tracking_104 (timebase_combiner): eqcheck exit 1 ' $(CAUGHT_PROOF_OUT).log
+	@echo "mutant proof found the difference in a mutant that the bench catches, as it must"

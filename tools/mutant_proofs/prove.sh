@@ -3,12 +3,15 @@
 # stands: prove.sh NAME TOP OUT [WRAPPER.sv]
 #
 # NAME.patch beside this script holds the mutation, and NAME.job, where
-# present, the job lines that this proof adds. The golden is gatesyn's
-# word-level reference of the RTL; the candidate is gatesyn's netlist of the
-# patched copy, since eqcheck reads word cells in the golden only. The proof
-# runs in mode reset (both designs from the end of the reset) with free
-# registers, so that a mutated register may differ wherever nothing reads it.
-# Only exit 0 of eqcheck passes.
+# present, the job lines that this proof adds (a threads line there takes
+# the place of PROOF_THREADS). PROOF_BASE=NAME2 applies NAME2.patch to both
+# designs first, so that a proof can run on a copy that another proof has
+# shown equal to the RTL. The golden is gatesyn's word-level reference of
+# the RTL; the candidate is gatesyn's netlist of the patched copy, since
+# eqcheck reads word cells in the golden only. The proof runs in mode reset
+# (both designs from the end of the reset) with free registers, so that a
+# mutated register may differ wherever nothing reads it. Only exit 0 of
+# eqcheck passes.
 set -euo pipefail
 
 name=$1
@@ -17,7 +20,14 @@ out=$3
 wrapper=${4:-}
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
-threads=${PROOF_THREADS:-4}
+job=$here/$name.job
+job_threads=
+if [ -f "$job" ]; then
+  job_threads=$(sed -n 's/^threads: *\([0-9][0-9]*\) *$/\1/p' "$job")
+fi
+threads=${job_threads:-${PROOF_THREADS:-4}}
+base_patch=${PROOF_BASE:-}
+label=$name${base_patch:+ over $base_patch}
 budget=${PROOF_BUDGET_S:-1200}
 
 platform_dir=${PLATFORM_DIR:-$FLOW_HOME/platforms/ihp-sg13g2}
@@ -32,14 +42,19 @@ for lib in "${libs[@]}"; do
   lib_options+=(--lib "$lib")
 done
 
-# mutated copy of the RTL
+# golden copy of the RTL, with the patch that PROOF_BASE names, and the
+# mutated copy of it
 rm -rf "$out"
-mkdir -p "$out/in" "$out/mutant"
-cp -r "$repo/rtl" "$out/mutant/"
+mkdir -p "$out/in" "$out/golden" "$out/mutant"
+cp -r "$repo/rtl" "$out/golden/"
+if [ -n "$base_patch" ]; then
+  patch --quiet --forward --fuzz=0 -d "$out/golden" -p0 < "$here/$base_patch.patch"
+fi
+cp -r "$out/golden/rtl" "$out/mutant/"
 patch --quiet --forward --fuzz=0 -d "$out/mutant" -p0 < "$here/$name.patch"
-golden_files=("$repo/rtl/demod_pkg.sv")
+golden_files=("$out/golden/rtl/demod_pkg.sv")
 mutant_files=("$out/mutant/rtl/demod_pkg.sv")
-for file in "$repo"/rtl/*.sv; do
+for file in "$out"/golden/rtl/*.sv; do
   base=$(basename "$file")
   [ "$base" = demod_pkg.sv ] && continue
   golden_files+=("$file")
@@ -59,9 +74,9 @@ gatesyn --top "$top" "${lib_options[@]}" --same-polarity --threads "$threads" -o
 # The mutation must reach the netlist: a patch that no longer applies to
 # the line it names fails above, and one whose change synthesis drops
 # would prove nothing.
-if cmp -s "$repo/rtl/$(sed -n 's/^+++ rtl\/\([^ \t]*\).*/\1/p' "$here/$name.patch")" \
+if cmp -s "$out/golden/rtl/$(sed -n 's/^+++ rtl\/\([^ \t]*\).*/\1/p' "$here/$name.patch")" \
   "$out/mutant/rtl/$(sed -n 's/^+++ rtl\/\([^ \t]*\).*/\1/p' "$here/$name.patch")"; then
-  echo "FAIL $name: the patch changed nothing"
+  echo "FAIL $label: the patch changed nothing"
   exit 1
 fi
 
@@ -85,8 +100,8 @@ printf '%s\n' \
   "trace_vcd: difference.vcd" \
   "budget_wall_s: $budget" \
   "threads: $threads" > "$out/job.yaml"
-if [ -f "$here/$name.job" ]; then
-  cat "$here/$name.job" >> "$out/job.yaml"
+if [ -f "$job" ]; then
+  sed '/^threads:/d' "$job" >> "$out/job.yaml"
 fi
 
 start=$(date +%s)
@@ -95,8 +110,8 @@ status=0
 seconds=$(( $(date +%s) - start ))
 grep -h -m 3 -e 'Verdict' -e 'Found difference for' "$out/run.log" || true
 if [ $status -eq 0 ]; then
-  echo "PROVED $name ($top): equivalent from reset, eqcheck exit 0, ${seconds} s"
+  echo "PROVED $label ($top): equivalent from reset, eqcheck exit 0, ${seconds} s"
 else
-  echo "FAIL $name ($top): eqcheck exit $status after ${seconds} s, see $out/run.log"
+  echo "FAIL $label ($top): eqcheck exit $status after ${seconds} s, see $out/run.log"
 fi
 exit $status

@@ -1,10 +1,12 @@
 // Sweep control and readout joined as in the searcher. The correlator row's
-// tails, the registers and the report handshake are free inputs.
+// tails, the registers, the test enable and the report handshake are free
+// inputs.
 module search_control_drain #(
   parameter int NUM_CORRELATORS = 24
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_en,
 
   input  logic                       tb_valid,
   input  logic [19:0]                tb_time,
@@ -88,6 +90,7 @@ module search_control_drain #(
   ) u_drain (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .test_en                (test_en),
     .start                  (drain_start),
     .second                 (drain_second),
     .flush                  (drain_flush),

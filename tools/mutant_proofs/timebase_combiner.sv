@@ -6,6 +6,7 @@ module timebase_combiner
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
   input  logic              smp_valid,
   input  logic              preset_en,
   input  logic [19:0]       preset_time,
@@ -72,6 +73,7 @@ module timebase_combiner
   combiner u_combiner (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_en         (test_en),
     .smp_valid       (smp_valid),
     .tb_valid        (tb_valid),
     .tb_time         (tb_time),
