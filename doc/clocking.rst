@@ -444,6 +444,102 @@ core has stopped (a paused source) and resumes, up to four more samples are
 therefore dropped than the 32 words of storage alone would lose, and they
 are counted like any other lost sample.
 
+Coupling on reset and clock nets
+--------------------------------
+
+A released reset, a reset pin held by a tie cell, a gated or stopped clock
+and the test mux selects must stay quiet while the wires beside them
+switch, because a pulse on any of them resets registers or clocks them once
+too often. We bound the coupled fraction of each such net, Cc/Ctotal, where
+Cc is its coupling to all other nets and Ctotal adds the wire's capacitance
+to ground and its pins' capacitance at the slow corner.
+
+With every aggressor switching full swing together and nothing holding the
+victim, charge sharing moves it by Vdd x Cc/Ctotal. The victim's driver
+pulls back during the aggressor's edge by a factor
+k = (tau/tr)(1 - exp(-tr/tau)), with tau the driver's holding resistance
+times Ctotal and tr the aggressor's transition. These drivers are weak and
+the nets long: a ``buf_1`` holds with about 6 kOhm at the slow corner, so on
+146 fF (tau = 0.9 ns) a 0.1 ns edge gives k = 0.95. We take no credit for
+the driver.
+
+The kit's Liberty holds no noise data, so the input thresholds come from DC
+transfer curves of the kit's inverter, NAND2, mux2 and clock gate inputs and
+of the ``dfrbpq_1`` reset pin, simulated with the kit's device models at the
+ss, tt, ff, sf and fs corners. The unity-gain points lie no closer than
+0.38 Vdd to either rail (sf, 125 C), and a register loses its state only
+when ``RESET_B`` falls 0.47 Vdd below its supply. Taking 0.38 Vdd and
+subtracting the 3% static drop that the specification allows on each rail
+leaves 0.32 Vdd.
+
+The sign-off's extraction rules give coupling only between wires closer
+than 0.42 um and book coupling at larger spacings as ground capacitance.
+Moving that excess back into coupling raised release 1.1's worst fractions
+by 1.0 to 1.7 times, and no net at or under 0.25 as extracted came above
+0.32. The bound is therefore 0.25 of the fraction as the sign-off extracts
+it. ``make coupling-check`` extracts the final layout that way, keeping
+every coupling capacitance (``scripts/coupling_report.tcl``), and fails on
+any net over the bound (``scripts/check_coupling.py``). The spare groups'
+own tie nets are left out, since a change that uses a spare wires its pins
+anew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count (1.1)
+     - highest, release 1.1
+     - highest, release 1.2
+   * - core reset tree
+     - 1,227
+     - 0.234
+     - 0.234
+   * - receive reset tree
+     - 11
+     - 0.104
+     - 0.104
+   * - ``rst_n`` and ``rx_rst_n`` to the synchronisers and mux clears
+     - 48
+     - 0.184
+     - 0.184
+   * - reset pins held by a tie cell
+     - 170
+     - 0.647 (``net464``)
+     - 0.248
+   * - clock trees, from the four clock ports to every clock pin
+     - 2,193
+     - 0.219
+     - 0.219
+   * - glitch-free mux stage outputs, clears, gates and output
+     - 11
+     - 0.156
+     - 0.156
+   * - test mux selects
+     - 2
+     - 0.363 (``net12102``, receive)
+     - 0.191
+
+Fourteen nets of release 1.1 were over the bound: the select of the receive
+test mux, whose pulse would give the receive domain an extra edge, and
+thirteen buffer chains that hold the reset pins of registers without a
+functional reset at a tie cell's level. The late ECO gives them twice the
+minimum spacing by a non-default rule and routes them again. Widening a
+wire earns nothing at sign-off, whose rules take each layer at its default
+width (narrowing the clock trunk's rule from 0.4 to 0.2 um changed its
+extracted resistance by 0.4%), while spacing counts in full.
+
+The layout tool makes its own count of reset nets that switching
+neighbours could flip. On release 1.1 it warned of two, the worst the core
+release flop's output (0.73 of the supply by its estimate), although the
+sign-off's extraction gives that net 0.025. The net was long because the
+release flop also feeds the next flop of its scan chain at the command
+port, 1 mm away. The late ECO gives that scan branch a buffer beside the
+flop, and opens the reset trees to the tool's repair once, which buffers
+the long top nets that it counts at risk (eleven buffers, kept from later
+repair like the rest of the tree). ``make layout-crosstalk`` runs the
+tool's repair on the final layout in a session that saves nothing and
+fails if it still warns. Its bad case is release 1.1's layout.
+
 Crossings
 ---------
 
@@ -562,6 +658,95 @@ builds one level of gates below the trunk. The RTL's gates enable up to 512
 sinks each. The clock stage copies each gate by place, so that no copy
 drives more than 64 sinks within 200 um, and each copy drives one tap
 buffer and up to eight leaves (see Insertion delay and skew).
+
+Scan capture
+------------
+
+The requirements give ``clk_scan`` (25 MHz) for scan shift and name no
+capture clock. We read them as allowing the same clock for capture, and the
+design has done so since its first plan: both test muxes select on
+``scan_mode`` alone, so ``clk_scan`` clocks every register whether
+``scan_en`` is 1 or 0. Capture is therefore one ``clk_scan`` pulse with
+``scan_mode`` at 1 and ``scan_en`` at 0, between two shifts. This is a
+slow-speed capture for stuck-at faults, and it is the design's reading, not
+a requirement. It has no limits in the specification, so the ``capture``
+mode of the sign-off takes the shift figures (40 ns, 1.0 ns setup and
+0.05 ns hold uncertainty, ports at 45% and 40% of the period) as its own.
+
+In capture:
+
+* ``rst_n`` and ``rx_rst_n`` are held at 1. The reset synchronisers are
+  bypassed in scan mode, so a pulse would reach the registers straight from
+  the pin. A pulsed reset is not supported, and the reset trees' stuck-at
+  faults on the inactive side are not tested by scan.
+* The SRAMs are held off (the wrappers gate every enable with
+  ``~scan_mode``), so their read data is unknown to the tester.
+* The register-bank clock gates pass the clock on their functional
+  enables. Their latches are open while ``clk_scan`` is low, so after the
+  last shift edge and the fall of ``scan_en`` they take the enable computed
+  from the loaded state, and the capture edge clocks only the banks that
+  this state enables.
+* The glitch-free mux's 43 flops stay on ``clk_pll`` and ``clk_ref`` and
+  on no chain. The tester holds both sources low through shift and capture,
+  because the scan data moves the mux request, and a running ``clk_ref``
+  could then move ``pll_ack`` and the core's synchroniser of it.
+
+Every receive FIFO crossing is then a path between registers of one clock,
+launched and captured through two trees. ``clk_scan`` enters at the south
+pins, passes a port buffer and reaches the core test mux after 0.29 to
+0.32 ns (slow corner) and the receive test mux by the west pins after 0.42
+to 0.47 ns, so the receive registers are clocked 1.44 to 1.62 ns after the
+pin and the core registers 1.9 to 2.4 ns after it. Setup has the whole
+40 ns period. Hold from the receive tree into the core tree is the case to
+check, and the worst crossing on release 1.1's layout is
+``u_rx_fifo.wr_state[1]`` into its synchroniser's first stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - launch (ns)
+     - capture (ns)
+     - data (ns)
+     - library hold (ns)
+     - pessimism removed (ns)
+     - hold slack (ns)
+   * - slow
+     - 1.440
+     - 2.163
+     - 0.939
+     - -0.245
+     - 0.027
+     - +0.438
+   * - typical
+     - 0.931
+     - 1.374
+     - 0.590
+     - -0.148
+     - 0.015
+     - +0.260
+   * - fast
+     - 0.649
+     - 0.932
+     - 0.398
+     - -0.095
+     - 0.009
+     - +0.169
+
+The return direction (``rd_gray`` into the receive side's synchroniser)
+has 2.6, 1.6 and 1.05 ns. No delay is added. The crossings hold as long as
+the core tree does not move later against the receive tree by more than
+0.44, 0.26 and 0.17 ns. Had ``clk_scan`` reached the receive tree at
+``clk_rx``'s functional insertion (0.95 ns), the skew would have been
+1.22 ns and the slow corner about 50 ps short. The scan branch's route to
+the west pins adds the 0.5 ns that prevents it.
+
+The scan flop's hold check on D holds whatever its scan enable, so the
+shift constraints already timed these paths, and shift and capture give
+the same slack to 0.1 ps on release 1.1's layout. ``constraints/capture.sdc``
+states the mode with ``scan_en`` at 0 and no exception between the two
+trees, and times the receive side's inputs, ``pll_sel`` and ``pll_ack`` as
+shift does.
 
 Insertion delay and skew
 ------------------------

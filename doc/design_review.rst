@@ -324,3 +324,157 @@ as well, the row says so.
        and says that its estimates' total carries the 5% derate
        (2.08 ns x 1.05).
      - Reading
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 changes release 1.1's routed layout by a late ECO: scan capture
+as a timed mode, spare cells, and spacing on reset and clock nets at risk
+of coupling. The draft plan of these changes was reviewed against the
+requirements, the architecture and release 1.1's specification, before
+the layout work built on it, by working concrete cases through it: a
+capture across each crossing of the receive FIFO, the clock switch's
+synchronisers in capture, a reset in capture, the clock gates in capture,
+a metal-only use of a spare flop and gate, and a spacing rule on a reset
+net near the macros. The findings are DR-32 to DR-45. The review's own
+figures were arithmetic from the documents and the kit's Liberty, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-32
+     - high
+     - The draft sized a delay on the receive clock's scan branch from
+       ``clk_rx``'s functional insertion (1.0 ns). In scan mode the branch
+       runs from the south ``clk_scan`` pin to the west pins and the receive
+       registers are clocked at about 1.5 ns, and clock-to-Q and the flops'
+       negative hold time offset the skew. A 1.2 ns delay would have broken
+       hold in the other direction and the 2.7 ns insertion limit.
+     - Capture was timed on release 1.1's database first, at three corners.
+       Every crossing meets hold (worst +0.438, +0.260 and +0.169 ns), so no
+       delay is added.
+     - The sign-off's ``capture`` mode; ``make worst-paths``; the margins
+       in :doc:`clocking`, Scan capture
+   * - DR-33
+     - high
+     - The scan flop's hold check on D has no condition on its scan enable,
+       so shift already timed the crossings, unless the shift constraints
+       separate the two trees. In that case a capture SDC copied from shift
+       would hide the crossings again.
+     - Neither SDC separates the trees. Shift and capture give the same
+       slack to 0.1 ps, and the capture constraints carry no exception
+       between ``clk_rx``'s and ``clk_core``'s registers.
+     - The sign-off's ``constrained`` and ``exceptions`` checks in capture
+   * - DR-34
+     - medium
+     - A delay on the scan branch has to hold both directions at three
+       corners in a window of about 0.2 ns at the fast corner, and moves
+       shift's port timing. Delay cells on the 13 crossing inputs would be
+       one-sided.
+     - Not needed (DR-32). The margins that any later change must keep are
+       stated.
+     - None beyond DR-32
+   * - DR-35
+     - low
+     - A branch delay would also move the ``rx_i`` and ``rx_q`` hold in
+       shift and the mean ``clk_scan`` arrival of the hand-off views.
+     - Not needed (DR-32).
+     - The hand-off checks in shift and capture
+   * - DR-36
+     - medium
+     - ``pll_ack`` and the first flop of the core's synchroniser of it are
+       unknown in capture: the scan data moves the mux request, and a
+       running ``clk_ref`` moves ``pll_ack``.
+     - The test program holds ``clk_pll`` and ``clk_ref`` low through shift
+       and capture and masks ``pll_ack`` and that flop (:doc:`integration`,
+       Test).
+     - The capture test's list of unknown flops
+   * - DR-37
+     - medium
+     - A reset pulse in capture is not supported, so the reset trees' faults
+       on the inactive side go untested, and the chip must keep its
+       power-on reset from pulsing ``rst_n`` or ``rx_rst_n`` during test.
+     - Stated as a rule of the test program and a limit of scan coverage
+       (:doc:`integration`, Test). Not changed in this release.
+     - None; listed in the README
+   * - DR-38
+     - low
+     - ``scan_en`` is held by case analysis in shift and in capture, so its
+       change between them is timed in no mode. It reaches 261 clock gate
+       instances in the layout (the RTL's gates and their copies by place)
+       besides 9,415 scan flops.
+     - The test program changes ``scan_en`` with ``clk_scan`` low and at
+       least half a period (20 ns) before the next edge. Not timed in this
+       release.
+     - None; listed in the README
+   * - DR-39
+     - medium
+     - A reference with unit delays on every cell, clock buffers included,
+       would fire the core tree several units after the receive tree and
+       race on the very crossings it checks.
+     - The capture test's reference is race free by construction
+       (``tests/scan/tb_scan_capture.sv``), and the test is shown to fail on
+       a netlist made for it.
+     - ``make scan-capture-sdf`` and its bad case
+   * - DR-40
+     - medium
+     - A used spare flop needs a reset, a clock and a chain link. The reset
+       tree's leaf level is almost full at a fanout of 8, a clock leaf has
+       about one free slot, and groups have no spare latch for a receive
+       chain's run.
+     - The integration notes say which chains can take a spare flop and at
+       what cost. A used spare flop takes its reset from a spare buffer
+       driven by the nearest reset leaf, or is used without reset. Not
+       otherwise changed.
+     - The chain check's spare exemption and its bad case; listed in the
+       README
+   * - DR-41
+     - medium
+     - The kit's Liberty has no noise data, so a glitch bound from the
+       cells' switching thresholds has no basis, and a bound on the coupled
+       fraction ignores aggressor slew and the holding driver.
+     - The thresholds come from DC transfer curves of the kit's cells with
+       its device models; the bound takes no credit for the driver and
+       allows for the extraction's hidden coupling (:doc:`clocking`).
+     - ``make coupling-check`` and its bad case on release 1.1
+   * - DR-42
+     - medium
+     - The ECO's router may move neighbouring wires: SRAM read data, clock
+       leaves and the glitch-free mux's nets, whose duty is within a few ps.
+     - The frozen comparison counts the rerouted nets; every mode and corner
+       is timed again, and the clock report and the clock-switch test with
+       the layout's delays run on the ECO's layout.
+     - The sign-off; ``make clock-report``; ``make clock-switch-sdf``
+   * - DR-43
+     - medium
+     - The draft named no antenna step after rerouting, kept the clock tree
+       frozen while adding cells near it, and anchored the start on a DEF
+       digest that a clean rebuild must reproduce.
+     - The stage checks antennas after routing and the sign-off's antenna
+       check runs on the result. The clock tree is kept with the spare
+       flops excepted. A clean build of release 1.1 gives the same DEF
+       digest (two runs of 85e603b's flow, r12).
+     - The sign-off's ``antenna`` and ``frozen`` checks; the stage's digest
+       check
+   * - DR-44
+     - medium
+     - The hand-off lacked capture views and a test section: clocks held,
+       ``scan_en`` and the ports' timing, resets held, the unknowns, and how
+       to leave scan.
+     - Capture constraints and timing models at each corner, checked like
+       the other modes; a test section in the integration notes.
+     - ``make handoff-check-models``, ``handoff-check-sdc`` and
+       ``handoff-check-signoff`` in capture
+   * - DR-45
+     - low
+     - The requirements give ``clk_scan`` for shift only, so capture on it
+       is the design's reading, and the locked limits hold no capture mode.
+     - Stated as the design's reading in :doc:`clocking`; the capture
+       mode's limits are the shift figures, as the project's own entries.
+     - None

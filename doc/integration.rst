@@ -3,35 +3,31 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open. The
-block is at release 1.1, whose whole sign-off run is r12 and gave
-SIGNOFF PASS. Three of the project's own checks that ``make signoff``
-runs are listed in ``signoff/pending`` (see Known limits and open items).
-Release 1.1 is commit 85e603b, whose release run under the release bars
-also gave SIGNOFF PASS on the same layout. The earlier release is 1.0.1
-(commit 570ef1a, run r11). Release 1.1 has a
-new layout, so its views replace those of release 1.0.1 entirely. Only the
-clock pins, ``pll_sel`` and ``pll_ack`` keep their places, and every other
-signal pin has moved. The hand-off views are marked with the run that made
-them.
+block is at release 1.2, whose layout is release 1.1's routed database
+changed by a late ECO (run r13): spare cells, buffers and wider spacing on
+reset nets at risk of coupling, and scan capture timed as a fourth mode.
+No cell of release 1.1 has moved, and every signal pin keeps its place, so
+only the views' contents change. Two of the project's own checks that
+``make signoff`` runs are listed in ``signoff/pending`` (see Known limits
+and open items). The earlier release is 1.1 (commit 85e603b, run r12). The
+hand-off views are marked with the run that made them.
 
-Every figure below comes from run r12 unless it names another run. The
+Every figure below comes from run r13 unless it names another run. The
 views and their figures were written by ``make handoff`` within the whole
 run's ``make signoff``, the insertion delays by the clock report and the IR
 drop, slacks and power by the whole sign-off run, all on one layout,
-``build/demod/7_eco.odb``. Sign-off counts 77,789 cells placed
-after the ECO stage at 52.0% utilisation, with a setup WNS of
-+0.757 ns in traffic at the slow corner
-and a hold WNS of +0.053 ns over every mode and corner. The
-manifest records the database's sha256 (``5a26d11e...``) and the commit of
-the checkout that wrote the views (92fa8ea).
-Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C`` and fast
-``fast_1p32V_m40C``, with the 5% derates.
+``build/demod/8_late_eco.odb``. Sign-off counts 78,815 cells placed at
+52.3% utilisation, with a setup WNS of +0.757 ns in traffic at the slow
+corner and a hold WNS of +0.052 ns over every mode and corner. The
+manifest records the database's sha256 and the commit of the checkout that
+wrote the views. Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C``
+and fast ``fast_1p32V_m40C``, with the 5% derates.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``build/demod/7_eco.odb``, the
-database of the ECO stage that follows the final stage, into
+``make handoff`` builds the views from ``build/demod/8_late_eco.odb``, the
+database of the late ECO on release 1.1's routed database, into
 ``build/demod/handoff/`` (``HANDOFF=`` names another folder, ``RUN=`` the
 run). Each corner is written in a session of its own of the layout tool, so
 no view carries another corner's delays.
@@ -55,9 +51,11 @@ no view carries another corner's delays.
        diodes, taps), for timing and simulation
    * - ``demod_scan_chains.txt``
      - each chain's length, scan-in and scan-out port and flop order
+   * - ``demod_spares.txt``
+     - every spare cell with its group, kind, name, place and orientation
    * - ``demod_MODE_CORNER.sdc``
      - stand-alone constraints of each mode (``traffic``, ``idle``,
-       ``shift``) at each corner, port budgets as plain numbers
+       ``shift``, ``capture``) at each corner, port budgets as plain numbers
    * - ``demod_MODE_CORNER.lib``
      - timing model of each mode at each corner (cell ``demod``)
    * - ``demod_CORNER.spef``
@@ -73,7 +71,7 @@ no view carries another corner's delays.
 
 The SPEF is the sign-off's own extraction of the layout (OpenROAD with the
 kit's rules and the technology's cut resistance), which the ECO stage
-writes for each corner. The rules are nominal only, so the slow corner
+writes for each corner (the late ECO's stage in release 1.2). The rules are nominal only, so the slow corner
 takes its capacitance times 1.12 and the fast corner times 0.88, as the
 sign-off timing does. Its resistance on the wide clock wires (the 0.4 um
 trunk rule) is that of the 0.2 um default width, about 44% high on the
@@ -90,7 +88,7 @@ on a spoilt copy:
 
    * - target
      - what it checks
-     - result, release 1.1 views
+     - result, release 1.2 views
    * - ``handoff-check-pins``
      - the abstract's outline and every pin against the GDS's outline, pin
        shapes and labels, against the netlist's ports, and against the
@@ -101,7 +99,8 @@ on a spoilt copy:
        the same constraints, worst setup and hold slack of each synchronous
        port group within 20 ps; no clocked arc on an asynchronous port, and
        a bound on it in the constraints that the flat block meets
-     - pass at every mode and corner, synchronous groups within 7.8 ps
+     - pass at every mode and corner, capture included, synchronous groups
+       within 20 ps
    * - ``handoff-check-sdc``
      - each mode's constraints on ``demod_logic.v`` alone: nothing sourced,
        no warning while reading, every clock on a port, every port a clock,
@@ -112,7 +111,9 @@ on a spoilt copy:
        timed alone in OpenSTA against the whole sign-off run: worst setup
        and hold slack and the mean clock arrival at the registers, and the
        latest ``clk_core`` arrival against the clock report, within 10 ps
-     - pass: setup and hold within 0.1 ps, the latest clock arrival within 0.5 ps and the mean within 6.0 ps of the sign-off run in every mode and corner
+     - pass: setup and hold within 0.1 ps, the latest clock arrival within
+       0.4 ps and the mean within 6.0 ps of the sign-off run in every mode
+       and corner, capture included
 
 Outline and pins
 ----------------
@@ -256,7 +257,7 @@ of the two rails:
      - run
    * - worse of ``VDD`` and ``VSS``
      - 0.077% (0.92 mV)
-     - r12
+     - r13
 
 The chip's grid must allow for the block's figure as measured.
 
@@ -354,12 +355,12 @@ fast figures of the other trees are in ``demod_port_slack_CORNER.txt``.
 
 The insertion delay that the specification limits to 2.7 ns is measured by
 the clock report (``make clock-report``), which extracts the wires as
-sign-off does and counts the SRAM clock pins in the skew. In r12 it gives,
-at the slow corner, 2.228 ns on ``clk_core`` in
+sign-off does and counts the SRAM clock pins in the skew. In r13 it gives,
+at the slow corner, 2.229 ns on ``clk_core`` in
 traffic (to ``u_rake.u_finger1.u_datapath.phase[9]``),
-2.220 ns in idle and
-2.366 ns in shift, and
-1.007 ns on ``clk_rx``. Its skew is
+2.221 ns in idle and
+2.366 ns in shift and capture, and
+1.003 ns on ``clk_rx``. Its skew is
 0.240 ns on ``clk_core`` and
 0.014 ns on ``clk_rx``, against the 0.6 ns and 0.5 ns
 targets. The whole sign-off run puts the mean ``clk_core`` arrival in
@@ -585,8 +586,167 @@ lockup latches. The glitch-free mux's 43 flops are on no chain.
 
 ``demod_scan_chains.txt`` lists every flop of each chain in shift order
 from its scan-in, by its instance name in the layout. The scan shift test
-(``make scan-shift``) on the routed netlist of r12 (``build/demod/7_eco.v``)
+(``make scan-shift``) on the routed netlist of r13 (``build/demod/8_late_eco.v``)
 gave no mismatch through all eight chains.
+
+Test
+----
+
+The block is tested by full scan at 25 MHz on ``clk_scan``: shift loads
+and unloads the eight chains, and one capture pulse between two shifts
+takes every register's functional next state (:doc:`clocking`, Scan
+capture). Capture on ``clk_scan`` is the design's reading of the
+requirements, which name ``clk_scan`` for shift only. It is a slow-speed
+capture for stuck-at faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - pin
+     - shift
+     - capture
+     - note
+   * - ``scan_mode``
+     - 1
+     - 1
+     - 0 in functional use
+   * - ``scan_en``
+     - 1
+     - 0
+     - changes with ``clk_scan`` low, at least 20 ns before the next edge
+   * - ``clk_scan``
+     - 25 MHz
+     - one pulse
+     - rising edges; 40 ns period in both
+   * - ``rst_n``, ``rx_rst_n``
+     - 1
+     - 1
+     - held inactive from before ``scan_mode`` rises
+   * - ``clk_pll``, ``clk_ref``
+     - low
+     - low
+     - stopped, so that the mux and ``pll_ack`` stay put
+   * - ``clk_rx``
+     - any
+     - any
+     - the receive test mux takes ``clk_scan``
+   * - ``pll_sel``
+     - steady
+     - steady
+     - 
+   * - ``scan_in[7:0]``
+     - data
+     - any
+     - 45% of the period after the edge at the latest
+   * - ``scan_out[7:0]``
+     - data
+     - unload
+     - valid 40% of the period after the edge
+   * - functional inputs
+     - any
+     - steady
+     - at 45% of the period after the edge at the latest, as in shift
+   * - functional outputs
+     - masked
+     - compare
+     - valid 40% of the period after the edge
+
+The test program must treat as unknown:
+
+* every register that loads SRAM read data in capture, since the wrappers
+  hold the SRAMs off in scan mode and their outputs keep an unknown word;
+* the glitch-free mux's 43 flops, which are on no chain, and ``pll_ack``;
+* the first flop of the core's ``pll_ack`` synchroniser
+  (``u_clock_switch.u_ack_sync``), which samples ``pll_ack`` in capture.
+
+``tests/scan/capture_unknown.txt`` names these flops as the capture test
+leaves them out. No memory test is provided: the SRAMs' test ports are tied
+off and the decoder's memories have no window to the ports.
+
+Resets are not pulsed in scan. The reset synchronisers are bypassed while
+``scan_mode`` is 1, so a pulse would clear the registers straight from the
+pin, and its release is timed in no scan mode. The chip's power-on reset
+must therefore keep ``rst_n`` and ``rx_rst_n`` high through the test, and
+the reset trees' faults on their inactive side are not covered. To leave
+scan, the program drives ``rst_n`` and ``rx_rst_n`` low before
+``scan_mode`` falls, because the state of the mux, the FIFO and the switch
+is arbitrary after a pattern, and then follows the power-up sequence
+(Resets).
+
+``make scan-capture-sdf`` runs this protocol on the routed netlist with
+the slow and the fast corner's delays: random states through the eight
+chains, one capture, unload, and every flop compared with a race-free
+reference. ``constraints/capture.sdc`` and the hand-off's
+``demod_capture_CORNER.sdc`` and ``.lib`` time capture for the chip's own
+test.
+
+Spare flops and the chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 78 spare flops (``sg13g2_sdfrbpq_1``, one in each spare group) are on
+no chain. Their clock, scan enable, scan data and data are tied low and
+their reset high, so they neither shift nor capture. The chain check lets
+a flop off the chains only when it is named ``spare_*``, a tie cell holds
+its clock and its outputs drive nothing, so a change that brings a spare
+flop into use also stitches it into a chain, or the check fails.
+
+Chain 0 holds 1,168 flops and chains 1 to 7 hold 1,167, and the chains stay
+within one flop of each other. One spare flop can go into each of chains 1
+to 7 without upsetting that balance, and chain 0 can take one only after
+the other seven. The chains were cut by x, so each serves a band of the
+layout, and most spare flops lie on a chain's path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - band x (um)
+     - spare flops nearest
+     - added wire, median and largest (um)
+   * - 0
+     - 20 to 133
+     - 8
+     - 0 and 17
+   * - 1
+     - 163 to 295
+     - 7
+     - 0 and 4
+   * - 2
+     - 330 to 460
+     - 3
+     - 8 and 8
+   * - 3
+     - 486 to 627
+     - 4
+     - 0 and 8
+   * - 4
+     - 667 to 796
+     - 5
+     - 0 and 10
+   * - 5
+     - 816 to 928
+     - 3
+     - 0 and 0
+   * - 6
+     - 977 to 1,290
+     - 10
+     - 0 and 90
+   * - 7
+     - 1,398 to 1,892
+     - 38
+     - 0 and 780
+
+The spare flops of groups 7_6, 9_6 to 12_6 and 12_1 to 12_5, north-east of
+the decoder and along the east edge, are 180 to 780 um of detour from
+chain 7. Chain 7 has no lockup latch and no ``clk_rx`` flops, so a spare
+flop on ``clk_core`` joins it, or any chain between two ``clk_core`` flops,
+without a latch. A spare flop put on ``clk_rx`` goes into the ``clk_rx`` run
+of one of chains 0 to 6, between its two lockup latches. A used spare flop
+takes its clock from a free slot of the nearest clock leaf and its reset
+from the nearest reset leaf through a spare buffer, since the reset tree's
+leaves are nearly full at a fanout of 8. ``demod_spares.txt`` lists every
+spare with its kind, name and place.
 
 Resets
 ------
@@ -646,10 +806,10 @@ Power
 -----
 
 ``demod_power.txt`` holds the power in traffic at the typical corner. The
-sign-off figure of this layout comes from the whole run of r12, with the
+sign-off figure of this layout comes from the whole run of r13, with the
 top-level testbench's ``+test=workload`` run on the final netlist as its
 workload. It is 65.01 mW in traffic at the typical corner, of which
-54.091 mW is internal, 10.898 mW switching
+54.091 mW is internal, 10.900 mW switching
 and 0.017 mW leakage. Release 1.0.1 drew 74.56 mW in the
 same workload, without the 29 clock gates on register banks that release
 1.1 adds (:doc:`clocking`). The activity comes from a run without cell
@@ -660,7 +820,7 @@ for the workload's figure.
 Known limits and open items
 ---------------------------
 
-Three of the project's own checks miss and stand in ``signoff/pending``:
+Two of the project's own checks miss and stand in ``signoff/pending``:
 
 * ``make clock-switch-sdf-duty``: with the routed layout's delays
   annotated, the glitch-free mux's output runs 4.23465 ns at the slow
@@ -669,14 +829,10 @@ Three of the project's own checks miss and stand in ``signoff/pending``:
   output gates still rise and fall a few ps apart, and the bound asks them
   equal to 10 fs. No switch makes a shorter phase. The requirement's bound
   holds on the RTL and on the scan-inserted netlist.
-* ``make wire-length-target``: release 1.1 routes 3,874,605 um of
-  wire against r11's 3,713,297 um. The units placed by the data flow
+* ``make wire-length-target``: release 1.2 routes 3,886,326 um of
+  wire (3,874,605 um in release 1.1) against r11's 3,713,297 um. The units placed by the data flow
   lengthen the nets they share (the samples, the command port's settings
   and status, the fingers' common inputs).
-* ``make mutant-proof-search-drain``: the searcher drain's flush mutant,
-  which no bench run catches, was proved unobservable from reset in release
-  1.0.1; with the drain's ranking bank gated the proof ends inconclusive.
-  It concerns the verification of the RTL, not the views.
 
 Other limits of the views and of the release:
 
@@ -695,7 +851,12 @@ Other limits of the views and of the release:
   and the combiner on the assumption that the core reset's release never
   meets a clock edge, which the removal checks hold, and the clock mux as a
   logic function, whose pulses rest on the clock-switch tests.
-* Scan capture (``scan_mode`` at 1, ``scan_en`` at 0 on ``clk_scan``) is
-  timed in no mode.
+* A reset pulse in scan is not supported and the change of ``scan_en``
+  between shift and capture is timed in no mode; the rules of the test
+  program stand in Test.
+* The capture test runs 8 patterns, in which 3,301 of the 9,112 compared
+  flops never take a new value.
+* A spare flop brought into use needs a free slot on the nearest clock
+  leaf and reaches the reset tree through a spare buffer.
 * The design has 68,414 cells after synthesis against the
   requirements' estimate of about 32,000 instances.

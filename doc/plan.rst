@@ -404,6 +404,122 @@ figures from a routed DEF and the kit's standard-cell and SRAM LEFs::
    python3 scripts/unit_extents.py build/demod/7_eco.def \
      $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_*_c2_bm_bist.lef
 
+Late ECO
+~~~~~~~~
+
+Release 1.2 changes release 1.1's routed database by a scripted stage,
+``8_late_eco`` (``flow/demod/late_eco.tcl``), and by nothing else: RTL,
+floorplan and the place of every cell stay. The stage starts only from the
+exact database of release 1.1 (the digest of its DEF), locks every cell,
+takes out the fill, adds the spare groups below and the buffers on the reset
+nets (:doc:`clocking`, Coupling on reset and clock nets), legalises only
+the new cells, gives the nets over the coupling bound twice the spacing,
+and routes again only the nets that changed. The sign-off compares the
+result with release 1.1 under its ``[frozen]`` table: ports, logic,
+placement, pins, pin order, outline and clock tree are kept, and only the
+spare cells are excepted.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups give later metal-only changes something to connect. The
+spares take only sites that hold fill in release 1.1, and no cell that is
+already there moves. Of the 2,822,840 um2 of rows outside the placement
+blockages, 1,583,579 um2 (56%) are free, all of it fill (the layout has no
+decap cells). The west part is much fuller than the east, because its
+fences were placed at 0.80. A gap is a run of free sites between two cells
+of a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - free
+     - gaps
+     - median gap (um)
+     - gaps of 16.8 um and wider
+   * - searcher
+     - 15%
+     - 4,225
+     - 1.92
+     - 35
+   * - searcher drain
+     - 8%
+     - 391
+     - 1.92
+     - 2
+   * - rake
+     - 17%
+     - 9,771
+     - 1.92
+     - 70
+   * - band between rake and searcher
+     - 55%
+     - 2,835
+     - 2.88
+     - 224
+   * - strip east of the rake
+     - 42%
+     - 737
+     - 3.36
+     - 76
+   * - decoder
+     - 81%
+     - 8,680
+     - 2.88
+     - 1,351
+
+The widths that decide are 1.92 um for a nand2, nor2, buffer or tie cell
+(an inverter takes 1.44 um and the a21oi 2.4 um), 4.8 um for the mux2 and
+16.8 um for the flop, ``sg13g2_sdfrbpq_1``, the kit's smallest scan flop
+with reset and the cell of the chains. The rake has one gap of 1.92 um or
+more for every 90 to 130 um2 of rows, but only two or three gaps a flop
+wide in each 190 by 194 um cell of the grid below, and one cell with none.
+
+The grid divides the core into 13 by 8 cells of 190.74 by 193.73 um, under
+the 200 um pitch, with a point at the centre of each. 26 points lie on a
+macro, in its 30 um halo or on a placement blockage, which leaves 78
+groups named ``spare_COLUMN_LINE`` from the south-west. A group holds two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one
+``sg13g2_buf_1``, one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and the
+flop, with one ``sg13g2_tiehi`` and two ``sg13g2_tielo``. Its 22 inputs are
+tied at most eight to a tie cell, the flop's clock, scan enable and data
+low and its reset high, so the flop is on no clock tree. Outputs are open,
+and the spares are kept from repair, sizing and fill. The 78 groups make
+780 spare cells, 1.0% of the 77,789 cells, and 234 tie cells. Half of the
+row sites lie within 97 um of a group's point (along x plus y), 99% within
+186 um.
+
+Each cell takes the free place nearest to its grid point, the flop first
+and the tie cells last, so a group may spread over several gaps. With a
+small gap every 90 to 130 um2, the twelve small cells of a group find
+places within about 25 to 30 um in the rake, while flop-wide gaps come
+about one for every 15,000 um2, which puts the nearest about 90 um away.
+In the band and the decoder they are about ten times as dense. A spare
+cell may therefore lie from its grid point, along x plus y, at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - logic and tie cells
+     - flop
+     - farthest placed (r13)
+   * - west of x = 947.6 um (searcher, drain, rake, band, strip)
+     - 40 um
+     - 150 um
+     - 29.4 um, flop 133.3 um
+   * - east (decoder)
+     - 25 um
+     - 60 um
+     - 16.7 um, flop 51.4 um
+
+``make spares-check`` (``scripts/check_spares.py``) counts the groups by
+the grid, checks each for its kinds and each cell's distance, and fails
+where a usable grid point has no complete group. Release 1.1's layout
+fails it (``make spares-check-bad``). The hand-off lists every spare with
+its kind, name and place (``demod_spares.txt``).
+
 Clocking and resets
 -------------------
 
@@ -455,10 +571,12 @@ Modes and constraints
 ``constraints/`` holds one SDC per mode. In traffic and idle, case analysis
 on the glitch-free mux enables selects the mode's source and ``scan_mode`` is
 0. In shift, ``scan_mode`` and ``scan_en`` are 1 and ``clk_scan`` clocks every
-register through the test muxes. Setup uncertainty is 0.25 ns in traffic,
-1.5 ns in idle and 1.0 ns in shift, hold uncertainty 0.05 ns, with 5% derates
-early and late. Every exception carries a comment with its reason, and none
-is a blanket. All three modes close on one layout with no mode-specific ECO.
+register through the test muxes. In capture, the design's own mode,
+``scan_en`` is 0 and one ``clk_scan`` pulse loads every register from its
+functional input (:doc:`clocking`, Scan capture). Setup uncertainty is
+0.25 ns in traffic, 1.5 ns in idle and 1.0 ns in shift and capture, hold
+uncertainty 0.05 ns, with 5% derates early and late. Every exception carries a comment with its reason, and none
+is a blanket. All four modes close on one layout with no mode-specific ECO.
 
 Scan
 ----

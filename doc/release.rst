@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of demod changes release 1.1's routed layout by a late ECO and
+specifies scan capture, with no change of the RTL, the floorplan or the
+place of any cell of release 1.1. Run r13 made it;
+``runs/r13_late_eco.rst`` is its record.
+
+* Capture (``scan_mode`` 1, ``scan_en`` 0, one ``clk_scan`` pulse) is a
+  fourth sign-off mode with its own constraints, ``constraints/capture.sdc``.
+  It met timing on release 1.1's layout with no change: the receive FIFO's
+  crossings hold with +0.438, +0.260 and +0.169 ns (slow, typical, fast).
+  A scan test with the layout's delays captures every flop as a race-free
+  reference does at both corners.
+* 78 spare groups (two nand2, two nor2, two inverters, a buffer, a mux2, an
+  a21oi and a scan flop with reset each, 1.0% of the cells) stand at the
+  points of a 190.74 by 193.73 um grid in release 1.1's fill, within the
+  distances that ``doc/plan.rst`` derives from the free sites.
+* The 14 reset and select nets over the coupling bound of 0.25 are routed
+  with twice the spacing, and the reset nets that the layout tool counted at
+  risk are buffered; the tool now counts none.
+* The sign-off's ``frozen`` check holds the layout to release 1.1's: ports,
+  logic, placement, pins, pin order, outline and clock tree kept, 1,026
+  cells added and 490 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value, run r13
+   * - setup WNS, traffic, slow / fast
+     - +0.757 ns / +2.712 ns
+   * - setup WNS, idle, shift and capture, slow
+     - +4.562 ns, +2.713 ns and +2.713 ns
+   * - hold WNS, every mode, fast
+     - +0.052 ns
+   * - clock insertion, ``clk_core``, slow (traffic, idle, shift)
+     - 2.229 ns, 2.221 ns, 2.366 ns against 2.7 ns
+   * - static IR drop, worse rail
+     - 0.077% against 3%
+   * - power, traffic workload, typical corner
+     - 65.01 mW
+   * - routed wire
+     - 3.886 m
+   * - cells, synthesis / routed
+     - 68,414 / 78,815
+   * - die, utilisation
+     - 2,502.84 x 1,572.48 um, 52.3%
+
+Open items of release 1.2, each in ``signoff/pending``:
+
+* ``clock-switch-sdf-duty``: as in release 1.1, the mux output's shorter
+  phase with the layout's delays is 4.23465 ns at the slow corner and
+  4.23785 ns at the fast one, under half a clk_pll period (4.23855 ns).
+* ``wire-length-target``: release 1.1's target of less wire than r11
+  (3.713 m) stays missed at 3.886 m.
+
+Release 1.1's third open item, the drain's flush mutant, is proved through
+a copy of the drain with its ranking bank on the free clock, and
+``mutant-proofs-bad`` now requires the checker to find the caught mutant's
+difference.
+
+Weak points of release 1.2:
+
+* A reset pulse in capture is not supported, and the change of
+  ``scan_en`` between shift and capture is timed in no mode; the test
+  program's rules stand in the integration notes.
+* The capture test runs 8 patterns, in which 3,301 of the 9,112 compared
+  flops never take a new value.
+* The coupled fractions are lower bounds, since the extraction books
+  coupling beyond 0.42 um as ground capacitance.
+* A used spare flop has to find a free slot on the nearest clock leaf and
+  reach the reset tree through a spare buffer.
+* The weak points of release 1.1 that this release does not touch (the
+  gated RTL against release 1.0.1's, the random-cycle points of the RTL
+  check, the clock wires' width at extraction, the cell count) stand.
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ddce590 gave
+SIGNOFF PASS with 30 checks passed, the lock compared and DRC with the
+kit's extra rules.
+
 Release 1.1
 -----------
 

@@ -131,6 +131,15 @@ on, where hold is the worst of every mode at the fast corner.
      - 172 gcell edges, adjusted capacity
      - 0 (router, DRC)
      - 1,239,261 cells, 52.0% used
+   * - :doc:`r13_late_eco`
+     - ddce590
+     - late ECO on r12's database, GDS, hand-off, sign-off (PASS)
+     - 0.757
+     - 0
+     - 0.052
+     - r12's, with 14 nets and the ECO's own routed again
+     - 0 (router, DRC)
+     - 1,251,929 cells, 52.3% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
