@@ -6,8 +6,9 @@ or ``clk_ref`` (slotted idle) through a glitch-free mux. A test mux after it
 gives ``clk_scan`` in scan mode, and one tree carries the result to every
 core register in both rate modes. Receive samples arrive on ``clk_rx`` and
 cross into the core through an asynchronous FIFO. This chapter describes the
-mux, the switch sequence between the two sources, the resets, every clock
-domain crossing, the clock gates and the insertion delay budget.
+mux, the switch sequence between the two sources, the resets, the coupling on
+reset and clock nets, every clock domain crossing, the clock gates, scan
+capture and the insertion delay budget.
 
 Clock sources
 -------------

@@ -9,7 +9,9 @@ reset nets at risk of coupling, and scan capture timed as a fourth mode.
 No cell of release 1.1 has moved, and every signal pin keeps its place, so
 only the views' contents change. Two of the project's own checks that
 ``make signoff`` runs are listed in ``signoff/pending`` (see Known limits
-and open items). The earlier release is 1.1 (commit 85e603b, run r12). The
+and open items). Release 1.2 is commit 2732223, whose release run under the
+release bars gave SIGNOFF PASS. The earlier release is 1.1 (commit
+85e603b, run r12). The
 hand-off views are marked with the run that made them.
 
 Every figure below comes from run r13 unless it names another run. The

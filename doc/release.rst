@@ -80,7 +80,11 @@ Weak points of release 1.2:
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of ddce590 gave
 SIGNOFF PASS with 30 checks passed, the lock compared and DRC with the
-kit's extra rules.
+kit's extra rules. Release 1.2 is commit 2732223. ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of it gave SIGNOFF PASS under
+the release bars, with 31 checks passed, the lock and the run record
+compared, and the project's own checks passing but for the two rows of
+``signoff/pending``; make ended with exit 0.
 
 Release 1.1
 -----------

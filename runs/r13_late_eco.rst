@@ -26,7 +26,10 @@ nets. The stage takes under a minute at 8 threads. The figures below are
 from the whole sign-off run of this layout, ``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone of ddce590: SIGNOFF PASS with 30
 checks passed, the lock compared and DRC with the kit's extra rules
-(excerpt in ``r13_signoff.txt``).
+(excerpt in ``r13_signoff.txt``). Release 1.2 is commit 2732223, whose
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone gave SIGNOFF
+PASS under the release bars (31 checks, lock and record compared) with
+make exit 0.
 
 Capture
 -------
