@@ -235,6 +235,49 @@ ports are free again from the first edge after the synchronised release, so
 cycles after the release the request still follows ``pll_sel`` while the
 switch logic loads its synchronised value.
 
+Release 1.3 adds a check in the first cycle after the release. Its
+synchronisers of ``pll_sel`` and ``pll_ack`` have no reset, so they carry
+valid values into that cycle. In release 1.2 they are cleared by the core
+reset and read 0 at the first two edges, which after a reset released during
+a switch to ``clk_pll`` makes them agree before the switch is seen. The
+check, ``release_pending``, is true while the switch logic is in its
+settling state (``INIT``) and the two synchronised values differ. It holds
+the ports at once, through ``port_hold``, and at the next edge the logic
+loads the request from the synchronised ``pll_sel``, leaves the bypass and
+goes to ``HOLD`` for one cycle with ``pop_enable`` still 0. From there it
+runs the end of a normal switch:
+
+.. list-table:: Release with a switch pending (release 1.3)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - core edge
+     - event
+   * - R
+     - ``rst_n`` is seen released (second flop of ``reset_sync``).
+   * - R + 1
+     - ``release_pending`` is 1 in the cycle before this edge, so
+       ``cmd_ready`` and ``res_valid`` stay 0 and nothing is popped. The
+       request takes the synchronised ``pll_sel`` (equal to the one the
+       bypass gave in reset), ``hold`` rises and the logic enters ``HOLD``.
+   * - R + 2
+     - ``SWITCH``. The mux, which has been moving since the reset came,
+       finishes as in any switch.
+   * - A + 2 to 3
+     - The synchronised ``pll_ack`` equals the request and the guard starts.
+   * - + 32 (``clk_pll``) or + 6 (``clk_ref``)
+     - ``port_hold`` falls and ``pop_enable`` rises, as after any switch,
+       and the 40-cycle dwell follows.
+
+The check cannot see a reset asserted in the guard time, or a switch that
+completes in reset shortly before the release, since ``pll_sel`` and
+``pll_ack`` then agree. Those cases rest on the chip keeping ``cmd_valid``
+and ``res_ready`` at 0 until it runs on the new source itself
+(:doc:`integration`). ``pll_sel`` must be steady from 200 ns before
+``rst_n`` rises, so that the synchronised value in the first cycle is the
+final one. A ``pll_ack`` that follows within two edges before the release
+is still seen as a pending switch, which costs only a guard time.
+
 Reset and the mux
 ~~~~~~~~~~~~~~~~~
 
@@ -930,7 +973,12 @@ and prints ``PASS`` or ``FAIL`` for each:
   stream checked for order, overflow checked sample by sample against the
   gap it leaves, each reset alone in mid-traffic, 4 ns and 5 ns resets, a
   receive reset while the core clock is stopped, and Gray pointers that move
-  one bit per edge.
+  one bit per edge. It also reads ``OVERFLOW_COUNT`` and ``STATUS`` through
+  the register file across receive resets in mid-overflow, against the
+  samples that the write side drops. ``make unit-clocking`` runs the four
+  benches, and ``make unit-rx-fifo-bad`` shows the FIFO bench failing on five
+  bench-side faults and on a copy of the RTL with one more register on the
+  lost count's crossing, which the bench's earlier checks pass.
 * ``tb_timebase``: a model of the strobe definitions, presets onto and next
   to every boundary, the 80 ms wrap with steps of 1 and 2, random slews and
   gaps, and a 40,000-sample random run.

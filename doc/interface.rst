@@ -352,8 +352,10 @@ read issued after it. Bits marked W1C are cleared by writing 1.
    * - 0x00
      - ``ID``
      - RO
-     - 0x0DE70001
-     - block identifier
+     - 0x0DE70002
+     - block identifier: 30:16 0x0DE7 for demod, 15:4 the base-layer
+       revision (0x000), 3:0 the metal revision (1 in release 1.2, 2 in
+       release 1.3)
    * - 0x01
      - ``STATUS``
      - RO, W1C
@@ -387,7 +389,8 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - RO, write clears
      - 0
      - 15:0 samples lost to overflow, saturating. A count that arrives in
-       the cycle of the clearing write is kept
+       the cycle of the clearing write is kept. ``rx_rst_n`` never lowers it
+       (see Resets)
 
 Memory windows
 --------------
@@ -420,11 +423,14 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser in its own domain.
 
-``rst_n`` returns every core register to its reset value. While it is low,
-and until the first core clock edge after its synchronised release,
-``cmd_ready``, ``res_valid`` and ``pc_strobe`` are 0 and no command word is
-taken. ``cmd_ready`` is 1 in the first cycle after the release, so a command
-word offered then is taken. The receive FIFO's write side sees the core in
+``rst_n`` returns every core register to its reset value. The exception,
+from release 1.3 on, is the pair of synchronisers that the clock switch uses
+for ``pll_sel`` and ``pll_ack``, which keep sampling through the reset (see
+Clock switch). While ``rst_n`` is low, and until the first core clock edge
+after its synchronised release, ``cmd_ready``, ``res_valid`` and
+``pc_strobe`` are 0 and no command word is taken. With no switch pending,
+``cmd_ready`` is 1 in the first cycle after the release, so a command word
+offered then is taken. The receive FIFO's write side sees the core in
 reset through a synchronised flag, holds its pointer at zero and drops
 samples until both sides are out of reset. The clock mux is not moved by
 ``rst_n`` (see :doc:`clocking`).
@@ -435,6 +441,50 @@ side is out of reset. Samples already visible to the core may still be popped
 in the two or three core cycles after ``rx_rst_n`` falls. System time counts popped samples, so it stops while
 the receive side is in reset: the block raises the receive-reset and
 timing-lost event bits once per receive reset.
+
+A receive reset does not reach the registers. ``OVERFLOW_COUNT``, ``STATUS``
+and the event bits live in the core domain and change only through their own
+events, a register write or ``rst_n``. The count therefore never falls at a
+receive reset. ``OVERFLOW_COUNT`` counts only samples that the running FIFO
+drops because it is full. Samples that arrive while ``rx_rst_n`` is low and
+during the restart after it (about ten sample periods after it rises), and
+the words that the flush discards (up to 32), are not counted. The
+receive-reset event stands for them.
+
+Samples lost to overflow before the reset are still counted, with one
+exception. The lost count reaches the core through a synchroniser, and the
+core stops reading it two core cycles after ``rx_rst_n`` falls. A dropped
+sample is counted if the core clock has two rising edges between the
+``clk_rx`` edge that drops it and the fall of ``rx_rst_n``, and otherwise it
+is not. In traffic this leaves at most one sample uncounted, because two core
+cycles (17.0 ns) are far shorter than a sample period (101.7 ns). In slotted
+idle two core cycles last one sample period, so one sample is usually the
+limit. Two can be missed only when two ``clk_rx`` edges fall within those two
+core cycles, which needs the clocks to line up to within picoseconds or a
+synchroniser to resolve late. If the core clock is stopped when ``rx_rst_n``
+falls, every sample dropped after its second-to-last edge goes uncounted.
+
+.. list-table:: Registers across a receive reset alone
+   :header-rows: 1
+   :widths: 34 66
+
+   * - register bits
+     - effect of ``rx_rst_n``
+   * - ``OVERFLOW_COUNT``
+     - never falls. The last increment for samples lost before the reset comes
+       at the third core clock edge after ``rx_rst_n`` falls (the fourth if a
+       synchroniser resolves late). Nothing is added until the FIFO runs and
+       overflows again.
+   * - ``STATUS`` bit 0, event bit 0
+     - neither set nor cleared by the reset. They are set by the same pulses
+       as the count, so they can still be set in those three cycles by
+       samples lost before the reset.
+   * - ``STATUS`` bits 1 and 2, event bits 1 and 2
+     - set once per receive reset, at the eighth core clock edge after
+       ``rx_rst_n`` falls (the ninth if a synchroniser resolves late)
+
+With the core clock stopped, the core clock edges in the table are counted
+from its restart.
 
 Clock switch
 ------------
@@ -449,6 +499,30 @@ and ``res_ready`` at 0 from its change of ``pll_sel`` until it runs on the
 new source itself. Both sources must run from the change of ``pll_sel`` until
 ``pll_ack`` follows. After each switch the block waits 40 core cycles before
 it takes the next change of ``pll_sel``, so that the FIFO empties first.
-``pll_sel`` must stay steady for 1 us after ``rst_n`` rises, and ``rst_n``
-must stay low for at least 1 us to recover from a stopped source. The sequence, its cycle counts and the worst FIFO
-backlog are in :doc:`clocking`.
+``pll_sel`` must stay steady from 200 ns before ``rst_n`` rises until 1 us
+after. ``rst_n`` must stay low for at least 100 ns while both sources run,
+and for at least 1 us to recover from a stopped source. The sequence, its
+cycle counts and the worst FIFO backlog are in :doc:`clocking`.
+
+A core reset can meet a switch. While ``rst_n`` is low the mux request
+follows ``pll_sel`` directly, so the mux finishes the switch in reset if the
+reset lasts long enough. In release 1.3 a switch is pending at the release
+when the synchronised ``pll_sel`` and ``pll_ack`` differ in the first core
+cycle after it. The block then keeps ``cmd_ready`` and ``res_valid`` at 0,
+pops no sample, waits until the synchronised ``pll_ack`` equals ``pll_sel``,
+and takes the usual guard time and dwell of a switch before the ports
+reopen. A pending switch therefore costs the same time after the release as
+a switch in normal running costs after ``pll_ack`` follows. With no switch
+pending the release behaves exactly as before, and a switch in normal
+running, ``pc_strobe`` included, is unchanged.
+
+A reset asserted in the guard time, or a switch that completes in reset just
+before the release, leaves ``pll_sel`` and ``pll_ack`` agreeing, so the
+block opens its ports in the first cycle after the release, while the chip
+may still run on the old source. Such cases rest on the chip's own rule to
+keep ``cmd_valid`` and ``res_ready`` at 0 from its change of ``pll_sel``
+until it runs on the new source itself.
+
+Release 1.2 has no such wait: its synchronisers are cleared by ``rst_n``, its
+ports open in the first cycle after every release, and a reset that meets a
+switch rests on the chip's rule alone.
