@@ -24,6 +24,14 @@ FIRST_STAGES = [
 FIRST_STAGE_NAME = re.compile(r"(?:^|\.)(?:" + "|".join(FIRST_STAGES) + r")(?:\$\w+)?$")
 SYNCHRONISER_CHECKS = {"$setup", "$hold", "$setuphold", "$recovery", "$removal", "$recrem"}
 
+# The mux's counted clears take rst_n, gated by the select, with no
+# synchroniser: a release near an edge of the counting clock starts the
+# count a cycle later, and an assertion clears it whatever its data. Their
+# checks near an rst_n edge, within two clk_pll periods and the gate's
+# delay, are expected.
+COUNTED_CLEARS = re.compile(r"(?:^|\.)u_clk_mux\.(?:pll|ref)_clear_count\[\d+\](?:\$\w+)?$")
+COUNTED_CLEAR_NS = 20.0
+
 # A register whose data moves because a reset was asserted at any time is
 # itself held in that reset, so only data checks count as expected there.
 RESET_CHECKS = {"$setup", "$hold", "$setuphold"}
@@ -80,7 +88,9 @@ def main():
         print(f"FAIL timing checks: cannot read {arguments.report}: {error.strerror}")
         return 1
 
-    classes = {"before release": [], "synchroniser": [], "in reset": [], "other": []}
+    classes = {"before release": [], "synchroniser": [], "counted clear": [], "in reset": [], "other": []}
+    edges = [edge for window in windows for edge in window]
+    near_edge = COUNTED_CLEAR_NS * steps_per_ns
     for report in reports:
         earliest = min(report["time"], report["reference"], report["event"])
         latest = max(report["time"], report["reference"], report["event"])
@@ -89,6 +99,9 @@ def main():
             classes["before release"].append(report)
         elif FIRST_STAGE_NAME.search(name) and report["check"] in SYNCHRONISER_CHECKS:
             classes["synchroniser"].append(report)
+        elif (COUNTED_CLEARS.search(name) and report["check"] in SYNCHRONISER_CHECKS
+              and any(abs(report["time"] - edge) <= near_edge for edge in edges)):
+            classes["counted clear"].append(report)
         elif report["check"] in RESET_CHECKS and any(start <= earliest and latest < end for start, end in windows):
             classes["in reset"].append(report)
         else:
@@ -97,8 +110,9 @@ def main():
     print(f"timing checks of {arguments.report}: {len(reports)} reports, "
           f"{len(classes['before release'])} before the first reset release at {first_release / steps_per_ns:g} ns, "
           f"{len(classes['synchroniser'])} on synchroniser first stages, "
+          f"{len(classes['counted clear'])} on the mux's counted clears by an rst_n edge, "
           f"{len(classes['in reset'])} inside a later reset, {len(classes['other'])} other")
-    for kind in ("synchroniser", "in reset"):
+    for kind in ("synchroniser", "counted clear", "in reset"):
         for report in classes[kind]:
             print(f"{kind}: {report['time'] / steps_per_ns:.5f} ns {report['instance']} {report['check']}, "
                   f"short by {report['short_by'] * arguments.unit_fs / 1000.0:.2f} ps")

@@ -51,6 +51,10 @@ foreach part {smp_i smp_q} {
     lappend word [net "u_rx_fifo.$part\[$bit\]" Q]
   }
 }
+set state {}
+for {set bit 2} {$bit >= 0} {incr bit -1} {
+  lappend state [net "u_clock_switch.state\[$bit\]" Q]
+}
 set probes [list \
   CLK_MUX_NET [net u_clk_mux.u_out_gate Y] \
   CORE_CLOCK [net u_rx_fifo.smp_valid CLK] \
@@ -60,7 +64,9 @@ set probes [list \
   PLL_ENABLE [net u_clk_mux.u_pll_stage.q Q] \
   REF_ENABLE [net u_clk_mux.u_ref_stage.q Q] \
   POP_ENABLE [net u_clock_switch.pop_enable Q] \
-  PLL_REQUEST [net u_clk_mux.u_pll_stage.meta D]]
+  PLL_REQUEST [net u_clk_mux.u_pll_stage.meta D] \
+  SWITCH_STATE "\{[join $state {, }]\}" \
+  CORE_RESET [net u_core_reset_sync.u_release.q Q]]
 
 if {[llength $missing]} {
   puts "FAIL probes: cannot read [join $missing {, }] in $netlist"

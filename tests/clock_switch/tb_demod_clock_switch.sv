@@ -2,12 +2,15 @@
 // clk_pll or clk_ref and never by the block's internal clock, switches the
 // core 50 times each way in mid-traffic, resets the core in mid-traffic,
 // resets it during a switch 2 ns after a clk_pll edge, and moves pll_sel
-// while rst_n is low. Every high and low phase of the glitch-free mux output
-// is measured against half a clk_pll period, pll_ack must follow pll_sel and
-// must never move on rst_n alone. Every sample popped from the receive FIFO,
-// every register read and every result word is checked. Inside the block
-// the bench reads a few nets by name: the RTL's, or with NETLIST defined a
-// netlist's, which tests/clock_switch/probes.tcl writes into probes.svh.
+// while rst_n is low. It then resets the core in each state of a switch,
+// both ways, with short and long pulses. Every high and low phase of the
+// glitch-free mux output is measured against half a clk_pll period, pll_ack
+// must follow pll_sel and must never move on rst_n alone. Every sample
+// popped from the receive FIFO, every register read and every result word
+// is checked, the ID against +block_id=HEX of the release under test.
+// Inside the block the bench reads a few nets by name: the RTL's, or with
+// NETLIST defined a netlist's, which tests/clock_switch/probes.tcl writes
+// into probes.svh.
 `timescale 1ns / 10fs
 
 `ifdef NETLIST
@@ -22,6 +25,8 @@
 `define REF_ENABLE dut.u_clk_mux.ref_enable
 `define POP_ENABLE dut.pop_enable
 `define PLL_REQUEST dut.u_clk_mux.pll_request
+`define SWITCH_STATE dut.u_clock_switch.state
+`define CORE_RESET dut.core_rst_n
 `endif
 
 module tb_demod_clock_switch;
@@ -88,6 +93,30 @@ module tb_demod_clock_switch;
   int          words_left = 0;
   logic        partner_quiet = 1'b0;
   int          skip_sample = -1;
+
+  // Errors inside a reset case are counted for it, and each message is
+  // printed once per case.
+  logic        in_case = 1'b0;
+  string       case_name = "";
+  int          case_errors = 0;
+  string       case_first = "";
+  int          case_messages [string];
+
+  task automatic flag(input string message);
+    errors++;
+    if (in_case) begin
+      case_errors++;
+      if (case_errors == 1) begin
+        case_first = $sformatf("%.2f ns: %s", $realtime, message);
+      end
+      if (case_messages.exists(message)) begin
+        case_messages[message]++;
+        return;
+      end
+      case_messages[message] = 1;
+    end
+    $display("ERROR %0t: %s", $realtime, message);
+  endtask
 
   initial begin
     #0.37;
@@ -172,15 +201,13 @@ module tb_demod_clock_switch;
     if (measuring) begin
       phases++;
       if (clk_mux_probe !== 1'b0 && clk_mux_probe !== 1'b1) begin
-        $display("ERROR %0t: mux output is %b", $realtime, clk_mux_probe);
-        errors++;
+        flag($sformatf("mux output is %b", clk_mux_probe));
       end else if (phase < MIN_PHASE - ROUNDING) begin
 `ifdef ANNOTATED
         under_bound++;
 `else
-        $display("ERROR %0t: %s phase of %.5f ns on the mux output, under %.5f ns", $realtime,
-                 clk_mux_probe ? "low" : "high", phase, MIN_PHASE);
-        errors++;
+        flag($sformatf("%s phase of %.5f ns on the mux output, under %.5f ns", clk_mux_probe ? "low" : "high",
+                       phase, MIN_PHASE));
 `endif
       end
       shortest = (phase < shortest) ? phase : shortest;
@@ -214,8 +241,7 @@ module tb_demod_clock_switch;
 
   always @(pll_ack) begin
     if (measuring && pll_ack !== pll_sel) begin
-      $display("ERROR %0t: pll_ack moved to %b while pll_sel is %b", $realtime, pll_ack, pll_sel);
-      errors++;
+      flag($sformatf("pll_ack moved to %b while pll_sel is %b", pll_ack, pll_sel));
     end
   end
 
@@ -228,8 +254,7 @@ module tb_demod_clock_switch;
     forever begin
       #100.0;
       if (measuring && pll_ack !== pll_sel && $realtime - sel_changed_at > ACK_LIMIT) begin
-        $display("ERROR %0t: pll_ack has not followed pll_sel for %.0f ns", $realtime, $realtime - sel_changed_at);
-        errors++;
+        flag($sformatf("pll_ack has not followed pll_sel for %.0f ns", $realtime - sel_changed_at));
         sel_changed_at = $realtime;
       end
     end
@@ -241,7 +266,9 @@ module tb_demod_clock_switch;
   // pll_ack follow and moved its own clock, and otherwise sends one-word
   // register reads of the ID register. Every read accepted since the last
   // core reset must get exactly one reply, and every result word must be
-  // the reply header or the ID, as the RTL gives them.
+  // the reply header or the ID of the release under test. An offer is one
+  // read held steady with res_ready until it is taken, whatever the
+  // partner's clock.
 
   logic        partner_on_pll = 1'b0;
   logic        partner_hold = 1'b1;
@@ -249,7 +276,16 @@ module tb_demod_clock_switch;
   logic [1:0]  partner_ack_sync = '0;
   localparam logic [31:0] READ_ID = {1'b1, 3'b101, 4'h2, 10'd1, 13'd0, 1'b0} | 32'(~^{1'b1, 3'b101, 4'h2, 10'd1, 13'd0});
   localparam logic [31:0] ID_REPLY = {4'hA, 4'h1, 10'd1, 13'd0, 1'b0} | 32'(~^{4'hA, 4'h1, 10'd1, 13'd0});
-  localparam logic [31:0] ID_VALUE = 32'h0DE70001;
+  logic [31:0] id_value = 'x;
+  logic        offer_word = 1'b0;
+  realtime     offer_taken_at = 0.0;
+
+  initial begin
+    if (!$value$plusargs("block_id=%h", id_value)) begin
+      $display("ERROR: no +block_id=HEX, the ID of the release under test");
+      errors++;
+    end
+  end
 
   task automatic partner_edge();
     partner_ack_sync = {partner_ack_sync[0], pll_ack};
@@ -261,21 +297,23 @@ module tb_demod_clock_switch;
     if (cmd_valid && cmd_ready) begin
       commands++;
       epoch_commands++;
+      if (offer_word) begin
+        offer_word = 1'b0;
+        offer_taken_at = $realtime;
+      end
     end
     if (res_valid && res_ready) begin
       results++;
       if (words_left == 0) begin
         if (res_data !== ID_REPLY) begin
-          $display("ERROR %0t: result header %h, expected the ID reply header %h", $realtime, res_data, ID_REPLY);
-          errors++;
+          flag($sformatf("result header %h, expected the ID reply header %h", res_data, ID_REPLY));
         end
         replies++;
         epoch_replies++;
         words_left = 1;
       end else begin
-        if (res_data !== ID_VALUE) begin
-          $display("ERROR %0t: register reply %h, expected the ID %h", $realtime, res_data, ID_VALUE);
-          errors++;
+        if (res_data !== id_value) begin
+          flag($sformatf("register reply %h, expected the ID %h", res_data, id_value));
         end
         words_left--;
       end
@@ -283,7 +321,11 @@ module tb_demod_clock_switch;
     if (pc_strobe) begin
       strobes++;
     end
-    if (partner_reset || partner_hold) begin
+    if (offer_word) begin
+      cmd_valid <= #(PARTNER_DELAY * 1ns) 1'b1;
+      cmd_data <= #(PARTNER_DELAY * 1ns) READ_ID;
+      res_ready <= #(PARTNER_DELAY * 1ns) 1'b1;
+    end else if (partner_reset || partner_hold) begin
       cmd_valid <= #(PARTNER_DELAY * 1ns) 1'b0;
       res_ready <= #(PARTNER_DELAY * 1ns) 1'b0;
     end else begin
@@ -341,14 +383,16 @@ module tb_demod_clock_switch;
     switches[to_pll]++;
   endtask
 
-  // Stop sending, let every reply arrive, and count them.
+  // Stop sending, let every reply arrive, and count them. The next count
+  // starts from there.
   task automatic account();
     partner_quiet = 1'b1;
     partner_cycles(300);
     if (epoch_replies != epoch_commands) begin
-      $display("ERROR %0t: %0d register reads accepted, %0d replies", $realtime, epoch_commands, epoch_replies);
-      errors++;
+      flag($sformatf("%0d register reads accepted, %0d replies", epoch_commands, epoch_replies));
     end
+    epoch_commands = 0;
+    epoch_replies = 0;
     partner_quiet = 1'b0;
   endtask
 
@@ -375,6 +419,12 @@ module tb_demod_clock_switch;
   logic [15:0] last_sample;
   logic        expect_gap = 1'b0;
 
+  // Set by the reset cases: a switch was pending at the release, so the
+  // ports stay closed and nothing is popped; or none was, and the block may
+  // open its ports before the partner has moved its clock.
+  logic        ports_closed = 1'b0;
+  logic        ports_open_allowed = 1'b0;
+
   // Nothing is popped while rst_n is low, and at power-up the netlist's
   // registers are unknown until the reset reaches them.
   always @(negedge core_clock_probe) begin
@@ -382,29 +432,46 @@ module tb_demod_clock_switch;
       sample = `SMP_WORD ;
       samples++;
       if (`SMP_VALID !== 1'b1 || $isunknown(sample)) begin
-        $display("ERROR %0t: sample %h, valid %b", $realtime, sample, `SMP_VALID );
+        flag($sformatf("sample %h, valid %b", sample, `SMP_VALID ));
         sample_gaps++;
-        errors++;
       end else if (have_sample && sample != last_sample + 16'd1) begin
         if (expect_gap) begin
           expect_gap = 1'b0;
         end else begin
-          $display("ERROR %0t: sample %0d follows %0d", $realtime, sample, last_sample);
+          flag($sformatf("sample %0d follows %0d", sample, last_sample));
           sample_gaps++;
-          errors++;
         end
+      end
+      if (ports_closed) begin
+        flag($sformatf("sample %0d popped with a switch pending since the release", sample));
       end
       last_sample = sample;
       have_sample = 1'b1;
     end
     if (rst_n === 1'b1 && `FIFO_OVERFLOW !== 1'b0) begin
       overflows++;
-      $display("ERROR %0t: receive FIFO overflow", $realtime);
-      errors++;
+      flag("receive FIFO overflow");
     end
-    if (measuring && (cmd_ready || res_valid) && `PLL_ENABLE !== partner_on_pll) begin
-      $display("ERROR %0t: a port is open while the partner runs on the other source", $realtime);
-      errors++;
+
+    // After a core reset the FIFO's flush keeps it from popping for several
+    // hundred ns, so the permission to pop is checked as well.
+    if (ports_closed && `POP_ENABLE !== 1'b0) begin
+      flag($sformatf("pop_enable %b with a switch pending since the release", `POP_ENABLE ));
+    end
+    if (measuring && (cmd_ready || res_valid) && `PLL_ENABLE !== partner_on_pll && !ports_open_allowed) begin
+      flag("a port is open while the partner runs on the other source");
+    end
+  end
+
+  always @(posedge cmd_ready) begin
+    if (ports_closed) begin
+      flag("cmd_ready rose with a switch pending since the release");
+    end
+  end
+
+  always @(posedge res_valid) begin
+    if (ports_closed) begin
+      flag("res_valid rose with a switch pending since the release");
     end
   end
 
@@ -412,9 +479,8 @@ module tb_demod_clock_switch;
   // clk_ref stage is off then, so the PLL stage's request is mux_sel_pll.
   task automatic check_draining();
     if (`POP_ENABLE !== 1'b0 || `PLL_REQUEST !== 1'b1) begin
-      $display("ERROR %0t: reset case not taken in the drain (pop_enable %b, PLL stage request %b)", $realtime,
-               `POP_ENABLE , `PLL_REQUEST );
-      errors++;
+      flag($sformatf("reset case not taken in the drain (pop_enable %b, PLL stage request %b)", `POP_ENABLE ,
+                     `PLL_REQUEST ));
     end
   endtask
 
@@ -433,6 +499,353 @@ module tb_demod_clock_switch;
   end
 
 `endif
+
+  // ---------------------------------------------------------------------
+  // Core resets that meet a switch. Each case requests a source, pulls
+  // rst_n low in one state of the switch and releases it at one point of
+  // the mux's progress. A switch is pending at the release when pll_ack
+  // differs from pll_sel at the pin: cmd_ready and res_valid must then stay
+  // 0, and nothing may be popped, until a guard time after pll_ack follows.
+  // With none pending, cmd_ready must be 1 in the first cycle after the
+  // release. A read is offered and res_ready is 1 from the release on, but
+  // where no switch is pending and the partner still runs on the old
+  // source: the chip's rule then keeps its ports at 0 until it has moved.
+  // The core reset empties the result queue, so the earliest result word
+  // is the reply to that read.
+
+  localparam logic [2:0] STATE_DRAIN = 3'd2;
+  localparam logic [2:0] STATE_HOLD = 3'd3;
+  localparam logic [2:0] STATE_SWITCH = 3'd4;
+  localparam logic [2:0] STATE_GUARD = 3'd5;
+  localparam int IN_WINDOW = 0;
+  localparam int AFTER_ACK = 1;
+  localparam int LONG_PULSE = 2;
+  localparam realtime SHORT_RESET = 100.0;
+  localparam realtime LONG_RESET = 1500.0;
+  localparam realtime SEL_STEADY = 200.0;
+  localparam realtime OFFER_LIMIT = 5000.0;
+  localparam int CASE_TRIES = 20;
+
+  // Guard times counted from pll_ack at the pin, and the latest reopening
+  // of the ports after it (314 ns and 560 ns) with one cycle for delays.
+  localparam realtime GUARD_PLL = 32 * 2.0 * PLL_HALF;
+  localparam realtime GUARD_REF = 6 * 2.0 * REF_HALF;
+  localparam realtime REOPEN_PLL = 314.0 + 2.0 * PLL_HALF;
+  localparam realtime REOPEN_REF = 560.0 + 2.0 * REF_HALF;
+
+  logic [2:0]  switch_state;
+  logic        core_reset_probe;
+  realtime     last_ref_fall = 0.0;
+  realtime     reset_fell_at = 0.0;
+  logic        partner_following = 1'b0;
+  logic        partner_target = 1'b0;
+  logic        offer_on_move = 1'b0;
+  logic        watch_open = 1'b0;
+  realtime     opened_at = 0.0;
+  int          cases_run = 0;
+  int          cases_failed = 0;
+
+  assign switch_state = `SWITCH_STATE ;
+  assign core_reset_probe = `CORE_RESET ;
+
+  always @(negedge clk_ref) begin
+    last_ref_fall = $realtime;
+  end
+
+  always @(posedge cmd_ready) begin
+    if (watch_open) begin
+      opened_at = $realtime;
+      watch_open = 1'b0;
+    end
+  end
+
+  // every core reset, for the classification of timing checks
+  always @(negedge rst_n) begin
+    reset_fell_at = $realtime;
+  end
+
+  always @(posedge rst_n) begin
+    $display("core reset %.5f:%.5f", reset_fell_at, $realtime);
+  end
+
+  // The partner moves its clock as in a switch: one clk_ref edge after its
+  // synchronised pll_ack follows, then two cycles on the new source.
+  initial begin
+    forever begin
+      @(posedge clk_ref);
+      if (partner_following && partner_ack_sync[1] === partner_target) begin
+        @(posedge clk_ref);
+        partner_on_pll = partner_target;
+        partner_cycles(2);
+        partner_following = 1'b0;
+        ports_open_allowed = 1'b0;
+        partner_hold = 1'b0;
+        if (offer_on_move) begin
+          offer_on_move = 1'b0;
+          offer_word = 1'b1;
+        end
+      end
+    end
+  end
+
+  function automatic string state_name(input logic [2:0] state);
+    case (state)
+      STATE_DRAIN: return "DRAIN";
+      STATE_HOLD: return "HOLD";
+      STATE_SWITCH: return "SWITCH";
+      STATE_GUARD: return "GUARD";
+      default: return $sformatf("state %0d", state);
+    endcase
+  endfunction
+
+  function automatic string point_name(input int point);
+    case (point)
+      IN_WINDOW: return "short, released before pll_ack";
+      AFTER_ACK: return "short, released after pll_ack";
+      default: return "long";
+    endcase
+  endfunction
+
+  function automatic realtime latest(input realtime a, input realtime b, input realtime c);
+    realtime value;
+    value = (a > b) ? a : b;
+    return (value > c) ? value : c;
+  endfunction
+
+  // A release between the new stage's enable and pll_ack needs the old
+  // stage still on when rst_n falls. Towards clk_ref that window is half a
+  // clk_ref period from the falling edge that turns the stage on, so rst_n
+  // falls 1 to 15 ns after a falling clk_ref edge: the stage turns on at the
+  // second falling edge after it, 86 to 100 ns later.
+  function automatic logic reset_fits(input logic to_pll, input int point);
+    realtime phase;
+    if (point != IN_WINDOW) begin
+      return 1'b1;
+    end
+    if (to_pll) begin
+      return `REF_ENABLE === 1'b1;
+    end
+    phase = $realtime - last_ref_fall;
+    return `PLL_ENABLE === 1'b1 && phase >= 1.0 && phase <= 15.0;
+  endfunction
+
+  task automatic reset_case(input logic [2:0] target, input logic to_pll, input int point);
+    logic    asserted;
+    logic    pending;
+    logic    first_offered;
+    logic    new_stage;
+    realtime delay;
+    realtime entered;
+    realtime t0;
+    realtime stage_on_at;
+    realtime ack_at;
+    realtime release_at;
+    realtime released_at;
+    logic    reopened;
+    int      tries;
+    string   outcome;
+
+    cases_run++;
+    case_name = $sformatf("%0d, reset in %s towards %s, %s", cases_run, state_name(target),
+                          to_pll ? "clk_pll" : "clk_ref", point_name(point));
+    in_case = 1'b1;
+    case_errors = 0;
+    case_first = "";
+    case_messages.delete();
+    asserted = 1'b0;
+    first_offered = 1'b0;
+    pending = 1'b0;
+    t0 = 0.0;
+    ack_at = 0.0;
+    released_at = 0.0;
+    tries = 0;
+
+    // Request the source, with every reply in, and wait for the state. A
+    // try whose state passes before the reset fits is a plain switch, and
+    // the case starts again.
+    while (!asserted && tries < CASE_TRIES) begin
+      tries++;
+      if (partner_on_pll == to_pll) begin
+        switch_to(!to_pll);
+      end
+      account();
+      partner_quiet = 1'b1;
+      partner_cycles($urandom_range(40, 1));
+      partner_quiet = 1'b0;
+      partner_hold = 1'b1;
+      partner_target = to_pll;
+      partner_following = 1'b1;
+      select(to_pll);
+      delay = (point == IN_WINDOW) ? 0.5 : real'($urandom_range(15, 1));
+      entered = -1.0;
+      while (!asserted && $realtime - sel_changed_at < ACK_LIMIT) begin
+        #0.25;
+        if (switch_state === target) begin
+          if (entered < 0.0) begin
+            entered = $realtime;
+          end
+          if ($realtime - entered >= delay && $realtime - sel_changed_at >= SEL_STEADY - SHORT_RESET &&
+              reset_fits(to_pll, point)) begin
+            t0 = $realtime;
+            rst_n = 1'b0;
+            partner_reset = 1'b1;
+            expect_gap = 1'b1;
+            asserted = 1'b1;
+          end
+        end else if (entered >= 0.0) begin
+          break;
+        end
+      end
+      if (!asserted) begin
+        while (partner_following && $realtime - sel_changed_at < 2.0 * ACK_LIMIT) begin
+          @(posedge clk_ref);
+        end
+      end
+    end
+    if (!asserted) begin
+      flag($sformatf("reset case not taken in %s after %0d tries", state_name(target), tries));
+    end else begin
+      if (!partner_following || point == IN_WINDOW) begin
+        offer_word = 1'b1;
+      end else begin
+        offer_on_move = 1'b1;
+      end
+
+      // release point
+      stage_on_at = 0.0;
+      ack_at = 0.0;
+      release_at = t0 + LONG_RESET;
+      if (point == IN_WINDOW) begin
+        new_stage = to_pll ? `PLL_ENABLE : `REF_ENABLE ;
+        while (new_stage !== 1'b1 && $realtime - t0 < LONG_RESET) begin
+          #0.25;
+          new_stage = to_pll ? `PLL_ENABLE : `REF_ENABLE ;
+        end
+        stage_on_at = $realtime;
+        release_at = latest(t0 + SHORT_RESET, sel_changed_at + SEL_STEADY, stage_on_at + 3.0);
+      end else if (point == AFTER_ACK) begin
+        while (pll_ack !== to_pll && $realtime - t0 < LONG_RESET) begin
+          #0.25;
+        end
+        ack_at = $realtime;
+        release_at = latest(t0 + SHORT_RESET, sel_changed_at + SEL_STEADY, ack_at + 5.0);
+      end
+      if (release_at > $realtime) begin
+        #(release_at - $realtime);
+      end
+      pending = pll_ack !== pll_sel;
+      if (pending != (point == IN_WINDOW)) begin
+        flag($sformatf("release not at its point: pll_ack %b, pll_sel %b, new stage on since %.2f ns", pll_ack,
+                       pll_sel, stage_on_at));
+      end
+      if (pending) begin
+        ports_closed = 1'b1;
+      end else if (partner_following) begin
+        ports_open_allowed = 1'b1;
+      end
+      watch_open = 1'b1;
+      rst_n = 1'b1;
+      partner_reset = 1'b0;
+      released_at = $realtime;
+
+      // ports after the release
+      if (!pending) begin
+        while (core_reset_probe !== 1'b1 && $realtime - released_at < 1000.0) begin
+          #0.1;
+        end
+        if (core_reset_probe !== 1'b1) begin
+          flag("the core reset is not released 1 us after rst_n");
+        end else begin
+          @(negedge core_clock_probe);
+          @(negedge core_clock_probe);
+          first_offered = cmd_valid === 1'b1;
+          if (cmd_ready !== 1'b1) begin
+            flag($sformatf("cmd_ready %b in the first cycle after the release, with no switch pending", cmd_ready));
+          end
+        end
+      end else begin
+        while (pll_ack !== to_pll && $realtime - released_at < ACK_LIMIT) begin
+          #0.25;
+        end
+        ack_at = $realtime;
+        #(to_pll ? GUARD_PLL : GUARD_REF);
+        ports_closed = 1'b0;
+        while (cmd_ready !== 1'b1 && $realtime - ack_at < (to_pll ? REOPEN_PLL : REOPEN_REF)) begin
+          #0.25;
+        end
+        if (cmd_ready !== 1'b1) begin
+          flag($sformatf("ports still closed %.0f ns after pll_ack followed", $realtime - ack_at));
+        end
+      end
+      while ((offer_word || offer_on_move) && $realtime - released_at < OFFER_LIMIT) begin
+        #1.0;
+      end
+      if (offer_word || offer_on_move) begin
+        flag($sformatf("the read offered at the release is not taken within %.0f ns", OFFER_LIMIT));
+      end
+    end
+
+    // every word accepted since the reset answered once
+    reopened = !watch_open;
+    ports_closed = 1'b0;
+    ports_open_allowed = 1'b0;
+    watch_open = 1'b0;
+    offer_word = 1'b0;
+    offer_on_move = 1'b0;
+    partner_cycles(100);
+    account();
+
+    if (!asserted) begin
+      outcome = "not taken";
+    end else if (pending) begin
+      outcome = $sformatf("pulse %.2f ns from %.2f ns, switch pending at the release, ", released_at - t0, t0);
+      if (!reopened) begin
+        outcome = {outcome, "ports closed"};
+      end else if (opened_at < ack_at) begin
+        outcome = {outcome, $sformatf("ports open %.1f ns before pll_ack", ack_at - opened_at)};
+      end else begin
+        outcome = {outcome, $sformatf("ports open %.1f ns after pll_ack", opened_at - ack_at)};
+      end
+    end else begin
+      outcome = $sformatf("pulse %.2f ns from %.2f ns, no switch pending, ", released_at - t0, t0);
+      if (first_offered) begin
+        outcome = {outcome, "read offered in the first cycle"};
+      end else begin
+        outcome = {outcome, "no read offered in the first cycle"};
+      end
+    end
+    if (tries > 1) begin
+      outcome = {outcome, $sformatf(", on try %0d", tries)};
+    end
+    if (case_errors == 0) begin
+      $display("reset case %s: %s, PASS", case_name, outcome);
+    end else begin
+      cases_failed++;
+      $display("reset case %s: %s, FAIL with %0d error(s), first at %s", case_name, outcome, case_errors, case_first);
+    end
+    in_case = 1'b0;
+  endtask
+
+  // Release 1.2 has no rule for a release with a switch pending, so its
+  // runs leave those cases out with +pending_release_cases=0.
+  task automatic reset_cases();
+    logic [2:0] target;
+    int pending_release_cases = 1;
+    void'($value$plusargs("pending_release_cases=%d", pending_release_cases));
+    if (pending_release_cases == 0) begin
+      $display("reset cases: releases with a switch pending left out");
+    end
+    for (int state = 0; state < 4; state++) begin
+      target = 3'(STATE_DRAIN + state);
+      for (int point = IN_WINDOW; point <= LONG_PULSE; point++) begin
+        if ((target != STATE_GUARD || point != IN_WINDOW) && (pending_release_cases != 0 || point != IN_WINDOW)) begin
+          reset_case(target, 1'b1, point);
+          reset_case(target, 1'b0, point);
+        end
+      end
+    end
+    $display("reset cases %0d, failed %0d", cases_run, cases_failed);
+  endtask
 
   // ---------------------------------------------------------------------
 
@@ -484,8 +897,7 @@ module tb_demod_clock_switch;
         partner_reset = 1'b1;
         #3000.0;
         if (pll_ack !== 1'b0) begin
-          $display("ERROR %0t: the switch in reset did not complete", $realtime);
-          errors++;
+          flag("the switch in reset did not complete");
         end
         partner_on_pll = 1'b0;
         rst_n = 1'b1;
@@ -516,6 +928,7 @@ module tb_demod_clock_switch;
         switch_to(1'b0);
       end
     end
+    reset_cases();
     account();
     measuring = 1'b0;
 

@@ -1,13 +1,16 @@
 #!/usr/bin/env bash
 # Unit tests of the clocking, receive FIFO, time base and SRAM wrappers.
 # Usage, from the project root: tests/unit/clocking/run.sh [bench ...]
+# UNIT_OUT names the build folder, UNIT_RTL another RTL folder and
+# UNIT_PLUSARGS the benches' plusargs.
 set -u
 cd "$(dirname "$0")/../../.."
 
 kit="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref"
 cells="$kit/sg13g2_stdcell/verilog"
 srams="$kit/sg13g2_sram/verilog"
-out=build/clocking/unit
+out=${UNIT_OUT:-build/clocking/unit}
+rtl=${UNIT_RTL:-rtl}
 here=tests/unit/clocking
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
@@ -17,14 +20,14 @@ fi
 sources() {
   case "$1" in
     tb_rx_fifo)
-      echo rtl/rx_fifo.sv rtl/reset_sync.sv rtl/sync_cell.sv ;;
+      echo "$rtl/demod_pkg.sv" "$rtl/rx_fifo.sv" "$rtl/reg_file.sv" "$rtl/reset_sync.sv" "$rtl/sync_cell.sv" ;;
     tb_timebase)
-      echo rtl/demod_pkg.sv rtl/timebase.sv ;;
+      echo "$rtl/demod_pkg.sv" "$rtl/timebase.sv" ;;
     tb_clock_switch)
-      echo rtl/clock_mux_glitchfree.sv rtl/clock_switch.sv rtl/reset_sync.sv rtl/sync_cell.sv \
+      echo "$rtl/clock_mux_glitchfree.sv" "$rtl/clock_switch.sv" "$rtl/reset_sync.sv" "$rtl/sync_cell.sv" \
         "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" ;;
     tb_sram_wrappers)
-      echo rtl/sram_se.sv rtl/sram_di.sv rtl/sram_sm.sv rtl/sram_pm.sv \
+      echo "$rtl/sram_se.sv" "$rtl/sram_di.sv" "$rtl/sram_sm.sv" "$rtl/sram_pm.sv" \
         "$srams"/RM_IHPSG13_1P_512x32_c2_bm_bist.v "$srams"/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
         "$srams"/RM_IHPSG13_2P_256x32_c2_bm_bist.v "$srams"/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
         "$srams"/RM_IHPSG13_1P_core_behavioral_bm_bist.v "$srams"/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v ;;
@@ -49,7 +52,8 @@ for bench in "${benches[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  timeout 300 "$out/$bench/V$bench" > "$out/$bench.log" 2>&1
+  # shellcheck disable=SC2086
+  timeout 300 "$out/$bench/V$bench" ${UNIT_PLUSARGS:-} > "$out/$bench.log" 2>&1
   if grep -q "^PASS $bench" "$out/$bench.log" && ! grep -q -e "^FAIL" -e "^ERROR" -e "%Error" "$out/$bench.log"; then
     echo "PASS $bench"
     passed=$((passed + 1))

@@ -10,7 +10,6 @@ module ports_tb;
   localparam logic [1:0] DROP_BAD_HEADER = 2'd1;
   localparam logic [1:0] DROP_STRAY = 2'd2;
   localparam logic [1:0] DROP_CUT = 2'd3;
-  localparam logic [30:0] BLOCK_ID = 31'h0DE70001;
 
   // clock and cycle count
   logic clk = 1'b0;
@@ -44,6 +43,9 @@ module ports_tb;
       $display("ERROR cycle %0d: %s", cycle, msg);
     end
   endfunction
+
+  // ID of the release under test, from +block_id=HEX
+  logic [30:0] block_id = 'x;
 
   // design signals
   logic        rst_n;
@@ -253,7 +255,7 @@ module ports_tb;
       value = m_regs[address];
     end else begin
       case (address)
-        0: value = BLOCK_ID;
+        0: value = block_id;
         1: value = {24'd0, decoder_busy, searcher_busy, pll_active, m_status_drop,
                     m_status_timing_lost, m_status_rx_reset, m_status_overflow};
         2: value = {27'd0, m_enable_drop, m_enable_overflow | m_enable_rx_reset,
@@ -1119,6 +1121,9 @@ module ports_tb;
     int writes_before;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if (!$value$plusargs("block_id=%h", block_id)) begin
+      fail("no +block_id=HEX, the ID of the release under test");
     end
     rng_state = rng_state ^ 64'(seed);
     void'(rnd());

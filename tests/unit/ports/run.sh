@@ -1,6 +1,7 @@
 #!/bin/sh
 # Unit testbench of the command and result ports in Verilator.
-# Usage: tests/unit/ports/run.sh [RTL_DIR] [SEEDS]
+# Usage: tests/unit/ports/run.sh [RTL_DIR] [SEEDS] [RELEASE]
+# RELEASE, 1.2 (the default) or 1.3, gives the ID that register 0 must read.
 # Prints PASS or FAIL and exits non-zero on FAIL.
 set -u
 
@@ -8,7 +9,14 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${1:-$root/rtl}
 seeds=${2:-"1 2 3 4"}
+release=${3:-1.2}
 work=${PORTS_BUILD:-$root/build/ports/sim}
+
+case "$release" in
+  1.2) block_id=0de70001 ;;
+  1.3) block_id=0de70002 ;;
+  *) echo "FAIL (no ID known for release $release)"; exit 1 ;;
+esac
 
 mkdir -p "$work"
 rm -rf "$work/obj"
@@ -25,7 +33,7 @@ fi
 result=PASS
 for seed in $seeds; do
   log="$work/run_$seed.log"
-  "$work/obj/Vports_tb" "+seed=$seed" >"$log" 2>&1
+  "$work/obj/Vports_tb" "+seed=$seed" "+block_id=$block_id" >"$log" 2>&1
   status=$?
   echo "seed $seed"
   grep -E '^(ERROR|LATENCY|SUMMARY)|%Error' "$log" | head -20
