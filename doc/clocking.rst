@@ -149,7 +149,10 @@ What the chip's side must do
   change, and keep it steady for 1 us after releasing ``rst_n``. A change
   within a few core cycles of the release can briefly reverse the mux
   request, which the mux survives without a short pulse but which can make
-  ``pll_ack`` move twice.
+  ``pll_ack`` move twice. From release 1.3, also keep it steady for 200 ns
+  before releasing ``rst_n``.
+* Keep ``clk_ref`` running at all times, and hold ``rst_n`` low for at least
+  1 us with ``clk_ref`` running at power-up (release 1.3).
 
 FIFO backlog during a switch
 ----------------------------
@@ -231,7 +234,8 @@ drives the domain directly, so the tester controls it.
 While the core is in reset, ``clock_switch`` holds ``pop_enable`` at 0 and
 ``port_hold`` at 1, and the mux request follows ``pll_sel`` directly. The
 ports are free again from the first edge after the synchronised release, so
-``cmd_ready`` is 1 in the first cycle as :doc:`interface` requires. For three
+``cmd_ready`` is 1 in the first cycle as :doc:`interface` requires, unless
+release 1.3 finds a switch pending (below). For three
 cycles after the release the request still follows ``pll_sel`` while the
 switch logic loads its synchronised value.
 
@@ -263,8 +267,9 @@ runs the end of a normal switch:
    * - R + 2
      - ``SWITCH``. The mux, which has been moving since the reset came,
        finishes as in any switch.
-   * - A + 2 to 3
-     - The synchronised ``pll_ack`` equals the request and the guard starts.
+   * - the later of A + 2 to 3 and R + 3
+     - The synchronised ``pll_ack`` equals the request and the guard starts
+       (A is the core edge at which ``pll_ack`` follows at the pin).
    * - + 32 (``clk_pll``) or + 6 (``clk_ref``)
      - ``port_hold`` falls and ``pop_enable`` rises, as after any switch,
        and the 40-cycle dwell follows.
@@ -275,8 +280,32 @@ completes in reset shortly before the release, since ``pll_sel`` and
 and ``res_ready`` at 0 until it runs on the new source itself
 (:doc:`integration`). ``pll_sel`` must be steady from 200 ns before
 ``rst_n`` rises, so that the synchronised value in the first cycle is the
-final one. A ``pll_ack`` that follows within two edges before the release
-is still seen as a pending switch, which costs only a guard time.
+final one. The reset synchroniser and the ``pll_ack`` synchroniser both
+take two edges, so the check sees ``pll_ack`` as it stood at about the first
+core edge after ``rst_n`` rose. A ``pll_ack`` that follows in the one or two
+core periods after ``rst_n`` rises may be seen either way, and both
+outcomes are safe: the ports open at once with the switch complete, or
+after a guard time.
+
+The check is made in every cycle of ``INIT``, and the pending branch does
+not clear the cycle count. Under the rules this changes nothing, since the
+check can only fire in the first cycle. If ``pll_sel`` moves within the
+settling cycles against the rule, the logic enters ``HOLD`` with a count of
+2 or 3 and stays there for up to 64 cycles before the switch, with the
+ports held and nothing popped. On ``clk_ref`` that is 3.3 us, over the
+FIFO's 32 samples, so samples can then be lost to overflow, which
+``OVERFLOW_COUNT`` counts.
+
+``clk_ref`` must run at all times in release 1.3. ``pll_ack`` is a
+``clk_ref`` register, so if ``clk_ref`` stops and the chip recovers on
+``clk_pll`` by the rule of Reset and the mux, the synchronised ``pll_ack``
+stays 0, the switch stays pending and the ports stay held until a reset
+with ``clk_ref`` running. Release 1.2 opens its ports on ``clk_pll`` with
+``pll_ack`` at 0. At power-up ``rst_n`` stays low for at least 1 us with
+``clk_ref`` running, so that the two synchronisers without reset have taken
+``pll_sel`` and ``pll_ack`` by the release. Shorter, their values can be
+unknown in a four-state simulation, which the silicon resolves to one value
+or the other.
 
 Reset and the mux
 ~~~~~~~~~~~~~~~~~
@@ -791,6 +820,85 @@ the same slack to 0.1 ps on release 1.1's layout. ``constraints/capture.sdc``
 states the mode with ``scan_en`` at 0 and no exception between the two
 trees, and times the receive side's inputs, ``pll_sel`` and ``pll_ack`` as
 shift does.
+
+Scan enable change
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` drives the scan enable pin (SCE) of every scan flop on a chain
+and the test enable of every clock gate (also an SCE pin on
+``sg13g2_slgcp_1``). Both pins have setup and hold checks against the rising
+edge of the cell's clock. On release 1.2's layout that is 9,337 flops and
+261 gate instances. The 78 spare flops have their SCE tied low. The tree
+behind the port is up to 22 buffers and inverters deep and takes about
+8.4 ns at the slow corner.
+
+Release 1.2 holds ``scan_en`` by case analysis in every mode, at 1 in shift
+and at 0 elsewhere, so no mode times its change (DR-38). From release 1.3
+the ``capture`` mode reads ``constraints/capture_scan_enable.sdc``. This is
+capture as before, except that ``scan_en`` is left free and gets an input
+delay on ``clk_scan``. Its fall (shift to capture) and its rise (capture to
+shift) are the two transitions of the same paths, so the one mode times
+both. Setup is checked against the next rising edge, which is the capture
+pulse after a fall and the first shift edge after a rise. Hold is checked
+against the rising edge before the change.
+
+The input delay follows from the test program's rule. The program changes
+``scan_en`` only while ``clk_scan`` is low and at least half a period
+(20 ns) before the next rising edge. With a 40 ns period and the clock high
+for the first half, the two conditions meet at the falling edge, 20 ns
+after the rising edge. We allow the tester 2.5 ns of skew either way, so
+the constraints give ``scan_en`` an input delay of 17.5 ns (``-min``) and
+22.5 ns (``-max``). As for every other port, the delay counts from the
+mean arrival of ``clk_scan`` at the registers.
+
+A separate mode was not needed. ``scan_en`` reaches no pin other than SCE,
+and the library's checks on a scan flop's D and SCD pins apply whatever its
+SCE. Capture with ``scan_en`` held at 0 therefore already timed the shift
+paths, and leaving it free only adds the paths from ``scan_en``. The worst
+slack of the mode is the same with either file (2.713 ns setup and
+0.210 ns hold at the slow corner, 3.036 ns and 0.060 ns at the fast
+corner). A fifth mode would time every capture path a second time and
+would need its own clock, port and crossing entries in the sign-off
+configuration.
+
+``make scan-enable-timing`` times every scan enable pin at the slow and
+fast corners, with the routed layout's parasitics, for both transitions.
+It fails on negative slack, and on any SCE pin that is not tied off and
+has no timed setup or hold check. On release 1.2's layout
+(``build/demod/8_late_eco``) it gives, in ns and as the worst of both
+transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - scan flops, setup
+     - scan flops, hold
+     - clock gates, setup
+     - clock gates, hold
+   * - slow
+     - 7.442
+     - 18.092
+     - 7.597
+     - 18.846
+   * - fast
+     - 13.161
+     - 17.665
+     - 13.244
+     - 17.972
+
+All 9,337 flop pins and 261 gate pins are timed at both corners for setup
+and hold, on the rise and on the fall. ``make scan-enable-timing-bad`` must
+fail twice. With release 1.2's ``constraints/capture.sdc``, which holds
+``scan_en`` at 0, none of the 9,337 flop pins is timed. With a change 2 ns
+before the rising edge (``tests/cases/scan_enable_late.sdc``), setup misses
+by 5.85 ns at the slow corner.
+
+The electrical limits now reach the ``scan_en`` tree in capture, where it
+used to be constant. On release 1.2's layout one inverter of the tree
+(``rebuffer1700``) drives 12 SCE pins in the searcher, against the fanout
+limit of 8. Release 1.3 gives seven of them to the buffer of spare group
+4_7, so that the inverter drives six pins and the buffer seven.
 
 Insertion delay and skew
 ------------------------

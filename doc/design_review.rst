@@ -281,15 +281,20 @@ as well, the row says so.
        source before ``pll_ack`` follows. This holds for release 1.0.1
        too.
      - The chip-side rule to wait for ``pll_ack`` stands
-       (:doc:`integration`).
-     - The clock-switch test's reset during a switch
+       (:doc:`integration`). Release 1.3 holds the ports on a release with
+       a switch pending (DR-46 to DR-52).
+     - The clock-switch test's reset during a switch; from release 1.3 its
+       22 reset cases
    * - DR-27
      - low
      - The overflow count across a reset of one domain alone is not
        specified. This holds for release 1.0.1 too.
-     - Not changed in this release; listed.
-     - The receive FIFO's unit bench runs each reset alone but does not
-       check the count across it
+     - Specified in release 1.3 (:doc:`interface`, Resets): the count never
+       falls, and a receive reset leaves at most one lost sample uncounted
+       in traffic and two in slotted idle.
+     - ``tb_rx_fifo`` reads ``OVERFLOW_COUNT`` and ``STATUS`` across 12
+       receive resets in mid-overflow per clock ratio and one with the core
+       clock stopped (``make unit-clocking``, ``make unit-rx-fifo-bad``)
    * - DR-28
      - low
      - Reset assertion reaches the FIFO's pointers and flags at different
@@ -410,9 +415,10 @@ figures were arithmetic from the documents and the kit's Liberty, not runs.
        instances in the layout (the RTL's gates and their copies by place)
        besides 9,415 scan flops.
      - The test program changes ``scan_en`` with ``clk_scan`` low and at
-       least half a period (20 ns) before the next edge. Not timed in this
-       release.
-     - None; listed in the README
+       least half a period (20 ns) before the next edge. Timed from release
+       1.3 in its capture mode, with an input delay of 17.5 to 22.5 ns.
+     - ``make scan-enable-timing`` and its bad case; the sign-off of
+       ``signoff/demod_eco1.toml``
    * - DR-39
      - medium
      - A reference with unit delays on every cell, clock buffers included,
@@ -478,3 +484,145 @@ figures were arithmetic from the documents and the kit's Liberty, not runs.
      - Stated as the design's reading in :doc:`clocking`; the capture
        mode's limits are the shift figures, as the project's own entries.
      - None
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 changes the switch logic's behaviour after a core reset and the
+ID, in the metal layers of release 1.2's layout. The change was reviewed in
+two rounds before its patch was taken: first by reading, then by reviewers
+given only the requirements and the plan, who worked concrete cases
+through it (a reset in each switch state, resets shorter than a switch,
+power-up with the PLL off, a switch during the new wait, scan with the
+changed logic, the disconnected gate, the spares' wires over the grid's
+distances) with a zero-delay four-state bench of their own and timing of
+small cell chains. The findings are DR-46 to DR-57. DR-26, DR-27 and DR-38
+are answered in this release: the rule below (DR-46 and DR-50 to DR-52),
+the receive reset's effect on ``OVERFLOW_COUNT`` in :doc:`interface`
+(Resets) with ``tb_rx_fifo`` reading it across receive resets in
+mid-overflow, and the ``scan_en`` change timed in capture
+(:doc:`clocking`, Scan enable change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-46
+     - high
+     - ``u_sel_sync`` and ``u_ack_sync`` are cleared by the core reset, so
+       both read 0 at the first two edges after the release. A reset in
+       DRAIN of a switch to ``clk_pll``, released after the ``clk_pll``
+       stage starts and before ``pll_ack`` follows, lets them agree at
+       first: ``cmd_ready`` rises and samples are popped before the pending
+       switch is seen.
+     - Both synchronisers leave the core reset, the one exception to "a
+       core reset returns every register to its reset value"
+       (:doc:`interface`, Resets).
+     - The clock-switch test's releases inside that window (cases 1, 7 and
+       13), on the RTL and on the routed netlist with the layout's delays
+   * - DR-47
+     - medium
+     - A reset in GUARD releases with ``pll_ack`` and ``pll_sel`` agreeing,
+       so the ports open before the guard would have ended, while the chip
+       may still run on ``clk_ref``.
+     - Not changed: the chip's rule to drive its ports only once it runs on
+       the new source covers it (:doc:`interface`, :doc:`integration`).
+     - The clock-switch test's resets in GUARD (cases 19 to 22), with the
+       chip-side rule kept and no word lost or doubled
+   * - DR-48
+     - medium
+     - The clock-switch test and the ports bench compare every ID reply
+       with 0x0DE70001, and no test releases a reset while a switch is
+       pending (their resets last 3 us).
+     - Both benches take the ID of the release under test; the clock-switch
+       test gains 22 reset cases.
+     - ``make clock-switch``, ``clock-switch-bad``, ``unit-ports``,
+       ``unit-ports-bad``
+   * - DR-49
+     - low
+     - The spare groups hold an ``a21oi`` and no ``and2``, so a count of
+       the change's gates against a plan with ``and2`` would not fit.
+     - The exclusive OR is a ``nor2`` into the ``a21oi``; the gates were
+       counted per group against the real inventory.
+     - The spare choice in :doc:`plan` and ``runs/r14_metal_eco.rst``;
+       ``make spares-check``
+   * - DR-50
+     - medium
+     - After ``clk_ref`` stops in idle and the chip recovers on ``clk_pll``
+       by the 1 us reset, ``pll_ack`` (a ``clk_ref`` register) stays 0, the
+       release finds a switch pending and the ports stay held for ever.
+       Release 1.2 runs on with ``pll_ack`` at 0.
+     - ``clk_ref`` must run at all times from release 1.3; the recovery by
+       reset is for a stopped PLL (:doc:`interface`, :doc:`clocking`). No
+       time-out was added, since it would cost a spare flop and more gates
+       for a source that the chip keeps running.
+     - None; listed in the README
+   * - DR-51
+     - medium
+     - The interface text had the ports reopen after the guard time and the
+       dwell, while the logic reopens them at the guard's end and runs the
+       dwell with them open.
+     - Text corrected: the ports reopen after the guard, and the dwell
+       follows.
+     - The clock-switch test's check of the reopening within 314 ns
+       (towards ``clk_pll``) or 560 ns (towards ``clk_ref``) of ``pll_ack``,
+       plus a cycle
+   * - DR-52
+     - medium
+     - Whether a switch is pending was defined by internal synchroniser
+       values. The reset and ``pll_ack`` synchronisers take two edges
+       each, so the check sees ``pll_ack`` as at the first edge after
+       ``rst_n`` rose: a ``pll_ack`` 2.7 ns after ``rst_n`` is not seen
+       pending, and the text said it would be.
+     - The rule is stated at the pins, with a window of one or two core
+       periods after ``rst_n`` rises in which either outcome is correct.
+     - The clock-switch test, which checks that each case's release falls
+       where it was placed (pending or not at the pins)
+   * - DR-53
+     - low
+     - The check runs in all three settling cycles and the pending branch
+       keeps the count, so a ``pll_sel`` moved against the 200 ns rule one
+       or two cycles after the release holds the ports for up to 64 cycles,
+       and on ``clk_ref`` loses samples to overflow.
+     - Documented as the behaviour outside the rule (:doc:`clocking`); the
+       gates are not changed.
+     - None; outside the rules
+   * - DR-54
+     - low
+     - A 100 ns power-up reset leaves the synchronisers without reset
+       unknown at the release in a four-state simulation, and with them
+       ``port_hold`` and ``pop_enable``.
+     - A power-up reset of at least 1 us with ``clk_ref`` running, in every
+       case (:doc:`interface`).
+     - ``make xprop`` on the patched RTL (1 us power-up reset)
+   * - DR-55
+     - low
+     - The coupling check left out every spare group's tie net by its
+       driver, so the tie nets that release 1.3 gives the synchronisers'
+       reset pins were not held to the reset bound.
+     - A spare tie counts by its loads: one that holds a register's reset
+       pin is a reset net (``scripts/coupling_report.tcl``).
+     - ``make coupling-ties`` on release 1.3's layout, and
+       ``coupling-ties-bad``, where the rule by driver misses them
+   * - DR-56
+     - low
+     - The chip's new rules stood only in the interface chapter; the
+       clocking and integration lists, and the text that the ports are free
+       from the first edge after every release, were older. The 100 ns
+       minimum reset had no reason, and resets of 5 to 60 ns behave alike.
+       The plan miscounted the cells left in group 5_4.
+     - Texts brought to release 1.3; the minimum dropped (any pulse that
+       the reset pins take while both sources run).
+     - Reading; ``make spares-check`` with the connection list
+   * - DR-57
+     - low
+     - The ID's fields did not match the history: the base layers changed
+       in releases 1.1 and 1.2 while all read 0x0DE70001.
+     - Releases 1.0 to 1.2 read 0x0DE70001; from 1.3 bits 3:0 count the
+       metal revisions on release 1.2's base layers.
+     - The locked bench's ID reads on the patched copy; ``make unit-ports``

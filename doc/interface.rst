@@ -353,9 +353,11 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - ``ID``
      - RO
      - 0x0DE70002
-     - block identifier: 30:16 0x0DE7 for demod, 15:4 the base-layer
-       revision (0x000), 3:0 the metal revision (1 in release 1.2, 2 in
-       release 1.3)
+     - block identifier. Releases 1.0 to 1.2 read 0x0DE70001. From release
+       1.3, bits 30:16 (0x0DE7) name the block, bits 3:0 count the
+       metal-only revisions on the base layers of release 1.2, which itself
+       counts as 1 (2 in release 1.3), and bits 15:4 (0x000) change with the
+       next release that changes the base layers
    * - 0x01
      - ``STATUS``
      - RO, W1C
@@ -500,21 +502,41 @@ new source itself. Both sources must run from the change of ``pll_sel`` until
 ``pll_ack`` follows. After each switch the block waits 40 core cycles before
 it takes the next change of ``pll_sel``, so that the FIFO empties first.
 ``pll_sel`` must stay steady from 200 ns before ``rst_n`` rises until 1 us
-after. ``rst_n`` must stay low for at least 100 ns while both sources run,
-and for at least 1 us to recover from a stopped source. The sequence, its
-cycle counts and the worst FIFO backlog are in :doc:`clocking`.
+after. While both sources run, ``rst_n`` may be low for any time that the
+registers' reset pins take. At power-up it must stay low for at least 1 us
+with ``clk_ref`` running, so that the switch logic's synchronisers, which
+have no reset from release 1.3 on, load ``pll_sel`` and ``pll_ack``.
+To recover from a stopped source the chip requests the other source and
+holds ``rst_n`` low for at least 1 us. In release 1.3 that holds for a
+stopped PLL only, and ``clk_ref`` must otherwise run at all times:
+``pll_ack`` is a ``clk_ref`` register, so after ``clk_ref`` stops the switch
+to ``clk_pll`` stays pending and the ports stay held until a reset with
+``clk_ref`` running (release 1.2 opens its ports on ``clk_pll`` with
+``pll_ack`` at 0). The sequence, its cycle counts and the worst FIFO
+backlog are in :doc:`clocking`.
 
 A core reset can meet a switch. While ``rst_n`` is low the mux request
 follows ``pll_sel`` directly, so the mux finishes the switch in reset if the
-reset lasts long enough. In release 1.3 a switch is pending at the release
-when the synchronised ``pll_sel`` and ``pll_ack`` differ in the first core
-cycle after it. The block then keeps ``cmd_ready`` and ``res_valid`` at 0,
-pops no sample, waits until the synchronised ``pll_ack`` equals ``pll_sel``,
-and takes the usual guard time and dwell of a switch before the ports
-reopen. A pending switch therefore costs the same time after the release as
-a switch in normal running costs after ``pll_ack`` follows. With no switch
-pending the release behaves exactly as before, and a switch in normal
-running, ``pc_strobe`` included, is unchanged.
+reset lasts long enough. In release 1.3 the block checks in the first core
+cycle after the release whether a switch is pending, that is whether the
+synchronised ``pll_sel`` and ``pll_ack`` differ. If one is, it keeps
+``cmd_ready`` and ``res_valid`` at 0, pops no sample, waits until the
+synchronised ``pll_ack`` equals ``pll_sel`` and takes the usual guard time of
+a switch. The ports then reopen and the 40-cycle dwell follows, as after any
+switch. With no switch pending the release behaves exactly as before, and a
+switch in normal running, ``pc_strobe`` included, is unchanged.
+
+Seen from the pins, the reset synchroniser and the ``pll_ack`` synchroniser
+both take two core clock edges, so the check sees ``pll_ack`` as it stood at
+about the first core edge after ``rst_n`` rises:
+
+* If ``pll_ack`` follows ``pll_sel`` before ``rst_n`` rises, no switch is
+  pending and the ports open in the first cycle after the release.
+* If ``pll_ack`` follows more than one core clock period after ``rst_n``
+  rises (two, if a synchroniser resolves late), the switch is pending and
+  the ports reopen a guard time after the synchronised ``pll_ack``, at the
+  earliest three core cycles after the release.
+* In between, either outcome can occur, and both are correct.
 
 A reset asserted in the guard time, or a switch that completes in reset just
 before the release, leaves ``pll_sel`` and ``pll_ack`` agreeing, so the
