@@ -6,7 +6,7 @@ include tools/tools.mk
 
 BUILD := build/demod
 export LAYOUT_BUILD = $(BUILD)
-SIGNOFF_CONFIG := signoff/demod.toml
+SIGNOFF_CONFIG ?= signoff/demod.toml
 SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 RTL_FILES ?= rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -96,20 +96,61 @@ RELEASE_1_1_DEF_SHA256 := 8abc699455551119a2b39c1ff5bd2347c23f5100145f772d16a502
 LATE_ECO_INPUTS := flow/demod/late_eco.tcl flow/demod/eco_spares.tcl flow/demod/eco_spacing.tcl \
   flow/demod/eco_spacing_nets.txt constraints/capture.sdc
 $(eval $(call hashed,late_eco,$(BUILD)/7_eco.odb $(LAYOUT_COMMON) $(ALL_SDC) $(LATE_ECO_INPUTS) $(EXTRACTION),$(THREADS)))
-FINAL := $(BUILD)/8_late_eco
-late-eco: $(FINAL).odb
-$(FINAL).odb: $(BUILD)/late_eco.hash $(BUILD)/7_eco.odb
+LATE_ECO := $(BUILD)/8_late_eco
+late-eco: $(LATE_ECO).odb
+$(LATE_ECO).odb: $(BUILD)/late_eco.hash $(BUILD)/7_eco.odb
 	echo '$(RELEASE_1_1_DEF_SHA256)  $(BUILD)/7_eco.def' | sha256sum --check --quiet \
 	  || { echo "FAIL late eco: $(BUILD)/7_eco.def is not release 1.1's routed database"; exit 1; }
-	$(PNR) flow/demod/late_eco.tcl > $(FINAL).log 2>&1 || { tail -30 $(FINAL).log; exit 1; }
-	grep -h '^late eco' $(FINAL).log
+	$(PNR) flow/demod/late_eco.tcl > $(LATE_ECO).log 2>&1 || { tail -30 $(LATE_ECO).log; exit 1; }
+	grep -h '^late eco' $(LATE_ECO).log
 
-# GDS from the final DEF and the kit's cell and SRAM layouts
+# Release 1.3: release 1.2's RTL and model with the patches of eco/, as a
+# copy under build/ that is synthesised on its own, and the change made in
+# the metal and via layers of release 1.2's routed database (its DEF's
+# digest, the same from two clean builds at 91d3882).
+ECO1 := build/eco1
+ECO1_CONFIG := signoff/demod_eco1.toml
+ECO1_PATCHES := eco/rtl.patch eco/model.patch
+ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL_FILES))
+$(eval $(call hashed,eco1_copy,$(RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py,))
+.PHONY: eco1-copy eco1-synth metal-eco
+eco1-copy: $(ECO1)/design.json
+$(ECO1)/design.json: $(BUILD)/eco1_copy.hash
+	rm -rf $(ECO1)/rtl $(ECO1)/model && mkdir -p $(ECO1)
+	cp -r rtl model $(ECO1)/
+	for patch in $(ECO1_PATCHES); do patch -p1 --quiet -d $(ECO1) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO1) > $@
+
+$(eval $(call hashed,eco1_synth,$(ECO1)/design.json $(SYNTH_SCRIPT) $(FUNCTIONAL_SDC) tools/tools.mk,$(NUM_CORRELATORS) $(THREADS)))
+eco1-synth: $(ECO1)/1_synth.v
+$(ECO1)/1_synth.v: $(BUILD)/eco1_synth.hash
+	rm -rf $(ECO1)/synth && mkdir -p $(ECO1)/synth
+	RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_OUT=$(ECO1)/synth SYNTH_SDC=constraints/traffic.sdc $(SYNTH) \
+	  > $(ECO1)/synth/log.txt 2>&1 || { tail -20 $(ECO1)/synth/log.txt; exit 1; }
+	grep summary: $(ECO1)/synth/log.txt
+	cp $(ECO1)/synth/demod.v $@
+
+RELEASE_1_2_DEF_SHA256 := ec9521c799b9be01be67edeeb7146c2b70cc3b023b0fc3be7e956e01ac6d7573
+METAL_ECO := $(BUILD)/9_metal_eco
+METAL_ECO_INPUTS := flow/demod/metal_eco.tcl flow/demod/metal_eco_changes.txt
+$(eval $(call hashed,metal_eco,$(LATE_ECO).odb $(LAYOUT_COMMON) $(ALL_SDC) $(METAL_ECO_INPUTS) $(EXTRACTION),$(THREADS)))
+metal-eco: $(METAL_ECO).odb
+$(METAL_ECO).odb: $(BUILD)/metal_eco.hash $(LATE_ECO).odb
+	echo '$(RELEASE_1_2_DEF_SHA256)  $(LATE_ECO).def' | sha256sum --check --quiet \
+	  || { echo "FAIL metal eco: $(LATE_ECO).def is not release 1.2's routed database"; exit 1; }
+	$(PNR) flow/demod/metal_eco.tcl > $(METAL_ECO).log 2>&1 || { tail -30 $(METAL_ECO).log; exit 1; }
+	grep -h '^metal eco' $(METAL_ECO).log
+
+# The layout that the views and checks take: release 1.2's, or release
+# 1.3's with FINAL=$(METAL_ECO) (see signoff-eco1).
+FINAL ?= $(LATE_ECO)
+
+# GDS from a routed DEF and the kit's cell and SRAM layouts
 gds: $(FINAL).gds
-$(FINAL).gds: $(FINAL).odb flow/demod/gds.py
-	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$(FINAL).def -rd target_gds=$@ \
-	  > $(FINAL)_gds.log 2>&1 || { tail $(FINAL)_gds.log; exit 1; }
-	grep -h '^gds:' $(FINAL)_gds.log
+$(sort $(LATE_ECO).gds $(METAL_ECO).gds $(FINAL).gds): %.gds: %.odb flow/demod/gds.py
+	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$*.def -rd target_gds=$@ \
+	  > $*_gds.log 2>&1 || { tail $*_gds.log; exit 1; }
+	grep -h '^gds:' $*_gds.log
 
 # Hand-off views from the final routed database: GDS, abstract, netlists
 # with and without the physical-only cells, scan chains, each mode's
@@ -310,16 +351,26 @@ clock-report-bad: $(BUILD)/3_place.odb
 	grep '^FAIL traffic insertion' $(BUILD)/clock_report_bad.log
 	@echo "clock report failed on the layout without a tree, as it must"
 
-# Spare groups on the final layout; release 1.1's layout, which has none,
-# must fail the check.
-.PHONY: spares-check spares-check-bad
+# Spare groups on the final layout, with the spares that a metal-only
+# ECO's list (SPARE_CHANGES) puts in use; release 1.1's layout, which has
+# none, must fail the check.
+SPARE_CHANGES ?=
+.PHONY: spares-check spares-check-bad spares-check-unlisted-bad
 spares-check: $(FINAL).odb
-	python3 scripts/check_spares.py $(FINAL).def
+	python3 scripts/check_spares.py $(FINAL).def $(SPARE_CHANGES)
 
 spares-check-bad: $(BUILD)/7_eco.odb
 	! python3 scripts/check_spares.py $(BUILD)/7_eco.def > $(BUILD)/spares_bad.log 2>&1
 	grep '^FAIL spares: .* grid points have no group' $(BUILD)/spares_bad.log
 	@echo "spare check failed on release 1.1's layout, as it must"
+
+# Release 1.3's layout read without its list must fail: its spares in use
+# drive logic and its tie cells hold pins outside their groups.
+spares-check-unlisted-bad: $(METAL_ECO).odb
+	! python3 scripts/check_spares.py $(METAL_ECO).def > $(BUILD)/spares_unlisted_bad.log 2>&1
+	grep '^FAIL spares: spare_5_3_.*: output .* drives 1 pins' $(BUILD)/spares_unlisted_bad.log
+	grep '^FAIL spares: spare_5_3_tielo_1: drives pins outside its group' $(BUILD)/spares_unlisted_bad.log
+	@echo "spare check failed on release 1.3's layout without its list, as it must"
 
 # Coupled fraction of every reset, clock and clock-mux net against its
 # bound (doc/clocking.rst). coupling-nets writes the spacing ECO's list
@@ -338,8 +389,44 @@ coupling-check-bad: $(BUILD)/7_eco.odb
 	grep '^FAIL .* coupled fraction' $(BUILD)/coupling_bad.log
 	@echo "coupling check failed on release 1.1's layout, as it must"
 
+# The spare tie nets that release 1.3 gives the synchronisers' reset pins
+# are reset nets of its coupling table (after coupling-check on its
+# layout). The table made with release 1.2's rule, which left out every
+# spare tie by its driver, must miss them.
+COUPLING_TIE_NETS := spare_6_3_high_0 spare_7_1_high_0
+coupling_ties = for net in $(COUPLING_TIE_NETS); do \
+	  grep "^reset_tie,$$net," $(1) || { echo "FAIL coupling ties: $$net is no reset net of $(1)"; exit 1; }; done
+.PHONY: coupling-ties coupling-ties-bad
+coupling-ties:
+	$(call coupling_ties,$(METAL_ECO)_coupling.csv)
+
+coupling-ties-bad: $(METAL_ECO).odb
+	COUPLING_TIE_RULE=driver COUPLING_DEF=$(METAL_ECO).def COUPLING_TABLE=$(METAL_ECO)_coupling_driver.csv \
+	  $(COUPLING_REPORT) > $(METAL_ECO)_coupling_driver.log 2>&1 || { tail $(METAL_ECO)_coupling_driver.log; exit 1; }
+	! { $(call coupling_ties,$(METAL_ECO)_coupling_driver.csv); } > $(METAL_ECO)_coupling_driver_ties.log
+	grep '^FAIL coupling ties: spare_6_3_high_0 is no reset net' $(METAL_ECO)_coupling_driver_ties.log
+	@echo "the coupling table by release 1.2's tie rule misses the synchronisers' tie nets, as it must"
+
 coupling-nets: coupling-check-bad
 	python3 scripts/check_coupling.py $(BUILD)/7_eco_coupling.csv --nets-out flow/demod/eco_spacing_nets.txt || true
+
+# Masks of release 1.3 against release 1.2, layer by layer from the GDS:
+# only the metal and via layers may differ, and every placed cell must be
+# the same. Release 1.2 against release 1.1, whose late ECO added the
+# spare cells in the base layers, must fail.
+WIRING_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+GDS_LAYERS = $(KLAYOUT) -r scripts/gds_layers.py -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+  -rd wiring=$(WIRING_LAYERS)
+.PHONY: gds-layers gds-layers-bad
+gds-layers: $(LATE_ECO).gds $(METAL_ECO).gds
+	$(GDS_LAYERS) -rd before=$(LATE_ECO).gds -rd after=$(METAL_ECO).gds > $(METAL_ECO)_layers.log 2>&1; \
+	  status=$$?; grep -v ': same$$' $(METAL_ECO)_layers.log; exit $$status
+
+gds-layers-bad: $(LATE_ECO).gds
+	! $(GDS_LAYERS) -rd before=$(BUILD)/7_eco.gds -rd after=$(LATE_ECO).gds > $(LATE_ECO)_layers_bad.log 2>&1
+	grep '^FAIL gds layers: the placed cells differ' $(LATE_ECO)_layers_bad.log
+	grep '^FAIL gds layers: Activ.drawing .* differs and is not a wiring layer' $(LATE_ECO)_layers_bad.log
+	@echo "layer comparison failed on release 1.1 against 1.2, as it must"
 
 # The three worst setup paths at the slow corner and hold paths at the
 # fast corner in every mode, for the run records. Each mode's worst slack
@@ -359,6 +446,32 @@ worst-paths-bad: $(FINAL).odb
 	  WORST_CSV=$(WORST_PATHS)_bad/worst_paths.csv $(OPENROAD) scripts/worst_paths.tcl > $(WORST_PATHS)_bad.log 2>&1
 	grep '^FAIL worst paths: traffic at fast_1p32V_m40C: .*/fast_1p32V_m40C.spef is missing' $(WORST_PATHS)_bad.log
 	@echo "worst path report failed without the fast corner's parasitics, as it must"
+
+# Setup and hold from scan_en to every scan flop and clock gate at the slow
+# and fast corners, under release 1.3's capture constraints, where scan_en
+# is free. The layout is named as for the capture test and checked by the
+# script, so that the report never starts a layout build. It must fail
+# with scan_en held at 0 (release 1.2's capture constraints), where nothing
+# is timed, and with a change 2 ns before the edge.
+SCAN_ENABLE_STAGE ?= $(FINAL)
+SCAN_ENABLE_SDC ?= constraints/capture_scan_enable.sdc
+SCAN_ENABLE_OUT ?= $(BUILD)/scan_enable
+SCAN_ENABLE_REPORT = SCAN_ENABLE_NETLIST=$(SCAN_ENABLE_STAGE).v SCAN_ENABLE_SPEF_DIR=$(SCAN_ENABLE_STAGE)_parasitics \
+  $(OPENROAD) scripts/scan_enable_report.tcl
+.PHONY: scan-enable-timing scan-enable-timing-bad
+scan-enable-timing:
+	SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC) SCAN_ENABLE_WORK=$(SCAN_ENABLE_OUT) $(SCAN_ENABLE_REPORT) \
+	  > $(SCAN_ENABLE_OUT).log 2>&1; status=$$?; cat $(SCAN_ENABLE_OUT).log; exit $$status
+
+scan-enable-timing-bad:
+	! SCAN_ENABLE_SDC=constraints/capture.sdc SCAN_ENABLE_WORK=$(SCAN_ENABLE_OUT)_held $(SCAN_ENABLE_REPORT) \
+	  > $(SCAN_ENABLE_OUT)_held.log 2>&1
+	grep -E '^FAIL scan enable: slow_1p08V_125C: scan flops: 0 of [0-9]+ scan enable pins timed for setup' \
+	  $(SCAN_ENABLE_OUT)_held.log
+	! SCAN_ENABLE_SDC=tests/cases/scan_enable_late.sdc SCAN_ENABLE_WORK=$(SCAN_ENABLE_OUT)_late $(SCAN_ENABLE_REPORT) \
+	  > $(SCAN_ENABLE_OUT)_late.log 2>&1
+	grep -E '^FAIL scan enable: slow_1p08V_125C: scan flops: setup slack -' $(SCAN_ENABLE_OUT)_late.log
+	@echo "scan enable report failed with scan_en held and with a late change, as it must"
 
 # Every stage from a clean build to GDS and the hand-off views, the whole
 # sign-off run, and the project's own checks on the final layout; each
@@ -380,6 +493,47 @@ signoff:
 	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
 	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
 	$(MAKE) pending-checks || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	exit $$status
+
+# Release 1.3 after release 1.2 (target signoff): the patched copy and its
+# synthesis, the metal-only stage and its GDS, the views, the sign-off of
+# signoff/demod_eco1.toml and the project's own checks on its layout, with
+# the patched RTL wherever a test takes RTL. The variables point every
+# check at release 1.3's layout, views, RTL and run folders.
+ECO1_HANDOFF := $(BUILD)/handoff_eco1
+ECO1_REPORT := build/signoff/eco1/report.json
+ECO1_LAYOUT = FINAL=$(METAL_ECO) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_REPORT=$(ECO1_REPORT) HANDOFF=$(ECO1_HANDOFF) \
+  SPARE_CHANGES=flow/demod/metal_eco_changes.txt CLOCK_REPORT_LOG=$(METAL_ECO)_clock_report.log \
+  WORST_PATHS=$(METAL_ECO)_worst_paths SCAN_ENABLE_STAGE=$(METAL_ECO)
+ECO1_TESTS = $(ECO1_LAYOUT) SCAN_NETLIST=$(METAL_ECO).v CLOCK_NETLIST=$(METAL_ECO).v SDF_DATABASE=$(METAL_ECO).odb \
+  CLOCK_RELEASE=1.3 CLOCK_RTL=$(ECO1)/rtl CLOCK_RTL_OUT=build/clock_switch/eco1_rtl \
+  CLOCK_OUT=build/clock_switch/eco1_netlist CLOCK_SDF=build/clock_switch/eco1_sdf CLOCK_SDF_OUT=build/clock_switch/eco1 \
+  PORTS_RTL=$(ECO1)/rtl PORTS_RELEASE=1.3 PORTS_OUT=build/ports_eco1 UNIT_RTL=$(ECO1)/rtl UNIT_OUT=build/eco1/unit \
+  XPROP_OUT=build/eco1/xprop XPROP_RTL_FILES="$(ECO1_RTL_FILES)" \
+  CAPTURE_STAGE=$(METAL_ECO) CAPTURE_OUT=build/scan/capture_eco1
+.PHONY: signoff-eco1 eco1-checks
+signoff-eco1:
+	rm -rf build/signoff/eco1 $(ECO1_HANDOFF)
+	$(MAKE) eco1-copy eco1-synth metal-eco
+	$(MAKE) $(ECO1_LAYOUT) handoff RUN="$(RUN)"
+	status=0; \
+	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco1-checks || status=1; \
+	exit $$status
+
+# release 1.3's own checks, each whatever the others give
+eco1-checks:
+	status=0; \
+	$(MAKE) -k $(ECO1_LAYOUT) clock-report clock-estimate spares-check spares-check-unlisted-bad \
+	  gds-layers gds-layers-bad coupling-check coupling-ties coupling-ties-bad layout-crosstalk worst-paths worst-paths-bad \
+	  scan-enable-timing scan-enable-timing-bad eco1-equivalence eco1-equivalence-bad || status=1; \
+	FLOORPLAN_DEF=$(METAL_ECO).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) -k $(ECO1_TESTS) scan-chains scan-shift clock-switch clock-switch-netlist clock-switch-sdf \
+	  timing-checks timing-checks-bad unit-ports unit-clocking xprop scan-capture-sdf || status=1; \
+	$(MAKE) -k $(ECO1_LAYOUT) handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
+	  || status=1; \
+	$(MAKE) $(ECO1_TESTS) pending-checks || status=1; \
 	exit $$status
 
 # Release 1.1's target of less routed wire than r11's 3,713,297 um, from
@@ -405,10 +559,16 @@ pending-checks:
 	done; \
 	exit $$status
 
-ci: tools-present bench place flow-checks-bad equivalence early floorplan-check floorplan-check-bad
+# release 1.3's lock, design and bench checks, on the patched copy
+.PHONY: bench-eco1
+bench-eco1: $(ECO1)/design.json
+	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/bench_eco1
+
+ci: tools-present bench bench-eco1 place flow-checks-bad equivalence early floorplan-check floorplan-check-bad
 
 clean:
 	rm -rf $(BUILD)
 include tools/tests.mk
 include tools/eco.mk
 include tools/capture.mk
+include tools/eco1.mk

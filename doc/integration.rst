@@ -2,8 +2,9 @@ Integration notes
 =================
 
 These notes are for the modem's top level. They list what the chip receives
-with demod, what it must do around the block, and what is still open. The
-block is at release 1.2, whose layout is release 1.1's routed database
+with demod, what it must do around the block, and what is still open.
+Release 1.3 (below) changes release 1.2 in the metal layers; the rest of
+these notes describes release 1.2, whose layout is release 1.1's routed database
 changed by a late ECO (run r13): spare cells, buffers and wider spacing on
 reset nets at risk of coupling, and scan capture timed as a fourth mode.
 No cell of release 1.1 has moved, and every signal pin keeps its place, so
@@ -24,6 +25,69 @@ corner and a hold WNS of +0.052 ns over every mode and corner. The
 manifest records the database's sha256 and the commit of the checkout that
 wrote the views. Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C``
 and fast ``fast_1p32V_m40C``, with the 5% derates.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed layout changed in the metal and via
+layers alone (stage ``9_metal_eco``, run r14), for a fix after the base
+masks were ordered. Every cell of release 1.2, fill included, keeps its
+master and place, and the pins, their order and the outline are the same,
+so the abstract is unchanged. What the chip sees:
+
+* After a core reset released with a clock switch pending, ``cmd_ready``
+  and ``res_valid`` stay 0 and no sample is popped until ``pll_ack`` agrees
+  with ``pll_sel`` and the guard time has passed (:doc:`interface`, Clock
+  switch). With no switch pending the release is as in release 1.2.
+* ``ID`` reads 0x0DE70002 (0x0DE70001 in releases 1.0 to 1.2). Bits 3:0
+  count the metal revisions on release 1.2's base layers.
+* The chip's rules gain three lines (Clocks): ``clk_ref`` runs at all
+  times, ``rst_n`` stays low for 1 us with ``clk_ref`` running at power-up,
+  and ``pll_sel`` is steady from 200 ns before ``rst_n`` rises.
+* The change of ``scan_en`` between shift and capture is timed, with a
+  tester skew of 2.5 ns either way (Test).
+
+By layer, from the two GDS files (``make gds-layers``), only Metal2 to
+Metal5 and Via1 to Via4 differ. Metal1, TopMetal1, every base layer and all
+214,542 placed cells are equal, so a fix by the metal and via masks from
+Via1 up builds it. The sign-off's ``frozen`` check against release 1.2's
+DEF keeps ports, base layers, pins, pin order, outline and clock tree.
+
+Release 1.3's views are built from ``build/demod/9_metal_eco.odb`` by
+``make signoff-eco1`` (``make handoff FINAL=build/demod/9_metal_eco
+HANDOFF=build/demod/handoff_eco1``) and checked as release 1.2's are.
+Their capture constraints hold ``scan_en`` at 0 as release 1.2's do, which
+times every capture path alike; the sign-off of release 1.3 times the
+``scan_en`` change with ``constraints/capture_scan_enable.sdc``, which a
+top level can take for the same purpose. Release 1.2's views stay
+buildable with ``make handoff``.
+
+The change took 13 spares in four groups and the tie cells of two more
+(``demod_spares.txt`` marks each with its function and nets). The groups
+left near each unit, counted by the unit whose registers lie nearest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - spares left
+   * - fingers (south-west)
+     - 15
+     - 150, all groups complete
+   * - searcher (north-west)
+     - 12
+     - 119; group 4_7 has lent its buffer
+   * - ports, registers and FIFO (band)
+     - 8
+     - 79; group 5_4 has lent its mux2
+   * - combiner and deinterleaver
+     - 2
+     - 20
+   * - decoder (east), with the clock switch and the mux among its cells
+     - 41
+     - 399; group 5_3 keeps its buffer and flop, 6_3 seven of its ten
+       cells
 
 Hand-off views
 --------------
@@ -382,7 +446,10 @@ explains cycle by cycle:
   ``res_ready`` at 0, and raises them again only once it runs on the new
   source itself, within 250 ns of seeing ``pll_ack`` follow.
 * ``pll_sel`` changes again only after ``pll_ack`` has followed the last
-  change, and stays steady for 1 us after ``rst_n`` rises.
+  change, and stays steady for 1 us after ``rst_n`` rises. From release
+  1.3 it also stays steady for 200 ns before ``rst_n`` rises.
+* From release 1.3, ``clk_ref`` runs at all times, and at power-up ``rst_n``
+  stays low for at least 1 us with ``clk_ref`` running.
 * To recover from a source that stopped while selected, the chip requests
   the other source and holds ``rst_n`` low for at least 1 us. At power-up
   with the PLL off it holds ``rst_n`` low with ``pll_sel`` at 0 as long.
@@ -616,7 +683,8 @@ capture for stuck-at faults.
    * - ``scan_en``
      - 1
      - 0
-     - changes with ``clk_scan`` low, at least 20 ns before the next edge
+     - changes with ``clk_scan`` low, at least 20 ns before the next edge,
+       within 2.5 ns of the falling edge
    * - ``clk_scan``
      - 25 MHz
      - one pulse
@@ -653,6 +721,15 @@ capture for stuck-at faults.
      - masked
      - compare
      - valid 40% of the period after the edge
+
+The block allows the tester 2.5 ns of skew on ``scan_en``. The program
+changes ``scan_en`` at the falling edge of ``clk_scan``, half a period
+before the next rising edge, and release 1.3's capture constraints time the
+change anywhere from 17.5 ns to 22.5 ns after the rising edge, counted from
+the mean arrival of ``clk_scan`` at the registers as the port budgets are
+(Port timing). On release 1.3's layout the change has at least 7.4 ns of
+setup slack and 17.6 ns of hold slack at the slow and fast corners
+(:doc:`clocking`, Scan enable change). Release 1.2 does not time it.
 
 The test program must treat as unknown:
 

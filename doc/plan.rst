@@ -520,6 +520,89 @@ where a usable grid point has no complete group. Release 1.1's layout
 fails it (``make spares-check-bad``). The hand-off lists every spare with
 its kind, name and place (``demod_spares.txt``).
 
+Metal-only ECO (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's routed database with one change made in the
+metal and via layers alone, as after an order of the base masks. The RTL,
+the model and every script of release 1.2 stay as they are, so that make
+rebuilds release 1.2 and its sign-off still runs. The change is a patch in
+``eco/`` (``rtl.patch`` for ``clock_switch`` and the ID in ``reg_file``,
+``model.patch`` for the model's ID) that make applies to a copy under
+``build/eco1``. That copy is synthesised on its own, as the netlist that the
+change must equal. In that synthesis the logic of the changed registers
+(the switch logic, the two read-data bits of the ID, ``cmd_ready`` and
+``res_valid``) grows from 286 to 294 cells with the same 9,387 flops, which
+is the size of the fix.
+
+The stage ``9_metal_eco`` (``flow/demod/metal_eco.tcl``, ``make
+metal-eco``) starts only from release 1.2's routed database, checked by the
+digest of its DEF, which two clean builds gave alike. It reads the
+connection list ``flow/demod/metal_eco_changes.txt`` (instance, pin, net),
+moves each pin, takes the wires off every net that gains or loses a pin,
+and routes those nets again. It adds, removes, resizes and moves no cell,
+fill included, and stops if any cell's master or place differs at the end.
+The replaced gate, the inverter that drove ``state[1]``, keeps its place
+with its input tied low and its output open.
+
+The change needs eight gates for ``release_pending`` and the states that it
+forces, one for ``pop_enable``, two for ``port_hold``, one mux for ID bit
+1, and tie cells for the two synchronisers and ID bit 0. The capture mode
+of release 1.3 times the ``scan_en`` change, and with ``scan_en`` no longer
+constant one inverter of its tree drives 12 scan enables against the
+fanout limit of 8, so a spare buffer takes seven of them. Each spare was
+taken from the group nearest the logic that it joins, and no path through a
+spare comes near its limit (the worst setup slack through a changed pin is
+2.9 ns in traffic at the slow corner, the worst hold slack 0.35 ns at the
+fast corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 28 22
+
+   * - group
+     - spares used
+     - joins
+     - why this group
+   * - 5_3
+     - nor2 2, a21oi, nand2 2, inv 2, mux2
+     - switch logic at about x 1120, y 670 um
+     - 70 um away; the only group that holds all eight gates of one
+       function
+   * - 6_3
+     - mux2, inv, nand2
+     - ``pop_enable``, the ``port_hold`` NOR, ``u_ack_sync``
+     - next group east, 140 um from ``pop_enable``; 5_3 has no mux or
+       nand2 left
+   * - 5_4
+     - mux2, tie-low
+     - read data bits 0 and 1 at about x 970, y 850 um
+     - 92 um away; the other near group, 4_4, is 105 um away
+   * - 7_1
+     - tie-high
+     - ``u_sel_sync``, placed at x 1481, y 315 um
+     - 42 um away
+   * - 4_7
+     - buffer
+     - the scan enables of correlator 3 of search group 1, at about x 719,
+       y 1500 um
+     - the nearest group, 213 um away along x plus y; the ``scan_en``
+       change has over 7 ns of slack
+
+The groups hold an ``a21oi`` and no ``and2``, so the exclusive OR of the
+two synchronised values is a ``nor2`` into the ``a21oi``. Group 5_3 keeps
+its buffer and flop, 6_3 keeps seven of its ten cells, and 5_4 and 4_7 nine
+each. Group 7_1 lends a load to its tie-high and keeps all its spares, so
+74 groups are complete and four are in use. ``make spares-check`` with the list reports the
+groups in use and the spares left by kind, and the hand-off's spare list
+marks each used spare with its function and nets.
+
+``signoff/demod_eco1.toml`` signs off release 1.3 with release 1.2's
+locked limits, the patched copy as its design (the bench files are the
+locked ones), the copy's synthesis as ``files.synth``, and a ``[frozen]``
+table against release 1.2's routed DEF that keeps ports, base layers,
+pins, pin order, outline and clock tree with no exception.
+
 Clocking and resets
 -------------------
 

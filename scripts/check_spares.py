@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Spare cell groups of a routed demod DEF against their grid.
 
-    python3 scripts/check_spares.py DEF
+    python3 scripts/check_spares.py DEF [CHANGES]
 
 Cell and macro sizes come from PLATFORM_DIR, SRAM_DIR and SRAM_MACROS.
+CHANGES is a metal-only ECO's connection list (instance, pin, net): the
+spares and tie-cell loads that it names are in use, and the rest must be
+as the groups were placed.
 """
 import math
 import os
@@ -104,6 +107,23 @@ def read_def(path):
     return rows, cells, blockages, regions, nets
 
 
+def read_changes(path):
+    """Spares that a connection list uses, and the pins that it hangs on tie nets."""
+    used, tie_loads = set(), set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split('#', 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise ValueError(f'{path} line {number} is not instance, pin, net')
+        inst, pin, net = words
+        if NAME.match(inst) and not re.match(r'spare_\d+_\d+_(high|low)_\d+$', net):
+            used.add(inst)
+        if re.match(r'spare_\d+_\d+_(high|low)_\d+$', net):
+            tie_loads.add((inst, pin))
+    return used, tie_loads
+
+
 def inside(x, y, box):
     return box[0] <= x < box[2] and box[1] <= y < box[3]
 
@@ -113,8 +133,8 @@ def overlaps(a, b):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print('FAIL spares: usage: python3 scripts/check_spares.py DEF')
+    if len(sys.argv) not in (2, 3):
+        print('FAIL spares: usage: python3 scripts/check_spares.py DEF [CHANGES]')
         return 1
     sizes, pin_directions = {}, {}
     try:
@@ -122,6 +142,7 @@ def main():
         for macro in os.environ['SRAM_MACROS'].split():
             read_lef(os.path.join(os.environ['SRAM_DIR'], 'lef', macro + '.lef'), sizes, pin_directions)
         rows, cells, blockages, regions, nets = read_def(sys.argv[1])
+        used, tie_loads = read_changes(sys.argv[2]) if len(sys.argv) == 3 else (set(), set())
     except (KeyError, OSError, ValueError, IndexError) as error:
         print(f'FAIL spares: cannot read the layout: {error!r}')
         return 1
@@ -162,6 +183,10 @@ def main():
             if on_row and not any(inside(x, y, box) for box in keep_outs):
                 points[(column, line)] = (x, y)
 
+    for name in sorted(used):
+        if name not in cells:
+            problems.append(f'{name}: named in use, but not in the layout')
+
     # spares by group
     groups = {}
     for name, (master, x, y, orient) in cells.items():
@@ -178,6 +203,8 @@ def main():
     farthest = {region: {'logic': 0.0, 'flop': 0.0} for region in REACH}
     complete = 0
     spare_count = tie_count = 0
+    left = {}
+    used_by_group = {}
     driver_of = {}
     loads_of = {}
     for net, pins in nets.items():
@@ -208,8 +235,14 @@ def main():
                     problems.append(f'{name}: {master} is no {TIES[kind]}')
             elif kind in KINDS:
                 spare_count += 1
-                if master in KINDS[kind][0]:
+                if master not in KINDS[kind][0]:
+                    pass
+                elif name in used:
+                    used_by_group.setdefault(key, []).append(kind)
+                else:
                     counts[kind] = counts.get(kind, 0) + 1
+                if master in KINDS[kind][0]:
+                    left.setdefault(kind, 0)
                 else:
                     problems.append(f'{name}: {master} is not of kind {kind}')
             else:
@@ -245,13 +278,16 @@ def main():
                     continue
                 net = net_of.get((name, pin))
                 if kind in TIES:
-                    load_count = len(loads_of.get(net, []))
+                    own_loads = [load for load in loads_of.get(net, []) if load not in tie_loads]
                     if net is None:
                         problems.append(f'{name}: output open')
-                    elif load_count > TIE_FANOUT:
-                        problems.append(f'{name}: drives {load_count} pins, over {TIE_FANOUT}')
-                    elif any(not inst.startswith(f'spare_{key[0]}_{key[1]}_') for inst, _ in loads_of.get(net, [])):
+                    elif len(own_loads) > TIE_FANOUT:
+                        problems.append(f'{name}: drives {len(own_loads)} pins, over {TIE_FANOUT}')
+                    elif any(not inst.startswith(f'spare_{key[0]}_{key[1]}_') for inst, _ in own_loads):
                         problems.append(f'{name}: drives pins outside its group')
+                elif name in used:
+                    if direction == 'OUTPUT' and not loads_of.get(net):
+                        problems.append(f'{name}: in use, but its output {pin} drives nothing')
                 elif direction == 'OUTPUT':
                     if net is not None and loads_of.get(net):
                         problems.append(f'{name}: output {pin} drives {len(loads_of[net])} pins')
@@ -263,7 +299,13 @@ def main():
                    if kind not in EITHER and counts.get(kind, 0) < KINDS[kind][1]]
         if not any(counts.get(kind, 0) >= KINDS[kind][1] for kind in EITHER):
             missing.append('a21oi or and2 0 of 1')
-        if missing:
+        for kind, count in counts.items():
+            left[kind] = left.get(kind, 0) + count
+        if key in used_by_group:
+            taken = ', '.join(f'{kind} {used_by_group[key].count(kind)}' for kind in KINDS if kind in used_by_group[key])
+            remaining = ', '.join(f'{kind} {counts[kind]}' for kind in KINDS if counts.get(kind))
+            print(f'spares: group {key[0]}_{key[1]} in use: {taken}; left {remaining or "none"}')
+        elif missing:
             problems.append(f'group {key[0]}_{key[1]}: incomplete, {", ".join(missing)}')
         else:
             complete += 1
@@ -275,7 +317,9 @@ def main():
         problems.append(f'{len(empty)} of {len(points)} grid points have no group (such as {examples})')
 
     print(f'spares: grid {columns} by {lines}, pitch {pitch_x:.2f} by {pitch_y:.2f} um, {len(points)} usable points, '
-          f'{complete} complete groups, {spare_count} spare cells, {tie_count} tie cells')
+          f'{complete} complete groups, {len(used_by_group)} groups in use, {spare_count} spare cells '
+          f'({len(used)} in use), {tie_count} tie cells')
+    print('spares: left by kind: ' + ', '.join(f'{kind} {left[kind]}' for kind in KINDS if kind in left))
     for region in REACH:
         print(f'spares: {region} part, farthest logic or tie cell {farthest[region]["logic"]:.1f} um '
               f'(limit {REACH[region]["logic"]:.0f}), farthest flop {farthest[region]["flop"]:.1f} um '

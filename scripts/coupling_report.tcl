@@ -134,13 +134,32 @@ foreach port {rst_n rx_rst_n} {
 }
 
 # Registers without a functional reset hold their reset pins at a tie
-# cell's level, through buffers that repair put in. The spare groups' own
-# ties are left out: a spare's state matters only once a change uses it,
-# and that change wires its pins anew.
+# cell's level, through buffers that repair put in. A spare group's tie
+# counts by its loads: one that holds only spares is left out, since a
+# spare's state matters only once a change uses it, and one that a
+# metal-only change gave a register's reset pin is a reset net.
+# COUPLING_TIE_RULE=driver leaves out every spare tie, as release 1.2 did.
+set tie_rule [expr {[info exists ::env(COUPLING_TIE_RULE)] ? $::env(COUPLING_TIE_RULE) : "loads"}]
+if {$tie_rule ni {loads driver}} {
+  puts "FAIL coupling report: COUPLING_TIE_RULE is loads or driver, not $tie_rule"
+  exit 1
+}
+proc holds_register_reset {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_register [$inst getMaster]] && [[$iterm getMTerm] getName] in {RESET_B SET_B}
+        && ![string match spare_* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+          && (![string match spare_* [$inst getName]]
+              || ($tie_rule eq "loads" && [holds_register_reset [$iterm getNet]]))} {
         walk [$iterm getNet] reset_tie reset
       }
     }

@@ -520,7 +520,11 @@ module tb_demod_clock_switch;
   localparam int IN_WINDOW = 0;
   localparam int AFTER_ACK = 1;
   localparam int LONG_PULSE = 2;
+  // A reset is asserted at least SHORT_RESET after the change of pll_sel,
+  // and a short one lasts at least MIN_RESET: while both sources run the
+  // specification allows any pulse that the reset pins take.
   localparam realtime SHORT_RESET = 100.0;
+  localparam realtime MIN_RESET = 5.0;
   localparam realtime LONG_RESET = 1500.0;
   localparam realtime SEL_STEADY = 200.0;
   localparam realtime OFFER_LIMIT = 5000.0;
@@ -722,13 +726,13 @@ module tb_demod_clock_switch;
           new_stage = to_pll ? `PLL_ENABLE : `REF_ENABLE ;
         end
         stage_on_at = $realtime;
-        release_at = latest(t0 + SHORT_RESET, sel_changed_at + SEL_STEADY, stage_on_at + 3.0);
+        release_at = latest(t0 + MIN_RESET, sel_changed_at + SEL_STEADY, stage_on_at + 3.0);
       end else if (point == AFTER_ACK) begin
         while (pll_ack !== to_pll && $realtime - t0 < LONG_RESET) begin
           #0.25;
         end
         ack_at = $realtime;
-        release_at = latest(t0 + SHORT_RESET, sel_changed_at + SEL_STEADY, ack_at + 5.0);
+        release_at = latest(t0 + MIN_RESET, sel_changed_at + SEL_STEADY, ack_at + 5.0);
       end
       if (release_at > $realtime) begin
         #(release_at - $realtime);
