@@ -23,7 +23,7 @@ define handoff_views
 	python3 scripts/handoff_scan.py $(HANDOFF)/demod_logic.v $(HANDOFF)/work $(HANDOFF)/demod_scan_chains.txt \
 	  > $(HANDOFF)/work/scan.log || { cat $(HANDOFF)/work/scan.log; exit 1; }
 	grep -h -e '^scan chains' -e '^handoff' $(HANDOFF)/work/scan.log
-	python3 scripts/handoff_spares.py $(FINAL).def $(HANDOFF)/demod_spares.txt
+	python3 scripts/handoff_spares.py $(FINAL).def $(HANDOFF)/demod_spares.txt $(SPARE_CHANGES)
 	python3 scripts/handoff_manifest.py $(HANDOFF) "$(RUN)" $(FINAL).odb > $(HANDOFF)/MANIFEST.txt
 	cat $(HANDOFF)/MANIFEST.txt
 endef

@@ -6,6 +6,11 @@ TEST_THREADS := 3
 LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
+CLOCK_RTL ?= rtl
+CLOCK_RELEASE ?= 1.2
+# Release 1.2 has no rule for a core reset released with a switch pending:
+# its runs leave those cases out, and clock-switch-bad shows it failing them.
+CLOCK_PLUSARGS ?= $(if $(filter 1.2,$(CLOCK_RELEASE)),+pending_release_cases=0)
 SDF_DATABASE ?= build/demod/8_late_eco.odb
 SDF_PARASITICS ?= $(patsubst %.odb,%_parasitics,$(SDF_DATABASE))
 SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
@@ -13,7 +18,7 @@ SCAN_BAD = build/scan/$(SCAN_NAME)_shift_bad
 SCAN_SIMULATOR := poppy sim -nospecify --top tb_scan_shift --seed 1 --threads $(TEST_THREADS) \
   --build-threads $(TEST_THREADS) -f
 
-.PHONY: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
+.PHONY: scan-chains scan-chains-bad scan-shift scan-shift-bad clock-switch clock-switch-bad clock-switch-netlist \
   clock-switch-netlist-bad clock-switch-sdf clock-switch-sdf-bad clock-switch-sdf-duty timing-checks \
   timing-checks-bad own-checks scan-chains-spares-bad
 
@@ -69,19 +74,80 @@ scan-shift-bad: build/demod/3_place.odb
 	grep '^FAIL tb_scan_shift' $(SCAN_BAD)/run.log
 	@echo "scan shift test failed on the swapped chains, as it must"
 
+# The RTL of CLOCK_RTL as release CLOCK_RELEASE, whose ID the replies must
+# carry. Release 1.2 (rtl/) fails the reset cases that release the core
+# with a switch pending, so release 1.3's patched copy is run with
+# CLOCK_RTL=build/eco1/rtl CLOCK_RELEASE=1.3 (make eco1-copy).
+CLOCK_RTL_OUT ?= build/clock_switch/rtl
 clock-switch:
-	tests/clock_switch/run.sh
+	tests/clock_switch/run.sh --rtl $(CLOCK_RTL) --release $(CLOCK_RELEASE) --out $(CLOCK_RTL_OUT) $(CLOCK_PLUSARGS)
+
+# Release 1.2 is the bad case of the reset cases: its ports open in the
+# first cycle after every release, so it must fail the six cases that
+# release the core with a switch pending, and only those. A copy whose
+# ports stay held while the switch logic settles must fail a release with
+# none pending, release 1.3 with a guard of 63 clk_pll cycles must fail the
+# latest reopening after a pending switch, and release 1.2 run as release
+# 1.3 must fail the ID.
+CLOCK_RTL_BAD ?= build/clock_switch/rtl_bad
+clock-switch-bad:
+	rm -rf $(CLOCK_RTL_BAD) && mkdir -p $(CLOCK_RTL_BAD)/held_rtl
+	! tests/clock_switch/run.sh --release 1.2 --out $(CLOCK_RTL_BAD)/release_1p2 > $(CLOCK_RTL_BAD)/release_1p2.log 2>&1
+	grep -m 1 '^ERROR .*: cmd_ready rose with a switch pending since the release' $(CLOCK_RTL_BAD)/release_1p2/run.log
+	grep -m 1 '^ERROR .*: res_valid rose with a switch pending since the release' $(CLOCK_RTL_BAD)/release_1p2/run.log
+	grep -m 1 '^ERROR .*: pop_enable 1 with a switch pending since the release' $(CLOCK_RTL_BAD)/release_1p2/run.log
+	test "$$(grep -c '^reset case .*, released before pll_ack: .*, FAIL' $(CLOCK_RTL_BAD)/release_1p2/run.log)" -eq 6
+	test "$$(grep -c '^reset case .*, FAIL' $(CLOCK_RTL_BAD)/release_1p2/run.log)" -eq 6
+	cp rtl/*.sv $(CLOCK_RTL_BAD)/held_rtl/
+	sed 's/assign port_hold = hold | ~rst_n;/assign port_hold = hold | ~rst_n | (state == INIT);/' rtl/clock_switch.sv \
+	  > $(CLOCK_RTL_BAD)/held_rtl/clock_switch.sv
+	grep -q 'port_hold = hold | ~rst_n | (state == INIT);' $(CLOCK_RTL_BAD)/held_rtl/clock_switch.sv
+	! tests/clock_switch/run.sh --rtl $(CLOCK_RTL_BAD)/held_rtl --out $(CLOCK_RTL_BAD)/held \
+	  > $(CLOCK_RTL_BAD)/held.log 2>&1
+	grep -m 1 '^ERROR .*: cmd_ready 0 in the first cycle after the release, with no switch pending' \
+	  $(CLOCK_RTL_BAD)/held/run.log
+	mkdir -p $(CLOCK_RTL_BAD)/guard_rtl && cp -r rtl $(CLOCK_RTL_BAD)/guard_rtl/
+	patch -p1 --quiet -d $(CLOCK_RTL_BAD)/guard_rtl < eco/rtl.patch
+	sed -i 's/localparam int GUARD_PLL_CYCLES = 32;/localparam int GUARD_PLL_CYCLES = 63;/' \
+	  $(CLOCK_RTL_BAD)/guard_rtl/rtl/clock_switch.sv
+	grep -q 'GUARD_PLL_CYCLES = 63;' $(CLOCK_RTL_BAD)/guard_rtl/rtl/clock_switch.sv
+	! tests/clock_switch/run.sh --rtl $(CLOCK_RTL_BAD)/guard_rtl/rtl --release 1.3 --out $(CLOCK_RTL_BAD)/guard \
+	  > $(CLOCK_RTL_BAD)/guard.log 2>&1
+	grep -m 1 '^ERROR .*: ports still closed .* ns after pll_ack followed' $(CLOCK_RTL_BAD)/guard/run.log
+	! tests/clock_switch/run.sh --release 1.3 --out $(CLOCK_RTL_BAD)/id > $(CLOCK_RTL_BAD)/id.log 2>&1
+	grep -m 1 '^ERROR .*: register reply 0de70001, expected the ID 0de70002' $(CLOCK_RTL_BAD)/id/run.log
+	@echo "clock-switch test failed on release 1.2's release with a switch pending, on ports held after a" \
+	  "release with none, on a late reopening and on the other release's ID, as it must"
+
+# Unit bench of the command and result ports on the RTL of PORTS_RTL, whose
+# ID register must read the ID of release PORTS_RELEASE. Release 1.2's RTL
+# checked against release 1.3's ID must fail.
+PORTS_RTL ?= rtl
+PORTS_RELEASE ?= 1.2
+PORTS_OUT ?= build/ports
+.PHONY: unit-ports unit-ports-bad
+unit-ports:
+	PORTS_BUILD=$(PORTS_OUT)/sim tests/unit/ports/run.sh $(PORTS_RTL) "1 2 3 4" $(PORTS_RELEASE)
+
+unit-ports-bad:
+	mkdir -p $(PORTS_OUT)
+	! PORTS_BUILD=$(PORTS_OUT)/bad tests/unit/ports/run.sh rtl 1 1.3 > $(PORTS_OUT)/bad.log 2>&1
+	grep -m 1 '^ERROR cycle .*: reply word 0x0de70001, expected 0x0de70002' $(PORTS_OUT)/bad.log
+	@echo "ports bench failed on release 1.2's ID read as release 1.3's, as it must"
+
+own-checks: unit-ports unit-ports-bad
 
 # A layout netlist from X with the kit's cell models and no delays, in a
 # folder named after it, on a copy that a layout run cannot change.
 clock_simulator = poppy sim $(1) --top tb_demod_clock_switch --seed 1 --threads $(TEST_THREADS) \
   --build-threads $(TEST_THREADS) -f
 CLOCK_SIMULATOR := $(call clock_simulator,-nospecify)
-CLOCK_OUT = build/clock_switch/$(basename $(notdir $(CLOCK_NETLIST)))
+CLOCK_OUT ?= build/clock_switch/$(basename $(notdir $(CLOCK_NETLIST)))
 clock-switch-netlist: build/demod/3_place.odb
 	rm -rf $(CLOCK_OUT) && mkdir -p $(CLOCK_OUT)
 	cp $(CLOCK_NETLIST) $(CLOCK_OUT)/netlist.v
-	SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_OUT)/netlist.v --out $(CLOCK_OUT)
+	SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_OUT)/netlist.v --out $(CLOCK_OUT) \
+	  --release $(CLOCK_RELEASE) $(CLOCK_PLUSARGS)
 
 # The test must fail on a copy of the netlist whose mux has no stages, on
 # one with two result bits swapped, on a sample stream with a value left
@@ -92,19 +158,19 @@ clock-switch-netlist-bad: build/demod/3_place.odb
 	for fault in stages result_bits; do \
 	  tclsh tests/clock_switch/faults.tcl $(CLOCK_NETLIST) $$fault $(CLOCK_BAD)/$$fault/netlist.v || exit 1; \
 	  if SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/$$fault/netlist.v \
-	    --out $(CLOCK_BAD)/$$fault > $(CLOCK_BAD)/$$fault.log 2>&1; then \
+	    --out $(CLOCK_BAD)/$$fault --release $(CLOCK_RELEASE) > $(CLOCK_BAD)/$$fault.log 2>&1; then \
 	    echo "the clock-switch test passed the netlist with the $$fault fault"; exit 1; fi; \
 	done
 	cp $(CLOCK_NETLIST) $(CLOCK_BAD)/netlist.v
 	! SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/netlist.v \
-	  --out $(CLOCK_BAD)/skip_sample +skip_sample=2000 > $(CLOCK_BAD)/skip_sample.log 2>&1
+	  --out $(CLOCK_BAD)/skip_sample --release $(CLOCK_RELEASE) +skip_sample=2000 > $(CLOCK_BAD)/skip_sample.log 2>&1
 	grep "^ERROR: a phase of .* while switching, shorter than the sources' own" $(CLOCK_BAD)/stages/run.log
 	grep -m 2 '^ERROR.* result header .*, expected' $(CLOCK_BAD)/result_bits/run.log
 	grep -m 2 '^ERROR.* register reply .*, expected' $(CLOCK_BAD)/result_bits/run.log
 	grep -m 2 '^ERROR.* sample 2001 follows 1999' $(CLOCK_BAD)/skip_sample/run.log
 	tclsh tests/clock_switch/faults.tcl $(CLOCK_NETLIST) reset_one $(CLOCK_BAD)/reset_one/netlist.v
 	! SIMULATOR="$(CLOCK_SIMULATOR)" tests/clock_switch/run.sh --netlist $(CLOCK_BAD)/reset_one/netlist.v \
-	  --out $(CLOCK_BAD)/reset_one > $(CLOCK_BAD)/reset_one.log 2>&1
+	  --out $(CLOCK_BAD)/reset_one --release $(CLOCK_RELEASE) > $(CLOCK_BAD)/reset_one.log 2>&1
 	grep '^FAIL probes: cannot read u_clock_switch.pop_enable, which resets to 1' $(CLOCK_BAD)/reset_one.log
 	@echo "clock-switch test failed on the mux without stages, the swapped result bits, the lost sample" \
 	  "and the doubtful probe, as it must"
@@ -114,8 +180,12 @@ clock-switch-netlist-bad: build/demod/3_place.odb
 # database, with the ECO stage's parasitics of each corner. Timing checks
 # only report, into the run's folder, because data that moves at any time
 # fails them at power-up, where rst_n falls and at the synchronisers'
-# first stages.
-CLOCK_SDF := build/clock_switch/sdf
+# first stages. SDF_DATABASE, CLOCK_SDF (the netlist and SDF) and
+# CLOCK_SDF_OUT (the runs) take another layout, such as release 1.3's
+# metal-only database with CLOCK_RELEASE=1.3. On release 1.2 the runs fail
+# the reset cases that release the core with a switch pending.
+CLOCK_SDF ?= build/clock_switch/sdf
+CLOCK_SDF_OUT ?= build/clock_switch
 SDF_SLOW := slow_1p08V_125C
 SDF_FAST := fast_1p32V_m40C
 clock_sdf_simulator = $(call clock_simulator,-DANNOTATED -sdf $(1):tb_demod_clock_switch.dut=$(2) \
@@ -136,9 +206,10 @@ $(CLOCK_SDF)/$(SDF_SLOW).sdf: $(SDF_DATABASE) scripts/write_sdf.tcl constraints/
 clock-switch-sdf: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 	status=0; \
 	for run in max:$(SDF_SLOW) min:$(SDF_FAST); do \
-	  corner=$${run#*:}; out=build/clock_switch/sdf_$$corner; rm -rf $$out; mkdir -p $$out; \
+	  corner=$${run#*:}; out=$(CLOCK_SDF_OUT)/sdf_$$corner; rm -rf $$out; mkdir -p $$out; \
 	  SIMULATOR="$(call clock_sdf_simulator,$${run%%:*},$(CLOCK_SDF)/$$corner.sdf,$$out)" \
-	    tests/clock_switch/run.sh --netlist $(CLOCK_SDF)/netlist.v --out $$out || status=1; \
+	    tests/clock_switch/run.sh --netlist $(CLOCK_SDF)/netlist.v --out $$out --release $(CLOCK_RELEASE) \
+	      $(CLOCK_PLUSARGS) || status=1; \
 	  grep -h '^\[sdf\]' $$out/run.log | cut -c1-160; \
 	  echo "timing check violations: $$(($$(wc -l < $$out/timing_checks.txt) - 1)), listed in $$out/timing_checks.txt"; \
 	done; \
@@ -150,24 +221,24 @@ clock-switch-sdf: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 # two runs does.
 clock-switch-sdf-duty:
 	@for corner in $(SDF_SLOW) $(SDF_FAST); do \
-	  log=build/clock_switch/sdf_$$corner/run.log; \
+	  log=$(CLOCK_SDF_OUT)/sdf_$$corner/run.log; \
 	  test -f $$log || { echo "FAIL duty: no run log $$log"; exit 1; }; \
 	  grep -h '^mux output phases' $$log; \
 	done; \
-	if grep -h '^MISS' build/clock_switch/sdf_$(SDF_SLOW)/run.log build/clock_switch/sdf_$(SDF_FAST)/run.log; then \
+	if grep -h '^MISS' $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/run.log $(CLOCK_SDF_OUT)/sdf_$(SDF_FAST)/run.log; then \
 	  echo "FAIL duty: phases under half a clk_pll period at the mux output"; exit 1; fi
 
 # With the delays, the test must fail on the netlist whose mux has no
 # stages, and it must see when no delays are annotated.
-CLOCK_SDF_BAD := build/clock_switch/sdf_bad
+CLOCK_SDF_BAD ?= $(CLOCK_SDF_OUT)/sdf_bad
 clock-switch-sdf-bad: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 	rm -rf $(CLOCK_SDF_BAD) && mkdir -p $(CLOCK_SDF_BAD)
 	tclsh tests/clock_switch/faults.tcl $(CLOCK_SDF)/netlist.v stages $(CLOCK_SDF_BAD)/stages/netlist.v
 	! SIMULATOR="$(call clock_sdf_simulator,max,$(CLOCK_SDF)/$(SDF_SLOW).sdf,$(CLOCK_SDF_BAD)/stages)" \
 	  tests/clock_switch/run.sh --netlist $(CLOCK_SDF_BAD)/stages/netlist.v --out $(CLOCK_SDF_BAD)/stages \
-	  > $(CLOCK_SDF_BAD)/stages.log 2>&1
+	  --release $(CLOCK_RELEASE) > $(CLOCK_SDF_BAD)/stages.log 2>&1
 	! SIMULATOR="$(call clock_simulator,-nospecify -DANNOTATED)" tests/clock_switch/run.sh --netlist $(CLOCK_SDF)/netlist.v \
-	  --out $(CLOCK_SDF_BAD)/no_delays > $(CLOCK_SDF_BAD)/no_delays.log 2>&1
+	  --out $(CLOCK_SDF_BAD)/no_delays --release $(CLOCK_RELEASE) > $(CLOCK_SDF_BAD)/no_delays.log 2>&1
 	grep "^ERROR: a phase of .* while switching, shorter than the sources' own" $(CLOCK_SDF_BAD)/stages/run.log
 	grep '^ERROR: no delay from clk_pll' $(CLOCK_SDF_BAD)/no_delays/run.log
 	@echo "clock-switch test with delays failed on the mux without stages and on a run without delays, as it must"
@@ -175,53 +246,112 @@ clock-switch-sdf-bad: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 # The timing-check reports of the two runs with the layout's delays. Their
 # times are steps of the bench's 10 fs precision. A report passes before
 # the power-up reset ends at 500 ns, on a synchroniser's first stage, or as
-# a data check inside one of the bench's later core resets, which are its
-# rst_n times with --seed 1 and move with the seed or the bench's sequence.
+# a data check inside one of the bench's later core resets, whose rst_n
+# times the run's log gives ("core reset ASSERT:RELEASE" in ns). A log
+# without them leaves no window, and the check fails.
 TIMING_CHECK_UNIT_FS := 10
-CLOCK_SDF_RESETS := 0:500 104399.4075:105899.4075 186958.57195:187758.57195 271689.18645:274689.18645 \
-  365428.3235:375028.3235
 timing_checks = python3 scripts/timing_checks.py $(1) --unit-fs $(TIMING_CHECK_UNIT_FS) \
-  $(addprefix --reset ,$(CLOCK_SDF_RESETS))
+  $$(sed -n 's/^core reset \([0-9.]*:[0-9.]*\)$$/--reset \1/p' $(2))
 
 timing-checks:
 	status=0; \
 	for corner in $(SDF_SLOW) $(SDF_FAST); do \
-	  $(call timing_checks,build/clock_switch/sdf_$$corner/timing_checks.txt) || status=1; \
+	  $(call timing_checks,$(CLOCK_SDF_OUT)/sdf_$$corner/timing_checks.txt,$(CLOCK_SDF_OUT)/sdf_$$corner/run.log) \
+	    || status=1; \
 	done; \
 	exit $$status
 
 # The check must fail on a copy of the slow corner's report with the
 # pll_ack synchroniser's report moved to its second stage, and on one with
 # a line cut short.
-TIMING_CHECKS_BAD := build/clock_switch/timing_checks_bad
+TIMING_CHECKS_BAD ?= $(CLOCK_SDF_OUT)/timing_checks_bad
+TIMING_CHECKS_SLOW_LOG = $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/run.log
 timing-checks-bad:
 	rm -rf $(TIMING_CHECKS_BAD) && mkdir -p $(TIMING_CHECKS_BAD)
 	sed 's/u_clock_switch\.u_ack_sync\.meta/u_clock_switch.u_ack_sync.q/' \
-	  build/clock_switch/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/second_stage.txt
-	! $(call timing_checks,$(TIMING_CHECKS_BAD)/second_stage.txt) > $(TIMING_CHECKS_BAD)/second_stage.log
+	  $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/second_stage.txt
+	! $(call timing_checks,$(TIMING_CHECKS_BAD)/second_stage.txt,$(TIMING_CHECKS_SLOW_LOG)) \
+	  > $(TIMING_CHECKS_BAD)/second_stage.log
 	grep '^other: .*u_clock_switch\.u_ack_sync\.q' $(TIMING_CHECKS_BAD)/second_stage.log
 	awk -F '\t' -v OFS='\t' 'NR == 2 { NF = 5 } { print }' \
-	  build/clock_switch/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/short_line.txt
-	! $(call timing_checks,$(TIMING_CHECKS_BAD)/short_line.txt) > $(TIMING_CHECKS_BAD)/short_line.log
+	  $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/short_line.txt
+	! $(call timing_checks,$(TIMING_CHECKS_BAD)/short_line.txt,$(TIMING_CHECKS_SLOW_LOG)) \
+	  > $(TIMING_CHECKS_BAD)/short_line.log
 	grep '^FAIL timing checks: line 2 cannot be parsed' $(TIMING_CHECKS_BAD)/short_line.log
-	@echo "timing-check classification failed on the second-stage report and the short line, as it must"
+	release=$$(sed -n 's/^core reset [0-9.]*:\([0-9.]*\)$$/\1/p' $(TIMING_CHECKS_SLOW_LOG) | tail -1); \
+	  test -n "$$release" && t=$$(awk -v r=$$release 'BEGIN { printf "%d", (r + 3000) * 100000 }') && \
+	  { cat $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt; \
+	    printf '%s\tdut.u_clk_mux.ref_clear_count[3]$$_DFF_PN0_\tsg13g2_dfrbpq_1\t$$recovery\t%s\t%s\t23460\t735\n' $$t $$t $$t; } \
+	  > $(TIMING_CHECKS_BAD)/far_clear.txt
+	! $(call timing_checks,$(TIMING_CHECKS_BAD)/far_clear.txt,$(TIMING_CHECKS_SLOW_LOG)) > $(TIMING_CHECKS_BAD)/far_clear.log
+	grep '^other: .*u_clk_mux\.ref_clear_count\[3\]' $(TIMING_CHECKS_BAD)/far_clear.log
+	@echo "timing-check classification failed on the second-stage report, the short line and a counted clear" \
+	  "far from any rst_n edge, as it must"
 
 # The run with the layout's delays comes last of these, after its bad
 # inputs.
-own-checks: scan-chains scan-chains-bad scan-chains-spares-bad scan-shift scan-shift-bad clock-switch clock-switch-netlist \
-  clock-switch-netlist-bad clock-switch-sdf-bad clock-switch-sdf
+own-checks: scan-chains scan-chains-bad scan-chains-spares-bad scan-shift scan-shift-bad clock-switch clock-switch-bad \
+  clock-switch-netlist clock-switch-netlist-bad clock-switch-sdf-bad clock-switch-sdf
+
+# Unit benches of the clocking, the receive FIFO, the time base and the SRAM
+# wrappers, in Verilator.
+UNIT_OUT ?= build/clocking/unit
+UNIT_BAD = $(UNIT_OUT)_bad
+
+.PHONY: unit-clocking unit-rx-fifo-bad
+unit-clocking:
+	UNIT_OUT=$(UNIT_OUT) tests/unit/clocking/run.sh
+
+# The receive FIFO bench must fail on bench-side faults: its bound on
+# samples that a receive reset leaves uncounted one smaller, one more overflow
+# pulse after each receive reset in overflow, rx_lost expected one core edge
+# later, the count and status bits cleared as each such reset begins, and
+# popping held too briefly to overflow. It must also fail on a copy of the
+# RTL with one more register on the lost count's crossing, which its other
+# checks pass.
+rx_fifo_bad_run = ! UNIT_OUT=$(UNIT_BAD)/$(1) UNIT_PLUSARGS=$(2) tests/unit/clocking/run.sh tb_rx_fifo \
+  > $(UNIT_BAD)/$(1).log 2>&1
+unit-rx-fifo-bad:
+	rm -rf $(UNIT_BAD) && mkdir -p $(UNIT_BAD)/rtl
+	$(call rx_fifo_bad_run,bound,+uncounted_bound=0)
+	grep -m 1 '^ERROR .* were not counted, more than the bound of 0' $(UNIT_BAD)/bound/tb_rx_fifo.log
+	$(call rx_fifo_bad_run,pulse,+extra_overflow_pulse)
+	grep -m 1 '^ERROR .* overflow pulses for .* samples lost' $(UNIT_BAD)/pulse/tb_rx_fifo.log
+	grep -m 1 '^ERROR .* an overflow pulse at the core edge .* after rx_rst_n fell' $(UNIT_BAD)/pulse/tb_rx_fifo.log
+	grep -m 1 '^ERROR .* STATUS bits 2:0 after clearing bit 0 is 7, expected 6' $(UNIT_BAD)/pulse/tb_rx_fifo.log
+	grep -m 1 '^ERROR: the resets in overflow missed a side' $(UNIT_BAD)/pulse/tb_rx_fifo.log
+	$(call rx_fifo_bad_run,edge,+rx_lost_edge=9)
+	grep -m 1 '^ERROR .* rx_lost reached the registers at the core edge 8 after rx_rst_n fell, expected 9' \
+	  $(UNIT_BAD)/edge/tb_rx_fifo.log
+	$(call rx_fifo_bad_run,clear,+clear_on_rx_reset)
+	grep -m 1 '^ERROR .* OVERFLOW_COUNT fell from' $(UNIT_BAD)/clear/tb_rx_fifo.log
+	grep -m 1 '^ERROR .* OVERFLOW_COUNT against overflow pulses is' $(UNIT_BAD)/clear/tb_rx_fifo.log
+	grep -m 1 '^ERROR .* STATUS bits 2:0 after the receive reset is 6, expected 7' $(UNIT_BAD)/clear/tb_rx_fifo.log
+	$(call rx_fifo_bad_run,hold,+overflow_hold=20)
+	grep -m 1 '^ERROR .* only 0 samples dropped before the receive reset' $(UNIT_BAD)/hold/tb_rx_fifo.log
+	cp rtl/*.sv $(UNIT_BAD)/rtl/
+	sed -f tests/unit/clocking/late_lost_count.sed rtl/rx_fifo.sv > $(UNIT_BAD)/rtl/rx_fifo.sv
+	test "$$(grep -c lost_gray_late $(UNIT_BAD)/rtl/rx_fifo.sv)" -eq 4
+	! UNIT_OUT=$(UNIT_BAD)/late UNIT_RTL=$(UNIT_BAD)/rtl tests/unit/clocking/run.sh tb_rx_fifo \
+	  > $(UNIT_BAD)/late.log 2>&1
+	grep -m 1 '^ERROR .* were not counted, expected' $(UNIT_BAD)/late/tb_rx_fifo.log
+	grep -m 1 '^ERROR .* were not counted, more than the bound of 1' $(UNIT_BAD)/late/tb_rx_fifo.log
+	@echo "receive FIFO bench failed on each bench-side fault and on the later crossing, as it must"
+
+own-checks: unit-clocking unit-rx-fifo-bad
 
 # Four-state simulation: no control output unknown after reset. With
 # +unknown_input the bench writes an unknown word into a register, and the
 # check must fail.
-XPROP_OUT := build/xprop
+XPROP_OUT ?= build/xprop
+XPROP_RTL_FILES ?= $(RTL_FILES)
 KIT_MODELS = $(foreach m,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v) \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 XPROP_SIMULATOR = poppy sim -DFUNCTIONAL -nospecify --threads $(TEST_THREADS) --build-threads $(TEST_THREADS) \
-  --timescale 1ns/1ps --top demod_xprop_tb $(KIT_MODELS) $(RTL_FILES) tests/xprop/demod_xprop_tb.sv
+  --timescale 1ns/1ps --top demod_xprop_tb $(KIT_MODELS) $(XPROP_RTL_FILES) tests/xprop/demod_xprop_tb.sv
 
 .PHONY: xprop xprop-bad
 xprop:

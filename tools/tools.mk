@@ -46,6 +46,8 @@ cut_clock_mux = sed -e '/u_clk_core_test_mux\.u_cell *(/{:join' -e '/);/!{N;b jo
   -e 's/^module demod *(clk_pll,/module demod(clk_core_cut, clk_pll,/' \
   -e 's/^\( *\)input clk_pll;/\1input clk_core_cut;\n\1input clk_pll;/'
 
+# EQUIVALENCE_KEYS adds lines to the job, each a quoted word.
+EQUIVALENCE_KEYS ?=
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top demod --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -65,7 +67,8 @@ define equivalence
 	  "mode: replace" "unset_registers: chosen_after_reset" "coarse_cells: true" "control_rule: off" \
 	  "clock: [clk_pll, clk_ref, clk_rx, clk_scan, clk_core_cut]" "constants: {scan_en: 0}" \
 	  "reset: {rst_n: 0, rx_rst_n: 0}" "reset_cycles: 4" "hints: ['in/stages']" \
-	  "report_json: report.json" "log_file: eqcheck.log" "budget_wall_s: 900" "threads: $(THREADS)" > $(1)/job.yaml
+	  "report_json: report.json" "log_file: eqcheck.log" "budget_wall_s: 900" "threads: $(THREADS)" \
+	  $(EQUIVALENCE_KEYS) > $(1)/job.yaml
 	cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
 endef
