@@ -252,18 +252,19 @@ handoff-check-sdc-bad: handoff-bad
 # pictures for the run records, in 16 colours: the placement with the
 # units coloured, the Metal4 and Metal5 wiring, and the static drop on VDD
 # of the last whole sign-off run
-PICTURES := $(BUILD)/pictures
+PICTURES ?= $(BUILD)/pictures
 .PHONY: pictures
 pictures: $(FINAL).odb
 	mkdir -p $(PICTURES)
 	PICTURE_UNITS=1 PICTURE_RESOLUTION=2.1 PICTURE_DEF=$(FINAL).def PICTURE_PNG=$(PICTURES)/place_full.png \
+	  $(if $(SPARE_CHANGES),PICTURE_USED_SPARES=$(SPARE_CHANGES)) \
 	  $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/place.log 2>&1 || { tail $(PICTURES)/place.log; exit 1; }
 	PICTURE_RESOLUTION=2.1 PICTURE_LAYERS="Metal4 Metal5" PICTURE_DEF=$(FINAL).def \
 	  PICTURE_PNG=$(PICTURES)/route_full.png $(OPENROAD_GUI) scripts/picture.tcl > $(PICTURES)/route.log 2>&1 \
 	  || { tail $(PICTURES)/route.log; exit 1; }
 	python3 scripts/png_small.py $(PICTURES)/place_full.png $(PICTURES)/place.png
 	python3 scripts/png_small.py $(PICTURES)/route_full.png $(PICTURES)/route.png
-	python3 scripts/ir_map.py build/signoff/full/ir/VDD.voltage.csv VDD 1.2 $(PICTURES)/ir_vdd.png 800
+	python3 scripts/ir_map.py $(dir $(SIGNOFF_REPORT))ir/VDD.voltage.csv VDD 1.2 $(PICTURES)/ir_vdd.png 800
 
 # picture of the placed layout
 image: $(BUILD)/3_place.png
@@ -403,7 +404,7 @@ coupling-ties:
 coupling-ties-bad: $(METAL_ECO).odb
 	COUPLING_TIE_RULE=driver COUPLING_DEF=$(METAL_ECO).def COUPLING_TABLE=$(METAL_ECO)_coupling_driver.csv \
 	  $(COUPLING_REPORT) > $(METAL_ECO)_coupling_driver.log 2>&1 || { tail $(METAL_ECO)_coupling_driver.log; exit 1; }
-	! { $(call coupling_ties,$(METAL_ECO)_coupling_driver.csv); } > $(METAL_ECO)_coupling_driver_ties.log
+	! ( $(call coupling_ties,$(METAL_ECO)_coupling_driver.csv) ) > $(METAL_ECO)_coupling_driver_ties.log
 	grep '^FAIL coupling ties: spare_6_3_high_0 is no reset net' $(METAL_ECO)_coupling_driver_ties.log
 	@echo "the coupling table by release 1.2's tie rule misses the synchronisers' tie nets, as it must"
 
@@ -492,7 +493,7 @@ signoff:
 	  worst-paths worst-paths-bad || status=1; \
 	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
 	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
-	$(MAKE) pending-checks || status=1; \
+	$(MAKE) pending-checks PENDING_SKIP=eco1-equivalence-routed || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
@@ -505,7 +506,7 @@ ECO1_HANDOFF := $(BUILD)/handoff_eco1
 ECO1_REPORT := build/signoff/eco1/report.json
 ECO1_LAYOUT = FINAL=$(METAL_ECO) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_REPORT=$(ECO1_REPORT) HANDOFF=$(ECO1_HANDOFF) \
   SPARE_CHANGES=flow/demod/metal_eco_changes.txt CLOCK_REPORT_LOG=$(METAL_ECO)_clock_report.log \
-  WORST_PATHS=$(METAL_ECO)_worst_paths SCAN_ENABLE_STAGE=$(METAL_ECO)
+  WORST_PATHS=$(METAL_ECO)_worst_paths SCAN_ENABLE_STAGE=$(METAL_ECO) PICTURES=$(BUILD)/pictures_eco1
 ECO1_TESTS = $(ECO1_LAYOUT) SCAN_NETLIST=$(METAL_ECO).v CLOCK_NETLIST=$(METAL_ECO).v SDF_DATABASE=$(METAL_ECO).odb \
   CLOCK_RELEASE=1.3 CLOCK_RTL=$(ECO1)/rtl CLOCK_RTL_OUT=build/clock_switch/eco1_rtl \
   CLOCK_OUT=build/clock_switch/eco1_netlist CLOCK_SDF=build/clock_switch/eco1_sdf CLOCK_SDF_OUT=build/clock_switch/eco1 \
@@ -548,9 +549,12 @@ wire-length-target:
 # The project's own checks listed in signoff/pending (keys without a
 # colon) run too. Each must still fail, or its row must go.
 .PHONY: pending-checks
+# PENDING_SKIP names keys that another configuration's checks run.
+PENDING_SKIP ?=
 pending-checks:
 	status=0; \
 	for key in $$(awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending); do \
+	  case " $(PENDING_SKIP) " in *" $$key "*) echo "SKIP $$key, run with release 1.3's checks"; continue ;; esac; \
 	  if $(MAKE) --no-print-directory $$key > $(BUILD)/pending_$$key.log 2>&1; then \
 	    echo "FAIL pending: $$key passes, so its row in signoff/pending must go"; status=1; \
 	  else \

@@ -140,6 +140,16 @@ on, where hold is the worst of every mode at the fast corner.
      - r12's, with 14 nets and the ECO's own routed again
      - 0 (router, DRC)
      - 1,251,929 cells, 52.3% used
+   * - :doc:`r14_metal_eco`
+     - f3ad322
+     - metal-only ECO on r13's database, GDS, hand-off, sign-off of
+       release 1.3's configuration
+     - 0.756
+     - 0
+     - 0.052
+     - r13's, with 34 nets routed again
+     - 0 (router, DRC)
+     - 1,251,929 cells, 52.3% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.

@@ -14,3 +14,18 @@ demod,setup_slack_ns,0.75748
 demod,synth_cells,68414
 demod,timed_endpoints,94099
 demod,wire_length_um,3.88633e+06
+demod_eco1,bench_cycles_per_bit,16
+demod_eco1,bench_cycles_per_bit_total,21.732
+demod_eco1,cell_area_um2,1.25193e+06
+demod_eco1,core_area_um2,3.84301e+06
+demod_eco1,die_area_um2,3.93567e+06
+demod_eco1,excepted_endpoints,538
+demod_eco1,exceptions,55
+demod_eco1,hold_slack_ns,0.052424
+demod_eco1,max_delays_ns,8.4771
+demod_eco1,period_ns,8.4771
+demod_eco1,power_mw,65.0101
+demod_eco1,setup_slack_ns,0.756446
+demod_eco1,synth_cells,68386
+demod_eco1,timed_endpoints,103689
+demod_eco1,wire_length_um,3.88956e+06

@@ -103,6 +103,29 @@ if {[info exists ::env(PICTURE_UNITS)]} {
   foreach {inst group} [array get unit_of] {
     gui::highlight_inst [$inst getName] $group
   }
+
+  # Spares that a metal-only change put in use (PICTURE_USED_SPARES, its
+  # connection list) are marked by a ruler across their cells.
+  if {[info exists ::env(PICTURE_USED_SPARES)]} {
+    set channel [open $::env(PICTURE_USED_SPARES)]
+    array set used {}
+    while {[gets $channel line] >= 0} {
+      set words [split [string trim [lindex [split $line #] 0]]]
+      if {[llength $words] == 3 && [regexp {^spare_\d+_\d+_[a-z0-9]+_\d+$} [lindex $words 0]]
+          && ![regexp {^spare_\d+_\d+_(high|low)_\d+$} [lindex $words 2]]} {
+        set used([lindex $words 0]) 1
+      }
+    }
+    close $channel
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name [array names used] {
+      set box [[$block findInst $name] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      gui::add_ruler [expr {$x - 25}] [expr {$y - 25}] [expr {$x + 25}] [expr {$y + 25}] " "
+      gui::add_ruler [expr {$x - 25}] [expr {$y + 25}] [expr {$x + 25}] [expr {$y - 25}] " "
+    }
+  }
 }
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 3}]
 save_image -area $area -resolution $resolution $png
