@@ -1101,7 +1101,17 @@ each way in mid-traffic, with a chip-side partner on ``clk_pll`` or
 ``clk_ref`` that drives the command stream and ``res_ready`` 3.8 ns after
 its own edge, a core reset in mid-traffic on each source, a reset in the
 drain 2 ns after a ``clk_pll`` edge, and ``pll_sel`` moved both ways while
-``rst_n`` is low. It measures every phase of the mux output, found by name,
+``rst_n`` is low. From release 1.3 it adds 22 core resets asserted in
+DRAIN, HOLD, SWITCH and GUARD towards each source, short (from 5 ns, or as
+long as the release point needs) and long (1.5 us), released inside the
+window after the new source's stage starts and before ``pll_ack`` follows,
+and after it, each with a read offered in the first cycle after the
+release; it checks the rule of Resets (ports and popping held while a
+switch is pending, the reopening after the guard, ``cmd_ready`` at 1 in
+the first cycle when none is) and that no word is lost or doubled.
+``--release`` gives the ID to expect and ``--rtl`` another RTL folder; runs
+of release 1.2 leave out the six releases with a switch pending, which
+``make clock-switch-bad`` shows release 1.2 failing. It measures every phase of the mux output, found by name,
 against 4.23855 ns, checks ``pll_ack``, every popped sample, the reply to
 every register read and every result word, and prints the FIFO backlog.
 On the RTL it runs in Verilator. With ``--netlist FILE --out DIR`` it runs

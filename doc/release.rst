@@ -1,6 +1,63 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of demod changes release 1.2's routed layout in the metal and
+via layers alone, the way a fix is made after the base masks are ordered.
+Run r14 made it; ``runs/r14_metal_eco.rst`` is its record.
+
+* After a core reset released with a clock switch pending, ``cmd_ready``
+  and ``res_valid`` stay 0 and no sample is popped until ``pll_ack`` agrees
+  with ``pll_sel`` and the guard has passed (DR-26). The synchronisers of
+  ``pll_sel`` and ``pll_ack`` leave the core reset, so that the first
+  cycle's check rests on valid values. With no switch pending the release
+  is unchanged.
+* ``ID`` reads 0x0DE70002; bits 3:0 count the metal revisions.
+* The receive reset's effect on ``OVERFLOW_COUNT`` and the status bits is
+  specified and tested (DR-27), with no logic change.
+* The change of ``scan_en`` between shift and capture is timed in the
+  capture mode (DR-38), with a tester skew of 2.5 ns.
+* The change is a patch in ``eco/`` to a copy of release 1.2's RTL and
+  model, built from 13 spare cells of four groups and existing tie cells;
+  no cell is added, removed, resized or moved, and only Metal2 to Metal5
+  and Via1 to Via4 differ from release 1.2.
+* ``signoff/demod_eco1.toml`` signs it off with release 1.2's locked limits
+  and a ``frozen`` table that keeps the base layers; ``signoff/demod.toml``
+  still signs off release 1.2's layout.
+* New chip rules: ``clk_ref`` runs at all times, a power-up reset lasts at
+  least 1 us with ``clk_ref`` running, and ``pll_sel`` is steady from
+  200 ns before ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value, run r14
+   * - setup WNS, traffic, slow / fast
+     - +0.756 ns / +2.712 ns
+   * - setup WNS, idle, shift and capture, slow
+     - +4.562 ns, +2.713 ns and +2.713 ns
+   * - hold WNS, every mode, fast
+     - +0.052 ns
+   * - ``scan_en`` change, setup slow / hold fast
+     - +7.442 ns / +17.665 ns
+   * - power, traffic workload, typical corner
+     - 65.01 mW
+   * - routed wire
+     - 3.890 m
+   * - cells, patched synthesis / routed
+     - 68,393 / 78,815, of which 13 spares are now in use
+
+Open items of release 1.3, each in ``signoff/pending``: release 1.2's two
+(``clock-switch-sdf-duty``, ``wire-length-target``, the latter at
+3.890 m), and ``eco1-equivalence-routed``: the equivalence checker gives
+no answer on the metal-only netlist against the patched RTL, as on release
+1.2's routed netlist against its own. The sign-off's ``rtl`` check proves
+that pair, and the checker proves the patched copy's synthesis, which the
+sign-off's ``equiv`` check holds the metal-only netlist to.
+
 Release 1.2
 -----------
 
