@@ -754,9 +754,20 @@ is arbitrary after a pattern, and then follows the power-up sequence
 (Resets).
 
 ``make scan-capture-sdf`` runs this protocol on the routed netlist with
-the slow and the fast corner's delays: random states through the eight
+the slow and the fast corner's delays: loaded states through the eight
 chains, one capture, unload, and every flop compared with a race-free
-reference. ``constraints/capture.sdc`` and the hand-off's
+reference. From release 1.3 the 79 loads are chosen by a solver over a
+model of one capture (``tests/scan/capture_patterns.py``), so that every
+compared flop captures both 0 and 1 (a 0 unloaded from a flop loaded with
+1, and the reverse). On release 1.2's layout 8,846 of the 9,112 compared
+flops do. ``tests/scan/capture_one_value.txt`` names the other 266 with
+their reasons: 18 that no loaded state can move to one of the values (a
+reset synchroniser's first stage with D at 1, a count that stops, a bit of
+a square that is always 0, read-back bits that no register drives), and
+the decoder's 248 lane bits, of which one pair is written per capture, so
+that both values of all of them would take 248 patterns. The test fails
+if a flop not named misses a value, or a named flop takes a value that its
+rule excludes. ``constraints/capture.sdc`` and the hand-off's
 ``demod_capture_CORNER.sdc`` and ``.lib`` time capture for the chip's own
 test.
 

@@ -7,7 +7,10 @@
 # OUT/unit.sdf, which this script writes, on tb_scan_capture.reference, and
 # writes the timing-check reports to OUT/timing_checks.txt, in steps of
 # TIMING_CHECK_UNIT_FS. UNKNOWN_FLOPS names the list of flops left out
-# (tests/scan/capture_unknown.txt).
+# (tests/scan/capture_unknown.txt), ONE_VALUE_FLOPS the list of flops that
+# take one value (tests/scan/capture_one_value.txt) and PATTERNS the pattern
+# file of tests/scan/capture_patterns.py. OUT/captures.txt gets what each
+# chain flop captured, for tests/scan/capture_coverage.tcl.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -15,6 +18,8 @@ netlist=${1:-}
 out=${2:-}
 shift 2 2> /dev/null
 unknown=${UNKNOWN_FLOPS:-tests/scan/capture_unknown.txt}
+one_value=${ONE_VALUE_FLOPS:-tests/scan/capture_one_value.txt}
+patterns=${PATTERNS:-}
 kit="${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref"
 
 verdict() {
@@ -35,6 +40,7 @@ for tool in tclsh "${SIMULATOR%% *}"; do
   command -v "$tool" > /dev/null || verdict FAIL "$tool is not installed"
 done
 [ -f "$netlist" ] || verdict FAIL "no netlist"
+[ -f "$patterns" ] || verdict FAIL "no pattern file (PATTERNS)"
 [ -d "$kit/sg13g2_stdcell/verilog" ] || verdict FAIL "no cell models in $kit"
 
 rm -rf "$out"
@@ -44,7 +50,7 @@ cp "$netlist" "$out/netlist.v"
 # chain order, flop map and the reference's delays
 tclsh scripts/scan_chains.tcl "$out/netlist.v" "$out/lengths.txt" "$out/order.txt" > "$out/chains.log" 2>&1 ||
   { cat "$out/chains.log"; verdict FAIL "chain structure, see $out/chains.log"; }
-tclsh tests/scan/capture_inputs.tcl "$out/netlist.v" "$out/order.txt" "$unknown" "$out/flops.txt" "$out/unit.sdf" \
+tclsh tests/scan/capture_inputs.tcl "$out/netlist.v" "$out/order.txt" "$unknown" "$one_value" "$out/flops.txt" "$out/unit.sdf" \
   > "$out/inputs.log" 2>&1
 inputs_status=$?
 cat "$out/inputs.log"
@@ -63,7 +69,8 @@ cat "$out/inputs.log"
 } > "$out/files.f"
 
 start=$(date +%s)
-timeout 3600 $SIMULATOR "$out/files.f" "+flop_map=$out/flops.txt" "$@" > "$out/run.log" 2>&1
+timeout 7200 $SIMULATOR "$out/files.f" "+flop_map=$out/flops.txt" "+pattern_file=$patterns" \
+  "+capture_report=$out/captures.txt" "$@" > "$out/run.log" 2>&1
 status=$?
 echo "simulation $(($(date +%s) - start)) s, exit $status"
 

@@ -8,8 +8,14 @@
 #   tclsh tests/scan/capture_faults.tcl list UNKNOWN ORDER OUT
 #     a copy of the list without its first chain flop and with the first
 #     chain flop that it does not name
-#   tclsh tests/scan/capture_faults.tcl missing UNKNOWN OUT
-#     a copy of the list that also names a flop that no netlist has
+#   tclsh tests/scan/capture_faults.tcl missing LIST OUT
+#     a copy of either list that also names, at its end, a flop that no
+#     netlist has
+#   tclsh tests/scan/capture_faults.tcl one_value ONE_VALUE FIRST PATTERNS UNKNOWN OUT
+#     a copy of the list of flops that take one value without the first
+#     name under a "never 1" rule, and with a flop as never capturing 1
+#     that captures both values in the first PATTERNS patterns by FIRST
+#     (the pattern generator's first captures) and is not on UNKNOWN
 set fault [lindex $argv 0]
 
 proc read_file {path} {
@@ -157,8 +163,39 @@ switch $fault {
     write_file $out "[read_file $unknown]\n# no such flop\nu_no_such_unit.no_such_flop\$_DFF_P_\n"
     puts "list: names u_no_such_unit.no_such_flop\$_DFF_P_"
   }
+  one_value {
+    lassign [lrange $argv 1 end] one_value first_file patterns unknown out
+    set lines [split [read_file $one_value] "\n"]
+    set dropped ""
+    set heading 0
+    set kept {}
+    foreach line $lines {
+      if {$dropped eq "" && $heading && [regexp {^\S+$} $line] && ![string match #* $line]} {
+        set dropped $line
+        continue
+      }
+      set heading [string match "never 1:*" $line]
+      lappend kept $line
+    }
+    set names [list_names $unknown]
+    set added ""
+    foreach line [split [read_file $first_file] "\n"] {
+      lassign $line name first_one first_zero
+      if {$name ne "" && $name ni $names && $first_one >= 0 && $first_one < $patterns &&
+          $first_zero >= 0 && $first_zero < $patterns} {
+        set added $name
+        break
+      }
+    }
+    if {$dropped eq "" || $added eq ""} {
+      puts "FAIL capture faults: no name to drop under a never 1 rule, or no flop that captures both in $patterns patterns"
+      exit 1
+    }
+    write_file $out "[join $kept "\n"]\nnever 1: a flop that captures both values\n$added\n"
+    puts "one-value list: without $dropped, with $added as never capturing 1"
+  }
   default {
-    puts "FAIL capture faults: unknown fault $fault (late_clock, list or missing)"
+    puts "FAIL capture faults: unknown fault $fault (late_clock, list, missing or one_value)"
     exit 1
   }
 }

@@ -1,11 +1,15 @@
 // Scan capture test of a layout netlist with the layout's delays, against a
-// reference copy of it. Random states are shifted in on clk_scan, one
-// capture edge is given with scan_en low while the functional inputs hold
-// random values, and the states are shifted out while the next ones go in.
-// Every chain flop that the list of unknown flops does not name must leave
-// the same known value from both copies, and the outputs must agree before
-// each capture edge. The flop map (+flop_map=FILE) has a line a chain flop:
-// chain, position from scan_in, 1 if listed, and its name.
+// reference copy of it. The states of a pattern file are shifted in on
+// clk_scan, one capture edge is given with scan_en low while the functional
+// inputs hold the pattern's values, and the states are shifted out while
+// the next ones go in. Every chain flop that the list of unknown flops does
+// not name must leave the same known value from both copies, and the
+// outputs must agree before each capture edge. The flop map (+flop_map=FILE)
+// has a line a chain flop: chain, position from scan_in, rule (unknown for
+// a flop left out) and name. +pattern_file=FILE names the patterns,
+// +first_pattern=N and +patterns=M pick M of them from N on (all by
+// default), and +capture_report=FILE gets, for each chain flop, how often
+// the reference captured 1 (a loaded 0 turned 1) and 0, and first where.
 //
 // The reference has no delay but a 1 ns clock-to-Q delay on every flop, so
 // every clock pin rises in the time step of the clk_scan edge, and no flop
@@ -161,6 +165,7 @@ module tb_scan_capture;
   int      longest = 0;
   string   flop_name [CHAINS][MAX_LENGTH];
   bit      left_out [CHAINS][MAX_LENGTH];
+  string   rule [CHAINS][MAX_LENGTH];
   int      mismatches [CHAINS][MAX_LENGTH];
   int      first_mismatch [CHAINS][MAX_LENGTH];
   logic    first_dut [CHAINS][MAX_LENGTH];
@@ -168,8 +173,21 @@ module tb_scan_capture;
   int      unknown [CHAINS][MAX_LENGTH];
   logic    loaded [2][CHAINS][MAX_LENGTH];
   bit      changed [CHAINS][MAX_LENGTH];
+  int      captured [2][CHAINS][MAX_LENGTH];
+  int      first_captured [2][CHAINS][MAX_LENGTH];
 
-  int patterns = 8;
+  // patterns: functional inputs and each chain's load from scan_in on
+  localparam int MAX_PATTERNS = 256;
+  int          pattern_count = 0;
+  int          first_pattern = 0;
+  int          patterns = 0;
+  logic        pattern_pll_sel [MAX_PATTERNS];
+  logic [7:0]  pattern_rx_i [MAX_PATTERNS];
+  logic [7:0]  pattern_rx_q [MAX_PATTERNS];
+  logic        pattern_cmd_valid [MAX_PATTERNS];
+  logic [31:0] pattern_cmd_data [MAX_PATTERNS];
+  logic        pattern_res_ready [MAX_PATTERNS];
+  string       pattern_load [MAX_PATTERNS][CHAINS];
   int report_limit = 40;
   int compared_bits = 0;
   int output_bits = 0;
@@ -182,7 +200,7 @@ module tb_scan_capture;
     int    handle;
     int    chain;
     int    position;
-    int    listed;
+    string flop_rule;
     string name;
 
     if (!$value$plusargs("flop_map=%s", file_name)) begin
@@ -194,7 +212,7 @@ module tb_scan_capture;
       $display("FAIL tb_scan_capture: cannot read %s", file_name);
       $finish;
     end
-    while ($fscanf(handle, "%d %d %d %s\n", chain, position, listed, name) == 4) begin
+    while ($fscanf(handle, "%d %d %s %s\n", chain, position, flop_rule, name) == 4) begin
       if (chain < 0 || chain >= CHAINS || position != length[chain]) begin
         $display("FAIL tb_scan_capture: %s: line of %s out of order", file_name, name);
         $finish;
@@ -204,7 +222,8 @@ module tb_scan_capture;
         $finish;
       end
       flop_name[chain][position] = name;
-      left_out[chain][position] = listed != 0;
+      left_out[chain][position] = flop_rule == "unknown";
+      rule[chain][position] = flop_rule;
       length[chain]++;
     end
     if (!$feof(handle)) begin
@@ -224,9 +243,63 @@ module tb_scan_capture;
     end
   endtask
 
+  task automatic read_patterns();
+    string file_name;
+    int    handle;
+    string word;
+    int    chains;
+    int    number;
+    int    value [6];
+    int    chain;
+    string load;
+
+    if (!$value$plusargs("pattern_file=%s", file_name)) begin
+      $display("FAIL tb_scan_capture: no pattern file (+pattern_file=FILE)");
+      $finish;
+    end
+    handle = $fopen(file_name, "r");
+    if (handle == 0) begin
+      $display("FAIL tb_scan_capture: cannot read %s", file_name);
+      $finish;
+    end
+    if ($fscanf(handle, "patterns %d chains %d\n", pattern_count, chains) != 2 || chains != CHAINS ||
+        pattern_count < 1 || pattern_count > MAX_PATTERNS) begin
+      $display("FAIL tb_scan_capture: %s does not open with the pattern and chain counts", file_name);
+      $finish;
+    end
+    void'($fscanf(handle, "%s", word));
+    for (int c = 0; c < CHAINS; c++) begin
+      if (word != "lengths" || $fscanf(handle, "%d", number) != 1 || number != length[c]) begin
+        $display("FAIL tb_scan_capture: %s gives other chain lengths than the flop map", file_name);
+        $finish;
+      end
+    end
+    for (int p = 0; p < pattern_count; p++) begin
+      if ($fscanf(handle, " pattern %d %h %h %h %h %h %h", number, value[0], value[1], value[2], value[3], value[4],
+                  value[5]) != 7 || number != p) begin
+        $display("FAIL tb_scan_capture: %s: pattern %0d cannot be read", file_name, p);
+        $finish;
+      end
+      pattern_pll_sel[p] = value[0][0];
+      pattern_rx_i[p] = value[1][7:0];
+      pattern_rx_q[p] = value[2][7:0];
+      pattern_cmd_valid[p] = value[3][0];
+      pattern_cmd_data[p] = value[4];
+      pattern_res_ready[p] = value[5][0];
+      for (int c = 0; c < CHAINS; c++) begin
+        if ($fscanf(handle, " chain %d %s", chain, load) != 2 || chain != c || load.len() != length[c]) begin
+          $display("FAIL tb_scan_capture: %s: chain %0d of pattern %0d cannot be read", file_name, c, p);
+          $finish;
+        end
+        pattern_load[p][c] = load;
+      end
+    end
+    $fclose(handle);
+  endtask
+
   // Unload of the last capture: after k shifts, scan_out shows the flop k
   // places from the chain's end.
-  task automatic compare_unload(input int pattern, input int shifts);
+  task automatic compare_unload(input int slot, input int pattern, input int shifts);
     for (int c = 0; c < CHAINS; c++) begin
       int position;
 
@@ -236,8 +309,12 @@ module tb_scan_capture;
       end
       if ($isunknown(reference_scan_out[c])) begin
         unknown[c][position]++;
-      end else if (reference_scan_out[c] !== loaded[pattern % 2][c][position]) begin
+      end else if (reference_scan_out[c] !== loaded[slot % 2][c][position]) begin
         changed[c][position] = 1'b1;
+        if (captured[reference_scan_out[c]][c][position] == 0) begin
+          first_captured[reference_scan_out[c]][c][position] = pattern;
+        end
+        captured[reference_scan_out[c]][c][position]++;
       end
       if (left_out[c][position]) begin
         continue;
@@ -283,38 +360,58 @@ module tb_scan_capture;
     int listed_known;
     int compared_flops;
     int changed_flops;
+    int both_values;
+    string report_file;
+    int report;
 
     read_map();
+    read_patterns();
+    void'($value$plusargs("first_pattern=%d", first_pattern));
+    patterns = pattern_count - first_pattern;
     void'($value$plusargs("patterns=%d", patterns));
     void'($value$plusargs("report_limit=%d", report_limit));
+    if (first_pattern < 0 || patterns < 1 || first_pattern + patterns > pattern_count) begin
+      $display("FAIL tb_scan_capture: patterns %0d to %0d asked for, the file has %0d", first_pattern,
+               first_pattern + patterns - 1, pattern_count);
+      $finish;
+    end
 
-    // Pattern p loads while pattern p - 1 unloads; the last pass only
-    // unloads.
-    for (int pattern = 0; pattern <= patterns; pattern++) begin
+    // Slot k loads pattern first_pattern + k while the one before unloads;
+    // the last pass only unloads.
+    for (int slot = 0; slot <= patterns; slot++) begin
+      int pattern;
+
+      pattern = first_pattern + slot;
       for (int shift = 0; shift < longest; shift++) begin
+        int position;
+
         @(negedge clk_scan);
         scan_en = 1'b1;
-        if (shift == 0) begin
-          pll_sel = 1'($urandom);
-          rx_i = 8'($urandom);
-          rx_q = 8'($urandom);
-          cmd_valid = 1'($urandom);
-          cmd_data = $urandom;
-          res_ready = 1'($urandom);
+        if (shift == 0 && slot < patterns) begin
+          pll_sel = pattern_pll_sel[pattern];
+          rx_i = pattern_rx_i[pattern];
+          rx_q = pattern_rx_q[pattern];
+          cmd_valid = pattern_cmd_valid[pattern];
+          cmd_data = pattern_cmd_data[pattern];
+          res_ready = pattern_res_ready[pattern];
         end
-        scan_in = pattern < patterns ? 8'($urandom) : 8'd0;
         // the bit that ends in each chain's flop at this position
+        position = longest - 1 - shift;
         for (int c = 0; c < CHAINS; c++) begin
-          if (longest - 1 - shift < length[c]) begin
-            loaded[pattern % 2][c][longest - 1 - shift] = scan_in[c];
+          scan_in[c] = 1'b0;
+          if (slot < patterns && position < length[c]) begin
+            scan_in[c] = pattern_load[pattern][c][position] == "1";
+          end
+          if (position < length[c]) begin
+            loaded[slot % 2][c][position] = scan_in[c];
           end
         end
         #(READ_AT - HALF_PERIOD);
-        if (pattern > 0) begin
-          compare_unload(pattern - 1, shift);
+        if (slot > 0) begin
+          compare_unload(slot - 1, pattern - 1, shift);
         end
       end
-      if (pattern == patterns) begin
+      if (slot == patterns) begin
         break;
       end
 
@@ -324,7 +421,7 @@ module tb_scan_capture;
       #(HALF_PERIOD - 1.0);
       compare_outputs(pattern);
       @(posedge clk_scan);
-      $display("capture edge %0d at %.3f ns", pattern, $realtime);
+      $display("capture edge %0d (pattern %0d) at %.3f ns", slot, pattern, $realtime);
     end
 
     // failing flops, by name
@@ -334,6 +431,7 @@ module tb_scan_capture;
     listed_known = 0;
     compared_flops = 0;
     changed_flops = 0;
+    both_values = 0;
     for (int c = 0; c < CHAINS; c++) begin
       for (int position = 0; position < length[c]; position++) begin
         if (left_out[c][position]) begin
@@ -349,6 +447,7 @@ module tb_scan_capture;
         end
         compared_flops++;
         changed_flops += changed[c][position];
+        both_values += captured[0][c][position] > 0 && captured[1][c][position] > 0;
         if (unknown[c][position] > 0) begin
           unknown_flops++;
           if (unknown_flops <= report_limit) begin
@@ -369,6 +468,27 @@ module tb_scan_capture;
     $display("captures %0d, chain flops %0d, compared %0d, left out %0d, bits compared %0d", patterns,
              compared_flops + listed, compared_flops, listed, compared_bits);
     $display("compared flops that took a new value in the reference in at least one capture %0d", changed_flops);
+    $display("compared flops that captured 0 and 1 in these patterns %0d", both_values);
+
+    // what each flop captured, for the coverage over all runs
+    if ($value$plusargs("capture_report=%s", report_file)) begin
+      report = $fopen(report_file, "w");
+      if (report == 0) begin
+        $display("ERROR: cannot write %s", report_file);
+        errors++;
+      end else begin
+        $fdisplay(report, "patterns %0d %0d", first_pattern, patterns);
+        for (int c = 0; c < CHAINS; c++) begin
+          for (int position = 0; position < length[c]; position++) begin
+            $fdisplay(report, "%s %s %0d %0d %0d %0d", flop_name[c][position], rule[c][position],
+                      captured[1][c][position], captured[0][c][position],
+                      captured[1][c][position] ? first_captured[1][c][position] : -1,
+                      captured[0][c][position] ? first_captured[0][c][position] : -1);
+          end
+        end
+        $fclose(report);
+      end
+    end
     $display("flops that differ %0d, unknown in the reference %0d, listed but known %0d", failing, unknown_flops,
              listed_known);
     $display("outputs before capture: %0d bits compared, %0d differ, %0d unknown in the reference", output_bits,
