@@ -7,7 +7,7 @@ THREADS := 8
 export PLATFORM_DIR SRAM_DIR SIGNOFF_DIR THREADS
 
 # every program and kit folder that the targets use
-TOOL_COMMANDS := sha256sum sed tclsh gatesyn laypnr eqcheck poppy openroad klayout signoff verilator
+TOOL_COMMANDS := sha256sum sed tclsh gatesyn laypnr eqcheck poppy openroad klayout signoff verilator z3
 .PHONY: tools-present
 tools-present:
 	@for tool in $(TOOL_COMMANDS); do \
