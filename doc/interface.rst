@@ -519,7 +519,7 @@ A core reset can meet a switch. While ``rst_n`` is low the mux request
 follows ``pll_sel`` directly, so the mux finishes the switch in reset if the
 reset lasts long enough. In release 1.3 the block checks in the first core
 cycle after the release whether a switch is pending, that is whether the
-synchronised ``pll_sel`` and ``pll_ack`` differ. If one is, it keeps
+synchronised ``pll_sel`` and ``pll_ack`` differ. If a switch is pending, it keeps
 ``cmd_ready`` and ``res_valid`` at 0, pops no sample, waits until the
 synchronised ``pll_ack`` equals ``pll_sel`` and takes the usual guard time of
 a switch. The ports then reopen and the 40-cycle dwell follows, as after any
@@ -533,9 +533,9 @@ about the first core edge after ``rst_n`` rises:
 * If ``pll_ack`` follows ``pll_sel`` before ``rst_n`` rises, no switch is
   pending and the ports open in the first cycle after the release.
 * If ``pll_ack`` follows more than one core clock period after ``rst_n``
-  rises (two, if a synchroniser resolves late), the switch is pending and
-  the ports reopen a guard time after the synchronised ``pll_ack``, at the
-  earliest three core cycles after the release.
+  rises (two, if a synchroniser resolves late), the switch is pending. The
+  guard starts with the synchronised ``pll_ack``, at the earliest three
+  core cycles after the release, and the ports reopen when it ends.
 * In between, either outcome can occur, and both are correct.
 
 A reset asserted in the guard time, or a switch that completes in reset just

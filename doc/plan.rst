@@ -537,7 +537,7 @@ is the size of the fix.
 
 The stage ``9_metal_eco`` (``flow/demod/metal_eco.tcl``, ``make
 metal-eco``) starts only from release 1.2's routed database, checked by the
-digest of its DEF, which two clean builds gave alike. It reads the
+digest of its DEF, which three clean builds gave alike. It reads the
 connection list ``flow/demod/metal_eco_changes.txt`` (instance, pin, net),
 moves each pin, takes the wires off every net that gains or loses a pin,
 and routes those nets again. It adds, removes, resizes and moves no cell,
@@ -593,9 +593,9 @@ The groups hold an ``a21oi`` and no ``and2``, so the exclusive OR of the
 two synchronised values is a ``nor2`` into the ``a21oi``. Group 5_3 keeps
 its buffer and flop, 6_3 keeps seven of its ten cells, and 5_4 and 4_7 nine
 each. Group 7_1 lends a load to its tie-high and keeps all its spares, so
-74 groups are complete and four are in use. ``make spares-check`` with the list reports the
-groups in use and the spares left by kind, and the hand-off's spare list
-marks each used spare with its function and nets.
+74 groups are complete and four are in use. ``make spares-check`` with
+the list reports the groups in use and the spares left by kind, and the
+hand-off's spare list marks each used spare with its function and nets.
 
 ``signoff/demod_eco1.toml`` signs off release 1.3 with release 1.2's
 locked limits, the patched copy as its design (the bench files are the

@@ -34,7 +34,10 @@ COUNTED_CLEAR_NS = 20.0
 
 # A register whose data moves because a reset was asserted at any time is
 # itself held in that reset, so only data checks count as expected there.
+# The core stays in reset until the second core edge after rst_n rises,
+# so a window lasts three clk_ref periods past the pin's release.
 RESET_CHECKS = {"$setup", "$hold", "$setuphold"}
+RELEASE_TAIL_NS = 3 * 50.8626
 
 
 def reset_window(text):
@@ -80,8 +83,9 @@ def main():
     arguments = parser.parse_args()
 
     steps_per_ns = 1.0e6 / arguments.unit_fs
-    windows = sorted((start * steps_per_ns, end * steps_per_ns) for start, end in arguments.reset)
-    first_release = min(end for _, end in windows)
+    edges = sorted(edge * steps_per_ns for window in arguments.reset for edge in window)
+    windows = sorted((start * steps_per_ns, (end + RELEASE_TAIL_NS) * steps_per_ns) for start, end in arguments.reset)
+    first_release = min(end for _, end in arguments.reset) * steps_per_ns
     try:
         reports, faults = read_reports(arguments.report)
     except OSError as error:
@@ -89,7 +93,6 @@ def main():
         return 1
 
     classes = {"before release": [], "synchroniser": [], "counted clear": [], "in reset": [], "other": []}
-    edges = [edge for window in windows for edge in window]
     near_edge = COUNTED_CLEAR_NS * steps_per_ns
     for report in reports:
         earliest = min(report["time"], report["reference"], report["event"])
