@@ -599,7 +599,10 @@ mid-overflow, and the ``scan_en`` change timed in capture
        ``port_hold`` and ``pop_enable``.
      - A power-up reset of at least 1 us with ``clk_ref`` running, in every
        case (:doc:`interface`).
-     - ``make xprop`` on the patched RTL (1 us power-up reset)
+     - ``make xprop`` on the patched RTL (1.4 us power-up reset). A trial
+       of the same check with a 100 ns power-up reset also passed: the
+       unknowns that the review's own bench showed did not reach the
+       outputs that the check watches, so it is no bad case for this rule
    * - DR-55
      - low
      - The coupling check left out every spare group's tie net by its

@@ -62,8 +62,9 @@ times every capture path alike; the sign-off of release 1.3 times the
 top level can take for the same purpose. Release 1.2's views stay
 buildable with ``make handoff``.
 
-The change took 13 spares in four groups and the tie cells of two more
-(``demod_spares.txt`` marks each with its function and nets). The groups
+The change took 13 spares in four groups, tie cells of three of them, and
+the tie-high of group 7_1 (``demod_spares.txt`` marks each spare in use
+with its function and nets). The groups
 left near each unit, counted by the unit whose registers lie nearest:
 
 .. list-table::
