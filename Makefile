@@ -147,7 +147,7 @@ FINAL ?= $(LATE_ECO)
 
 # GDS from a routed DEF and the kit's cell and SRAM layouts
 gds: $(FINAL).gds
-$(sort $(LATE_ECO).gds $(METAL_ECO).gds $(FINAL).gds): %.gds: %.odb flow/demod/gds.py
+$(sort $(BUILD)/7_eco.gds $(LATE_ECO).gds $(METAL_ECO).gds $(FINAL).gds): %.gds: %.odb flow/demod/gds.py
 	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$*.def -rd target_gds=$@ \
 	  > $*_gds.log 2>&1 || { tail $*_gds.log; exit 1; }
 	grep -h '^gds:' $*_gds.log
@@ -423,7 +423,7 @@ gds-layers: $(LATE_ECO).gds $(METAL_ECO).gds
 	$(GDS_LAYERS) -rd before=$(LATE_ECO).gds -rd after=$(METAL_ECO).gds > $(METAL_ECO)_layers.log 2>&1; \
 	  status=$$?; grep -v ': same$$' $(METAL_ECO)_layers.log; exit $$status
 
-gds-layers-bad: $(LATE_ECO).gds
+gds-layers-bad: $(BUILD)/7_eco.gds $(LATE_ECO).gds
 	! $(GDS_LAYERS) -rd before=$(BUILD)/7_eco.gds -rd after=$(LATE_ECO).gds > $(LATE_ECO)_layers_bad.log 2>&1
 	grep '^FAIL gds layers: the placed cells differ' $(LATE_ECO)_layers_bad.log
 	grep '^FAIL gds layers: Activ.drawing .* differs and is not a wiring layer' $(LATE_ECO)_layers_bad.log
