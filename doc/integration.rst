@@ -3,8 +3,9 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open.
-Release 1.3 (below) changes release 1.2 in the metal layers; the rest of
-these notes describes release 1.2, whose layout is release 1.1's routed database
+The block is at release 1.3 (commit 5b34430, run r14), which changes
+release 1.2 in the metal layers (below); the rest of these notes describes
+release 1.2, whose layout is release 1.1's routed database
 changed by a late ECO (run r13): spare cells, buffers and wider spacing on
 reset nets at risk of coupling, and scan capture timed as a fourth mode.
 No cell of release 1.1 has moved, and every signal pin keeps its place, so

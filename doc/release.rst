@@ -50,6 +50,15 @@ Run r14 made it; ``runs/r14_metal_eco.rst`` is its record.
    * - cells, patched synthesis / routed
      - 68,393 / 78,815, of which 13 spares are now in use
 
+Release 1.3 is commit 5b34430. ``make signoff SIGNOFF_FLAGS=--release`` in
+a clean clone rebuilt both layouts and gave SIGNOFF PASS for
+``signoff/demod.toml`` and ``signoff/demod_eco1.toml`` under the release
+bars, 31 checks each with the lock and the run record compared; the record
+run of ``demod_eco1`` before it gave SIGNOFF PASS with 30 checks. The own
+checks passed but for the listed items and the layer comparison's bad
+case, which lacked release 1.1's GDS in a clean build; it was mended at
+c387ece and passed when run again, and make ended with exit 1.
+
 Open items of release 1.3, each in ``signoff/pending``: release 1.2's two
 (``clock-switch-sdf-duty``, ``wire-length-target``, the latter at
 3.890 m), and ``eco1-equivalence-routed``: the equivalence checker gives

@@ -141,13 +141,13 @@ on, where hold is the worst of every mode at the fast corner.
      - 0 (router, DRC)
      - 1,251,929 cells, 52.3% used
    * - :doc:`r14_metal_eco`
-     - f3ad322
+     - 5b34430
      - metal-only ECO on r13's database, GDS, hand-off, sign-off of
        release 1.3's configuration
      - 0.756
      - 0
      - 0.052
-     - r13's, with 34 nets routed again
+     - r13's, with 37 nets routed again
      - 0 (router, DRC)
      - 1,251,929 cells, 52.3% used
 

@@ -172,7 +172,7 @@ Before and after
    * - ``frozen`` against the start
      - against release 1.1: 1,026 cells added, 490 nets routed again
      - against release 1.2, base layers kept: 0 cells added, removed,
-       resized or moved; 34 nets routed again
+       resized or moved; 37 nets routed again
    * - masks that differ (``make gds-layers``)
      - the base layers (spares added)
      - Metal2 to Metal5 and Via1 to Via4; Metal1, TopMetal1 and every
@@ -186,6 +186,42 @@ read data of the decoder's path metric memory in traffic at the slow
 corner (+0.756 ns), the searcher drain's write data into SE at the fast
 corner (+0.052 ns), the FIFO's read in idle (+4.562 ns max delay), and the
 mux's PLL stage into its gate in shift and capture (+2.713 ns).
+
+Capture
+-------
+
+The capture test now chooses its loads with a solver over a model of one
+capture, so that every compared flop captures both 0 and 1, and names the
+flops that cannot with their reasons (``tests/scan/capture_one_value.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - capture test, slow and fast
+     - r13
+     - release 1.2's layout, this run
+     - release 1.3's layout, this run
+   * - patterns
+     - 8 random
+     - 79
+     - 77
+   * - compared flops that captured 0 and 1
+     - 2,449 of 9,112
+     - 8,846
+     - 8,846
+   * - named, with their reason
+     - none
+     - 266 (18 that no load moves to one value, 248 lane bits of the
+       decoder written one pair a capture)
+     - the same 266
+   * - flops that differ from the reference
+     - 0
+     - 0
+     - 0
+   * - time for both corners
+     - about 17 min
+     - 1,557 s
+     - 1,509 s
 
 Checks
 ------
@@ -210,6 +246,22 @@ The coupling check by its rule of release 1.2 left every spare group's tie
 net out by its driver, so the two tie nets that now hold the
 synchronisers' reset pins were not seen (DR-55). By their loads they are
 reset nets, at coupled fractions of 0.002 and 0.016 against 0.25.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release RUN=r14`` in a clean clone of
+5b34430, with ``build/`` linked to an empty folder, rebuilt release 1.2
+from synthesis (its DEF digest again ``ec9521c7...``) and release 1.3 from
+it (``9_metal_eco.def`` with the same digest, ``5608942c...``, as this
+session's own build), and gave SIGNOFF PASS for both configurations under
+the release bars, 31 checks each with the lock and the run record compared
+(``r14_signoff.txt``). The sign-off of ``demod`` took 700 s and that of
+``demod_eco1`` 706 s. The own checks of both passed but for the three
+listed items and one check that could not run: ``gds-layers-bad`` read
+release 1.1's GDS, which only an earlier build had left in ``build/``, and
+failed on the missing file. It now builds that GDS (c387ece), and run again
+in the clone it passed. make ended with exit 1.
 
 Not checked: the clock-switch test's synchroniser resolving late (the
 bench resolves at once); the time-out that a stopped ``clk_ref`` would
