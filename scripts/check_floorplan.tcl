@@ -2,7 +2,8 @@
 # scan targets of the specification. Each item prints PASS, FAIL, or
 # PENDING when signoff/pending lists it as floorplan_ITEM; any FAIL, or a
 # check that cannot run, exits 1.
-source flow/demod/settings.tcl
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "demod"}]
+source flow/$product/settings.tcl
 set def $::env(FLOORPLAN_DEF)
 
 # targets

@@ -23,6 +23,11 @@ insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $scan_pins \
   -location [list [um_of [$box xMin]] [um_of [$box yMin]]] -buffer_name eco_reset_scan -net_name eco_reset_scan
 set_dont_touch [get_nets [$release_net getName]]
 
+# A product whose reset nets are spaced before routing skips this repair.
+if {[info exists reset_tree_repair] && !$reset_tree_repair} {
+  return
+}
+
 # The reset trees are opened to repair once. It buffers the long top nets
 # that it counts at risk, and its new buffers join the tree, kept from
 # later repair like the rest.

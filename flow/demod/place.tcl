@@ -31,6 +31,13 @@ detailed_placement
 check_placement
 check_constraints
 
+# a product's own steps on the legal placement (demod has none)
+if {[info exists place_steps]} {
+  foreach step $place_steps {
+    source $step
+  }
+}
+
 # cells and macros over the core
 set block [ord::get_db_block]
 set cell_area 0

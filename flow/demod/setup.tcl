@@ -1,6 +1,9 @@
 # demod: settings, libraries, design and constraints for a layout stage.
 # The stage script sets start (netlist or database) and stage.
-source flow/demod/settings.tcl
+# The product's settings: demod's, or a derivative's (PRODUCT), which
+# start from demod's.
+set product [expr {[info exists ::env(PRODUCT)] ? $::env(PRODUCT) : "demod"}]
+source flow/$product/settings.tcl
 # a trial's changed settings, never set in a committed build
 if {[info exists ::env(LAYOUT_OVERRIDES)]} {
   source $::env(LAYOUT_OVERRIDES)
