@@ -13,8 +13,16 @@ RTL_FILES ?= rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rt
 NUM_CORRELATORS ?=
 export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 
+# The product whose settings the layout stages take (flow/PRODUCT): demod,
+# or a derivative, whose settings and steps start from demod's and join the
+# hash inputs of its own stages only (demod24/demod24.mk).
+PRODUCT ?= demod
+PRODUCT_FILES ?=
+export PRODUCT
+
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
-LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS)
+LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS) \
+  $(PRODUCT_FILES)
 
 .PHONY: all synth floorplan place cts route eco late-eco gds pictures handoff image image-route early floorplan-check \
   floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
@@ -140,6 +148,30 @@ $(METAL_ECO).odb: $(BUILD)/metal_eco.hash $(LATE_ECO).odb
 	  || { echo "FAIL metal eco: $(LATE_ECO).def is not release 1.2's routed database"; exit 1; }
 	$(PNR) flow/demod/metal_eco.tcl > $(METAL_ECO).log 2>&1 || { tail -30 $(METAL_ECO).log; exit 1; }
 	grep -h '^metal eco' $(METAL_ECO).log
+
+# Release 1.3's placed layout: demod's placed DEF must keep the digest of
+# release 1.3's rebuild from a clean clone. A shared flow file that moves
+# one cell would otherwise pass CI and fail only at the late ECO's start.
+# The bad case moves one placed cell by one site in a copy.
+RELEASE_1_3_PLACE_DEF_SHA256 := 2bf1dd2bfe828be240e688b215deb7e39d01703f1451bba87a851410abcf5aa4
+place_digest = echo '$(RELEASE_1_3_PLACE_DEF_SHA256)  $(1)' | sha256sum --check --quiet \
+  || { echo "FAIL place digest: $(1) is not release 1.3's placed layout"; exit 1; }
+PLACE_DIGEST_SPOILT ?= build/place_digest_spoilt
+.PHONY: place-digest place-digest-bad
+place-digest: $(BUILD)/3_place.odb
+	$(call place_digest,$(BUILD)/3_place.def)
+	@echo "place digest: $(BUILD)/3_place.def is release 1.3's placed layout"
+
+place-digest-bad: $(BUILD)/3_place.odb
+	rm -rf $(PLACE_DIGEST_SPOILT) && mkdir -p $(PLACE_DIGEST_SPOILT)
+	awk '/^ROW / && !step { step = $$(NF - 2) } /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && !moved && $$3 ~ /^sg13g2_/ && $$5 == "PLACED" { sub("[(] " $$7 " ", "( " $$7 + step " "); moved = 1 } \
+	  { print }' $(BUILD)/3_place.def > $(PLACE_DIGEST_SPOILT)/3_place.def
+	diff $(BUILD)/3_place.def $(PLACE_DIGEST_SPOILT)/3_place.def > $(PLACE_DIGEST_SPOILT)/moved.diff || true
+	cat $(PLACE_DIGEST_SPOILT)/moved.diff
+	test "$$(grep -c '^>' $(PLACE_DIGEST_SPOILT)/moved.diff)" = 1
+	! ( $(call place_digest,$(PLACE_DIGEST_SPOILT)/3_place.def) ) > $(PLACE_DIGEST_SPOILT)/digest.log 2>&1
+	grep '^FAIL place digest' $(PLACE_DIGEST_SPOILT)/digest.log
 
 # The layout that the views and checks take: release 1.2's, or release
 # 1.3's with FINAL=$(METAL_ECO) (see signoff-eco1).
@@ -568,7 +600,8 @@ pending-checks:
 bench-eco1: $(ECO1)/design.json
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/bench_eco1
 
-ci: tools-present bench bench-eco1 place flow-checks-bad equivalence early floorplan-check floorplan-check-bad
+ci: tools-present bench bench-eco1 bench-demod24 demod24-differences demod24-differences-bad place place-digest \
+  place-digest-bad flow-checks-bad equivalence early floorplan-check floorplan-check-bad
 
 clean:
 	rm -rf $(BUILD)
@@ -576,3 +609,4 @@ include tools/tests.mk
 include tools/eco.mk
 include tools/capture.mk
 include tools/eco1.mk
+include demod24/demod24.mk
