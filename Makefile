@@ -610,3 +610,4 @@ include tools/eco.mk
 include tools/capture.mk
 include tools/eco1.mk
 include demod24/demod24.mk
+include tools/demod24_tests.mk

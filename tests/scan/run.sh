@@ -4,7 +4,8 @@
 # NETLIST defaults to build/demod/3_place.v. COMMAND is the simulator's
 # command up to its file list option (tools/tests.mk sets it), and the chain
 # lengths follow the file list as plusargs. The netlist runs with the kit's
-# cell and SRAM models. Output goes to build/scan/NAME/, after the netlist.
+# cell and SRAM models. Output goes to build/scan/NAME/, after the netlist,
+# or to SCAN_OUT.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -31,7 +32,7 @@ done
 
 # a copy, so that a layout run in the meantime cannot change it
 name=$(basename "$netlist" .v)
-out=build/scan/$name
+out=${SCAN_OUT:-build/scan/$name}
 rm -rf "$out"
 mkdir -p "$out"
 cp "$netlist" "$out/netlist.v"

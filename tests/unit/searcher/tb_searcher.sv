@@ -130,6 +130,27 @@ module tb_searcher;
   bit          model_dwelling;
   int          readout_cycle;
 
+  // sweep durations, per report number
+  int          duration_offset;
+  int          duration_correlators;
+  bit          burst_only;
+  int          burst_base[2];
+  int          dut_samples;
+  int          dut_start_sample;
+  int          dut_previous_start_sample;
+  int          dut_first_dwell_cycle;
+  int          dut_end_cycle;
+  int          dut_sweep_samples;
+  int          dut_half_chips;
+  int          dut_second_dwells;
+  int          sweep_samples[int];
+  int          sweep_half_chips_seen[int];
+  int          sweep_cycles[int];
+  int          sweep_second_dwells[int];
+  int          model_sweep_samples[int];
+  int          model_half_chips[int];
+  int          model_second_dwells[int];
+
   task automatic fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -222,6 +243,10 @@ module tb_searcher;
         system_time = (system_time + time_step + time_jump) % TIME_MODULUS;
         time_jump = 0;
         make_sample(system_time, sample_i, sample_q);
+        if (burst_only && !in_burst()) begin
+          sample_i = '0;
+          sample_q = '0;
+        end
         smp_valid = 1'b1;
         smp_i = sample_i;
         smp_q = sample_q;
@@ -346,12 +371,54 @@ module tb_searcher;
         end
         report_words.delete();
         reports_checked++;
+        sweep_samples[reports_checked] = dut_sweep_samples;
+        sweep_half_chips_seen[reports_checked] = dut_half_chips;
+        sweep_cycles[reports_checked] = dut_end_cycle - dut_first_dwell_cycle;
+        sweep_second_dwells[reports_checked] = dut_second_dwells;
+        model_sweep_samples[reports_checked] = model.sweep_samples;
+        model_half_chips[reports_checked] = model.sweep_half_chip_count;
+        model_second_dwells[reports_checked] = model.second_dwells;
         $display("report %0d: sweep of %0d samples, %0d half chips from the first dwell, %0d second dwells",
                  reports_checked, model.sweep_samples, model.sweep_half_chip_count, model.second_dwells);
         model.report_taken();
       end
     end
   endtask
+
+  // A sweep as the control logic sees it: its samples from the start sample,
+  // its half-chip samples from the first dwell's first one, and the cycles
+  // from there to the sample that ends it.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (tb_valid) dut_samples++;
+      if (dut.u_control.start_sample) begin
+        dut_previous_start_sample = dut_start_sample;
+        dut_start_sample = dut_samples;
+        dut_sweep_samples = 1;
+        dut_half_chips = 0;
+        dut_second_dwells = 0;
+        dut_first_dwell_cycle = -1;
+        dut_end_cycle = -1;
+      end else if (dut.u_control.active_sample) begin
+        dut_sweep_samples++;
+        if (dut.u_control.rotate_first) begin
+          if (dut_first_dwell_cycle < 0) dut_first_dwell_cycle = cycle;
+          if (dut.u_control.drain_second) dut_second_dwells++;
+        end
+        if (dut_first_dwell_cycle >= 0 && dut.u_control.half_chip) dut_half_chips++;
+      end
+      if (dut.u_control.sweep_end) dut_end_cycle = cycle - 1;
+    end
+  end
+
+  // The pilot is on only in the first dwells of the passes at burst_base,
+  // so that with a threshold of 0 exactly those passes run a second dwell.
+  // The model lags the popped sample by at most two samples, far less than
+  // a gap, so the pilot never reaches another pass's dwell.
+  function automatic bit in_burst();
+    return model.state == searcher_model::DWELL && model.dwell_number == 1
+           && (model.base == burst_base[0] || model.base == burst_base[1]);
+  endfunction
 
   // sequence helpers, all acting at the rising edge
   task automatic wait_cycles(int count);
@@ -474,6 +541,82 @@ module tb_searcher;
     write_register(REG_SEARCH_FREQ1, 31'(frequency1 & 'hFFFF));
   endtask
 
+  // A sample every SAMPLE_CYCLES cycles, as clk_rx gives them to the core
+  // at 117.9648 MHz, so that a report is taken before the next sample.
+  localparam int SAMPLE_CYCLES = 12;
+
+  // Sweep of report `number` against the model's sweep_half_chips(), with
+  // time steps of 1 and a sample every SAMPLE_CYCLES cycles.
+  // +duration_offset and +duration_correlators move the expected figure,
+  // to see the check fail.
+  task automatic check_duration(string name, int number, int dwell1, int dwell2, int second_dwells);
+    int figure;
+    int cycles;
+    figure = sweep_half_chips(duration_correlators, dwell1, dwell2, second_dwells) + duration_offset;
+    cycles = 4 * SAMPLE_CYCLES * (figure - 1);
+    $display("duration %s, NC %0d, N1 %0d, N2 %0d, D %0d: %0d half chips in %0d cycles, model %0d in %0d",
+             name, NUM_CORRELATORS, dwell1, dwell2, sweep_second_dwells[number], sweep_half_chips_seen[number],
+             sweep_cycles[number], figure, cycles);
+    if (sweep_second_dwells[number] != second_dwells || model_second_dwells[number] != second_dwells) begin
+      fail($sformatf("duration %s: %0d second dwells, model %0d, expected %0d", name, sweep_second_dwells[number],
+                     model_second_dwells[number], second_dwells));
+    end
+    if (sweep_half_chips_seen[number] != figure) begin
+      fail($sformatf("duration %s: sweep took %0d half chips, model %0d", name, sweep_half_chips_seen[number], figure));
+    end
+    if (sweep_cycles[number] != cycles) begin
+      fail($sformatf("duration %s: sweep took %0d cycles, model %0d", name, sweep_cycles[number], cycles));
+    end
+    if (sweep_half_chips_seen[number] != model_half_chips[number] || sweep_samples[number] != model_sweep_samples[number]) begin
+      fail($sformatf("duration %s: %0d half chips and %0d samples, model sweep %0d and %0d", name,
+                     sweep_half_chips_seen[number], sweep_samples[number], model_half_chips[number],
+                     model_sweep_samples[number]));
+    end
+  endtask
+
+  // one sweep from idle
+  task automatic duration_single(int dwell1, int dwell2, int second_dwells);
+    int window;
+    int threshold;
+    threshold = (second_dwells == 0) ? 65535 : 0;
+    burst_only = (second_dwells == 2);
+    window = window_for(100);
+    pilot_window = window;
+    configure(window, dwell1, dwell2, threshold, 0, 0);
+    write_register(REG_SEARCH_CONTROL, 31'h5);
+    wait_report(reports_checked + 1);
+    check_duration("single", reports_checked, dwell1, dwell2, second_dwells);
+    wait_idle();
+  endtask
+
+  // Three sweeps in continuous sweeping. The second starts as the first
+  // one's report is taken, with the reference ahead by about (P - 1) * NC
+  // half chips, and lasts until the third one's start sample.
+  task automatic duration_continuous(int dwell1, int dwell2, int second_dwells);
+    int window;
+    int threshold;
+    int first;
+    threshold = (second_dwells == 0) ? 65535 : 0;
+    burst_only = (second_dwells == 2);
+    window = window_for(100);
+    pilot_window = window;
+    configure(window, dwell1, dwell2, threshold, 0, 0);
+    first = reports_checked + 1;
+    write_register(REG_SEARCH_CONTROL, 31'h7);
+    wait_report(first + 1);
+    write_register(REG_SEARCH_CONTROL, 31'h1);
+    wait_report(first + 2);
+    check_duration("continuous", first + 1, dwell1, dwell2, second_dwells);
+    $display("report interval, NC %0d, N1 %0d, N2 %0d, D %0d: %0d samples, model %0d",
+             NUM_CORRELATORS, dwell1, dwell2, second_dwells, dut_start_sample - dut_previous_start_sample,
+             model_sweep_samples[first + 1]);
+    if (dut_start_sample - dut_previous_start_sample != model_sweep_samples[first + 1]) begin
+      fail($sformatf("continuous sweep every %0d samples, model %0d", dut_start_sample - dut_previous_start_sample,
+                     model_sweep_samples[first + 1]));
+    end
+    wait_idle();
+  endtask
+
   int sweep_start_samples;
 
   initial begin
@@ -513,6 +656,21 @@ module tb_searcher;
     previous_drain_busy = 0;
     readout_cycle = -1;
     for (int o = 0; o < 512; o++) shadow[o] = 'x;
+    duration_offset = 0;
+    duration_correlators = NUM_CORRELATORS;
+    void'($value$plusargs("duration_offset=%d", duration_offset));
+    void'($value$plusargs("duration_correlators=%d", duration_correlators));
+    burst_only = 0;
+    burst_base[0] = -1000;
+    burst_base[1] = -1000;
+    dut_samples = 0;
+    dut_start_sample = 0;
+    dut_previous_start_sample = 0;
+    dut_sweep_samples = 0;
+    dut_half_chips = 0;
+    dut_second_dwells = 0;
+    dut_first_dwell_cycle = -1;
+    dut_end_cycle = -1;
 
     rst_n = 1'b0;
     smp_valid = 1'b0;
@@ -679,6 +837,32 @@ module tb_searcher;
     wait_idle();
     read_all_energies();
     check_register(REG_SEARCH_STATUS);
+
+    // sweep durations of the specification's dwell settings, with the
+    // pilot on in the first dwells of two passes for D = 2 and in every
+    // dwell for D = P
+    gap_min = SAMPLE_CYCLES - 1;
+    gap_max = SAMPLE_CYCLES - 1;
+    ready_percent = 100;
+    burst_base[0] = 512 - 2 * NUM_CORRELATORS;
+    burst_base[1] = 512 - 5 * NUM_CORRELATORS;
+    duration_single(16, 64, 0);
+    duration_single(16, 64, 2);
+    duration_single(64, 256, 0);
+    duration_single(64, 256, 2);
+    burst_only = 0;
+    window = window_for(100);
+    pilot_window = window;
+    configure(window, 16, 64, 0, 0, 0);
+    write_register(REG_SEARCH_CONTROL, 31'h5);
+    wait_report(reports_checked + 1);
+    check_duration("single", reports_checked, 16, 64, sweep_passes(NUM_CORRELATORS));
+    wait_idle();
+    duration_continuous(16, 64, 0);
+    duration_continuous(16, 64, 2);
+    duration_continuous(64, 256, 0);
+    duration_continuous(64, 256, 2);
+    burst_only = 0;
 
     $display("NUM_CORRELATORS %0d: %0d reports, %0d SE reads checked, %0d samples, %0d cycles",
              NUM_CORRELATORS, reports_checked, se_reads_checked, samples_sent, cycle);
