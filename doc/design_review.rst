@@ -629,3 +629,113 @@ mid-overflow, and the ``scan_en`` change timed in capture
      - Releases 1.0 to 1.2 read 0x0DE70001; from 1.3 bits 3:0 count the
        metal revisions on release 1.2's base layers.
      - The locked bench's ID reads on the patched copy; ``make unit-ports``
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 adds the derivative demod24, a second product at 24
+correlators with its own outline, beside release 1.3. Its plan
+(:doc:`plan`, The derivative demod24) was reviewed by reading, against the
+requirements, the released project, the locked testbench and model and the
+sign-off's documentation, for the same three kinds of failure: ordinary
+operation, limits and mode changes, and budgets. The findings are V-1 to
+V-5, and the plan was corrected as each of them says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - no.
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V-1
+     - high
+     - The locked testbench instantiates ``demod dut``, and the sign-off
+       takes no parameter override on the bench. A netlist and GDS whose
+       top is ``demod24`` fail the sign-off's layout export, since the
+       design's top is ``demod``, so no layout, timing or deck check runs
+       and the gate-level bench finds no ``demod``.
+     - The top module and the layout's top cell stay ``demod`` through
+       sign-off, with ``NUM_CORRELATORS`` defaulting to 24 in the
+       derivative's copy. The hand-off views are renamed copies with the
+       top cell ``demod24``, checked as copies.
+     - The derivative's sign-off run r15, with the top ``demod``: every
+       check ran in the four modes and 29 passed, the bench 17 of 17, the
+       gate-level bench 22 of 22 and LVS 13 of 13. The renamed hand-off
+       views and their checks come with the closure and are not made yet
+   * - V-2
+     - high
+     - An outline from the first synthesis (1.189 mm2 of cells at 24
+       correlators) gives a 3.744 mm2 core, smaller than demod's. The
+       placed cells (1.385 mm2 with scan in r02) plus the 0.050 mm2
+       allowance would fill it to about 58.6%, outside the floorplan
+       check's band of 52 +/- 3%, and a locked die-area goal would make
+       the miss permanent.
+     - The outline comes from a first placement at a trial outline with
+       scan flops and spares in, plus 0.050 mm2 and the macros, over 0.52,
+       by demod's rule (:doc:`plan`, The outline rule). The die-area goal
+       is locked only then, for a core expected near 4.2 mm2.
+     - r15: the first placement held 1.312 mm2 of cells, so the core is
+       2,553.60 x 1,595.16 um (4.074 mm2, not the 4.2 expected) and the
+       die 4,168,785 um2, the goal in ``signoff/demod24.toml``. The
+       floorplan check passes at 50.8% placed, and the routed layout
+       holds 52.1%
+   * - V-3
+     - medium
+     - Parameterising the shared flow edits files that are hash inputs of
+       every demod stage. A change that moves one demod cell lands with CI
+       passing, since CI stops at placement, and only ``make signoff``
+       fails, when the late ECO rejects a start that is not release 1.1's
+       database, so release 1.3 can no longer be rebuilt.
+     - The derivative's extra steps stand in its own files under
+       ``flow/demod24``, called from demod's place and route stages.
+       Released files change only by the product variable and by those
+       calls, which are empty for demod. CI checks that demod's placed DEF
+       keeps the digest of release 1.3's rebuild.
+     - ``make place-digest`` in CI (demod's placed DEF 2bf1dd2b..., as
+       release 1.3's rebuild, also after the flow's product changes), and
+       ``place-digest-bad``, which fails on a copy with one cell moved by a
+       site. Rebuilds of demod's release 1.1 and 1.2 databases kept their
+       digests too
+   * - V-4
+     - medium
+     - The locked testbench compares every register word with the model
+       and expects 0 in the reserved words, so a correlator-count field
+       outside ``ID`` fails it. Reserving fields for a new base left bits
+       3:0 at 2, a metal revision that demod24 never had, which could also
+       collide with demod's own next base.
+     - ``ID`` reads 0x0DE71801, with the correlator count in bits 15:8
+       (0x00 standing for 16), the base revision in bits 7:4 and the
+       metal-only revisions in bits 3:0, the first base counting as 1.
+       :doc:`interface` (Register bus) restates the fields.
+     - The locked testbench on the derivative's copy, 17 of 17 (r15 and
+       ``make bench-demod24``), with ``make demod24-differences`` showing
+       that the copy changes only the correlator count and the ID (and
+       failing on one more changed line); the ports unit bench with the
+       derivative's ID, which fails on release 1.3's
+   * - V-5
+     - low
+     - A gain of "roughly 0.7 of the time" holds only for a long single
+       dwell. The gap grows from 12 to 16 half-chip samples and the second
+       dwells do not shrink, so N1 = 16, N2 = 64 with two second dwells
+       takes 1,407 against 1,750 half-chip samples (0.80), and about 0.85
+       in continuous sweeping.
+     - The gain is stated from the sweep formula for each dwell setting,
+       and its figures are the model's (:doc:`searcher`, Sweep duration).
+     - ``make demod24-unit-searcher``, the searcher unit testbench at 24
+       and 16 correlators against the model: every duration and report
+       interval equals the model's, 1,407 against 1,750 half-chips (0.804)
+       and 7,640 against 8,980 samples between reports (0.851) for the
+       case above; a bench expecting one half-chip more fails
+
+The review found no fault in the locked cell ceiling (96,000 logic cells
+allowed, about 77,000 expected; r15 counts 69,228), in the lock check's
+matching of ``signoff/demod24.toml`` to its own limits file, or in the
+readout fitting the gap at 24 correlators. The clock insertion and the
+8-cycle power-control margins for an outline about 5% wider were found to
+hold from reading. r15 measured the insertion at 2.263 ns in traffic and
+2.285 ns in idle at the slow corner, with 0.250 ns of skew; the
+power-control path met timing in r15's slack check, and its latency in
+cycles was not measured apart.

@@ -27,6 +27,20 @@ manifest records the database's sha256 and the commit of the checkout that
 wrote the views. Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C``
 and fast ``fast_1p32V_m40C``, with the 5% derates.
 
+The derivative demod24
+----------------------
+
+A second product, ``demod24``, is in its first layout (run r15) and has no
+hand-off views yet. It has 24 searcher correlators instead of 16 and reads
+``ID`` 0x0DE71801, and a top level reads the correlator count from bits
+15:8 of ``ID`` (0x00 for demod, standing for 16). Its ports, their edges
+and order, clocks, modes, constraints and supplies are demod release 1.3's.
+Its outline is its own: die 2,576.76 x 1,617.84 um against demod's
+2,502.84 x 1,572.48 um, so the pin positions along each edge move with it.
+Its hand-off views will carry the top cell ``demod24``, so that both
+products can stand in one library; inside the layout and the sign-off
+the top cell is still ``demod``.
+
 Release 1.3
 -----------
 

@@ -7,7 +7,9 @@ combines them, deinterleaves the soft symbols and decodes the K=9, rate-1/2
 code. It is configured through in-band command packets and returns replies,
 decoded frames, search reports and events as result packets. This document
 gives everything that can be seen at the ports and through the registers,
-and is the reference for the testbench.
+and is the reference for the testbench. It holds for demod and for its
+derivative demod24, whose searcher has 24 correlators instead of 16. The
+few things that differ between the two are listed at the end.
 
 Ports
 -----
@@ -352,12 +354,9 @@ read issued after it. Bits marked W1C are cleared by writing 1.
    * - 0x00
      - ``ID``
      - RO
-     - 0x0DE70002
-     - block identifier. Releases 1.0 to 1.2 read 0x0DE70001. From release
-       1.3, bits 30:16 (0x0DE7) name the block, bits 3:0 count the
-       metal-only revisions on the base layers of release 1.2, which itself
-       counts as 1 (2 in release 1.3), and bits 15:4 (0x000) change with the
-       next release that changes the base layers
+     - 0x0DE70002 (demod24 0x0DE71801)
+     - block identifier, correlator count and revision (fields below).
+       Releases 1.0 to 1.2 read 0x0DE70001
    * - 0x01
      - ``STATUS``
      - RO, W1C
@@ -393,6 +392,39 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - 15:0 samples lost to overflow, saturating. A count that arrives in
        the cycle of the clearing write is kept. ``rx_rst_n`` never lowers it
        (see Resets)
+
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - bits
+     - field
+     - demod release 1.3
+     - demod24
+   * - 30:16
+     - block
+     - 0x0DE7
+     - 0x0DE7
+   * - 15:8
+     - searcher correlators, where 0x00 stands for 16
+     - 0x00
+     - 0x18
+   * - 7:4
+     - base revision at this correlator count
+     - 0x0
+     - 0x0
+   * - 3:0
+     - metal-only revision of that base, the base itself counting as 1
+     - 0x2
+     - 0x1
+
+demod's base is the layout of release 1.2, and release 1.3 is its first
+metal-only revision, so it reads 2 in bits 3:0. demod24 is the first base
+at 24 correlators with no metal revision yet, so its bits 7:4 read 0 and
+its bits 3:0 read 1.
+Software checks bits 30:16 for 0x0DE7 and then takes the correlator count
+from bits 15:8, reading 0x00 as 16. For example, 0x0DE71801 gives 0x18,
+that is 24 correlators.
 
 Memory windows
 --------------
@@ -548,3 +580,56 @@ until it runs on the new source itself.
 Release 1.2 has no such wait: its synchronisers are cleared by ``rst_n``, its
 ports open in the first cycle after every release, and a reset that meets a
 switch rests on the chip's rule alone.
+
+The derivative demod24
+----------------------
+
+demod24 is demod release 1.3 with 24 searcher correlators. The ports, their
+edges and timing, the clocks, the packets, the registers and memory
+windows, and the behaviour at resets and clock switches are release 1.3's.
+A testbench written from this document runs on either product once it
+knows the ``ID`` value and the correlator count, and it can take the count
+from ``ID``. What a user of the ports sees differently is all in the
+searcher:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - item
+     - demod
+     - demod24
+   * - ``ID``
+     - 0x0DE70002
+     - 0x0DE71801
+   * - searcher correlators (NC)
+     - 16
+     - 24
+   * - passes per sweep, ceil(512/NC)
+     - 32
+     - 22
+   * - gap after each dwell, in half-chip samples
+     - 12
+     - 16
+   * - readout after a dwell, in core cycles at most
+     - 44
+     - 60
+   * - searcher writes to SE in one readout, at most
+     - 16
+     - 24
+   * - busy (``STATUS`` bit 5) is 0 from this cycle after a write that
+       aborts a sweep
+     - 53rd
+     - 69th
+
+A sweep still writes every offset from 0 to 511 exactly once and ends with
+one search report of six words with the same fields. With the same dwell
+settings a sweep at 24 correlators ends sooner, so in continuous sweeping
+the reports come more often. How much sooner depends on the dwell lengths
+and on how many passes run a second dwell, because the gap grows and the
+second dwells do not shrink. :doc:`searcher` (Sweep duration) gives the
+durations and report intervals of both products for each dwell setting,
+and software that waits for a report should take its time-out from there
+rather than from one ratio. Each searcher write delays a pending ``SE_READ``
+word by one cycle, so every readout that a long read overlaps can hold it
+up by 24 cycles instead of 16.

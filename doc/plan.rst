@@ -715,3 +715,254 @@ Known hazards
    * - SRAM access time
      - read data registered with no logic in front, capture registers next
        to the pins
+
+The derivative demod24
+----------------------
+
+demod24 is a second product beside demod release 1.3, for handsets that
+must acquire faster. Its searcher has the requirements' nominal 24
+correlators, where demod has the 16 that came nearest the planned size. A
+sweep then takes ceil(512/24) = 22 passes instead of 32, and its duration
+for each dwell setting is in :doc:`searcher` (Sweep duration). The cost is
+4,874 cells after synthesis (below).
+
+What stays
+~~~~~~~~~~
+
+Everything else is release 1.3. The function is release 1.2's RTL with
+release 1.3's patch, and the ports stand on the same edges in the same
+order, with the same clocks, modes (traffic, idle, shift and capture),
+macros, constraints and specification targets. Through synthesis, layout
+and sign-off the top module and the layout's top cell stay ``demod``, with
+``NUM_CORRELATORS`` defaulting to 24 in the derivative's copy, because the
+locked testbench instantiates ``demod`` and the sign-off takes no
+parameter override on the bench. The hand-off views (netlist, LEF,
+Liberty, GDS) are renamed copies with the top cell ``demod24``, so that
+both products can stand in one library, and the hand-off checks run on
+those copies. Instance, clock, mode and port names are demod's. ``ID``
+reads 0x0DE71801, and its fields are in :doc:`interface` (Register bus).
+The locked testbench compares every register word with the model, so the
+correlator count lives in ``ID`` and nowhere else.
+
+``signoff/demod24.toml`` signs off the derivative and includes the locked
+``signoff/demod24.limits.toml``. Its stage databases stand under
+``build/demod24``, apart from demod's.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``rtl/``, ``model/`` and ``tb/`` stay as released. ``make demod24-copy``
+copies release 1.2's RTL, model and testbench into ``build/demod24``,
+applies release 1.3's patches (``eco/rtl.patch``, ``eco/model.patch``) and
+then the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - patch
+     - change
+   * - ``demod24/rtl.patch``
+     - ``NUM_CORRELATORS`` defaults to 24 in ``demod.sv``, and ``ID`` reads
+       0x0DE71801 in ``reg_file.sv``
+   * - ``demod24/model.patch``
+     - the model's ``ID`` alone
+   * - ``demod24/tb.patch``
+     - the locked testbench's correlator count alone
+
+The design description of the copy, ``build/demod24/design.json``, is made
+from demod's by ``scripts/product_design.py``. Any further RTL change that
+the derivative's timing needs goes into its own patch and must leave
+demod's function untouched. ``make demod24-differences`` checks that the
+copy's testbench and model differ from the released ones in those lines
+only.
+
+The layout runs demod's flow, parameterised by product rather than copied.
+The make variable ``PRODUCT`` (``demod`` unless set) names the settings
+that every layout stage sources, and ``flow/demod24/settings.tcl`` starts
+from ``flow/demod/settings.tcl`` and sets the derivative's outline and
+floorplan. Release 1.2 added the spare groups, the reset nets' buffers and
+the spacing of coupled nets as a late ECO on routed demod. The derivative
+has them in its main flow through two steps of its own, which demod's
+place and route stages call. ``flow/demod24/place_spares.tcl`` runs the
+late ECO's spare and reset-net steps (``flow/demod/eco_spares.tcl``,
+``flow/demod/eco_reset_nets.tcl``) on the legal placement, and
+``flow/demod24/route_spacing.tcl`` puts every net of the two reset trees
+and the clock mux's own nets on double spacing before global routing.
+Of the reset-net step the derivative takes only the buffer on the core
+release flop's scan branch. Its second half opens the reset trees to
+repair, which on routed demod buffered 11 nets; at placement it buffered
+every net near a reset pin (513 buffers and 128 tie cells in a trial) and
+held them from later repair, so ``reset_tree_repair`` is 0 for the
+derivative and its trees rely on the spacing rule instead.
+Scan capture and the ``scan_en`` change are timed in the derivative's own
+capture mode, as in release 1.3.
+
+Every released stage script is a hash input of demod's stages, and
+releases 1.2 and 1.3 rebuild only from byte-identical databases, because
+the late ECO checks the digest of its start. A shared-script change that
+moved one demod cell would pass CI, which stops at placement, and break
+their rebuild only at ``make signoff``. The released files therefore
+change in three ways alone: ``flow/demod/setup.tcl`` reads the product
+variable, the place and route stages call the product's steps, which are
+empty for demod, and ``flow/demod/eco_reset_nets.tcl`` skips its tree
+repair where the product's settings say so, which demod's never do. A
+rebuild after these changes gave demod's placed DEF and the release 1.1
+and 1.2 databases their digests (2bf1dd2b..., 8abc6994..., ec9521c7...). CI checks that demod's placed DEF keeps the digest of
+release 1.3's rebuild (``make place-digest``), and ``place-digest-bad``
+shows the check failing on a moved cell.
+
+The outline rule
+~~~~~~~~~~~~~~~~
+
+The outline follows demod's rule (Outline, above). We place the
+derivative once at a trial outline with its scan flops and spare groups in,
+add 0.050 mm2 for tree and hold buffers and the macros' 0.758 mm2, and
+divide by 0.52. The core is a 1.6:1 rectangle, long east-west, of that
+area, snapped to rows and sites. Synthesis area alone understates the
+cells. At 24 correlators they took 1.189 mm2 after synthesis and 1.385 mm2
+placed with scan (r02), and an outline from the smaller figure would leave
+the layout near 59%, outside the floorplan check's band of 52 +/- 3%. We
+expected a core near 4.2 mm2 (about 2,600 x 1,620 um) and placed the
+first pass at 2,600 x 1,625 um. The outline is fixed once it is stated
+here (Outline, below), and the die-area goal joins the locked limits then.
+
+Risks that grow
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - risk
+     - how it grows, and the answer
+   * - searcher broadcast
+     - The samples and code phases reach 24 correlators each cycle, in four
+       groups of six instead of three groups of five or six, over rows half
+       as long again. The group register level stays, with the correlators
+       in rows under it.
+   * - power-control path
+     - The path from the receive FIFO on the west edge to ``pc_strobe`` on
+       the east edge crosses an outline about 5% wider and must still take
+       at most 8 cycles. The two transport stages are placed along it, and
+       the testbench measures the latency.
+   * - clock tree
+     - About 10% more flops hang on ``clk_core`` (10,270 scan flops at 24
+       correlators in r02 against 9,339 at 16 in r04), behind one more
+       correlator group's gates. Insertion must stay at most 2.7 ns and
+       skew within 0.6 ns in traffic and idle, which the project's own
+       script measures stage by stage.
+   * - scan chains
+     - Each of the eight chains grows by about a tenth, and they must stay
+       balanced to within one flop.
+
+Cells and area by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis gave 73,295 cells and 1.099 mm2 of standard cells,
+against 68,421 and 1.013 mm2 for demod from the same synthesis script, or
+69,235 and 64,637 without buffers and ties. The sign-off counts 69,228
+logic cells, within its ceiling of 96,000. ``make unit-cells`` splits the
+cells by unit (registers by name, the other cells by the unit of most of
+their neighbours, as the floorplan does):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 14 24
+
+   * - unit
+     - demod
+     - demod24
+     - change
+     - area change (um2)
+   * - searcher correlators
+     - 9,934
+     - 14,836
+     - +4,902
+     - +84,331 (+49%)
+   * - rest of the searcher
+     - 5,372
+     - 5,589
+     - +217
+     - +3,421
+   * - rake and deinterleaver
+     - 30,185
+     - 30,269
+     - +84
+     - +1,323
+   * - ports, register file, FIFO, time base, clocking
+     - 9,105
+     - 9,086
+     - -19
+     - -599
+   * - decoder
+     - 13,808
+     - 13,498
+     - -310
+     - -2,571
+
+Flops grow from 9,380 to 10,311 (+931, all in the searcher), so the clock
+tree and the scan chains carry 10% more, not the 12% first estimated. The
+small changes outside the searcher, whose RTL is the same, come from the
+vote and from synthesis, not from the design. The placed cells, with scan,
+spares, tree and repair, are 1.312 mm2 at the trial outline.
+
+Outline
+~~~~~~~
+
+The first placement at a trial core of 2,600 x 1,625 um, with scan flops
+and spare groups in, held 1.312 mm2 of cells. By the rule above:
+
+   (1.312 + 0.050 + 0.758) mm2 / 0.52 = 4.077 mm2, and
+   width = sqrt(4.077 mm2 x 1.6) = 2,554 um, height = 2,554 / 1.6 = 1,596 um,
+
+which, snapped to rows and sites, gives a core of 2,553.60 x 1,595.16 um
+and a die of 2,576.76 x 1,617.84 um (4,168,785 um2). This outline is
+fixed. ``signoff/demod24.toml`` holds the die area as a goal between
+4,164,000 and 4,174,000 um2, a band that only absorbs grid snapping, until
+the locked limits take it. The core is 3% wider and 3% taller than
+demod's and 0.13 mm2 smaller than the 4.2 mm2 first expected, because the
+cells placed 0.073 mm2 under r02's figure. The routed layout of run r15
+holds 1.365 mm2 of cells at 52.1%.
+
+Floorplan
+~~~~~~~~~
+
+Macros, pins and the rules that place them are demod's, so the derivative
+keeps the west-to-east order: SE over the searcher in the north-west, DI,
+PM0 and SM1 along the south edge, SM2 and SM0 along the north, the
+command and sample pins west and the result pins east. What changes is
+the density. demod's fences are planned at 0.80 and global placement at
+0.70; at this outline that packs the west and leaves the east third
+almost empty (bins of 200 um from 0.82 down to nothing, 40 of 95 under
+0.10). The derivative plans its fences at 0.45 and places at 0.50, near
+the mean over the core once macros and halos are taken out, from the
+cell areas of the first placement (searcher 0.359, drain 0.042, rake
+0.467, west band 0.143 and decoder 0.219 mm2 with scan flops). The fences
+then span 0.812 mm2 for the searcher, 0.094 for its drain and 1.152 for
+the rake. At 0.40 the energy memory, centred over the wider west part,
+met SM2.
+
+The searcher's larger correlator rows now lie under SE across the north,
+the rake in the south-west, the band between them, and the decoder's
+logic between its metric and path memories, with the ACS registers where
+SM2, SM0 and SM1 meet. The most filled 200 um bin holds 0.66 against
+0.82, the spread over the bins is 0.21 against 0.33, and 22 bins stay
+under 0.10, most of them east of x = 2,200 um between SM0 and SM1, where
+the decoder's 0.219 mm2 does not reach. Setup slack at placement fell
+from +0.972 to +0.655 ns with the longer wires, well above the target of
+-0.42 ns. The spare groups keep demod's grid rule (80 groups at this
+outline), and the power grid is demod's, spread by the settings' pitches
+over the larger core.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+Run r15 took the derivative from synthesis to GDS in about 9 minutes at 8
+threads: eight chains of 1,283 to 1,284 flops, clock trees with 2.263 ns
+of insertion in traffic and 2.285 ns in idle and 0.250 ns of skew at the
+slow corner, 0 routing violations and 4.83 m of wire. Its sign-off run
+passed 29 checks in the four modes, with setup slack +0.572 ns in traffic
+and hold slack +0.060 ns, and failed only ``record``, which had no row for
+the new configuration; the run with ``--record`` gave SIGNOFF PASS. The
+figures and the worst paths are in the run record.

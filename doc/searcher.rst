@@ -14,6 +14,7 @@ chip later for each correlator along the row. A shared squarer turns the
 coherent sums into energies after each dwell while the correlators are idle.
 In this chapter NC stands for NUM_CORRELATORS and every rule is exact: the
 reference model in ``model/searcher_model_pkg.sv`` follows it bit for bit.
+demod is built with NC = 16 and its derivative demod24 with NC = 24.
 
 Half-chip stream
 ----------------
@@ -282,6 +283,13 @@ ranked by energy and, between equal energies, lower offset first. Unused bits
 are 0. Word 0 lets a testbench that cannot see the sample pipeline find the
 sample on which the sweep began.
 
+``rpt_valid`` rises two cycles after the cycle in which the sample that
+ends the sweep is registered with ``tb_valid``, at every NC. From there the
+report takes its turn in the result port's order (:doc:`interface`, Result
+packets). There is one report per completed sweep, so in continuous
+sweeping the reports follow one another at the intervals given under Sweep
+duration.
+
 Control and status
 ------------------
 
@@ -474,17 +482,130 @@ to the half-chip sample that ends it,
 
 where D is the number of passes that ran a second dwell. Between passes the
 reference advances NC half chips in k - 1 half-chip samples plus the next
-one, at which the following dwell starts. One half-chip sample is 4 samples.
-Before the first dwell the reference is placed: about 4·d0/7 samples when the
-initial error d0 is below 0xE000 and 4·(65,536 - d0) samples otherwise, at
-most about 32,800. In continuous sweeping d0 is about -(P - 1)·NC, so each new
-sweep waits about 4·(P - 1)·NC samples first.
+one, at which the following dwell starts. One half-chip sample is 4 samples
+(406.9 ns). Before the first dwell the reference is placed: about 4·d0/7
+samples when the initial error d0 is below 0xE000 and 4·(65,536 - d0)
+samples otherwise, at most about 32,800. In continuous sweeping d0 is about
+-(P - 1)·NC, so each new sweep waits about 4·(P - 1)·NC samples first. With
+the report taken before the next sample, a sweep in continuous sweeping
+then takes exactly 4·H + 1,980 samples at NC = 16 and 4·H + 2,012 at
+NC = 24 from its start sample to its end, where H is the count above.
 
-Example: NC = 24 (P = 22, G = 16, k = 4), N1 = 16, N2 = 64 and two second
-dwells give 22·48 + 2·144 + 21·3 = 1,407 half-chip samples, 5,628 samples or
-0.57 ms. With N1 = 64, N2 = 256 and no second dwell, 22·144 + 63 = 3,231
-half-chip samples (12,924 samples, 1.3 ms). At NC = 16 (P = 32, G = 12,
-k = 3) the first example takes 32·44 + 2·140 + 31·2 = 1,750 half-chip samples.
+.. list-table:: Sweep constants
+   :header-rows: 1
+
+   * - NC
+     - passes P
+     - gap G
+     - k
+   * - 16 (demod)
+     - 32
+     - 12
+     - 3
+   * - 24 (demod24)
+     - 22
+     - 16
+     - 4
+
+More correlators cut the number of first dwells, but each gap grows by four
+half-chip samples and a second dwell costs 2·N2 + G at either count, so the
+gain depends on the dwell setting and on D. The tables give the formula's
+counts (``sweep_half_chips`` in the model) at the reset setting
+(N1 = 64, N2 = 256) and at the short setting N1 = 16, N2 = 64, each with no
+second dwell and with two. For example, the short setting with two second
+dwells takes 22·48 + 2·144 + 21·3 = 1,407 half-chip samples at NC = 24
+against 32·44 + 2·140 + 31·2 = 1,750 at NC = 16.
+
+.. list-table:: Sweep from the first dwell to its end
+   :header-rows: 1
+
+   * - N1, N2 (chips)
+     - D
+     - half-chip samples at NC = 16
+     - at NC = 24
+     - ratio
+     - time at NC = 16
+     - at NC = 24
+   * - 16, 64
+     - 0
+     - 1,470
+     - 1,119
+     - 0.76
+     - 0.598 ms
+     - 0.455 ms
+   * - 16, 64
+     - 2
+     - 1,750
+     - 1,407
+     - 0.80
+     - 0.712 ms
+     - 0.573 ms
+   * - 64, 256
+     - 0
+     - 4,542
+     - 3,231
+     - 0.71
+     - 1.848 ms
+     - 1.315 ms
+   * - 64, 256
+     - 2
+     - 5,590
+     - 4,287
+     - 0.77
+     - 2.275 ms
+     - 1.744 ms
+
+.. list-table:: Report interval in continuous sweeping
+   :header-rows: 1
+
+   * - N1, N2 (chips)
+     - D
+     - samples at NC = 16
+     - at NC = 24
+     - ratio
+     - time at NC = 16
+     - at NC = 24
+   * - 16, 64
+     - 0
+     - 7,860
+     - 6,488
+     - 0.83
+     - 0.800 ms
+     - 0.660 ms
+   * - 16, 64
+     - 2
+     - 8,980
+     - 7,640
+     - 0.85
+     - 0.913 ms
+     - 0.777 ms
+   * - 64, 256
+     - 0
+     - 20,148
+     - 14,936
+     - 0.74
+     - 2.050 ms
+     - 1.519 ms
+   * - 64, 256
+     - 2
+     - 24,340
+     - 19,160
+     - 0.79
+     - 2.476 ms
+     - 1.949 ms
+
+The gain is largest for a long single dwell (0.71 at the reset setting) and
+smallest where second dwells and the wait before each sweep weigh in (0.85
+for the short setting with two second dwells, sweeping continuously). A
+sweep in which every pass runs a second dwell (D = P) is the slowest case,
+5,950 against 4,287 half-chip samples at the short setting (0.72).
+
+``make demod24-unit-searcher`` runs the searcher's unit testbench on the
+derivative's copy at NC = 24 and NC = 16. It compares every SE write,
+report word and busy cycle with the model, and the cycle in which the
+report is offered with the model's sweep end. Sweeps at the two dwell
+settings above, alone and in continuous sweeping, are held to
+``sweep_half_chips`` and to the model's sample count.
 
 Reference model
 ---------------

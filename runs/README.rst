@@ -150,6 +150,16 @@ on, where hold is the worst of every mode at the fast corner.
      - r13's, with 37 nets routed again
      - 0 (router, DRC)
      - 1,251,929 cells, 52.3% used
+   * - :doc:`r15_demod24_first_pass`
+     - 7741f78
+     - the derivative demod24 from synthesis to GDS on its own outline,
+       sign-off in four modes (SIGNOFF PASS once recorded)
+     - 0.572
+     - 0
+     - 0.060
+     - 367 tracks over the adjusted capacity, none short
+     - 0 (router, DRC)
+     - 1,365,421 cells, 52.1% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
