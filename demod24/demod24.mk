@@ -29,7 +29,7 @@ $(DEMOD24)/design.json: $(DEMOD24)/copy.hash
 
 # every stage of demod's flow, run for the derivative
 DEMOD24_VARS = PRODUCT=demod24 BUILD=$(DEMOD24) RTL_FILES="$(DEMOD24_RTL_FILES)" \
-  PRODUCT_FILES="$(wildcard flow/demod24/*.tcl)" SIGNOFF_CONFIG=$(DEMOD24_CONFIG)
+  PRODUCT_FILES="$(wildcard flow/demod24/*.tcl) scripts/coupling_classes.tcl" SIGNOFF_CONFIG=$(DEMOD24_CONFIG)
 DEMOD24_STAGES := synth floorplan place cts route eco
 .PHONY: $(addprefix demod24-,$(DEMOD24_STAGES)) demod24-gds
 $(addprefix demod24-,$(DEMOD24_STAGES)): demod24-%: demod24-copy
@@ -90,9 +90,24 @@ demod24-differences-bad: demod24-copy
 DEMOD24_REPORT ?= build/signoff/demod24/report.json
 DEMOD24_FINAL = $(DEMOD24_VARS) FINAL=$(DEMOD24)/7_eco SIGNOFF_REPORT=$(DEMOD24_REPORT) \
   CLOCK_REPORT_LOG=$(DEMOD24)/clock_report.log WORST_PATHS=$(DEMOD24)/worst_paths PICTURES=$(DEMOD24)/pictures
-.PHONY: demod24-floorplan-check demod24-clock-report demod24-pictures demod24-worst-paths
+.PHONY: demod24-floorplan-check demod24-clock-report demod24-pictures demod24-worst-paths demod24-coupling-check \
+  demod24-spares-check
 demod24-floorplan-check: demod24-copy
 	$(MAKE) --no-print-directory $(DEMOD24_VARS) floorplan-check
 	FLOORPLAN_DEF=$(DEMOD24)/7_eco.def PRODUCT=demod24 $(OPENROAD) scripts/check_floorplan.tcl
-demod24-clock-report demod24-pictures demod24-worst-paths: demod24-%: demod24-copy
+demod24-clock-report demod24-pictures demod24-worst-paths demod24-coupling-check demod24-spares-check: \
+  demod24-%: demod24-copy
 	$(MAKE) --no-print-directory $(DEMOD24_FINAL) $*
+
+# The derivative from its sources to GDS, its whole sign-off run and its
+# own checks on the routed layout; each check runs whatever the others give.
+.PHONY: demod24 demod24-checks
+demod24: demod24-eco demod24-gds
+	status=0; \
+	signoff run $(DEMOD24_CONFIG) --out $(dir $(DEMOD24_REPORT)) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k demod24-checks || status=1; \
+	exit $$status
+
+demod24-checks:
+	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check \
+	  demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks

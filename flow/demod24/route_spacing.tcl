@@ -1,19 +1,19 @@
-# demod24: twice the minimum spacing, before any wire is drawn, on the nets
-# whose coupling demod's late ECO had to mend on its routed layout: every
-# net of the two reset release trees and the glitch-free clock mux's own
-# nets (doc/clocking.rst, coupling bounds).
+# demod24: twice the minimum spacing, before any wire is drawn, on every
+# net that the coupling bounds hold (doc/clocking.rst): the reset trees and
+# reset ports, the tie nets on reset pins, the clock trees, the glitch-free
+# mux and the test muxes' selects, as the coupling report classes them.
+# demod's late ECO spaced the 14 that its routed layout showed over the
+# bound; a first derivative layout that spaced only the reset trees and
+# the mux still had 32 over it, most of them tie nets.
+source scripts/coupling_classes.tcl
 set block [ord::get_db_block]
 create_ndr -name coupling_space -spacing *2 -width *1
-set spaced 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] ne "SIGNAL"} continue
-  if {[regexp {^reset_(core|receive)_} $name] || [string match u_clk_mux.* $name] || [string match eco_reset_* $name]} {
-    assign_ndr -ndr coupling_space -net $name
-    incr spaced
-  }
+set spaced [dict create]
+dict for {name class} [coupling_net_classes $block loads] {
+  assign_ndr -ndr coupling_space -net $name
+  dict incr spaced $class
 }
-if {$spaced == 0} {
-  fail "route spacing: no reset tree or clock mux net found"
+if {[dict size $spaced] == 0} {
+  fail "route spacing: no reset, clock or clock mux net found"
 }
-puts "route: $spaced reset tree and clock mux nets on rule coupling_space"
+puts "route: nets on rule coupling_space by class: $spaced"
