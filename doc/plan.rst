@@ -787,8 +787,13 @@ has them in its main flow through two steps of its own, which demod's
 place and route stages call. ``flow/demod24/place_spares.tcl`` runs the
 late ECO's spare and reset-net steps (``flow/demod/eco_spares.tcl``,
 ``flow/demod/eco_reset_nets.tcl``) on the legal placement, and
-``flow/demod24/route_spacing.tcl`` puts every net of the two reset trees
-and the clock mux's own nets on double spacing before global routing.
+``flow/demod24/route_spacing.tcl`` puts every net that the coupling bounds
+of :doc:`clocking` hold on double spacing before global routing: the reset
+trees and the reset ports' nets, the tie nets on reset pins, the clock
+trees, the glitch-free mux and the test muxes' selects, taken by the
+coupling report's own classes (``scripts/coupling_classes.tcl``), 4,193
+nets in all. Spacing only the reset trees and the mux, as demod's late ECO
+had spaced its 14 nets by name, left 32 nets over the bound in run r15.
 Of the reset-net step the derivative takes only the buffer on the core
 release flop's scan branch. Its second half opens the reset trees to
 repair, which on routed demod buffered 11 nets; at placement it buffered
@@ -965,4 +970,9 @@ slow corner, 0 routing violations and 4.83 m of wire. Its sign-off run
 passed 29 checks in the four modes, with setup slack +0.572 ns in traffic
 and hold slack +0.060 ns, and failed only ``record``, which had no row for
 the new configuration; the run with ``--record`` gave SIGNOFF PASS. The
-figures and the worst paths are in the run record.
+figures and the worst paths are in the run record. The project's coupling
+check found 32 tie, reset-port and clock nets over its bound on that
+layout, so run r16 spaces every net of the coupling bounds before routing
+(How it is built, above): 0 nets over the bound, setup slack +0.466 ns,
+hold +0.060 ns, and SIGNOFF PASS with the figures recorded. r16's layout
+is the derivative's layout of record.

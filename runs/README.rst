@@ -160,6 +160,16 @@ on, where hold is the worst of every mode at the fast corner.
      - 367 tracks over the adjusted capacity, none short
      - 0 (router, DRC)
      - 1,365,421 cells, 52.1% used
+   * - :doc:`r16_demod24_spacing`
+     - 2495245
+     - r15 with every net of the coupling bounds spaced before routing,
+       sign-off recorded (SIGNOFF PASS)
+     - 0.466
+     - 0
+     - 0.060
+     - 853 tracks over the adjusted capacity, none short
+     - 0 (router, DRC)
+     - 1,366,187 cells, 52.2% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
