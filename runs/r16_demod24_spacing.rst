@@ -65,10 +65,16 @@ the whole sign-off run and the derivative's own checks in 2,260 s, exit 0.
 The worst traffic path is now the rake's finger 0 symbol flag into the
 combiner's deskew buffer (+0.466 ns, 35 cells), where r15's was finger 3's
 loop filter (+0.572 ns). Both are demod's logic; the searcher's wider
-broadcast is not among the worst paths. We have not traced which of the
-spaced nets cost the 0.106 ns; the path has one buffer and no spaced net of
-its own, so the likely cause is detours around the spaced clock and reset
-wires, to be read in the closure.
+broadcast is not among the worst paths. The same path in r15 had +0.844
+ns, and reading both side by side shows where the 0.378 ns went: not into
+its wires but into its cells. Along the common tail of 20 gates r15 has
+drive 2 (``a21o_2``, ``a21oi_2``, ``nor2b_2``, ``nand2b_2``) and a
+``buf_8``, where r16 has drive 1 and a ``buf_2``. Repair at global route,
+which saw +0.432 ns in r16 against +0.267 ns in r15, had less to mend and
+upsized less; after detailed routing and extraction the path came out
+0.337 ns slower, and the later stages repair only failing paths. A hold
+margin of that repair, or a setup margin at global route, is the answer
+to try in the closure.
 
 .. code-block:: text
 
