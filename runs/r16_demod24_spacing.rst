@@ -72,9 +72,9 @@ drive 2 (``a21o_2``, ``a21oi_2``, ``nor2b_2``, ``nand2b_2``) and a
 ``buf_8``, where r16 has drive 1 and a ``buf_2``. Repair at global route,
 which saw +0.432 ns in r16 against +0.267 ns in r15, had less to mend and
 upsized less; after detailed routing and extraction the path came out
-0.337 ns slower, and the later stages repair only failing paths. A hold
-margin of that repair, or a setup margin at global route, is the answer
-to try in the closure.
+0.337 ns slower, and the later stages repair only failing paths. A setup
+margin for the repair at global route is the answer to try in the
+closure.
 
 .. code-block:: text
 
