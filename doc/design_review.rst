@@ -679,7 +679,7 @@ V-5, and the plan was corrected as each of them says.
        is locked only then, for a core expected near 4.2 mm2.
      - r15: the first placement held 1.312 mm2 of cells, so the core is
        2,553.60 x 1,595.16 um (4.074 mm2, not the 4.2 expected) and the
-       die 4,168,785 um2, the goal in ``signoff/demod24.toml``. The
+       die 4,168,785 um2, the goal in ``signoff/demod24.limits.toml``. The
        floorplan check passes at 50.8% placed, and the routed layout
        holds 52.1%
    * - V-3

@@ -830,7 +830,7 @@ placed with scan (r02), and an outline from the smaller figure would leave
 the layout near 59%, outside the floorplan check's band of 52 +/- 3%. We
 expected a core near 4.2 mm2 (about 2,600 x 1,620 um) and placed the
 first pass at 2,600 x 1,625 um. The outline is fixed once it is stated
-here (Outline, below), and the die-area goal joins the locked limits then.
+here (Outline, below), and the die-area goal is in the locked limits.
 
 Risks that grow
 ~~~~~~~~~~~~~~~
@@ -923,9 +923,9 @@ and spare groups in, held 1.312 mm2 of cells. By the rule above:
 
 which, snapped to rows and sites, gives a core of 2,553.60 x 1,595.16 um
 and a die of 2,576.76 x 1,617.84 um (4,168,785 um2). This outline is
-fixed. ``signoff/demod24.toml`` holds the die area as a goal between
-4,164,000 and 4,174,000 um2, a band that only absorbs grid snapping, until
-the locked limits take it. The core is 3% wider and 3% taller than
+fixed. ``signoff/demod24.limits.toml`` holds the die area as a goal
+between 4,164,000 and 4,174,000 um2, a band that only absorbs grid
+snapping. The core is 3% wider and 3% taller than
 demod's and 0.13 mm2 smaller than the 4.2 mm2 first expected, because the
 cells placed 0.073 mm2 under r02's figure. The routed layout of run r15
 holds 1.365 mm2 of cells at 52.1%.

@@ -78,5 +78,11 @@ output_pct = [0.0, 40.0]
 figure = "bench_cycles_per_bit"
 max = 16.0
 
-# Outline: added once the derivative's outline is fixed from its first
-# synthesis (1.6:1 at 52% utilisation)
+# Outline, fixed from the first placement at a trial outline: a 1.6:1
+# rectangle at 52% utilisation, die 2,576.76 x 1,617.84 um; the band only
+# absorbs grid snapping
+
+[[goal]]
+figure = "die_area_um2"
+min = 4164000.0
+max = 4174000.0

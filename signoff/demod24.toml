@@ -156,12 +156,3 @@ reason = "mux-D scan flops, eight chains and their lockup latches are added to t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
-
-
-# Outline, fixed from the first placement at a trial outline: a 1.6:1
-# rectangle at 52% utilisation (die 2,576.76 x 1,617.84 um, doc/plan.rst,
-# The derivative demod24); the band only absorbs grid snapping
-[[goal]]
-figure = "die_area_um2"
-min = 4164000.0
-max = 4174000.0
