@@ -141,7 +141,9 @@ What the chip's side must do
   requesting ``clk_pll``.
 * Keep ``cmd_valid`` and ``res_ready`` at 0 from its change of ``pll_sel``
   until it runs on the new source itself. Until then, ignore ``cmd_ready``,
-  ``res_valid``, ``res_data`` and ``pc_strobe``.
+  ``res_valid`` and ``res_data``. ``pc_strobe`` stays valid on the old source
+  until the mux moves, so a decision in flight, which leaves at E8, is taken
+  there.
 * Move its own port logic to the new source within 250 ns of seeing
   ``pll_ack`` follow, which the guard covers. The first ``pc_strobe`` on the
   new source comes at least 8 core cycles after the ports reopen.
@@ -153,6 +155,10 @@ What the chip's side must do
   before releasing ``rst_n``.
 * Keep ``clk_ref`` running at all times, and hold ``rst_n`` low for at least
   1 us with ``clk_ref`` running at power-up (release 1.3).
+* Outside a switch, and as an exception to the rules above on stopping the
+  PLL and on ``clk_ref``, the selected source may pause and resume without a
+  reset. The samples lost meanwhile are counted as overflow while fewer than
+  32 are lost (see Overflow).
 
 FIFO backlog during a switch
 ----------------------------
@@ -400,8 +406,9 @@ has no reset for that reason. The read side then flushes and pulses
 timing-lost events. Popping resumes about 10 sample periods after the
 release, once the write side's reset synchroniser, its settling count and the
 handshake are through (9 sample periods in the top-level testbench).
-Receive resets that start before the FIFO has restarted from the previous one
-give one pulse.
+A receive reset pulses ``rx_lost`` only when it stops a running FIFO, so one
+that starts before the FIFO has restarted from any reset, power-up included,
+gives no pulse.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -515,7 +522,9 @@ The write side sees space freed by the core only through the synchronised
 read pointer, two to three ``clk_rx`` edges after the core pops. After the
 core has stopped (a paused source) and resumes, up to four more samples are
 therefore dropped than the 32 words of storage alone would lose, and they
-are counted like any other lost sample.
+are counted like any other lost sample. In steady running the FIFO holds at
+most a few words, so a pause of up to 6 us (59 samples) loses fewer than 32
+and is counted exactly.
 
 Coupling on reset and clock nets
 --------------------------------

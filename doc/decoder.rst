@@ -530,9 +530,10 @@ decode and one pending request. In a cycle with both kinds, the
 decode runs and none is pending, waits in the pending slot when that is
 free, and is dropped otherwise, which increments ``DEC_OVERRUN``. A pending
 request starts in the cycle after the running decode's last packet word has
-been accepted. ``busy`` is 1 while a decode runs or a request is pending. A
-write of 1 to ``DEC_STREAM.RESTART`` in the same cycle as a continuous
-decode starts acts after that start.
+been taken into the result port, where it can wait behind up to three other
+words before it is transferred at the pins. ``busy`` is 1 while a decode runs
+or a request is pending. A write of 1 to ``DEC_STREAM.RESTART`` in the same
+cycle as a continuous decode starts acts after that start.
 
 Registers
 ---------
@@ -563,7 +564,9 @@ Registers
      - RO
      - 0
      - 0 a decode runs, 1 a request is pending, 3:2 rate being decoded,
-       4 a continuous stream is open, 6:5 the stream's rate
+       4 a continuous stream is open, 6:5 the stream's rate. Bits 3:2 and
+       6:5 keep the rate of the last decode started while no decode runs or
+       no stream is open (0 after reset)
    * - 0x73
      - ``DEC_OVERRUN``
      - RO, write clears

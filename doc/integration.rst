@@ -460,7 +460,9 @@ explains cycle by cycle:
   it stops the PLL, and starts the PLL before it asks for ``clk_pll``.
 * From its own change of ``pll_sel`` the chip keeps ``cmd_valid`` and
   ``res_ready`` at 0, and raises them again only once it runs on the new
-  source itself, within 250 ns of seeing ``pll_ack`` follow.
+  source itself, within 250 ns of seeing ``pll_ack`` follow. ``pc_strobe``
+  stays valid on the old source until the mux moves, so a decision in
+  flight, which leaves at E8 of the switch sequence, is taken there.
 * ``pll_sel`` changes again only after ``pll_ack`` has followed the last
   change, and stays steady for 1 us after ``rst_n`` rises. From release
   1.3 it also stays steady for 200 ns before ``rst_n`` rises.
@@ -469,6 +471,12 @@ explains cycle by cycle:
 * To recover from a source that stopped while selected, the chip requests
   the other source and holds ``rst_n`` low for at least 1 us. At power-up
   with the PLL off it holds ``rst_n`` low with ``pll_sel`` at 0 as long.
+* Outside a switch, and as an exception to the rules above on stopping the
+  PLL and on ``clk_ref``, the selected source may pause and resume without a
+  reset. The samples lost meanwhile are counted as overflow while fewer than
+  32 are lost (:doc:`clocking`, Overflow).
+* ``clk_rx`` may stop and restart at any time. System time stops with the
+  samples, and a reset during the stop restarts the FIFO as usual.
 * ``clk_scan`` is held low outside scan, and ``clk_rx`` is held low in
   shift.
 

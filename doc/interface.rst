@@ -119,12 +119,14 @@ Streams
 
 Both streams transfer a word on a rising core clock edge at which valid and
 ready are both 1. The chip's side keeps ``cmd_valid`` and ``cmd_data`` stable
-while ``cmd_valid`` is 1 and ``cmd_ready`` is 0. The block keeps ``res_data``
-stable while ``res_valid`` is 1 and ``res_ready`` is 0, with one exception:
-during a clock switch ``res_valid`` falls with the word still pending, and the
-same word is offered again afterwards. Packets are never interleaved on
-either stream. ``res_ready`` may change in any cycle, and each result word
-is transferred exactly once under any pattern of ``res_ready``.
+while ``cmd_valid`` is 1 and ``cmd_ready`` is 0, except that from its change
+of ``pll_sel`` it withdraws a pending word and offers it again after the
+switch (see Clock switch). The block keeps ``res_data`` stable while
+``res_valid`` is 1 and ``res_ready`` is 0, with one exception: during a clock
+switch ``res_valid`` falls with the word still pending, and the same word is
+offered again afterwards. Packets are never interleaved on either stream.
+``res_ready`` may change in any cycle, and each result word is transferred
+exactly once under any pattern of ``res_ready``.
 
 Command packets
 ---------------
@@ -384,7 +386,8 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - 0
      - 19:0 system time in 1/8 chips; a write presets it for the next
        sample, taken modulo 786,432. Fingers keep their local time, so each finger's offset moves
-       by the preset step, and a long-code load must be armed again
+       by the preset step, and a long-code load must be armed again. A read
+       returns the time of the latest popped sample (0 before the first)
    * - 0x05
      - ``OVERFLOW_COUNT``
      - RO, write clears
@@ -474,7 +477,9 @@ sees a synchronised flag, empties the FIFO and pops nothing until the write
 side is out of reset. Samples already visible to the core may still be popped
 in the two or three core cycles after ``rx_rst_n`` falls. System time counts popped samples, so it stops while
 the receive side is in reset: the block raises the receive-reset and
-timing-lost event bits once per receive reset.
+timing-lost event bits once per receive reset. A receive reset raises them
+only when it stops a running FIFO, so one that starts before the FIFO has
+restarted from any reset, power-up included, raises none.
 
 A receive reset does not reach the registers. ``OVERFLOW_COUNT``, ``STATUS``
 and the event bits live in the core domain and change only through their own

@@ -169,7 +169,9 @@ cycle.
   clears the register and then adds the new count.
 * A write to ``SYSTIME`` gives a one-cycle ``time_preset_en`` with bits 19:0
   of the data on ``time_preset`` in the next cycle. Reading ``SYSTIME`` returns
-  ``tb_time`` of the read cycle.
+  ``tb_time`` of the read cycle, the time of the latest popped sample (0
+  before the first), which ``timebase`` loads one edge after the sample's
+  FIFO read.
 
 Every event sets its accumulator bit, whether enabled or not, and drop
 reports add their words, saturating at 1023. An event packet is offered while

@@ -241,7 +241,10 @@ results take effect together after the 15th valid sample following the
 symbol end: the frequency and lock state seen by sample ``n_end + 16`` are the
 new ones, and the DLL step is the step of sample ``n_end + 16``. This keeps
 every result a function of the sample sequence alone, at any number of cycles
-per sample. A DLL step that falls while the finger slews is dropped.
+per sample. The FLL adds its step to the frequency in force when the results
+take effect, so a ``FREQ`` write after the symbol end keeps the step. A write
+at the clock edge at which they take effect wins. A DLL step that falls
+while the finger slews is dropped.
 
 Assignment and slewing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +332,8 @@ later cycle than the write.
      - ``ENERGY``
      - RO
      - 0
-     - 10:0 filtered pilot energy ``Ef``
+     - 10:0 filtered pilot energy ``Ef``, which changes with the lock state
+       (seen by sample ``n_end + 16``)
 
 The default ``LOOP`` value gives ``kd = 5``, ``kf = 5``, ``kp = 2``, ``kq = 6``,
 ``ke = 2``. With ``SCALE`` at its default, these suit a pilot whose despread
@@ -538,7 +542,8 @@ Registers
      - ``TRACKING_COUNT``
      - RO
      - 0
-     - 15:0 advances, 30:16 retards, both wrapping
+     - 15:0 advances, 30:16 retards, both wrapping. A slew is counted in
+       the cycle in which its request is raised
    * - 0x69
      - ``PC_STATUS``
      - RO

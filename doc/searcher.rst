@@ -297,9 +297,10 @@ Writing ``SEARCH_CONTROL`` with START and ENABLE at 1 while the searcher is not
 busy starts a sweep; the next valid sample is its start sample. START is
 ignored while busy. A sweep ends after its last gap; the SE words are then
 complete and the report waits. Busy stays 1 until the report's last word has
-been taken, and only then is a new START accepted. With CONTINUOUS at 1 when
-the report's last word is taken, the next sweep starts on the following valid
-sample, so busy stays 1.
+been taken into the result port, and only then is a new START accepted. That
+word can still wait in the port behind up to three other words before it is
+transferred at the pins. With CONTINUOUS at 1 when the report's last word is
+taken, the next sweep starts on the following valid sample, so busy stays 1.
 
 Writing ENABLE = 0 aborts a sweep: the searcher handles no further sample,
 writes nothing more, sends no report, does not count the sweep, and clears its
