@@ -572,6 +572,18 @@ module tb_demod_clock_switch;
     $display("core reset %.5f:%.5f", reset_fell_at, $realtime);
   end
 
+  // The core reset synchroniser lets the core go at the second core edge
+  // after rst_n rises, so its registers are held until then.
+  always @(posedge rst_n) begin
+    realtime released;
+    realtime first_edge;
+    released = $realtime;
+    @(posedge core_clock_probe);
+    first_edge = $realtime;
+    @(posedge core_clock_probe);
+    $display("core edges after the release at %.5f: %.5f, %.5f", released, first_edge, $realtime);
+  end
+
   // The partner moves its clock as in a switch: one clk_ref edge after its
   // synchronised pll_ack follows, then two cycles on the new source.
   initial begin
