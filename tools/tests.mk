@@ -180,10 +180,11 @@ clock-switch-netlist-bad: build/demod/3_place.odb
 # database, with the ECO stage's parasitics of each corner. Timing checks
 # only report, into the run's folder, because data that moves at any time
 # fails them at power-up, where rst_n falls and at the synchronisers'
-# first stages. SDF_DATABASE, CLOCK_SDF (the netlist and SDF) and
-# CLOCK_SDF_OUT (the runs) take another layout, such as release 1.3's
-# metal-only database with CLOCK_RELEASE=1.3. On release 1.2 the runs fail
-# the reset cases that release the core with a switch pending.
+# first stages, and make timing-checks classifies them. SDF_DATABASE,
+# CLOCK_SDF (the netlist and SDF) and CLOCK_SDF_OUT (the runs) take another
+# layout, such as release 1.3's metal-only database with CLOCK_RELEASE=1.3.
+# On release 1.2 the runs fail the reset cases that release the core with a
+# switch pending.
 CLOCK_SDF ?= build/clock_switch/sdf
 CLOCK_SDF_OUT ?= build/clock_switch
 SDF_SLOW := slow_1p08V_125C
@@ -243,49 +244,95 @@ clock-switch-sdf-bad: $(CLOCK_SDF)/$(SDF_SLOW).sdf
 	grep '^ERROR: no delay from clk_pll' $(CLOCK_SDF_BAD)/no_delays/run.log
 	@echo "clock-switch test with delays failed on the mux without stages and on a run without delays, as it must"
 
-# The timing-check reports of the two runs with the layout's delays. Their
-# times are steps of the bench's 10 fs precision. A report passes before
-# the power-up reset ends at 500 ns, on a synchroniser's first stage, or as
-# a data check inside one of the bench's later core resets, whose rst_n
-# times the run's log gives ("core reset ASSERT:RELEASE" in ns). A log
-# without them leaves no window, and the check fails.
+# The timing-check reports of the two runs with the layout's delays, in
+# steps of the bench's 10 fs precision, classified against the run's log
+# and the simulated netlist. A report passes before the power-up reset ends
+# at 500 ns, as a setup, hold, recovery or removal check on a synchroniser's
+# first stage, as such a check on one of the mux's counted clears within
+# 20 ns after an rst_n edge, or as a data check inside a core reset on a
+# register that the core reset tree clears on clk_core. A core reset runs
+# from rst_n falling to the second core edge after it rises, as the log
+# gives them ("core reset ASSERT:RELEASE" and "core edges after the release
+# at RELEASE: FIRST, SECOND" in ns). The netlist tells which registers the
+# core reset synchroniser clears, so the mux's stages, the receive side and
+# the synchronisers' second stages are never excused by a core reset. A
+# missing or unreadable log, netlist or report fails, and so does a release
+# without its core edges.
 TIMING_CHECK_UNIT_FS := 10
-timing_checks = python3 scripts/timing_checks.py $(1) --unit-fs $(TIMING_CHECK_UNIT_FS) \
-  $$(sed -n 's/^core reset \([0-9.]*:[0-9.]*\)$$/--reset \1/p' $(2))
+timing_checks = python3 scripts/timing_checks.py $(1) --unit-fs $(TIMING_CHECK_UNIT_FS) --log $(2) --netlist $(3)
 
 timing-checks:
 	status=0; \
 	for corner in $(SDF_SLOW) $(SDF_FAST); do \
-	  $(call timing_checks,$(CLOCK_SDF_OUT)/sdf_$$corner/timing_checks.txt,$(CLOCK_SDF_OUT)/sdf_$$corner/run.log) \
-	    || status=1; \
+	  run=$(CLOCK_SDF_OUT)/sdf_$$corner; \
+	  $(call timing_checks,$$run/timing_checks.txt,$$run/run.log,$(CLOCK_SDF)/netlist.v) || status=1; \
 	done; \
 	exit $$status
 
-# The check must fail on a copy of the slow corner's report with the
-# pll_ack synchroniser's report moved to its second stage, and on one with
-# a line cut short.
+# The check must pass the reduced case of tests/cases/timing_checks, whose
+# reports lie where the rules excuse them, and fail on its bad reports: a
+# receive-side pointer inside a 5 ns core reset with a result register
+# 140 ns after its release, the clock switch's pll_ack second stage before
+# the second core edge after a release, and a receive-side register inside
+# a long core reset. It must fail on a log without the core edges and on a
+# missing log. On the slow corner's run it must class the routed netlist's
+# registers in the same way, and fail on a line cut short and on a counted
+# clear far from any rst_n edge.
 TIMING_CHECKS_BAD ?= $(CLOCK_SDF_OUT)/timing_checks_bad
 TIMING_CHECKS_SLOW_LOG = $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/run.log
+TIMING_CASES := tests/cases/timing_checks
+timing_case = $(call timing_checks,$(TIMING_CASES)/$(1).txt,$(2),$(TIMING_CASES)/netlist.v) > $(TIMING_CHECKS_BAD)/$(1).log
+timing_routed = $(call timing_checks,$(TIMING_CHECKS_BAD)/$(1).txt,$(TIMING_CHECKS_SLOW_LOG),$(CLOCK_SDF)/netlist.v) \
+  > $(TIMING_CHECKS_BAD)/$(1).log
 timing-checks-bad:
 	rm -rf $(TIMING_CHECKS_BAD) && mkdir -p $(TIMING_CHECKS_BAD)
-	sed 's/u_clock_switch\.u_ack_sync\.meta/u_clock_switch.u_ack_sync.q/' \
-	  $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/second_stage.txt
-	! $(call timing_checks,$(TIMING_CHECKS_BAD)/second_stage.txt,$(TIMING_CHECKS_SLOW_LOG)) \
-	  > $(TIMING_CHECKS_BAD)/second_stage.log
+	$(call timing_case,in_reset,$(TIMING_CASES)/run.log)
+	test "$$(grep -c '^in reset: .*u_res_port\.res_valid' $(TIMING_CHECKS_BAD)/in_reset.log)" -eq 3
+	! $(call timing_case,two_lines,$(TIMING_CASES)/run.log)
+	grep '^other: .*u_rx_fifo\.wr_gray\[3\]' $(TIMING_CHECKS_BAD)/two_lines.log
+	grep '^other: .*u_res_port\.res_valid' $(TIMING_CHECKS_BAD)/two_lines.log
+	grep '^FAIL timing checks: 2 other reports, 0 faults' $(TIMING_CHECKS_BAD)/two_lines.log
+	! $(call timing_case,second_stage,$(TIMING_CASES)/run.log)
 	grep '^other: .*u_clock_switch\.u_ack_sync\.q' $(TIMING_CHECKS_BAD)/second_stage.log
+	grep '^FAIL timing checks: 1 other reports, 0 faults' $(TIMING_CHECKS_BAD)/second_stage.log
+	! $(call timing_case,receive_side,$(TIMING_CASES)/run.log)
+	grep '^other: .*u_rx_fifo\.wr_bin\[1\]' $(TIMING_CHECKS_BAD)/receive_side.log
+	grep '^FAIL timing checks: 1 other reports, 0 faults' $(TIMING_CHECKS_BAD)/receive_side.log
+	grep -v '^core edges' $(TIMING_CASES)/run.log > $(TIMING_CHECKS_BAD)/no_edges_run.log
+	! $(call timing_checks,$(TIMING_CASES)/in_reset.txt,$(TIMING_CHECKS_BAD)/no_edges_run.log,$(TIMING_CASES)/netlist.v) \
+	  > $(TIMING_CHECKS_BAD)/no_edges.log
+	grep '^FAIL timing checks: no core edges after the release at 1005.00000 ns' $(TIMING_CHECKS_BAD)/no_edges.log
+	! $(call timing_checks,$(TIMING_CASES)/in_reset.txt,$(TIMING_CHECKS_BAD)/missing_run.log,$(TIMING_CASES)/netlist.v) \
+	  > $(TIMING_CHECKS_BAD)/no_log.log
+	grep '^FAIL timing checks: cannot read .*missing_run.log' $(TIMING_CHECKS_BAD)/no_log.log
+	awk -v OFS='\t' '/^core reset / { split($$3, window, ":"); start[window[2]] = window[1] } \
+	  /^core edges after the release at / { release = $$7; sub(/:$$/, "", release); second = $$9 } \
+	  END { if (!(release in start)) exit 1; print "t", "instance", "cell", "check", "t_ref", "t_event", "limit", "short_by"; \
+	    steps = 100000; a = start[release] * steps; r = release * steps; e = second * steps; \
+	    printf "%d\tdut.u_res_port.res_valid\tcell\t$$setup\t%d\t%d\t12000\t3000\n", a + 100000, a + 105000, a + 100000; \
+	    printf "%d\tdut.u_clock_switch.u_ack_sync.q\tcell\t$$setup\t%d\t%d\t12000\t3000\n", r + 50000, r + 55000, r + 50000; \
+	    printf "%d\tdut.u_rx_fifo.wr_gray[3]\tcell\t$$setuphold\t%d\t%d\t12000\t3000\n", a + 200000, a + 200000, a + 200000; \
+	    printf "%d\tdut.u_res_port.res_valid\tcell\t$$setup\t%d\t%d\t12000\t3000\n", e + 2000000, e + 2005000, e + 2000000 }' \
+	  $(TIMING_CHECKS_SLOW_LOG) > $(TIMING_CHECKS_BAD)/routed.txt
+	! $(call timing_routed,routed)
+	test "$$(grep -c '^in reset: .*u_res_port\.res_valid' $(TIMING_CHECKS_BAD)/routed.log)" -eq 1
+	grep '^other: .*u_clock_switch\.u_ack_sync\.q' $(TIMING_CHECKS_BAD)/routed.log
+	grep '^other: .*u_rx_fifo\.wr_gray\[3\]' $(TIMING_CHECKS_BAD)/routed.log
+	grep '^FAIL timing checks: 3 other reports, 0 faults' $(TIMING_CHECKS_BAD)/routed.log
 	awk -F '\t' -v OFS='\t' 'NR == 2 { NF = 5 } { print }' \
 	  $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt > $(TIMING_CHECKS_BAD)/short_line.txt
-	! $(call timing_checks,$(TIMING_CHECKS_BAD)/short_line.txt,$(TIMING_CHECKS_SLOW_LOG)) \
-	  > $(TIMING_CHECKS_BAD)/short_line.log
+	! $(call timing_routed,short_line)
 	grep '^FAIL timing checks: line 2 cannot be parsed' $(TIMING_CHECKS_BAD)/short_line.log
 	release=$$(sed -n 's/^core reset [0-9.]*:\([0-9.]*\)$$/\1/p' $(TIMING_CHECKS_SLOW_LOG) | tail -1); \
 	  test -n "$$release" && t=$$(awk -v r=$$release 'BEGIN { printf "%d", (r + 3000) * 100000 }') && \
 	  { cat $(CLOCK_SDF_OUT)/sdf_$(SDF_SLOW)/timing_checks.txt; \
 	    printf '%s\tdut.u_clk_mux.ref_clear_count[3]$$_DFF_PN0_\tsg13g2_dfrbpq_1\t$$recovery\t%s\t%s\t23460\t735\n' $$t $$t $$t; } \
 	  > $(TIMING_CHECKS_BAD)/far_clear.txt
-	! $(call timing_checks,$(TIMING_CHECKS_BAD)/far_clear.txt,$(TIMING_CHECKS_SLOW_LOG)) > $(TIMING_CHECKS_BAD)/far_clear.log
+	! $(call timing_routed,far_clear)
 	grep '^other: .*u_clk_mux\.ref_clear_count\[3\]' $(TIMING_CHECKS_BAD)/far_clear.log
-	@echo "timing-check classification failed on the second-stage report, the short line and a counted clear" \
+	@echo "timing-check classification passed the reduced case and failed on a receive-side pointer and a result" \
+	  "register after the second core edge, a second stage and a receive-side register inside core resets, a log" \
+	  "without core edges, a missing log, the routed netlist's copies of those, a short line and a counted clear" \
 	  "far from any rst_n edge, as it must"
 
 # The run with the layout's delays comes last of these, after its bad
