@@ -313,10 +313,13 @@ module search_control #(
               end
             end
           end
+          // A readout still under way is restarted as the flush rather than
+          // waited for, so the abort takes the same time wherever it lands.
+          // Its remaining words are dropped, as drain_flush is already high.
           ABORT_WAIT: begin
             if (abort_count != 3'd0) begin
               abort_count <= abort_count - 3'd1;
-            end else if (!drain_busy) begin
+            end else begin
               drain_start <= 1'b1;
               state <= FLUSH;
             end

@@ -107,6 +107,8 @@ module tb_searcher;
   bit          read_capture;
   bit          aborting;
   int          abort_cycle;
+  int          last_write_cycle;
+  int          dwell_end_cycle;
 
   // energy memory reads
   logic [31:0] shadow[512];
@@ -344,14 +346,20 @@ module tb_searcher;
       model_dwelling = (model.state == searcher_model::DWELL);
       model.sample(pending_i_at_tb, pending_q_at_tb, tb_time);
       if (model.reports.size() != model_reports) model_report_cycle = cycle;
-      if (model_dwelling && model.state == searcher_model::GAP) readout_cycle = cycle;
+      if (model_dwelling && model.state == searcher_model::GAP) begin
+        readout_cycle = cycle;
+        dwell_end_cycle = cycle;
+      end
     end
     pending_i_at_tb = pending_i;
     pending_q_at_tb = pending_q;
     if (reg_wr_en) begin
+      last_write_cycle = cycle;
+      // an aborted readout is cut short by the flush
       if (reg_addr == 8'(REG_SEARCH_CONTROL) && !reg_wdata[0] && busy) begin
         aborting = 1;
         abort_cycle = cycle;
+        readout_cycle = -1;
       end
       model.write_reg(int'(reg_addr), reg_wdata);
     end
@@ -433,6 +441,20 @@ module tb_searcher;
     reg_ops.push_back(op);
     while (reg_ops.size() != 0) @(posedge clk);
     @(posedge clk);
+  endtask
+
+  // write in bench cycle `target`, which must lie ahead
+  task automatic write_at(int target, int address, logic [30:0] data);
+    reg_op_t op;
+    op.write = 1;
+    op.address = address;
+    op.data = data;
+    while (cycle < target - 1) @(posedge clk);
+    reg_ops.push_back(op);
+    while (reg_ops.size() != 0) @(posedge clk);
+    if (last_write_cycle != target) begin
+      fail($sformatf("register %h written in cycle %0d, due in %0d", address, last_write_cycle, target));
+    end
   endtask
 
   task automatic read_register(int address, output logic [30:0] data);
@@ -617,6 +639,89 @@ module tb_searcher;
     wait_idle();
   endtask
 
+  // One sweep per abort cycle: the abort meets the first pass's dwell
+  // `dwell_number` from its last half-chip sample to the end of the gap
+  // after it, the readout included, at SAMPLE_CYCLES cycles a sample. A
+  // START follows in the 2 * NC + 21st cycle after the abort, and the next
+  // sweep runs at a sample per cycle to keep the run short. The loop stops
+  // at the first abort cycle that fails.
+  task automatic abort_in_readouts(int dwell_number, int threshold);
+    int last_offset;
+    int offset;
+    int dwell_end;
+    int abort_at;
+    int start_at;
+    int trial_errors;
+    int limit;
+    int window;
+    int readouts_met;
+    bit started;
+    last_offset = 4 * gap_half_chips(NUM_CORRELATORS) * SAMPLE_CYCLES;
+    ready_percent = 100;
+    burst_only = 0;
+    pilot_amplitude = 20.0;
+    noise_sigma = 12.0;
+    pilot_frequency = 0;
+    pilot_offset = 512 - NUM_CORRELATORS + 3;
+    configure(window_for(40), 2, 1, threshold, 0, 300);
+    readouts_met = 0;
+    for (offset = 0; offset <= last_offset; offset++) begin
+      trial_errors = errors;
+      gap_min = SAMPLE_CYCLES - 1;
+      gap_max = SAMPLE_CYCLES - 1;
+      window = window_for(40);
+      pilot_window = window;
+      write_register(REG_SEARCH_WINDOW, 31'(window));
+      write_register(REG_SEARCH_CONTROL, 31'h5);
+
+      // the dwell's last half-chip sample is four samples after its last but one
+      limit = samples_sent + 4000;
+      while (!(model.state == searcher_model::DWELL && model.dwell_number == dwell_number
+               && model.half_chips_left == 1) && samples_sent < limit) @(posedge clk);
+      if (samples_sent >= limit) begin
+        fail($sformatf("no dwell %0d in the first pass", dwell_number));
+        return;
+      end
+      dwell_end = cycle + 4 * SAMPLE_CYCLES;
+      abort_at = dwell_end + offset;
+      write_at(abort_at, REG_SEARCH_CONTROL, 31'h0);
+      if (dwell_end_cycle != dwell_end) fail($sformatf("dwell ended in cycle %0d, due in %0d", dwell_end_cycle, dwell_end));
+      if (!aborting) fail("abort not seen while busy");
+      @(negedge clk);
+      if (dut.drain_busy) readouts_met++;
+
+      window = window_for(40);
+      pilot_window = window;
+      write_register(REG_SEARCH_WINDOW, 31'(window));
+      start_at = abort_at + 2 * NUM_CORRELATORS + 21;
+      write_at(start_at, REG_SEARCH_CONTROL, 31'h5);
+      if (aborting) fail($sformatf("busy still 1 at the START %0d cycles after the abort", start_at - abort_at));
+      gap_min = 0;
+      gap_max = 0;
+
+      started = 0;
+      limit = cycle + 2 * SAMPLE_CYCLES;
+      while (!started && cycle < limit) begin
+        @(negedge clk);
+        started = dut.u_control.sweep_start;
+      end
+      if (!started) fail("START after the abort not taken");
+      else wait_report(reports_checked + 1);
+      wait_idle();
+      if (errors != trial_errors) begin
+        $display("abort in dwell %0d readout: failed at the abort %0d cycles after the dwell's last half-chip sample",
+                 dwell_number, offset);
+        return;
+      end
+    end
+    gap_min = 0;
+    gap_max = 0;
+    read_all_energies();
+    $display("abort in dwell %0d readout: %0d of %0d abort cycles (0 to %0d after the dwell's last half-chip sample) passed, %0d during the readout",
+             dwell_number, offset, last_offset + 1, last_offset, readouts_met);
+    if (readouts_met < 2 * NUM_CORRELATORS) fail($sformatf("only %0d aborts met a readout", readouts_met));
+  endtask
+
   int sweep_start_samples;
 
   initial begin
@@ -655,6 +760,8 @@ module tb_searcher;
     previous_rpt_valid = 0;
     previous_drain_busy = 0;
     readout_cycle = -1;
+    last_write_cycle = -1;
+    dwell_end_cycle = -1;
     for (int o = 0; o < 512; o++) shadow[o] = 'x;
     duration_offset = 0;
     duration_correlators = NUM_CORRELATORS;
@@ -863,6 +970,11 @@ module tb_searcher;
     duration_continuous(64, 256, 0);
     duration_continuous(64, 256, 2);
     burst_only = 0;
+
+    // aborts in and after a readout, each followed by a START at once;
+    // after a failure the model no longer follows the searcher
+    abort_in_readouts(1, 100);
+    if (errors == 0) abort_in_readouts(2, 0);
 
     $display("NUM_CORRELATORS %0d: %0d reports, %0d SE reads checked, %0d samples, %0d cycles",
              NUM_CORRELATORS, reports_checked, se_reads_checked, samples_sent, cycle);
