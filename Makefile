@@ -9,7 +9,14 @@ export LAYOUT_BUILD = $(BUILD)
 SIGNOFF_CONFIG ?= signoff/demod.toml
 SRAM_MACROS := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist \
   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-RTL_FILES ?= rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SOURCE_RTL_FILES := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# demod is built from a copy of rtl/ and model/ with the patches of eco/
+# (release 1.3's ID and clock-switch rule, which the locked model lacks)
+ECO1 := build/eco1
+ECO1_PATCHES := eco/rtl.patch eco/model.patch
+ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1)/rtl/%,$(SOURCE_RTL_FILES))
+RTL_FILES ?= $(ECO1_RTL_FILES)
 NUM_CORRELATORS ?=
 export SRAM_MACROS RTL_FILES NUM_CORRELATORS
 
@@ -20,11 +27,17 @@ PRODUCT ?= demod
 PRODUCT_FILES ?=
 export PRODUCT
 
+# steps of the main flow that the settings name: spares and the release
+# flop's scan buffer on the legal placement, the coupled nets' spacing
+# before global route
+PRODUCT_STEPS := flow/demod/place_spares.tcl flow/demod/eco_spares.tcl flow/demod/eco_reset_nets.tcl \
+  flow/demod/route_spacing.tcl scripts/coupling_classes.tcl
+
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS) \
-  $(PRODUCT_FILES)
+  $(PRODUCT_STEPS) $(PRODUCT_FILES)
 
-.PHONY: all synth floorplan place cts route eco late-eco gds pictures handoff image image-route early floorplan-check \
+.PHONY: all synth floorplan place cts route eco gds pictures handoff image image-route early floorplan-check \
   floorplan-check-bad flow-checks-bad equivalence bench clock-report clock-report-bad signoff ci clean FORCE
 all: place
 
@@ -36,6 +49,21 @@ $(BUILD)/$(1).hash: $(2) FORCE
 	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+# the patched copy, with its hash beside it
+$(ECO1)/copy.hash: $(SOURCE_RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py FORCE
+	@mkdir -p $(ECO1)
+	@sha256sum $(SOURCE_RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco1-copy
+eco1-copy: $(ECO1)/design.json
+$(ECO1)/design.json: $(ECO1)/copy.hash
+	rm -rf $(ECO1)/rtl $(ECO1)/model && mkdir -p $(ECO1)
+	cp -r rtl model $(ECO1)/
+	for patch in $(ECO1_PATCHES); do patch -p1 --quiet -d $(ECO1) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO1) > $@
+$(ECO1_RTL_FILES): $(ECO1)/design.json ;
 
 # synthesis
 $(eval $(call hashed,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNCTIONAL_SDC) tools/tools.mk,$(NUM_CORRELATORS) $(THREADS)))
@@ -97,89 +125,12 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.hash
 	  || { tail -30 $(BUILD)/7_eco.log; exit 1; }
 	grep -h '^eco' $(BUILD)/7_eco.log
 
-# Late ECO on release 1.1's routed database: the capture fix, spare cells
-# and wider spacing on coupled reset and clock nets. It starts only from
-# the exact database of release 1.1 (the digest of its DEF at 85e603b).
-RELEASE_1_1_DEF_SHA256 := 8abc699455551119a2b39c1ff5bd2347c23f5100145f772d16a5026c978fa0df
-LATE_ECO_INPUTS := flow/demod/late_eco.tcl flow/demod/eco_spares.tcl flow/demod/eco_spacing.tcl \
-  flow/demod/eco_spacing_nets.txt constraints/capture.sdc
-$(eval $(call hashed,late_eco,$(BUILD)/7_eco.odb $(LAYOUT_COMMON) $(ALL_SDC) $(LATE_ECO_INPUTS) $(EXTRACTION),$(THREADS)))
-LATE_ECO := $(BUILD)/8_late_eco
-late-eco: $(LATE_ECO).odb
-$(LATE_ECO).odb: $(BUILD)/late_eco.hash $(BUILD)/7_eco.odb
-	echo '$(RELEASE_1_1_DEF_SHA256)  $(BUILD)/7_eco.def' | sha256sum --check --quiet \
-	  || { echo "FAIL late eco: $(BUILD)/7_eco.def is not release 1.1's routed database"; exit 1; }
-	$(PNR) flow/demod/late_eco.tcl > $(LATE_ECO).log 2>&1 || { tail -30 $(LATE_ECO).log; exit 1; }
-	grep -h '^late eco' $(LATE_ECO).log
-
-# Release 1.3: release 1.2's RTL and model with the patches of eco/, as a
-# copy under build/ that is synthesised on its own, and the change made in
-# the metal and via layers of release 1.2's routed database (its DEF's
-# digest, the same from two clean builds at 91d3882).
-ECO1 := build/eco1
-ECO1_CONFIG := signoff/demod_eco1.toml
-ECO1_PATCHES := eco/rtl.patch eco/model.patch
-ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL_FILES))
-$(eval $(call hashed,eco1_copy,$(RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py,))
-.PHONY: eco1-copy eco1-synth metal-eco
-eco1-copy: $(ECO1)/design.json
-$(ECO1)/design.json: $(BUILD)/eco1_copy.hash
-	rm -rf $(ECO1)/rtl $(ECO1)/model && mkdir -p $(ECO1)
-	cp -r rtl model $(ECO1)/
-	for patch in $(ECO1_PATCHES); do patch -p1 --quiet -d $(ECO1) < $$patch || exit 1; done
-	python3 scripts/eco_design.py design.json $(ECO1) > $@
-
-$(eval $(call hashed,eco1_synth,$(ECO1)/design.json $(SYNTH_SCRIPT) $(FUNCTIONAL_SDC) tools/tools.mk,$(NUM_CORRELATORS) $(THREADS)))
-eco1-synth: $(ECO1)/1_synth.v
-$(ECO1)/1_synth.v: $(BUILD)/eco1_synth.hash
-	rm -rf $(ECO1)/synth && mkdir -p $(ECO1)/synth
-	RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_OUT=$(ECO1)/synth SYNTH_SDC=constraints/traffic.sdc $(SYNTH) \
-	  > $(ECO1)/synth/log.txt 2>&1 || { tail -20 $(ECO1)/synth/log.txt; exit 1; }
-	grep summary: $(ECO1)/synth/log.txt
-	cp $(ECO1)/synth/demod.v $@
-
-RELEASE_1_2_DEF_SHA256 := ec9521c799b9be01be67edeeb7146c2b70cc3b023b0fc3be7e956e01ac6d7573
-METAL_ECO := $(BUILD)/9_metal_eco
-METAL_ECO_INPUTS := flow/demod/metal_eco.tcl flow/demod/metal_eco_changes.txt
-$(eval $(call hashed,metal_eco,$(LATE_ECO).odb $(LAYOUT_COMMON) $(ALL_SDC) $(METAL_ECO_INPUTS) $(EXTRACTION),$(THREADS)))
-metal-eco: $(METAL_ECO).odb
-$(METAL_ECO).odb: $(BUILD)/metal_eco.hash $(LATE_ECO).odb
-	echo '$(RELEASE_1_2_DEF_SHA256)  $(LATE_ECO).def' | sha256sum --check --quiet \
-	  || { echo "FAIL metal eco: $(LATE_ECO).def is not release 1.2's routed database"; exit 1; }
-	$(PNR) flow/demod/metal_eco.tcl > $(METAL_ECO).log 2>&1 || { tail -30 $(METAL_ECO).log; exit 1; }
-	grep -h '^metal eco' $(METAL_ECO).log
-
-# Release 1.3's placed layout: demod's placed DEF must keep the digest of
-# release 1.3's rebuild from a clean clone. A shared flow file that moves
-# one cell would otherwise pass CI and fail only at the late ECO's start.
-# The bad case moves one placed cell by one site in a copy.
-RELEASE_1_3_PLACE_DEF_SHA256 := 2bf1dd2bfe828be240e688b215deb7e39d01703f1451bba87a851410abcf5aa4
-place_digest = echo '$(RELEASE_1_3_PLACE_DEF_SHA256)  $(1)' | sha256sum --check --quiet \
-  || { echo "FAIL place digest: $(1) is not release 1.3's placed layout"; exit 1; }
-PLACE_DIGEST_SPOILT ?= build/place_digest_spoilt
-.PHONY: place-digest place-digest-bad
-place-digest: $(BUILD)/3_place.odb
-	$(call place_digest,$(BUILD)/3_place.def)
-	@echo "place digest: $(BUILD)/3_place.def is release 1.3's placed layout"
-
-place-digest-bad: $(BUILD)/3_place.odb
-	rm -rf $(PLACE_DIGEST_SPOILT) && mkdir -p $(PLACE_DIGEST_SPOILT)
-	awk '/^ROW / && !step { step = $$(NF - 2) } /^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	  inside && !moved && $$3 ~ /^sg13g2_/ && $$5 == "PLACED" { sub("[(] " $$7 " ", "( " $$7 + step " "); moved = 1 } \
-	  { print }' $(BUILD)/3_place.def > $(PLACE_DIGEST_SPOILT)/3_place.def
-	diff $(BUILD)/3_place.def $(PLACE_DIGEST_SPOILT)/3_place.def > $(PLACE_DIGEST_SPOILT)/moved.diff || true
-	cat $(PLACE_DIGEST_SPOILT)/moved.diff
-	test "$$(grep -c '^>' $(PLACE_DIGEST_SPOILT)/moved.diff)" = 1
-	! ( $(call place_digest,$(PLACE_DIGEST_SPOILT)/3_place.def) ) > $(PLACE_DIGEST_SPOILT)/digest.log 2>&1
-	grep '^FAIL place digest' $(PLACE_DIGEST_SPOILT)/digest.log
-
-# The layout that the views and checks take: release 1.2's, or release
-# 1.3's with FINAL=$(METAL_ECO) (see signoff-eco1).
-FINAL ?= $(LATE_ECO)
+# the layout that the views and checks take
+FINAL ?= $(BUILD)/7_eco
 
 # GDS from a routed DEF and the kit's cell and SRAM layouts
 gds: $(FINAL).gds
-$(sort $(BUILD)/7_eco.gds $(LATE_ECO).gds $(METAL_ECO).gds $(FINAL).gds): %.gds: %.odb flow/demod/gds.py
+$(sort $(BUILD)/7_eco.gds $(FINAL).gds): %.gds: %.odb flow/demod/gds.py
 	$(KLAYOUT) -r flow/demod/gds.py -rd source_def=$*.def -rd target_gds=$@ \
 	  > $*_gds.log 2>&1 || { tail $*_gds.log; exit 1; }
 	grep -h '^gds:' $*_gds.log
@@ -370,7 +321,7 @@ equivalence: $(BUILD)/3_place.odb
 # The bench's runs and mutants go side by side with the layout in CI,
 # so they take half the machine.
 BENCH_JOBS ?= 6
-bench:
+bench: $(ECO1)/design.json
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out build/signoff/bench
 
 # Clock insertion and skew by stage in traffic and idle; the report must
@@ -384,82 +335,40 @@ clock-report-bad: $(BUILD)/3_place.odb
 	grep '^FAIL traffic insertion' $(BUILD)/clock_report_bad.log
 	@echo "clock report failed on the layout without a tree, as it must"
 
-# Spare groups on the final layout, with the spares that a metal-only
-# ECO's list (SPARE_CHANGES) puts in use; release 1.1's layout, which has
-# none, must fail the check.
-SPARE_CHANGES ?=
-.PHONY: spares-check spares-check-bad spares-check-unlisted-bad
+# Spare groups on the final layout; a copy with one group taken out must
+# fail the check.
+SPARES_BAD = $(BUILD)/spares_bad
+.PHONY: spares-check spares-check-bad
 spares-check: $(FINAL).odb
-	python3 scripts/check_spares.py $(FINAL).def $(SPARE_CHANGES)
+	python3 scripts/check_spares.py $(FINAL).def
 
-spares-check-bad: $(BUILD)/7_eco.odb
-	! python3 scripts/check_spares.py $(BUILD)/7_eco.def > $(BUILD)/spares_bad.log 2>&1
-	grep '^FAIL spares: .* grid points have no group' $(BUILD)/spares_bad.log
-	@echo "spare check failed on release 1.1's layout, as it must"
-
-# Release 1.3's layout read without its list must fail: its spares in use
-# drive logic and its tie cells hold pins outside their groups.
-spares-check-unlisted-bad: $(METAL_ECO).odb
-	! python3 scripts/check_spares.py $(METAL_ECO).def > $(BUILD)/spares_unlisted_bad.log 2>&1
-	grep '^FAIL spares: spare_5_3_.*: output .* drives 1 pins' $(BUILD)/spares_unlisted_bad.log
-	grep '^FAIL spares: spare_5_3_tielo_1: drives pins outside its group' $(BUILD)/spares_unlisted_bad.log
-	@echo "spare check failed on release 1.3's layout without its list, as it must"
+spares-check-bad: $(FINAL).odb
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$2 ~ /^spare_0_0_/ { while ($$NF != ";") getline; next } { print }' $(FINAL).def > $(SPARES_BAD)/layout.def
+	test "$$(awk '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && $$2 ~ /^spare_0_0_/' \
+	  $(SPARES_BAD)/layout.def | wc -l)" = 0
+	! python3 scripts/check_spares.py $(SPARES_BAD)/layout.def > $(SPARES_BAD)/check.log 2>&1
+	grep '^FAIL spares: .* grid points have no group' $(SPARES_BAD)/check.log
+	@echo "spare check failed on the layout with a group taken out, as it must"
 
 # Coupled fraction of every reset, clock and clock-mux net against its
-# bound (doc/clocking.rst). coupling-nets writes the spacing ECO's list
-# from release 1.1's layout, which must fail the check.
+# bound (doc/clocking.rst). A copy of the table with one core reset net
+# coupled at 30% of its capacitance must fail the check.
 COUPLING_REPORT = $(OPENROAD) -threads $(THREADS) scripts/coupling_report.tcl
-.PHONY: coupling-check coupling-check-bad coupling-nets
+.PHONY: coupling-check coupling-check-bad
 coupling-check: $(FINAL).odb
 	COUPLING_DEF=$(FINAL).def COUPLING_TABLE=$(FINAL)_coupling.csv $(COUPLING_REPORT) > $(FINAL)_coupling.log 2>&1 \
 	  || { tail $(FINAL)_coupling.log; exit 1; }
 	python3 scripts/check_coupling.py $(FINAL)_coupling.csv
 
-coupling-check-bad: $(BUILD)/7_eco.odb
-	COUPLING_DEF=$(BUILD)/7_eco.def COUPLING_TABLE=$(BUILD)/7_eco_coupling.csv $(COUPLING_REPORT) \
-	  > $(BUILD)/7_eco_coupling.log 2>&1 || { tail $(BUILD)/7_eco_coupling.log; exit 1; }
-	! python3 scripts/check_coupling.py $(BUILD)/7_eco_coupling.csv > $(BUILD)/coupling_bad.log 2>&1
+coupling-check-bad:
+	test -f $(FINAL)_coupling.csv || { echo "FAIL coupling check: no table $(FINAL)_coupling.csv (make coupling-check)"; exit 1; }
+	awk -F , -v OFS=, 'NR > 1 && $$1 == "reset_core" && !done { $$7 = sprintf("%.4f", 0.3 * $$8); $$9 = "0.3000"; done = 1 } \
+	  { print }' $(FINAL)_coupling.csv > $(BUILD)/coupling_bad.csv
+	! python3 scripts/check_coupling.py $(BUILD)/coupling_bad.csv > $(BUILD)/coupling_bad.log 2>&1
 	grep '^FAIL .* coupled fraction' $(BUILD)/coupling_bad.log
-	@echo "coupling check failed on release 1.1's layout, as it must"
-
-# The spare tie nets that release 1.3 gives the synchronisers' reset pins
-# are reset nets of its coupling table (after coupling-check on its
-# layout). The table made with release 1.2's rule, which left out every
-# spare tie by its driver, must miss them.
-COUPLING_TIE_NETS := spare_6_3_high_0 spare_7_1_high_0
-coupling_ties = for net in $(COUPLING_TIE_NETS); do \
-	  grep "^reset_tie,$$net," $(1) || { echo "FAIL coupling ties: $$net is no reset net of $(1)"; exit 1; }; done
-.PHONY: coupling-ties coupling-ties-bad
-coupling-ties:
-	$(call coupling_ties,$(METAL_ECO)_coupling.csv)
-
-coupling-ties-bad: $(METAL_ECO).odb
-	COUPLING_TIE_RULE=driver COUPLING_DEF=$(METAL_ECO).def COUPLING_TABLE=$(METAL_ECO)_coupling_driver.csv \
-	  $(COUPLING_REPORT) > $(METAL_ECO)_coupling_driver.log 2>&1 || { tail $(METAL_ECO)_coupling_driver.log; exit 1; }
-	! ( $(call coupling_ties,$(METAL_ECO)_coupling_driver.csv) ) > $(METAL_ECO)_coupling_driver_ties.log
-	grep '^FAIL coupling ties: spare_6_3_high_0 is no reset net' $(METAL_ECO)_coupling_driver_ties.log
-	@echo "the coupling table by release 1.2's tie rule misses the synchronisers' tie nets, as it must"
-
-coupling-nets: coupling-check-bad
-	python3 scripts/check_coupling.py $(BUILD)/7_eco_coupling.csv --nets-out flow/demod/eco_spacing_nets.txt || true
-
-# Masks of release 1.3 against release 1.2, layer by layer from the GDS:
-# only the metal and via layers may differ, and every placed cell must be
-# the same. Release 1.2 against release 1.1, whose late ECO added the
-# spare cells in the base layers, must fail.
-WIRING_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
-GDS_LAYERS = $(KLAYOUT) -r scripts/gds_layers.py -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-  -rd wiring=$(WIRING_LAYERS)
-.PHONY: gds-layers gds-layers-bad
-gds-layers: $(LATE_ECO).gds $(METAL_ECO).gds
-	$(GDS_LAYERS) -rd before=$(LATE_ECO).gds -rd after=$(METAL_ECO).gds > $(METAL_ECO)_layers.log 2>&1; \
-	  status=$$?; grep -v ': same$$' $(METAL_ECO)_layers.log; exit $$status
-
-gds-layers-bad: $(BUILD)/7_eco.gds $(LATE_ECO).gds
-	! $(GDS_LAYERS) -rd before=$(BUILD)/7_eco.gds -rd after=$(LATE_ECO).gds > $(LATE_ECO)_layers_bad.log 2>&1
-	grep '^FAIL gds layers: the placed cells differ' $(LATE_ECO)_layers_bad.log
-	grep '^FAIL gds layers: Activ.drawing .* differs and is not a wiring layer' $(LATE_ECO)_layers_bad.log
-	@echo "layer comparison failed on release 1.1 against 1.2, as it must"
+	@echo "coupling check failed on a core reset net coupled at 30%, as it must"
 
 # The three worst setup paths at the slow corner and hold paths at the
 # fast corner in every mode, for the run records. Each mode's worst slack
@@ -506,13 +415,13 @@ scan-enable-timing-bad:
 	grep -E '^FAIL scan enable: slow_1p08V_125C: scan flops: setup slack -' $(SCAN_ENABLE_OUT)_late.log
 	@echo "scan enable report failed with scan_en held and with a late change, as it must"
 
-# Every stage from a clean build to GDS and the hand-off views, the whole
-# sign-off run, and the project's own checks on the final layout; each
-# check runs whatever the others give, and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the whole run.
+# Every stage of both products from a clean build to GDS, demod's hand-off
+# views, the whole sign-off runs, and the project's own checks on each
+# final layout; each check runs whatever the others give, and any failure
+# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff:
-	rm -rf $(BUILD) build/signoff/full
+	rm -rf $(BUILD) $(ECO1) $(DEMOD24) build/signoff/full $(dir $(DEMOD24_REPORT))
 	$(MAKE) handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
@@ -522,51 +431,11 @@ signoff:
 	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -k timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) -k spares-check spares-check-bad coupling-check coupling-check-bad layout-crosstalk layout-crosstalk-bad \
-	  worst-paths worst-paths-bad || status=1; \
+	  worst-paths worst-paths-bad scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
 	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
-	$(MAKE) pending-checks PENDING_SKIP=eco1-equivalence-routed || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	exit $$status
-
-# Release 1.3 after release 1.2 (target signoff): the patched copy and its
-# synthesis, the metal-only stage and its GDS, the views, the sign-off of
-# signoff/demod_eco1.toml and the project's own checks on its layout, with
-# the patched RTL wherever a test takes RTL. The variables point every
-# check at release 1.3's layout, views, RTL and run folders.
-ECO1_HANDOFF := $(BUILD)/handoff_eco1
-ECO1_REPORT := build/signoff/eco1/report.json
-ECO1_LAYOUT = FINAL=$(METAL_ECO) SIGNOFF_CONFIG=$(ECO1_CONFIG) SIGNOFF_REPORT=$(ECO1_REPORT) HANDOFF=$(ECO1_HANDOFF) \
-  SPARE_CHANGES=flow/demod/metal_eco_changes.txt CLOCK_REPORT_LOG=$(METAL_ECO)_clock_report.log \
-  WORST_PATHS=$(METAL_ECO)_worst_paths SCAN_ENABLE_STAGE=$(METAL_ECO) PICTURES=$(BUILD)/pictures_eco1
-ECO1_TESTS = $(ECO1_LAYOUT) SCAN_NETLIST=$(METAL_ECO).v CLOCK_NETLIST=$(METAL_ECO).v SDF_DATABASE=$(METAL_ECO).odb \
-  CLOCK_RELEASE=1.3 CLOCK_RTL=$(ECO1)/rtl CLOCK_RTL_OUT=build/clock_switch/eco1_rtl \
-  CLOCK_OUT=build/clock_switch/eco1_netlist CLOCK_SDF=build/clock_switch/eco1_sdf CLOCK_SDF_OUT=build/clock_switch/eco1 \
-  PORTS_RTL=$(ECO1)/rtl PORTS_RELEASE=1.3 PORTS_OUT=build/ports_eco1 UNIT_RTL=$(ECO1)/rtl UNIT_OUT=build/eco1/unit \
-  XPROP_OUT=build/eco1/xprop XPROP_RTL_FILES="$(ECO1_RTL_FILES)" \
-  CAPTURE_STAGE=$(METAL_ECO) CAPTURE_OUT=build/scan/capture_eco1
-.PHONY: signoff-eco1 eco1-checks
-signoff-eco1:
-	rm -rf build/signoff/eco1 $(ECO1_HANDOFF)
-	$(MAKE) eco1-copy eco1-synth metal-eco
-	$(MAKE) $(ECO1_LAYOUT) handoff RUN="$(RUN)"
-	status=0; \
-	signoff run $(ECO1_CONFIG) --out build/signoff/eco1 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1-checks || status=1; \
-	exit $$status
-
-# release 1.3's own checks, each whatever the others give
-eco1-checks:
-	status=0; \
-	$(MAKE) -k $(ECO1_LAYOUT) clock-report clock-estimate spares-check spares-check-unlisted-bad \
-	  gds-layers gds-layers-bad coupling-check coupling-ties coupling-ties-bad layout-crosstalk worst-paths worst-paths-bad \
-	  scan-enable-timing scan-enable-timing-bad eco1-equivalence eco1-equivalence-bad || status=1; \
-	FLOORPLAN_DEF=$(METAL_ECO).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k $(ECO1_TESTS) scan-chains scan-shift clock-switch clock-switch-netlist clock-switch-sdf \
-	  timing-checks timing-checks-bad unit-ports unit-clocking xprop scan-capture-sdf || status=1; \
-	$(MAKE) -k $(ECO1_LAYOUT) handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
-	  || status=1; \
-	$(MAKE) $(ECO1_TESTS) pending-checks || status=1; \
+	$(MAKE) demod24 || status=1; \
+	$(MAKE) pending-checks || status=1; \
 	exit $$status
 
 # Release 1.1's target of less routed wire than r11's 3,713,297 um, from
@@ -581,12 +450,9 @@ wire-length-target:
 # The project's own checks listed in signoff/pending (keys without a
 # colon) run too. Each must still fail, or its row must go.
 .PHONY: pending-checks
-# PENDING_SKIP names keys that another configuration's checks run.
-PENDING_SKIP ?=
 pending-checks:
 	status=0; \
 	for key in $$(awk '!/^#/ && NF && $$1 !~ /:/ { print $$1 }' signoff/pending); do \
-	  case " $(PENDING_SKIP) " in *" $$key "*) echo "SKIP $$key, run with release 1.3's checks"; continue ;; esac; \
 	  if $(MAKE) --no-print-directory $$key > $(BUILD)/pending_$$key.log 2>&1; then \
 	    echo "FAIL pending: $$key passes, so its row in signoff/pending must go"; status=1; \
 	  else \
@@ -595,19 +461,13 @@ pending-checks:
 	done; \
 	exit $$status
 
-# release 1.3's lock, design and bench checks, on the patched copy
-.PHONY: bench-eco1
-bench-eco1: $(ECO1)/design.json
-	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(BENCH_JOBS) --out build/signoff/bench_eco1
-
-ci: tools-present bench bench-eco1 bench-demod24 demod24-differences demod24-differences-bad place place-digest \
-  place-digest-bad flow-checks-bad equivalence early floorplan-check floorplan-check-bad
+ci: tools-present bench bench-demod24 demod24-differences demod24-differences-bad place flow-checks-bad equivalence \
+  early floorplan-check floorplan-check-bad
 
 clean:
 	rm -rf $(BUILD)
 include tools/tests.mk
 include tools/eco.mk
 include tools/capture.mk
-include tools/eco1.mk
 include demod24/demod24.mk
 include tools/demod24_tests.mk

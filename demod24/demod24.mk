@@ -8,8 +8,8 @@
 DEMOD24 := build/demod24
 DEMOD24_CONFIG := signoff/demod24.toml
 DEMOD24_PATCHES := eco/rtl.patch eco/model.patch demod24/rtl.patch demod24/model.patch demod24/tb.patch
-DEMOD24_RTL_FILES := $(patsubst rtl/%,$(DEMOD24)/rtl/%,$(RTL_FILES))
-DEMOD24_SOURCES := $(RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv) design.json $(DEMOD24_PATCHES) \
+DEMOD24_RTL_FILES := $(patsubst rtl/%,$(DEMOD24)/rtl/%,$(SOURCE_RTL_FILES))
+DEMOD24_SOURCES := $(SOURCE_RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv) design.json $(DEMOD24_PATCHES) \
   scripts/product_design.py
 
 # the copy's hash stands beside the copy, so that demod's folder holds
@@ -29,7 +29,7 @@ $(DEMOD24)/design.json: $(DEMOD24)/copy.hash
 
 # every stage of demod's flow, run for the derivative
 DEMOD24_VARS = PRODUCT=demod24 BUILD=$(DEMOD24) RTL_FILES="$(DEMOD24_RTL_FILES)" \
-  PRODUCT_FILES="$(wildcard flow/demod24/*.tcl) scripts/coupling_classes.tcl" SIGNOFF_CONFIG=$(DEMOD24_CONFIG)
+  PRODUCT_FILES="$(wildcard flow/demod24/*.tcl)" SIGNOFF_CONFIG=$(DEMOD24_CONFIG)
 DEMOD24_STAGES := synth floorplan place cts route eco
 .PHONY: $(addprefix demod24-,$(DEMOD24_STAGES)) demod24-gds
 $(addprefix demod24-,$(DEMOD24_STAGES)): demod24-%: demod24-copy
@@ -110,4 +110,4 @@ demod24: demod24-eco demod24-gds
 
 demod24-checks:
 	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check \
-	  demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks
+	  demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks demod24-clock-switch-sdf

@@ -1,6 +1,7 @@
-# demod: the implementation's part of the sign-off configuration
+# demod: release 1.3's function (the patches of eco/ on rtl/ and model/),
+# laid out by demod's flow on its own outline
 include = "signoff/demod.limits.toml"
-design = "design.json"
+design = "build/eco1/design.json"
 
 # Every tool's time-out doubled: at 78,000 cells the RTL check's second
 # proof pass needs about 2 min 47 s, and with the default 2 minutes 186
@@ -9,16 +10,8 @@ patience = 2
 
 [files]
 synth = "build/demod/1_synth.v"
-def = "build/demod/8_late_eco.def"
-gds = "build/demod/8_late_eco.gds"
-
-# The late ECO changes release 1.1's routed database. Everything but its
-# own cells keeps its place; the router may move wires around them.
-[frozen]
-start = "build/demod/7_eco.def"
-keep = ["ports", "logic", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*"]
-reason = "spare_* are the spare groups of the late ECO, whose flops are registers that the RTL lacks, clocked by a tie cell; the buffers that it adds on the reset nets are changes that logic allows"
+def = "build/demod/7_eco.def"
+gds = "build/demod/7_eco.gds"
 
 [[mode]]
 name = "traffic"
@@ -32,9 +25,11 @@ sdc = ["constraints/idle.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# capture with scan_en free, so that its change between shift and capture
+# is timed to every scan enable (doc/clocking.rst, Scan enable change)
 [[mode]]
 name = "capture"
-sdc = ["constraints/capture.sdc"]
+sdc = ["constraints/capture_scan_enable.sdc"]
 
 # capture, the project's own mode: clk_scan and its uncertainty as the
 # specification gives them for shift
@@ -62,6 +57,14 @@ name = ["scan_in*", "scan_out*"]
 modes = ["traffic", "idle"]
 input_pct = [0.0, 45.0]
 output_pct = [0.0, 40.0]
+
+# scan_en in capture: the test program changes it with clk_scan low and at
+# least half a period before the next rising edge, at 20 ns, within the
+# tester's skew of 2.5 ns either way (17.5 ns and 22.5 ns of 40 ns)
+[[timing.port]]
+name = ["scan_en"]
+modes = ["capture"]
+input_pct = [43.75, 56.25]
 
 [[timing.port]]
 name = ["*"]
@@ -152,4 +155,3 @@ reason = "mux-D scan flops, eight chains and their lockup latches are added to t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from the clk_rx tree to the clk_core tree"
-

@@ -1,3 +1,5 @@
+# Release 1.3 only: make signoff at commit 6dc4e3c builds the layouts that
+# this configuration names.
 # demod release 1.3: release 1.2's routed layout with the change of eco/
 # made in the metal and via layers alone (flow/demod/metal_eco.tcl). The
 # limits are release 1.2's.

@@ -1,3 +1,4 @@
+# Release 1.2 and 1.3 only: make runs this at commit 6dc4e3c.
 # Spacing ECO on the routed database: the nets whose coupled fraction is over
 # its bound get twice the minimum spacing and lose their wires, which the
 # ECO stage's detailed route lays again under the new rule.

@@ -1,3 +1,4 @@
+# Release 1.2 and 1.3 only: make runs this at commit 6dc4e3c.
 # demod late ECO on release 1.1's routed database: the capture fix, spare
 # cells and wider spacing on coupled reset and clock nets. Every cell of
 # the start keeps its place; only new cells are legalised and only

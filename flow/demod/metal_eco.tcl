@@ -1,3 +1,4 @@
+# Release 1.2 and 1.3 only: make runs this at commit 6dc4e3c.
 # demod release 1.3 on release 1.2's routed database, in the metal and via
 # layers alone: spare cells and existing tie cells are connected as
 # flow/demod/metal_eco_changes.txt lists, and only the touched nets are

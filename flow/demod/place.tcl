@@ -31,7 +31,7 @@ detailed_placement
 check_placement
 check_constraints
 
-# a product's own steps on the legal placement (demod has none)
+# the settings' steps on the legal placement
 if {[info exists place_steps]} {
   foreach step $place_steps {
     source $step

@@ -1,6 +1,6 @@
-# demod24: spare groups on the grid of release 1.2's rule and the buffer
-# on the core release flop's scan branch, placed on the legal placement by
-# the steps of demod's late ECO (flow/demod/eco_spares.tcl and
+# Spare groups on the grid of release 1.2's rule and the buffer on the core
+# release flop's scan branch, placed on the legal placement by the steps
+# that release 1.2 ran as a late ECO (flow/demod/eco_spares.tcl and
 # flow/demod/eco_reset_nets.tcl, whose tree repair the settings skip).
 # Those steps take every cell locked; each then gets its own status back.
 set block [ord::get_db_block]

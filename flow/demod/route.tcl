@@ -9,7 +9,7 @@ source flow/demod/setup.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
 
-# a product's own steps before global route (demod has none)
+# the settings' steps before global route
 if {[info exists route_steps]} {
   foreach step $route_steps {
     source $step

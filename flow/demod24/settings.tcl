@@ -1,5 +1,5 @@
 # demod24 layout settings: demod's (flow/demod/settings.tcl), with the
-# derivative's outline and floorplan, and its own steps in the main flow.
+# derivative's outline and floorplan.
 # Lengths in um.
 source flow/demod/settings.tcl
 
@@ -18,13 +18,7 @@ set core_height 1596.4
 set region_density 0.45
 set place_density 0.50
 
-# Spare groups and the release flop's scan buffer on the legal placement,
-# and the coupled nets' spacing rule before global route: the steps that
-# release 1.2 made as a late ECO on routed demod.
-set place_steps {flow/demod24/place_spares.tcl}
-set route_steps {flow/demod24/route_spacing.tcl}
-
-# The reset trees' nets get the spacing rule before routing, so they are
-# not opened to repair at placement, which would buffer every net near a
-# reset pin and hold the buffers from later repair.
-set reset_tree_repair 0
+# Every class of the coupling report on the spacing rule, clock nets too:
+# at this density they cost no setup at global route, and r15 had two
+# clock nets over the bound without it.
+set spacing_classes {reset_core reset_rx reset_port reset_tie clock clock_mux clock_select}
