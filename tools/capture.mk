@@ -6,10 +6,9 @@
 
 CAPTURE_OUT ?= build/scan/capture
 
-# Layout under test, release 1.2's by default. Another layout (release
-# 1.3's) is named by its database, its netlist and its folder of SPEF files
-# per corner.
-CAPTURE_STAGE ?= build/demod/8_late_eco
+# Layout under test, demod's final one by default. Another layout is named
+# by its database, its netlist and its folder of SPEF files per corner.
+CAPTURE_STAGE ?= build/demod/7_eco
 CAPTURE_DATABASE ?= $(CAPTURE_STAGE).odb
 CAPTURE_NETLIST ?= $(CAPTURE_STAGE).v
 CAPTURE_PARASITICS ?= $(CAPTURE_STAGE)_parasitics

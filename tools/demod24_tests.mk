@@ -125,6 +125,21 @@ demod24-scan-shift-bad:
 	grep '^FAIL tb_scan_shift' $(DEMOD24_SCAN_BAD)/run.log
 	@echo "scan chain check and shift test failed on the swapped chains, as they must"
 
+# The derivative's routed netlist with the layout's delays at both corners,
+# with the clock-switch test's bad cases, and the classification of the
+# timing-check reports of both runs with its bad cases.
+DEMOD24_SDF = $(DEMOD24_TESTS) SDF_DATABASE=$(DEMOD24)/7_eco.odb CLOCK_SDF=$(DEMOD24_CHECKS)/clock_switch_sdf \
+  CLOCK_SDF_OUT=$(DEMOD24_CHECKS)/clock_switch
+.PHONY: demod24-clock-switch-sdf demod24-clock-switch-sdf-duty
+demod24-clock-switch-sdf:
+	@$(call demod24_copy_present,demod24-clock-switch-sdf)
+	@test -f $(DEMOD24)/7_eco.odb || { echo "FAIL demod24-clock-switch-sdf: no layout $(DEMOD24)/7_eco.odb"; exit 1; }
+	$(MAKE) -k --no-print-directory $(DEMOD24_SDF) clock-switch-sdf-bad clock-switch-sdf timing-checks timing-checks-bad
+
+# the mux output's steady phases of those runs, as for demod
+demod24-clock-switch-sdf-duty:
+	@$(MAKE) --no-print-directory $(DEMOD24_SDF) clock-switch-sdf-duty
+
 # each whatever the others give
 demod24-unit-checks:
 	status=0; \

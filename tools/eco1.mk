@@ -1,3 +1,5 @@
+# Release 1.3 only: make includes this file at commit 6dc4e3c, whose
+# make signoff rebuilds releases 1.1 to 1.3 by their ECO stages.
 # Release 1.3's own proofs with the equivalence checker. The proof that
 # passes is the patched copy's synthesis against the patched RTL, the first
 # link of a chain whose second, the metal-only netlist against that

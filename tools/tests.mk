@@ -6,12 +6,12 @@ TEST_THREADS := 3
 LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
-CLOCK_RTL ?= rtl
-CLOCK_RELEASE ?= 1.2
+CLOCK_RTL ?= $(ECO1)/rtl
+CLOCK_RELEASE ?= 1.3
 # Release 1.2 has no rule for a core reset released with a switch pending:
 # its runs leave those cases out, and clock-switch-bad shows it failing them.
 CLOCK_PLUSARGS ?= $(if $(filter 1.2,$(CLOCK_RELEASE)),+pending_release_cases=0)
-SDF_DATABASE ?= build/demod/8_late_eco.odb
+SDF_DATABASE ?= build/demod/7_eco.odb
 SDF_PARASITICS ?= $(patsubst %.odb,%_parasitics,$(SDF_DATABASE))
 SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
 SCAN_BAD = build/scan/$(SCAN_NAME)_shift_bad
@@ -75,11 +75,10 @@ scan-shift-bad: build/demod/3_place.odb
 	@echo "scan shift test failed on the swapped chains, as it must"
 
 # The RTL of CLOCK_RTL as release CLOCK_RELEASE, whose ID the replies must
-# carry. Release 1.2 (rtl/) fails the reset cases that release the core
-# with a switch pending, so release 1.3's patched copy is run with
-# CLOCK_RTL=build/eco1/rtl CLOCK_RELEASE=1.3 (make eco1-copy).
+# carry: demod's patched copy with release 1.3's ID by default. Release 1.2
+# (rtl/) fails the reset cases that release the core with a switch pending.
 CLOCK_RTL_OUT ?= build/clock_switch/rtl
-clock-switch:
+clock-switch: $(ECO1)/design.json
 	tests/clock_switch/run.sh --rtl $(CLOCK_RTL) --release $(CLOCK_RELEASE) --out $(CLOCK_RTL_OUT) $(CLOCK_PLUSARGS)
 
 # Release 1.2 is the bad case of the reset cases: its ports open in the
@@ -122,11 +121,11 @@ clock-switch-bad:
 # Unit bench of the command and result ports on the RTL of PORTS_RTL, whose
 # ID register must read the ID of release PORTS_RELEASE. Release 1.2's RTL
 # checked against release 1.3's ID must fail.
-PORTS_RTL ?= rtl
-PORTS_RELEASE ?= 1.2
+PORTS_RTL ?= $(ECO1)/rtl
+PORTS_RELEASE ?= 1.3
 PORTS_OUT ?= build/ports
 .PHONY: unit-ports unit-ports-bad
-unit-ports:
+unit-ports: $(ECO1)/design.json
 	PORTS_BUILD=$(PORTS_OUT)/sim tests/unit/ports/run.sh $(PORTS_RTL) "1 2 3 4" $(PORTS_RELEASE)
 
 unit-ports-bad:
@@ -182,9 +181,7 @@ clock-switch-netlist-bad: build/demod/3_place.odb
 # fails them at power-up, where rst_n falls and at the synchronisers'
 # first stages, and make timing-checks classifies them. SDF_DATABASE,
 # CLOCK_SDF (the netlist and SDF) and CLOCK_SDF_OUT (the runs) take another
-# layout, such as release 1.3's metal-only database with CLOCK_RELEASE=1.3.
-# On release 1.2 the runs fail the reset cases that release the core with a
-# switch pending.
+# layout, such as demod24's with its RTL's release.
 CLOCK_SDF ?= build/clock_switch/sdf
 CLOCK_SDF_OUT ?= build/clock_switch
 SDF_SLOW := slow_1p08V_125C
@@ -344,9 +341,11 @@ own-checks: scan-chains scan-chains-bad scan-chains-spares-bad scan-shift scan-s
 # wrappers, in Verilator.
 UNIT_OUT ?= build/clocking/unit
 UNIT_BAD = $(UNIT_OUT)_bad
+UNIT_RTL ?= $(ECO1)/rtl
+export UNIT_RTL
 
 .PHONY: unit-clocking unit-rx-fifo-bad
-unit-clocking:
+unit-clocking: $(ECO1)/design.json
 	UNIT_OUT=$(UNIT_OUT) tests/unit/clocking/run.sh
 
 # The receive FIFO bench must fail on bench-side faults: its bound on
@@ -358,7 +357,7 @@ unit-clocking:
 # checks pass.
 rx_fifo_bad_run = ! UNIT_OUT=$(UNIT_BAD)/$(1) UNIT_PLUSARGS=$(2) tests/unit/clocking/run.sh tb_rx_fifo \
   > $(UNIT_BAD)/$(1).log 2>&1
-unit-rx-fifo-bad:
+unit-rx-fifo-bad: $(ECO1)/design.json
 	rm -rf $(UNIT_BAD) && mkdir -p $(UNIT_BAD)/rtl
 	$(call rx_fifo_bad_run,bound,+uncounted_bound=0)
 	grep -m 1 '^ERROR .* were not counted, more than the bound of 0' $(UNIT_BAD)/bound/tb_rx_fifo.log
@@ -387,6 +386,28 @@ unit-rx-fifo-bad:
 
 own-checks: unit-clocking unit-rx-fifo-bad
 
+# Searcher unit bench on demod's copy at its own count and at demod24's,
+# each against the model, with an abort at every cycle of a readout and
+# of the gap after it. A copy whose abort waits for the readout under way
+# must fail it.
+SEARCH_OUT ?= build/searcher
+.PHONY: unit-searcher unit-searcher-bad
+unit-searcher: $(ECO1)/design.json
+	SEARCH_COUNTS="16 24" SEARCH_BUILD=$(SEARCH_OUT)/bench tests/unit/searcher/run.sh $(ECO1)/rtl
+
+unit-searcher-bad: $(ECO1)/design.json
+	rm -rf $(SEARCH_OUT)/bad && mkdir -p $(SEARCH_OUT)/bad
+	cp -r $(ECO1)/rtl $(SEARCH_OUT)/bad/
+	sed -i '/abort_count <= abort_count - 3.d1;/{n;s/end else begin/end else if (!drain_busy) begin/}' \
+	  $(SEARCH_OUT)/bad/rtl/search_control.sv
+	grep -q 'end else if (!drain_busy) begin' $(SEARCH_OUT)/bad/rtl/search_control.sv
+	! SEARCH_COUNTS=16 SEARCH_BUILD=$(SEARCH_OUT)/bad/bench tests/unit/searcher/run.sh $(SEARCH_OUT)/bad/rtl \
+	  > $(SEARCH_OUT)/bad/run.log 2>&1
+	grep -m 1 '^ERROR cycle .*: busy still 1 at the START 53 cycles after the abort' $(SEARCH_OUT)/bad/bench/nc16/sim.log
+	@echo "searcher bench failed on an abort that waits for the readout under way, as it must"
+
+own-checks: unit-searcher unit-searcher-bad
+
 # Four-state simulation: no control output unknown after reset. With
 # +unknown_input the bench writes an unknown word into a register, and the
 # check must fail.
@@ -401,14 +422,14 @@ XPROP_SIMULATOR = poppy sim -DFUNCTIONAL -nospecify --threads $(TEST_THREADS) --
   --timescale 1ns/1ps --top demod_xprop_tb $(KIT_MODELS) $(XPROP_RTL_FILES) tests/xprop/demod_xprop_tb.sv
 
 .PHONY: xprop xprop-bad
-xprop:
+xprop: $(ECO1)/design.json
 	@mkdir -p $(XPROP_OUT)
 	@$(XPROP_SIMULATOR) > $(XPROP_OUT)/run.log 2>&1; status=$$?; \
 	grep -e '^XPROP' $(XPROP_OUT)/run.log; \
 	if [ $$status -eq 0 ] && grep -q '^XPROP PASS' $(XPROP_OUT)/run.log; then echo "1 passed, 0 failed"; \
 	else echo "0 passed, 1 failed (see $(XPROP_OUT)/run.log)"; exit 1; fi
 
-xprop-bad:
+xprop-bad: $(ECO1)/design.json
 	@mkdir -p $(XPROP_OUT)
 	@! $(XPROP_SIMULATOR) +unknown_input > $(XPROP_OUT)/bad.log 2>&1
 	@grep '^XPROP FAIL' $(XPROP_OUT)/bad.log

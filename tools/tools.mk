@@ -46,8 +46,11 @@ cut_clock_mux = sed -e '/u_clk_core_test_mux\.u_cell *(/{:join' -e '/);/!{N;b jo
   -e 's/^module demod *(clk_pll,/module demod(clk_core_cut, clk_pll,/' \
   -e 's/^\( *\)input clk_pll;/\1input clk_core_cut;\n\1input clk_pll;/'
 
-# EQUIVALENCE_KEYS adds lines to the job, each a quoted word.
-EQUIVALENCE_KEYS ?=
+# EQUIVALENCE_KEYS adds lines to the job, each a quoted word. The
+# synchronisers of pll_sel and pll_ack have no reset since release 1.3, so
+# the reset's ticks count in rounds of every clock; counted on one clock
+# alone, they cannot settle both designs alike.
+EQUIVALENCE_KEYS ?= "settle_on: each_clock"
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	gatesyn ref --top demod --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
