@@ -356,9 +356,9 @@ read issued after it. Bits marked W1C are cleared by writing 1.
    * - 0x00
      - ``ID``
      - RO
-     - 0x0DE70002 (demod24 0x0DE71801)
+     - 0x0DE70011 (demod24 0x0DE71801)
      - block identifier, correlator count and revision (fields below).
-       Releases 1.0 to 1.2 read 0x0DE70001
+       Releases 1.0 to 1.2 read 0x0DE70001, release 1.3 0x0DE70002
    * - 0x01
      - ``STATUS``
      - RO, W1C
@@ -402,7 +402,7 @@ read issued after it. Bits marked W1C are cleared by writing 1.
 
    * - bits
      - field
-     - demod release 1.3
+     - demod release 1.4
      - demod24
    * - 30:16
      - block
@@ -414,17 +414,19 @@ read issued after it. Bits marked W1C are cleared by writing 1.
      - 0x18
    * - 7:4
      - base revision at this correlator count
-     - 0x0
+     - 0x1
      - 0x0
    * - 3:0
      - metal-only revision of that base, the base itself counting as 1
-     - 0x2
+     - 0x1
      - 0x1
 
-demod's base is the layout of release 1.2, and release 1.3 is its first
-metal-only revision, so it reads 2 in bits 3:0. demod24 is the first base
-at 24 correlators with no metal revision yet, so its bits 7:4 read 0 and
-its bits 3:0 read 1.
+demod's first base was the layout of releases 1.1 and 1.2, and release
+1.3 was its first metal-only revision (0x0DE70002). Release 1.4 is a new
+layout, demod's second base with no metal revision, so it reads 1 in bits
+7:4 and 1 in bits 3:0 (0x0DE70011). demod24 is the first base at 24
+correlators with no metal revision yet, so its bits 7:4 read 0 and its
+bits 3:0 read 1.
 Software checks bits 30:16 for 0x0DE7 and then takes the correlator count
 from bits 15:8, reading 0x00 as 16. For example, 0x0DE71801 gives 0x18,
 that is 24 correlators.
@@ -605,7 +607,7 @@ searcher:
      - demod
      - demod24
    * - ``ID``
-     - 0x0DE70002
+     - 0x0DE70011
      - 0x0DE71801
    * - searcher correlators (NC)
      - 16

@@ -5,7 +5,7 @@
    localparam int REG_SYSTIME = 8'h04;
    localparam int REG_OVERFLOW_COUNT = 8'h05;
 -  localparam bit [30:0] ID_VALUE = 31'h0DE70001;
-+  localparam bit [30:0] ID_VALUE = 31'h0DE70002;
++  localparam bit [30:0] ID_VALUE = 31'h0DE70011;
  
    localparam int STATUS_OVERFLOW = 0;
    localparam int STATUS_RX_RESET = 1;

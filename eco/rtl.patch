@@ -79,7 +79,7 @@
  );
  
 -  localparam logic [30:0] BLOCK_ID = 31'h0DE70001;
-+  localparam logic [30:0] BLOCK_ID = 31'h0DE70002;
++  localparam logic [30:0] BLOCK_ID = 31'h0DE70011;
    localparam logic [1:0] DROP_STRAY = 2'd2;
  
    localparam logic [3:0] ADDR_ID = 4'h0;

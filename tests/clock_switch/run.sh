@@ -8,7 +8,7 @@
 # A file list holds the bench, the design, the kit's cell and SRAM models and
 # the defines. The RTL comes from rtl/ unless --rtl names another folder,
 # such as a patched copy. --release gives the release under test, 1.2 (the
-# default), 1.3 or 1.4 (demod24), whose ID the register replies must carry.
+# default), 1.3, 1.4 or demod24, whose ID the register replies must carry.
 # For a netlist, COMMAND is the simulator's command up to its file list
 # option (tools/tests.mk sets it, with the layout's delays if any), and the
 # run's files go to DIR. The kit's flip-flop models do not load in Verilator
@@ -48,7 +48,8 @@ verdict() {
 case "$release" in
   1.2) plusargs+=(+block_id=0de70001) ;;
   1.3) plusargs+=(+block_id=0de70002) ;;
-  1.4) plusargs+=(+block_id=0de71801) ;;
+  1.4) plusargs+=(+block_id=0de70011) ;;
+  demod24) plusargs+=(+block_id=0de71801) ;;
   *) verdict FAIL "no ID known for release $release" ;;
 esac
 

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Unit testbench of the command and result ports in Verilator.
 # Usage: tests/unit/ports/run.sh [RTL_DIR] [SEEDS] [RELEASE]
-# RELEASE, 1.2 (the default), 1.3 or 1.4 (demod24), gives the ID that
+# RELEASE, 1.2 (the default), 1.3, 1.4 or demod24, gives the ID that
 # register 0 must read.
 # Prints PASS or FAIL and exits non-zero on FAIL.
 set -u
@@ -16,7 +16,8 @@ work=${PORTS_BUILD:-$root/build/ports/sim}
 case "$release" in
   1.2) block_id=0de70001 ;;
   1.3) block_id=0de70002 ;;
-  1.4) block_id=0de71801 ;;
+  1.4) block_id=0de70011 ;;
+  demod24) block_id=0de71801 ;;
   *) echo "FAIL (no ID known for release $release)"; exit 1 ;;
 esac
 
