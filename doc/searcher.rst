@@ -305,9 +305,10 @@ taken, the next sweep starts on the following valid sample, so busy stays 1.
 Writing ENABLE = 0 aborts a sweep: the searcher handles no further sample,
 writes nothing more, sends no report, does not count the sweep, and clears its
 coherent sums with one readout of NC shifts; busy is 0 from the 2·NC + 21st
-cycle after the write. A report that is already waiting is still sent. SE words already
-written stay; the words of a readout under way when the abort arrives may or
-may not be written.
+cycle after the write, whether or not a readout is under way. A readout under
+way is cut short and started again as the flush. A report that is already
+waiting is still sent. SE words already written stay; the words of a readout
+under way when the abort arrives may or may not be written.
 
 ``SEARCH_WINDOW`` is read only at the start sample. The other settings are
 read when they are used (a dwell length at the dwell's first half-chip sample,
