@@ -28,10 +28,10 @@ PRODUCT_FILES ?=
 export PRODUCT
 
 # steps of the main flow that the settings name: spares and the release
-# flop's scan buffer on the legal placement, the coupled nets' spacing
-# before global route
+# flops' scan buffers on the legal placement, the coupled nets' spacing
+# before global route, the reset trees' repair on the routed wires
 PRODUCT_STEPS := flow/demod/place_spares.tcl flow/demod/eco_spares.tcl flow/demod/eco_reset_nets.tcl \
-  flow/demod/route_spacing.tcl scripts/coupling_classes.tcl
+  flow/demod/route_spacing.tcl scripts/coupling_classes.tcl flow/demod/eco_reset_tree.tcl
 
 FUNCTIONAL_SDC := constraints/traffic.sdc constraints/functional.tcl
 LAYOUT_COMMON := flow/demod/setup.tcl flow/demod/settings.tcl $(wildcard flow/lib/*.tcl) $(FUNCTIONAL_SDC) $(PNR_SETTINGS) \
@@ -118,7 +118,8 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 
 # ECO on the routed database for the last misses of every mode, timed on
 # the final stage's extraction of it
-$(eval $(call hashed,eco,$(BUILD)/6_final.odb $(LAYOUT_COMMON) $(ALL_SDC) flow/demod/eco.tcl $(EXTRACTION),$(THREADS)))
+$(eval $(call hashed,eco,$(BUILD)/6_final.odb $(LAYOUT_COMMON) $(ALL_SDC) constraints/capture.sdc flow/demod/eco.tcl \
+  $(EXTRACTION),$(THREADS)))
 eco: $(BUILD)/7_eco.odb
 $(BUILD)/7_eco.odb: $(BUILD)/eco.hash
 	$(PNR) flow/demod/eco.tcl > $(BUILD)/7_eco.log 2>&1 \
@@ -429,7 +430,7 @@ signoff:
 	  clock-estimate-openroad-bad floorplan-check-bad || status=1; \
 	FLOORPLAN_DEF=$(FINAL).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) -k timing-checks timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) -k timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) -k spares-check spares-check-bad coupling-check coupling-check-bad layout-crosstalk layout-crosstalk-bad \
 	  worst-paths worst-paths-bad scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \

@@ -91,12 +91,12 @@ DEMOD24_REPORT ?= build/signoff/demod24/report.json
 DEMOD24_FINAL = $(DEMOD24_VARS) FINAL=$(DEMOD24)/7_eco SIGNOFF_REPORT=$(DEMOD24_REPORT) \
   CLOCK_REPORT_LOG=$(DEMOD24)/clock_report.log WORST_PATHS=$(DEMOD24)/worst_paths PICTURES=$(DEMOD24)/pictures
 .PHONY: demod24-floorplan-check demod24-clock-report demod24-pictures demod24-worst-paths demod24-coupling-check \
-  demod24-spares-check
+  demod24-spares-check demod24-layout-crosstalk
 demod24-floorplan-check: demod24-copy
 	$(MAKE) --no-print-directory $(DEMOD24_VARS) floorplan-check
 	FLOORPLAN_DEF=$(DEMOD24)/7_eco.def PRODUCT=demod24 $(OPENROAD) scripts/check_floorplan.tcl
-demod24-clock-report demod24-pictures demod24-worst-paths demod24-coupling-check demod24-spares-check: \
-  demod24-%: demod24-copy
+demod24-clock-report demod24-pictures demod24-worst-paths demod24-coupling-check demod24-spares-check \
+  demod24-layout-crosstalk: demod24-%: demod24-copy
 	$(MAKE) --no-print-directory $(DEMOD24_FINAL) $*
 
 # The derivative from its sources to GDS, its whole sign-off run and its
@@ -110,4 +110,5 @@ demod24: demod24-eco demod24-gds
 
 demod24-checks:
 	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check \
-	  demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks demod24-clock-switch-sdf
+	  demod24-layout-crosstalk demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks \
+	  demod24-clock-switch-sdf

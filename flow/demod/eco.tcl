@@ -2,7 +2,9 @@
 set start 6_final.odb
 set stage 7_eco
 set stage_corners {slow_1p08V_125C fast_1p32V_m40C}
-set stage_modes {traffic idle shift}
+
+# capture too, as the sign-off times it
+set stage_modes {traffic idle shift capture}
 set ::clock_tree_built 1
 source flow/demod/setup.tcl
 set block [ord::get_db_block]
@@ -26,9 +28,14 @@ proc netlist_signature {block} {
 }
 set before [netlist_signature $block]
 
-# repair on the routed wires
+# repair on the routed wires, after the settings' steps
 remove_fillers
 global_route -start_incremental
+if {[info exists eco_steps]} {
+  foreach step $eco_steps {
+    source $step
+  }
+}
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
@@ -52,8 +59,30 @@ if {$before ne $after} {
 # Extraction drops the router's patches, so the database is written first.
 save_stage $build/$stage
 write_verilog $build/$stage.v
-
 extract_for_timing $build/$stage.def $build/${stage}_parasitics
+
+# The repair above saw the earlier wires only. One more round of it on
+# the new extraction takes the nets that the new routes changed; a changed
+# netlist is routed and extracted again.
+set before [netlist_signature $block]
+remove_fillers
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+if {[netlist_signature $block] ne $before} {
+  puts "eco: second round, routing the changed nets"
+  detailed_route -output_drc $build/7_eco_second.drc.rpt -verbose 1
+  check_placement
+  check_antennas -report_file $build/7_eco_second.antenna.txt
+  save_stage $build/$stage
+  write_verilog $build/$stage.v
+  extract_for_timing $build/$stage.def $build/${stage}_parasitics
+} else {
+  puts "eco: second round, no cell changed"
+}
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/$stage.timing.txt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $build/$stage.hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/$stage.electrical.txt

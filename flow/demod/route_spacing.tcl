@@ -13,6 +13,17 @@ dict for {name class} [coupling_net_classes $block loads] {
   if {[info exists spacing_classes] && $class ni $spacing_classes} {
     continue
   }
+  if {$class eq "clock" && [info exists spacing_clock_loads]} {
+    set loads 0
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > $spacing_clock_loads} {
+      continue
+    }
+  }
   assign_ndr -ndr coupling_space -net $name
   dict incr spaced $class
 }

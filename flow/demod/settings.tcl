@@ -81,22 +81,25 @@ set lockup_cell sg13g2_dllrq_1
 # placement
 set place_density 0.70
 
-# Spare groups and the release flop's scan buffer on the legal placement,
-# and the coupled nets' spacing rule before global route: the steps that
-# release 1.2 made as a late ECO on the routed layout. The reset trees'
-# nets get the spacing rule, so they are not opened to repair at
-# placement, which would buffer every net near a reset pin and hold the
-# buffers from later repair.
+# Spare groups and the release flops' scan buffers on the legal
+# placement, the coupled nets' spacing rule before global route, and one
+# repair of the reset trees on the routed wires: the steps that release
+# 1.2 made as a late ECO on the routed layout. The trees are not opened to
+# repair at placement, which would buffer every net near a reset pin on
+# estimated wires and hold the buffers from later repair.
 set place_steps {flow/demod/place_spares.tcl}
 set route_steps {flow/demod/route_spacing.tcl}
+set eco_steps {flow/demod/eco_reset_tree.tcl}
 set reset_tree_repair 0
 
-# Classes of the coupling report on the spacing rule. The 2,203 clock nets
-# stay on the default rule: spaced in the fences at 0.80 they took setup at
-# global route from +0.40 ns to -0.98 ns through detours (1,008 tracks over
-# the adjusted capacity against 646), and no clock net of demod's routed
-# layouts was over the bound.
-set spacing_classes {reset_core reset_rx reset_port reset_tie clock_mux clock_select}
+# Classes of the coupling report on the spacing rule, and of the clock
+# nets only those with one load. Every clock net spaced in the fences at
+# 0.80 took setup at global route from +0.40 ns to -0.98 ns through detours
+# (1,008 tracks over the adjusted capacity against 646). Without them two
+# single-load nets of a few fF went over the bound (0.273 and 0.251),
+# while no clock net with more loads came above 0.16.
+set spacing_classes {reset_core reset_rx reset_port reset_tie clock clock_mux clock_select}
+set spacing_clock_loads 1
 
 # clock trees: IHP's fanout limit of 8 on every clock net. Gates and
 # free registers go in parts of at most 64 sinks within 200 um, and every

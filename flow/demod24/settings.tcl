@@ -18,7 +18,7 @@ set core_height 1596.4
 set region_density 0.45
 set place_density 0.50
 
-# Every class of the coupling report on the spacing rule, clock nets too:
-# at this density they cost no setup at global route, and r15 had two
-# clock nets over the bound without it.
-set spacing_classes {reset_core reset_rx reset_port reset_tie clock clock_mux clock_select}
+# Every clock net on the spacing rule too: at this density they cost no
+# setup at global route, and r15 had two clock nets over the bound without
+# it.
+set spacing_clock_loads $clock_fanout
