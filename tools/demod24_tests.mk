@@ -4,7 +4,7 @@
 
 DEMOD24_CHECKS ?= build/demod24_checks
 DEMOD24_SCAN_NETLIST ?= $(DEMOD24)/3_place.v
-DEMOD24_RELEASE := 1.4
+DEMOD24_RELEASE := demod24
 DEMOD24_TESTS = CLOCK_RTL=$(DEMOD24)/rtl CLOCK_RELEASE=$(DEMOD24_RELEASE) CLOCK_RTL_OUT=$(DEMOD24_CHECKS)/clock_switch_rtl \
   UNIT_RTL=$(DEMOD24)/rtl UNIT_OUT=$(DEMOD24_CHECKS)/unit \
   XPROP_OUT=$(DEMOD24_CHECKS)/xprop XPROP_RTL_FILES="$(DEMOD24_RTL_FILES)"
@@ -55,7 +55,7 @@ demod24-unit-searcher-bad:
 	@echo "searcher bench failed on a duration one half chip off and on the figure for 16 correlators, as it must"
 
 # Ports bench on the derivative's RTL, whose ID register must read
-# 0x0DE71801. The derivative read as release 1.3, and release 1.3's copy
+# 0x0DE71801. The derivative read as demod's release 1.4, and demod's copy
 # (make eco1-copy) read as the derivative, must fail on the ID.
 demod24-unit-ports:
 	@$(call demod24_copy_present,demod24-unit-ports)
@@ -64,13 +64,13 @@ demod24-unit-ports:
 demod24-unit-ports-bad:
 	@$(call demod24_copy_present,demod24-unit-ports-bad)
 	rm -rf $(DEMOD24_CHECKS)/ports_bad && mkdir -p $(DEMOD24_CHECKS)/ports_bad
-	! PORTS_BUILD=$(DEMOD24_CHECKS)/ports_bad/release_1p3 tests/unit/ports/run.sh $(DEMOD24)/rtl 1 1.3 \
-	  > $(DEMOD24_CHECKS)/ports_bad/release_1p3.log 2>&1
-	grep -m 1 '^ERROR cycle .*: reply word 0x0de71801, expected 0x0de70002' $(DEMOD24_CHECKS)/ports_bad/release_1p3.log
-	! PORTS_BUILD=$(DEMOD24_CHECKS)/ports_bad/rtl_1p3 tests/unit/ports/run.sh $(ECO1)/rtl 1 $(DEMOD24_RELEASE) \
-	  > $(DEMOD24_CHECKS)/ports_bad/rtl_1p3.log 2>&1
-	grep -m 1 '^ERROR cycle .*: reply word 0x0de70002, expected 0x0de71801' $(DEMOD24_CHECKS)/ports_bad/rtl_1p3.log
-	@echo "ports bench failed on the derivative read as release 1.3 and on release 1.3 read as the derivative, as it must"
+	! PORTS_BUILD=$(DEMOD24_CHECKS)/ports_bad/release_1p4 tests/unit/ports/run.sh $(DEMOD24)/rtl 1 1.4 \
+	  > $(DEMOD24_CHECKS)/ports_bad/release_1p4.log 2>&1
+	grep -m 1 '^ERROR cycle .*: reply word 0x0de71801, expected 0x0de70011' $(DEMOD24_CHECKS)/ports_bad/release_1p4.log
+	! PORTS_BUILD=$(DEMOD24_CHECKS)/ports_bad/demod tests/unit/ports/run.sh $(ECO1)/rtl 1 $(DEMOD24_RELEASE) \
+	  > $(DEMOD24_CHECKS)/ports_bad/demod.log 2>&1
+	grep -m 1 '^ERROR cycle .*: reply word 0x0de70011, expected 0x0de71801' $(DEMOD24_CHECKS)/ports_bad/demod.log
+	@echo "ports bench failed on the derivative read as demod and on demod read as the derivative, as it must"
 
 # clock-switch test, the clocking and receive FIFO benches and the
 # four-state check on the derivative's RTL
@@ -78,15 +78,15 @@ demod24-clock-switch:
 	@$(call demod24_copy_present,demod24-clock-switch)
 	$(MAKE) --no-print-directory $(DEMOD24_TESTS) clock-switch
 
-# The derivative's RTL run as release 1.3 must fail on the ID.
+# The derivative's RTL run as demod's release 1.4 must fail on the ID.
 DEMOD24_CLOCK_BAD = $(DEMOD24_CHECKS)/clock_switch_bad
 demod24-clock-switch-bad:
 	@$(call demod24_copy_present,demod24-clock-switch-bad)
 	rm -rf $(DEMOD24_CLOCK_BAD) && mkdir -p $(DEMOD24_CLOCK_BAD)
-	! tests/clock_switch/run.sh --rtl $(DEMOD24)/rtl --release 1.3 --out $(DEMOD24_CLOCK_BAD)/id \
+	! tests/clock_switch/run.sh --rtl $(DEMOD24)/rtl --release 1.4 --out $(DEMOD24_CLOCK_BAD)/id \
 	  > $(DEMOD24_CLOCK_BAD)/id.log 2>&1
-	grep -m 1 '^ERROR .*: register reply 0de71801, expected the ID 0de70002' $(DEMOD24_CLOCK_BAD)/id/run.log
-	@echo "clock-switch test failed on the derivative's RTL run as release 1.3, as it must"
+	grep -m 1 '^ERROR .*: register reply 0de71801, expected the ID 0de70011' $(DEMOD24_CLOCK_BAD)/id/run.log
+	@echo "clock-switch test failed on the derivative's RTL run as demod's release 1.4, as it must"
 
 demod24-unit-clocking:
 	@$(call demod24_copy_present,demod24-unit-clocking)
@@ -126,17 +126,21 @@ demod24-scan-shift-bad:
 	@echo "scan chain check and shift test failed on the swapped chains, as they must"
 
 # The derivative's routed netlist with the layout's delays at both corners,
-# with the clock-switch test's bad cases, and the classification of the
-# timing-check reports of both runs with its bad cases.
+# with the clock-switch test's bad cases and the timing-check
+# classification's.
 DEMOD24_SDF = $(DEMOD24_TESTS) SDF_DATABASE=$(DEMOD24)/7_eco.odb CLOCK_SDF=$(DEMOD24_CHECKS)/clock_switch_sdf \
   CLOCK_SDF_OUT=$(DEMOD24_CHECKS)/clock_switch
-.PHONY: demod24-clock-switch-sdf demod24-clock-switch-sdf-duty
+.PHONY: demod24-clock-switch-sdf demod24-timing-checks demod24-clock-switch-sdf-duty
 demod24-clock-switch-sdf:
 	@$(call demod24_copy_present,demod24-clock-switch-sdf)
 	@test -f $(DEMOD24)/7_eco.odb || { echo "FAIL demod24-clock-switch-sdf: no layout $(DEMOD24)/7_eco.odb"; exit 1; }
-	$(MAKE) -k --no-print-directory $(DEMOD24_SDF) clock-switch-sdf-bad clock-switch-sdf timing-checks timing-checks-bad
+	$(MAKE) -k --no-print-directory $(DEMOD24_SDF) clock-switch-sdf-bad clock-switch-sdf timing-checks-bad
 
-# the mux output's steady phases of those runs, as for demod
+# the classification of those runs' timing-check reports and the mux
+# output's steady phases, as for demod
+demod24-timing-checks:
+	@$(MAKE) --no-print-directory $(DEMOD24_SDF) timing-checks
+
 demod24-clock-switch-sdf-duty:
 	@$(MAKE) --no-print-directory $(DEMOD24_SDF) clock-switch-sdf-duty
 

@@ -7,7 +7,7 @@ LAYOUT_TEST_THREADS := 2
 SCAN_NETLIST ?= build/demod/3_place.v
 CLOCK_NETLIST ?= build/demod/3_place.v
 CLOCK_RTL ?= $(ECO1)/rtl
-CLOCK_RELEASE ?= 1.3
+CLOCK_RELEASE ?= 1.4
 # Release 1.2 has no rule for a core reset released with a switch pending:
 # its runs leave those cases out, and clock-switch-bad shows it failing them.
 CLOCK_PLUSARGS ?= $(if $(filter 1.2,$(CLOCK_RELEASE)),+pending_release_cases=0)
@@ -75,7 +75,7 @@ scan-shift-bad: build/demod/3_place.odb
 	@echo "scan shift test failed on the swapped chains, as it must"
 
 # The RTL of CLOCK_RTL as release CLOCK_RELEASE, whose ID the replies must
-# carry: demod's patched copy with release 1.3's ID by default. Release 1.2
+# carry: demod's patched copy with release 1.4's ID by default. Release 1.2
 # (rtl/) fails the reset cases that release the core with a switch pending.
 CLOCK_RTL_OUT ?= build/clock_switch/rtl
 clock-switch: $(ECO1)/design.json
@@ -85,9 +85,9 @@ clock-switch: $(ECO1)/design.json
 # first cycle after every release, so it must fail the six cases that
 # release the core with a switch pending, and only those. A copy whose
 # ports stay held while the switch logic settles must fail a release with
-# none pending, release 1.3 with a guard of 63 clk_pll cycles must fail the
-# latest reopening after a pending switch, and release 1.2 run as release
-# 1.3 must fail the ID.
+# none pending, the patched copy with a guard of 63 clk_pll cycles must
+# fail the latest reopening after a pending switch, and release 1.2 run as
+# release 1.4 must fail the ID.
 CLOCK_RTL_BAD ?= build/clock_switch/rtl_bad
 clock-switch-bad:
 	rm -rf $(CLOCK_RTL_BAD) && mkdir -p $(CLOCK_RTL_BAD)/held_rtl
@@ -110,19 +110,19 @@ clock-switch-bad:
 	sed -i 's/localparam int GUARD_PLL_CYCLES = 32;/localparam int GUARD_PLL_CYCLES = 63;/' \
 	  $(CLOCK_RTL_BAD)/guard_rtl/rtl/clock_switch.sv
 	grep -q 'GUARD_PLL_CYCLES = 63;' $(CLOCK_RTL_BAD)/guard_rtl/rtl/clock_switch.sv
-	! tests/clock_switch/run.sh --rtl $(CLOCK_RTL_BAD)/guard_rtl/rtl --release 1.3 --out $(CLOCK_RTL_BAD)/guard \
+	! tests/clock_switch/run.sh --rtl $(CLOCK_RTL_BAD)/guard_rtl/rtl --release 1.4 --out $(CLOCK_RTL_BAD)/guard \
 	  > $(CLOCK_RTL_BAD)/guard.log 2>&1
 	grep -m 1 '^ERROR .*: ports still closed .* ns after pll_ack followed' $(CLOCK_RTL_BAD)/guard/run.log
-	! tests/clock_switch/run.sh --release 1.3 --out $(CLOCK_RTL_BAD)/id > $(CLOCK_RTL_BAD)/id.log 2>&1
-	grep -m 1 '^ERROR .*: register reply 0de70001, expected the ID 0de70002' $(CLOCK_RTL_BAD)/id/run.log
+	! tests/clock_switch/run.sh --release 1.4 --out $(CLOCK_RTL_BAD)/id > $(CLOCK_RTL_BAD)/id.log 2>&1
+	grep -m 1 '^ERROR .*: register reply 0de70001, expected the ID 0de70011' $(CLOCK_RTL_BAD)/id/run.log
 	@echo "clock-switch test failed on release 1.2's release with a switch pending, on ports held after a" \
 	  "release with none, on a late reopening and on the other release's ID, as it must"
 
 # Unit bench of the command and result ports on the RTL of PORTS_RTL, whose
 # ID register must read the ID of release PORTS_RELEASE. Release 1.2's RTL
-# checked against release 1.3's ID must fail.
+# checked against release 1.4's ID must fail.
 PORTS_RTL ?= $(ECO1)/rtl
-PORTS_RELEASE ?= 1.3
+PORTS_RELEASE ?= 1.4
 PORTS_OUT ?= build/ports
 .PHONY: unit-ports unit-ports-bad
 unit-ports: $(ECO1)/design.json
@@ -130,9 +130,9 @@ unit-ports: $(ECO1)/design.json
 
 unit-ports-bad:
 	mkdir -p $(PORTS_OUT)
-	! PORTS_BUILD=$(PORTS_OUT)/bad tests/unit/ports/run.sh rtl 1 1.3 > $(PORTS_OUT)/bad.log 2>&1
-	grep -m 1 '^ERROR cycle .*: reply word 0x0de70001, expected 0x0de70002' $(PORTS_OUT)/bad.log
-	@echo "ports bench failed on release 1.2's ID read as release 1.3's, as it must"
+	! PORTS_BUILD=$(PORTS_OUT)/bad tests/unit/ports/run.sh rtl 1 1.4 > $(PORTS_OUT)/bad.log 2>&1
+	grep -m 1 '^ERROR cycle .*: reply word 0x0de70001, expected 0x0de70011' $(PORTS_OUT)/bad.log
+	@echo "ports bench failed on release 1.2's ID read as release 1.4's, as it must"
 
 own-checks: unit-ports unit-ports-bad
 
