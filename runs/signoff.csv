@@ -1,19 +1,19 @@
 name,figure,value
 demod,bench_cycles_per_bit,16
 demod,bench_cycles_per_bit_total,21.732
-demod,cell_area_um2,1.25193e+06
+demod,cell_area_um2,1.25032e+06
 demod,core_area_um2,3.84301e+06
 demod,die_area_um2,3.93567e+06
-demod,excepted_endpoints,538
-demod,exceptions,56
-demod,hold_slack_ns,0.052424
+demod,excepted_endpoints,522
+demod,exceptions,55
+demod,hold_slack_ns,0.052498
 demod,max_delays_ns,8.4771
 demod,period_ns,8.4771
-demod,power_mw,65.008
-demod,setup_slack_ns,0.75748
-demod,synth_cells,68414
-demod,timed_endpoints,94099
-demod,wire_length_um,3.88633e+06
+demod,power_mw,65.0447
+demod,setup_slack_ns,0.816122
+demod,synth_cells,68481
+demod,timed_endpoints,103573
+demod,wire_length_um,3.9522e+06
 demod24,bench_cycles_per_bit,16
 demod24,bench_cycles_per_bit_total,21.732
 demod24,cell_area_um2,1.36619e+06
