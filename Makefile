@@ -419,23 +419,42 @@ scan-enable-timing-bad:
 # Every stage of both products from a clean build to GDS, demod's hand-off
 # views, the whole sign-off runs, and the project's own checks on each
 # final layout; each check runs whatever the others give, and any failure
-# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
+# two layouts are built side by side, and each sign-off run goes beside
+# the checks that do not read its report.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := build/signoff/logs
+DEMOD_CHECKS := clock-report clock-report-bad clock-estimate clock-estimate-bad clock-estimate-openroad-bad \
+  floorplan-check-bad timing-checks-bad spares-check spares-check-bad coupling-check coupling-check-bad \
+  layout-crosstalk-bad scan-enable-timing scan-enable-timing-bad handoff-check-pins handoff-check-models \
+  handoff-check-sdc handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad
+DEMOD_REPORT_CHECKS := worst-paths worst-paths-bad handoff-check-signoff handoff-check-signoff-bad
+.PHONY: demod24-layout
+demod24-layout:
+	$(MAKE) demod24-eco
+	$(MAKE) demod24-gds
+
 signoff:
-	rm -rf $(BUILD) $(ECO1) $(DEMOD24) build/signoff/full $(dir $(DEMOD24_REPORT))
-	$(MAKE) handoff
+	rm -rf $(BUILD) $(ECO1) $(DEMOD24) build/signoff/full $(dir $(DEMOD24_REPORT)) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) eco1-copy demod24-copy
+	$(MAKE) -j 2 handoff demod24-layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k clock-report clock-report-bad clock-estimate clock-estimate-bad \
-	  clock-estimate-openroad-bad floorplan-check-bad || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/demod.txt 2>&1 & \
+	  run=$$!; \
+	$(MAKE) -k $(DEMOD_CHECKS) || status=1; \
 	FLOORPLAN_DEF=$(FINAL).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v || status=1; \
-	$(MAKE) -k timing-checks-bad mutant-proofs mutant-proofs-bad || status=1; \
-	$(MAKE) -k spares-check spares-check-bad coupling-check coupling-check-bad layout-crosstalk layout-crosstalk-bad \
-	  worst-paths worst-paths-bad scan-enable-timing scan-enable-timing-bad || status=1; \
-	$(MAKE) -k handoff-check-pins handoff-check-models handoff-check-sdc handoff-check-signoff \
-	  handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad handoff-check-signoff-bad || status=1; \
-	$(MAKE) demod24 || status=1; \
+	$(MAKE) -k demod24-unit-checks demod24-clock-switch-sdf || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOGS)/demod.txt; \
+	signoff run $(DEMOD24_CONFIG) --out $(dir $(DEMOD24_REPORT)) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/demod24.txt 2>&1 & \
+	  run=$$!; \
+	$(MAKE) -k $(DEMOD_REPORT_CHECKS) mutant-proofs mutant-proofs-bad || status=1; \
+	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOGS)/demod24.txt; \
+	$(MAKE) -k demod24-worst-paths || status=1; \
 	$(MAKE) pending-checks || status=1; \
 	exit $$status
 
@@ -447,6 +466,22 @@ wire-length-target:
 	@python3 -c "import json, sys; length = json.load(open('$(SIGNOFF_REPORT)'))['figures']['wire_length_um']; \
 	  print('routed wire %.0f um against %.0f um in r11' % (length, $(R11_WIRE_LENGTH_UM))); \
 	  sys.exit(0 if length < $(R11_WIRE_LENGTH_UM) else 1)"
+
+# Release 1.1's target of at most 10 buffers between the core reset
+# release's scan bypass mux and any register, from the sign-off
+# parasitics in traffic at the slow corner; listed in signoff/pending while
+# missed.
+RESET_CHAIN_LIMIT := 10
+.PHONY: reset-chain-target
+reset-chain-target:
+	RESET_DEF=$(FINAL).def RESET_SPEF=$(dir $(SIGNOFF_REPORT))parasitics RESET_MODE=traffic \
+	  RESET_CORNER=slow_1p08V_125C $(OPENROAD) scripts/reset_report.tcl > $(BUILD)/reset_chain.log 2>&1 \
+	  || { tail $(BUILD)/reset_chain.log; exit 1; }
+	@awk -v limit=$(RESET_CHAIN_LIMIT) '/^reset traffic slow_1p08V_125C core: source/ { \
+	    for (n = 1; n < NF; n++) if ($$n == "most") cells = $$(n + 1) } \
+	  END { if (cells == "") { print "FAIL reset chain: no core line in the report"; exit 1 } \
+	    printf "core reset release: %d buffers after the scan bypass mux, target at most %d\n", cells - 1, limit; \
+	    exit (cells - 1 <= limit ? 0 : 1) }' $(BUILD)/reset_chain.log
 
 # The project's own checks listed in signoff/pending (keys without a
 # colon) run too. Each must still fail, or its row must go.

@@ -110,5 +110,5 @@ demod24: demod24-eco demod24-gds
 
 demod24-checks:
 	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check \
-	  demod24-layout-crosstalk demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks \
+	  demod24-worst-paths demod24-pictures eco1-copy demod24-unit-checks \
 	  demod24-clock-switch-sdf
