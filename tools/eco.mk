@@ -1,7 +1,7 @@
 # The layout tool's own count of reset nets that switching neighbours
 # could flip (RSZ-9970, RSZ-9971), from its repair in a session that saves
-# nothing. The final layout must have none; release 1.1's layout, which the
-# tool warned of, must show the warning.
+# nothing. The final layout must have none; the routed layout before the
+# ECO stage's repair of the reset trees must show the warning.
 CROSSTALK = $(PNR) scripts/layout_crosstalk.tcl
 .PHONY: layout-crosstalk layout-crosstalk-bad
 layout-crosstalk: $(FINAL).odb
@@ -11,8 +11,8 @@ layout-crosstalk: $(FINAL).odb
 	! grep 'RSZ-997[01]' $(BUILD)/layout_crosstalk.log
 	@echo "the layout tool finds no reset net that switching neighbours could flip"
 
-layout-crosstalk-bad: $(BUILD)/7_eco.odb
-	CROSSTALK_DATABASE=$(BUILD)/7_eco.odb CROSSTALK_PARASITICS=$(BUILD)/7_eco_parasitics $(CROSSTALK) \
+layout-crosstalk-bad: $(BUILD)/6_final.odb
+	CROSSTALK_DATABASE=$(BUILD)/6_final.odb CROSSTALK_PARASITICS=$(BUILD)/6_final_parasitics $(CROSSTALK) \
 	  > $(BUILD)/layout_crosstalk_bad.log 2>&1 || { tail $(BUILD)/layout_crosstalk_bad.log; exit 1; }
 	grep 'RSZ-9971' $(BUILD)/layout_crosstalk_bad.log
-	@echo "the layout tool warned of release 1.1's reset nets, as it must"
+	@echo "the layout tool warned of the reset nets before the ECO stage's repair of the trees, as it must"
