@@ -1,6 +1,7 @@
 # A placed layout with four faults for the floorplan check: SM0 mirrored
 # so its pins face north, res_valid moved to the north edge, a chain cut at
-# one flop's scan data pin, and the searcher's registers moved 1.4 mm east.
+# one chain flop's scan data pin (a spare flop's is tied and on no chain),
+# and the searcher's registers moved 1.4 mm east.
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 foreach macro $::env(SRAM_MACROS) {
@@ -27,7 +28,7 @@ foreach bpin [[$block findBTerm res_valid] getBPins] {
 }
 
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     [$inst findITerm SCD] disconnect
     break
   }
