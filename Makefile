@@ -46,15 +46,15 @@ all: place
 define hashed
 $(BUILD)/$(1).hash: $(2) FORCE
 	@mkdir -p $(BUILD)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo '$(3)'; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # the patched copy, with its hash beside it
 $(ECO1)/copy.hash: $(SOURCE_RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py FORCE
 	@mkdir -p $(ECO1)
-	@sha256sum $(SOURCE_RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) scripts/eco_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(SOURCE_RTL_FILES) $(wildcard model/*.sv) design.json $(ECO1_PATCHES) \
+	  scripts/eco_design.py > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: eco1-copy
 eco1-copy: $(ECO1)/design.json
@@ -420,12 +420,15 @@ scan-enable-timing-bad:
 # views, the whole sign-off runs, and the project's own checks on each
 # final layout; each check runs whatever the others give, and any failure
 # fails the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The
-# two layouts are built side by side, and each sign-off run goes beside
-# the checks that do not read its report.
+# two layouts are built side by side. The two sign-off runs follow each
+# other, and beside them run demod's own checks on the routed netlist and,
+# in turn, the checks that read no sign-off report; the checks that do
+# come last.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := build/signoff/logs
 DEMOD_CHECKS := clock-report clock-report-bad clock-estimate clock-estimate-bad clock-estimate-openroad-bad \
-  floorplan-check-bad timing-checks-bad spares-check spares-check-bad coupling-check coupling-check-bad \
+  floorplan-check-bad spares-check spares-check-bad coupling-check coupling-check-bad \
   layout-crosstalk-bad scan-enable-timing scan-enable-timing-bad handoff-check-pins handoff-check-models \
   handoff-check-sdc handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad
 DEMOD_REPORT_CHECKS := worst-paths worst-paths-bad handoff-check-signoff handoff-check-signoff-bad
@@ -440,21 +443,25 @@ signoff:
 	$(MAKE) eco1-copy demod24-copy
 	$(MAKE) -j 2 handoff demod24-layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/demod.txt 2>&1 & \
-	  run=$$!; \
+	{ signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/demod.txt 2>&1; echo $$? > $(SIGNOFF_LOGS)/demod.status; \
+	  signoff run $(DEMOD24_CONFIG) --out $(dir $(DEMOD24_REPORT)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/demod24.txt 2>&1; echo $$? > $(SIGNOFF_LOGS)/demod24.status; } & runs=$$!; \
+	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v > $(SIGNOFF_LOGS)/own_checks.txt 2>&1 & \
+	  own=$$!; \
 	$(MAKE) -k $(DEMOD_CHECKS) || status=1; \
 	FLOORPLAN_DEF=$(FINAL).def $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) -k own-checks SCAN_NETLIST=$(FINAL).v CLOCK_NETLIST=$(FINAL).v || status=1; \
 	$(MAKE) -k demod24-unit-checks demod24-clock-switch-sdf || status=1; \
-	wait $$run || status=1; \
-	cat $(SIGNOFF_LOGS)/demod.txt; \
-	signoff run $(DEMOD24_CONFIG) --out $(dir $(DEMOD24_REPORT)) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/demod24.txt 2>&1 & \
-	  run=$$!; \
-	$(MAKE) -k $(DEMOD_REPORT_CHECKS) mutant-proofs mutant-proofs-bad || status=1; \
 	$(MAKE) -k demod24-floorplan-check demod24-clock-report demod24-coupling-check demod24-spares-check || status=1; \
-	wait $$run || status=1; \
-	cat $(SIGNOFF_LOGS)/demod24.txt; \
-	$(MAKE) -k demod24-worst-paths || status=1; \
+	$(MAKE) -k mutant-proofs mutant-proofs-bad || status=1; \
+	wait $$own || status=1; \
+	cat $(SIGNOFF_LOGS)/own_checks.txt; \
+	$(MAKE) -k timing-checks-bad || status=1; \
+	wait $$runs; \
+	cat $(SIGNOFF_LOGS)/demod.txt $(SIGNOFF_LOGS)/demod24.txt; \
+	test "$$(cat $(SIGNOFF_LOGS)/demod.status)" = 0 || status=1; \
+	test "$$(cat $(SIGNOFF_LOGS)/demod24.status)" = 0 || status=1; \
+	$(MAKE) -k $(DEMOD_REPORT_CHECKS) demod24-worst-paths || status=1; \
 	$(MAKE) pending-checks || status=1; \
 	exit $$status
 

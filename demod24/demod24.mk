@@ -16,8 +16,8 @@ DEMOD24_SOURCES := $(SOURCE_RTL_FILES) $(wildcard model/*.sv) $(wildcard tb/*.sv
 # nothing of the derivative's
 $(DEMOD24)/copy.hash: $(DEMOD24_SOURCES) FORCE
 	@mkdir -p $(DEMOD24)
-	@sha256sum $(DEMOD24_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(DEMOD24_SOURCES) > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 .PHONY: demod24-copy
 demod24-copy: $(DEMOD24)/design.json
