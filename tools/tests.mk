@@ -471,13 +471,18 @@ MUTANT_PROOFS := combiner_288:timebase_combiner:timebase_combiner.sv \
   $(SEARCH_DRAIN_PROOFS)
 MUTANT_PROOF_OUT := build/mutant_proofs
 # eqcheck runs its certificate check beside the search, so a job keeps
-# more cores busy than its thread count.
+# more cores busy than its thread count. Since release 1.4's abort change
+# the drain's flush mutant over its ungated copy needs about 1,190 s of
+# wall time beside other jobs, where the default budget of 1,200 s left the
+# search 975 s and ended with no answer.
 MUTANT_PROOF_THREADS := 2
+MUTANT_PROOF_BUDGET_S := 3000
 
 mutant_proof_list = passed=0; failed=0; \
   for proof in $(1); do \
     set -- $$(echo $$proof | tr ':' ' '); \
-    if PROOF_BASE=$$4 PROOF_THREADS=$(MUTANT_PROOF_THREADS) tools/mutant_proofs/prove.sh $$1 $$2 \
+    if PROOF_BASE=$$4 PROOF_THREADS=$(MUTANT_PROOF_THREADS) PROOF_BUDGET_S=$(MUTANT_PROOF_BUDGET_S) \
+      tools/mutant_proofs/prove.sh $$1 $$2 \
       $(MUTANT_PROOF_OUT)/$$1$${4:+_over_$$4} $$3; then \
       passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
   done; \
