@@ -16,19 +16,19 @@ demod,timed_endpoints,103573
 demod,wire_length_um,3.9522e+06
 demod24,bench_cycles_per_bit,16
 demod24,bench_cycles_per_bit_total,21.732
-demod24,cell_area_um2,1.36619e+06
+demod24,cell_area_um2,1.36703e+06
 demod24,core_area_um2,4.0734e+06
 demod24,die_area_um2,4.16879e+06
 demod24,excepted_endpoints,522
 demod24,exceptions,55
-demod24,hold_slack_ns,0.060468
+demod24,hold_slack_ns,0.059135
 demod24,max_delays_ns,8.4771
 demod24,period_ns,8.4771
-demod24,power_mw,66.9323
-demod24,setup_slack_ns,0.465653
-demod24,synth_cells,73288
-demod24,timed_endpoints,114114
-demod24,wire_length_um,4.84748e+06
+demod24,power_mw,66.8932
+demod24,setup_slack_ns,0.623649
+demod24,synth_cells,73281
+demod24,timed_endpoints,113979
+demod24,wire_length_um,4.81611e+06
 demod_eco1,bench_cycles_per_bit,16
 demod_eco1,bench_cycles_per_bit_total,21.732
 demod_eco1,cell_area_um2,1.25193e+06
