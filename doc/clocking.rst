@@ -302,7 +302,7 @@ ports held and nothing popped. On ``clk_ref`` that is 3.3 us, over the
 FIFO's 32 samples, so samples can then be lost to overflow, which
 ``OVERFLOW_COUNT`` counts.
 
-``clk_ref`` must run at all times in release 1.3. ``pll_ack`` is a
+``clk_ref`` must run at all times from release 1.3 on. ``pll_ack`` is a
 ``clk_ref`` register, so if ``clk_ref`` stops and the chip recovers on
 ``clk_pll`` by the rule of Reset and the mux, the synchronised ``pll_ack``
 stays 0, the switch stays pending and the ports stay held until a reset
@@ -569,58 +569,82 @@ anew.
    :header-rows: 1
 
    * - nets
-     - count (1.1)
+     - count, release 1.1
      - highest, release 1.1
      - highest, release 1.2
+     - count and highest, r17
    * - core reset tree
      - 1,227
      - 0.234
      - 0.234
+     - 1,278, 0.009
    * - receive reset tree
      - 11
      - 0.104
      - 0.104
+     - 25, 0.065
    * - ``rst_n`` and ``rx_rst_n`` to the synchronisers and mux clears
      - 48
      - 0.184
      - 0.184
+     - 45, 0.025
    * - reset pins held by a tie cell
      - 170
      - 0.647 (``net464``)
      - 0.248
+     - 160, 0.003
    * - clock trees, from the four clock ports to every clock pin
      - 2,193
      - 0.219
      - 0.219
+     - 2,198, 0.220
    * - glitch-free mux stage outputs, clears, gates and output
      - 11
      - 0.156
      - 0.156
+     - 11, 0.004
    * - test mux selects
      - 2
      - 0.363 (``net12102``, receive)
      - 0.191
+     - 2, 0.001
 
 Fourteen nets of release 1.1 were over the bound: the select of the receive
 test mux, whose pulse would give the receive domain an extra edge, and
 thirteen buffer chains that hold the reset pins of registers without a
-functional reset at a tie cell's level. The late ECO gives them twice the
-minimum spacing by a non-default rule and routes them again. Widening a
-wire earns nothing at sign-off, whose rules take each layer at its default
-width (narrowing the clock trunk's rule from 0.4 to 0.2 um changed its
-extracted resistance by 0.4%), while spacing counts in full.
+functional reset at a tie cell's level. Release 1.2 gave those fourteen
+twice the minimum spacing in its late ECO. The flow now gives that spacing,
+by a non-default rule before global routing, to every net of the classes
+above, except in demod the clock nets with more than one load
+(:doc:`plan`, Spares, reset buffers and spacing). In r17 no net is over
+the bound. The highest clock net there, at 0.220, has two loads and is not
+spaced. Widening a wire earns nothing at sign-off, whose rules take each
+layer at its default width (narrowing the clock trunk's rule from 0.4 to
+0.2 um changed its extracted resistance by 0.4%), while spacing counts in
+full.
 
 The layout tool makes its own count of reset nets that switching
 neighbours could flip. On release 1.1 it warned of two, the worst the core
 release flop's output (0.73 of the supply by its estimate), although the
 sign-off's extraction gives that net 0.025. The net was long because the
 release flop also feeds the next flop of its scan chain at the command
-port, 1 mm away. The late ECO gives that scan branch a buffer beside the
-flop, and opens the reset trees to the tool's repair once, which buffers
-the long top nets that it counts at risk (eleven buffers, kept from later
-repair like the rest of the tree). ``make layout-crosstalk`` runs the
-tool's repair on the final layout in a session that saves nothing and
-fails if it still warns. Its bad case is release 1.1's layout.
+port, 1 mm away. The receive release flop likewise feeds a lockup latch
+where a chain leaves the ``clk_rx`` tree. The flow therefore gives each
+release flop's scan branch a buffer of its own beside the flop on the
+legal placement. The ECO stage then opens the reset trees to the tool's
+repair once on the routed wires, which buffers the long top nets that it
+counts at risk and keeps the new buffers from later repair like the rest of
+the tree (67 buffers in r17, 69 in demod24's r18).
+
+``make layout-crosstalk`` runs the tool's repair on the final layout in a
+session that saves nothing and fails if the tool still finds a net. Its
+bad case is the routed layout before the ECO stage, on which the tool must
+warn of the reset trees. The repair still buffers one net on each layout,
+a counted clear of the clock mux (``u_clk_mux.ref_clear_count[31]`` in
+r17, ``u_clk_mux.pll_clear_count[3]`` in demod24's r18). The repairs have
+split that net, from the counter to the clear pins of its mux stage, into a
+chain of buffers near the fixed mux cells. The check stands open in
+``signoff/pending``.
 
 Crossings
 ---------
@@ -873,9 +897,8 @@ configuration.
 ``make scan-enable-timing`` times every scan enable pin at the slow and
 fast corners, with the routed layout's parasitics, for both transitions.
 It fails on negative slack, and on any SCE pin that is not tied off and
-has no timed setup or hold check. On release 1.2's layout
-(``build/demod/8_late_eco``) it gives, in ns and as the worst of both
-transitions:
+has no timed setup or hold check. In run r14, on release 1.3's layout, it
+gave, in ns and as the worst of both transitions:
 
 .. list-table::
    :header-rows: 1
@@ -898,16 +921,22 @@ transitions:
 
 All 9,337 flop pins and 261 gate pins are timed at both corners for setup
 and hold, on the rise and on the fall. ``make scan-enable-timing-bad`` must
-fail twice. With release 1.2's ``constraints/capture.sdc``, which holds
-``scan_en`` at 0, none of the 9,337 flop pins is timed. With a change 2 ns
-before the rising edge (``tests/cases/scan_enable_late.sdc``), setup misses
-by 5.85 ns at the slow corner.
+fail twice. With ``constraints/capture.sdc``, which holds ``scan_en`` at 0
+as release 1.2 did, none of the 9,337 flop pins is timed. With a change
+2 ns before the rising edge (``tests/cases/scan_enable_late.sdc``), setup
+missed by 5.85 ns at the slow corner in r14. The report has not yet run on
+release 1.4's layout, whose sign-off times the same change in its capture
+mode.
 
-The electrical limits now reach the ``scan_en`` tree in capture, where it
-used to be constant. On release 1.2's layout one inverter of the tree
-(``rebuffer1700``) drives 12 SCE pins in the searcher, against the fanout
-limit of 8. Release 1.3 gives seven of them to the buffer of spare group
-4_7, so that the inverter drives six pins and the buffer seven.
+The electrical limits reach the ``scan_en`` tree in capture, where it used
+to be constant. On release 1.2's layout one inverter of the tree
+(``rebuffer1700``) drove 12 SCE pins in the searcher, against the fanout
+limit of 8, and release 1.3 gave seven of them to the buffer of a spare
+group. Release 1.4's tree is built anew by the flow. Its stages, the ECO
+stage's capture included, read ``constraints/capture.sdc`` and so hold
+``scan_en`` constant, which leaves the tree's limits to the sign-off's
+capture mode. In r17 that mode finds no pin over the slew, capacitance or
+fanout limit at any corner.
 
 Insertion delay and skew
 ------------------------
@@ -1137,3 +1166,18 @@ own phases through the mux, and the steady phases are printed. Each run
 has a bad input that it must fail on (``*-bad`` targets): a mux without
 its stages, two result bits swapped, a lost sample, a probe it cannot
 trust and a run without delays.
+
+The simulator's timing-check reports of the delayed runs are classified by
+``make timing-checks`` (``scripts/timing_checks.py``), which reads each
+run's log and the simulated netlist. A report is expected before the first
+reset release, on a synchroniser's first stage, on a counted clear of the
+mux within 20 ns of an ``rst_n`` edge, and as a data check inside a core
+reset on a register that the core reset tree clears. Each core reset runs
+from the fall of ``rst_n`` to the second core edge after its release, which
+the bench prints for every release. A synchroniser's second stage, the mux,
+the reset synchronisers and the receive side are never excused as held in
+reset, and any other report fails the run, as some still do on r17
+(``signoff/pending``). ``make timing-checks-bad`` runs the reduced cases in
+``tests/cases/timing_checks``, one that must pass and three that must fail,
+and spoilt inputs (a log without the core edges, a missing log, a cut line)
+that must fail.

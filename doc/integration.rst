@@ -3,116 +3,80 @@ Integration notes
 
 These notes are for the modem's top level. They list what the chip receives
 with demod, what it must do around the block, and what is still open.
-The block is at release 1.3 (commit 5b34430, run r14), which changes
-release 1.2 in the metal layers (below); the rest of these notes describes
-release 1.2, whose layout is release 1.1's routed database
-changed by a late ECO (run r13): spare cells, buffers and wider spacing on
-reset nets at risk of coupling, and scan capture timed as a fourth mode.
-No cell of release 1.1 has moved, and every signal pin keeps its place, so
-only the views' contents change. Two of the project's own checks that
-``make signoff`` runs are listed in ``signoff/pending`` (see Known limits
-and open items). Release 1.2 is commit 2732223, whose release run under the
-release bars gave SIGNOFF PASS. The earlier release is 1.1 (commit
-85e603b, run r12). The
-hand-off views are marked with the run that made them.
+The block is at release 1.4, a new layout of demod from synthesis (run
+r17) that takes the repair of the searcher's abort. Releases 1.2 (commit
+2732223, run r13) and 1.3 (commit 5b34430, run r14) were ECOs on the routed
+database of release 1.1 (commit 85e603b, run r12), and release 1.4 replaces
+that layout. What release 1.2 added as a late ECO (spare cells, buffers and
+wider spacing on nets at risk of coupling) is now made by steps of the flow,
+and scan capture is timed as a fourth mode as before. The project's own
+checks that still miss are listed in ``signoff/pending`` (see Known limits
+and open items). The hand-off views are marked with the run that made
+them.
 
-Every figure below comes from run r13 unless it names another run. The
-views and their figures were written by ``make handoff`` within the whole
-run's ``make signoff``, the insertion delays by the clock report and the IR
-drop, slacks and power by the whole sign-off run, all on one layout,
-``build/demod/8_late_eco.odb``. Sign-off counts 78,815 cells placed at
-52.3% utilisation, with a setup WNS of +0.757 ns in traffic at the slow
-corner and a hold WNS of +0.052 ns over every mode and corner. The
-manifest records the database's sha256 and the commit of the checkout that
-wrote the views. Slow is ``slow_1p08V_125C``, typical ``typ_1p20V_25C``
-and fast ``fast_1p32V_m40C``, with the 5% derates.
+The layout of release 1.4 is ``build/demod/7_eco.odb``, the database of the
+flow's ECO stage. Its whole sign-off run (r17) gave SIGNOFF PASS and counts
+78,791 cells placed at 52.3% utilisation, with a setup WNS of +0.816 ns in
+traffic at the slow corner and a hold WNS of +0.052 ns over every mode and
+corner. The pin places, the scan chains, the static drop and the power
+below are r17's too. Release 1.4's hand-off views have not been built yet,
+so the figures below that name no run are those of release 1.2's views and
+sign-off, from run r13, on a layout with the same outline, floorplan
+settings and constraints. They show what to expect until release 1.4's
+views replace them. Slow is ``slow_1p08V_125C``, typical
+``typ_1p20V_25C`` and fast ``fast_1p32V_m40C``, with the 5% derates.
 
 The derivative demod24
 ----------------------
 
-A second product, ``demod24``, is in its first layout (run r15) and has no
-hand-off views yet. It has 24 searcher correlators instead of 16 and reads
-``ID`` 0x0DE71801, and a top level reads the correlator count from bits
-15:8 of ``ID`` (0x00 for demod, standing for 16). Its ports, their edges
-and order, clocks, modes, constraints and supplies are demod release 1.3's.
-Its outline is its own: die 2,576.76 x 1,617.84 um against demod's
-2,502.84 x 1,572.48 um, so the pin positions along each edge move with it.
+A second product, ``demod24``, is laid out by the same flow (run r18) and
+has no hand-off views yet. It has 24 searcher correlators instead of 16 and
+reads ``ID`` 0x0DE71801, and a top level reads the correlator count from
+bits 15:8 of ``ID`` (0x00 for demod, standing for 16). Its function is
+release 1.4's, and its ports and their edges, clocks, modes, constraints
+and supplies are demod release 1.4's. Its outline is its own: die 2,576.76
+x 1,617.84 um against demod's 2,502.84 x 1,572.48 um. Its pins take places
+and an order of their own along each edge (in r18 the command pins lie
+south of the sample pins on the west edge, where demod has them north).
 Its hand-off views will carry the top cell ``demod24``, so that both
-products can stand in one library; inside the layout and the sign-off
-the top cell is still ``demod``.
+products can stand in one library; inside the layout and the sign-off the
+top cell is still ``demod``.
 
-Release 1.3
------------
+Changes since release 1.3
+-------------------------
 
-Release 1.3 is release 1.2's routed layout changed in the metal and via
-layers alone (stage ``9_metal_eco``, run r14), for a fix after the base
-masks were ordered. Every cell of release 1.2, fill included, keeps its
-master and place, and the pins, their order and the outline are the same,
-so the abstract is unchanged. What the chip sees:
+Release 1.4 keeps release 1.3's clock-switch rule, the chip's rules that
+came with it (Clocks) and the timed change of ``scan_en`` (Test). What the
+chip sees of the changes:
 
-* After a core reset released with a clock switch pending, ``cmd_ready``
-  and ``res_valid`` stay 0 and no sample is popped until ``pll_ack`` agrees
-  with ``pll_sel`` and the guard time has passed (:doc:`interface`, Clock
-  switch). With no switch pending the release is as in release 1.2.
-* ``ID`` reads 0x0DE70002 (0x0DE70001 in releases 1.0 to 1.2). Bits 3:0
-  count the metal revisions on release 1.2's base layers.
-* The chip's rules gain three lines (Clocks): ``clk_ref`` runs at all
-  times, ``rst_n`` stays low for 1 us with ``clk_ref`` running at power-up,
-  and ``pll_sel`` is steady from 200 ns before ``rst_n`` rises.
-* The change of ``scan_en`` between shift and capture is timed, with a
-  tester skew of 2.5 ns either way (Test).
-
-By layer, from the two GDS files (``make gds-layers``), only Metal2 to
-Metal5 and Via1 to Via4 differ. Metal1, TopMetal1, every base layer and all
-214,542 placed cells are equal, so a fix by the metal and via masks from
-Via1 up builds it. The sign-off's ``frozen`` check against release 1.2's
-DEF keeps ports, base layers, pins, pin order, outline and clock tree.
-
-Release 1.3's views are built from ``build/demod/9_metal_eco.odb`` by
-``make signoff-eco1`` (``make handoff FINAL=build/demod/9_metal_eco
-HANDOFF=build/demod/handoff_eco1``) and checked as release 1.2's are.
-Their capture constraints hold ``scan_en`` at 0 as release 1.2's do, which
-times every capture path alike; the sign-off of release 1.3 times the
-``scan_en`` change with ``constraints/capture_scan_enable.sdc``, which a
-top level can take for the same purpose. Release 1.2's views stay
-buildable with ``make handoff``.
-
-The change took 13 spares in four groups, tie cells of three of them, and
-the tie-high of group 7_1 (``demod_spares.txt`` marks each spare in use
-with its function and nets). The groups
-left near each unit, counted by the unit whose registers lie nearest:
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - groups
-     - spares left
-   * - fingers (south-west)
-     - 15
-     - 150, all groups complete
-   * - searcher (north-west)
-     - 12
-     - 119; group 4_7 has lent its buffer
-   * - ports, registers and FIFO (band)
-     - 8
-     - 79; group 5_4 has lent its mux2
-   * - combiner and deinterleaver
-     - 2
-     - 20
-   * - decoder (east), with the clock switch and the mux among its cells
-     - 41
-     - 399; group 5_3 keeps its buffer and flop, 6_3 seven of its ten
-       cells
+* ``ID`` reads 0x0DE70011, demod's second base with no metal revision
+  (0x0DE70002 in release 1.3, 0x0DE70001 in releases 1.0 to 1.2). The
+  fields are in :doc:`interface` (Register bus).
+* A write that aborts a sweep gives busy (``STATUS`` bit 5) 0 from the
+  2*NC + 21st cycle after the write (the 53rd at 16 correlators), wherever
+  the abort lands. A readout under way is cut short and started again as
+  the flush. In release 1.3 an abort during a readout kept busy at 1 up to
+  2*NC cycles longer (87 cycles against 53), and a ``START`` written in
+  between was ignored (:doc:`searcher`).
+* Every cell is placed and routed anew, so every view changes. The
+  outline, the edge and layer of every pin, the supply straps, clocks,
+  modes and constraints stay. The pin placer sets the places and the order
+  along each edge, which differ from release 1.3's (Outline and pins), so
+  the chip's routes to the block must follow the new abstract.
+* The spare groups are placed anew on the same grid, 78 groups of 10
+  spares and 3 tie cells each, all unused. The logic that release 1.3 made
+  from spares is now synthesised with the rest.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from ``build/demod/8_late_eco.odb``, the
-database of the late ECO on release 1.1's routed database, into
-``build/demod/handoff/`` (``HANDOFF=`` names another folder, ``RUN=`` the
-run). Each corner is written in a session of its own of the layout tool, so
-no view carries another corner's delays.
+``make handoff`` builds the views from ``build/demod/7_eco.odb``, the
+final database of the flow's ECO stage, into ``build/demod/handoff/``
+(``HANDOFF=`` names another folder, ``RUN=`` the run). Each corner is
+written in a session of its own of the layout tool, so no view carries
+another corner's delays. ``make signoff`` builds them before its sign-off
+run. Release 1.4's views have not been built yet, so the results below are
+those of release 1.2's views (r13).
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +117,7 @@ no view carries another corner's delays.
 
 The SPEF is the sign-off's own extraction of the layout (OpenROAD with the
 kit's rules and the technology's cut resistance), which the ECO stage
-writes for each corner (the late ECO's stage in release 1.2). The rules are nominal only, so the slow corner
+writes for each corner. The rules are nominal only, so the slow corner
 takes its capacitance times 1.12 and the fast corner times 0.88, as the
 sign-off timing does. Its resistance on the wide clock wires (the 0.4 um
 trunk rule) is that of the 0.2 um default width, about 44% high on the
@@ -170,7 +134,7 @@ on a spoilt copy:
 
    * - target
      - what it checks
-     - result, release 1.2 views
+     - result, release 1.2 views (r13)
    * - ``handoff-check-pins``
      - the abstract's outline and every pin against the GDS's outline, pin
        shapes and labels, against the netlist's ports, and against the
@@ -203,8 +167,8 @@ Outline and pins
 The outline is 2,502.84 x 1,572.48 um with its origin at the south-west
 corner. Signal pins are 0.2 um wide and 0.72 um deep, on Metal3 on the west
 and east edges and on Metal2 on the south edge. The table gives each group's
-span along its edge (y on the west and east edges, x on the south edge, pin
-centres in um). ``demod.lef`` holds every pin's exact place.
+span along its edge in r17 (y on the west and east edges, x on the south
+edge, pin centres in um). ``demod.lef`` holds every pin's exact place.
 
 .. list-table::
    :header-rows: 1
@@ -219,77 +183,83 @@ centres in um). ``demod.lef`` holds every pin's exact place.
      - ``rx_rst_n``
      - Metal3
      - in
-     - 1,052.94
+     - 261.66
    * - west
      - ``clk_rx``
      - Metal3
      - in
-     - 1,078.14
+     - 294.42
    * - west
      - ``rx_q[7:0]``, ``rx_i[7:0]``
      - Metal3
      - in
-     - 1,078.98 to 1,091.58
+     - 295.26 to 307.86
    * - west
      - ``cmd_ready``
      - Metal3
      - out
-     - 1,183.98
+     - 1,113.42
    * - west
      - ``cmd_data[31:0]``, ``cmd_valid``
      - Metal3
      - in
-     - 1,184.82 to 1,211.70
+     - 1,114.26 to 1,141.14
    * - east
      - ``pc_strobe``, ``pc_bit``
      - Metal3
      - out
-     - 716.94 and 717.78
-   * - east
-     - ``res_valid``, ``res_data[31:0]``
-     - Metal3
-     - out
-     - 1,099.98 to 1,126.86
+     - 1,047.06 and 1,050.42
    * - east
      - ``res_ready``
      - Metal3
      - in
-     - 1,127.70
+     - 1,080.66
+   * - east
+     - ``res_data[31:0]``, ``res_valid``
+     - Metal3
+     - out
+     - 1,081.50 to 1,108.38
    * - south
-     - ``pll_sel``, ``rst_n``, ``pll_ack``
-     - Metal2
-     - in, in, out
-     - 1,653.60, 1,654.56 and 1,655.52
-   * - south
-     - ``scan_mode``, ``scan_en``
+     - ``pll_sel``, ``scan_en``
      - Metal2
      - in
-     - 1,656.48 and 1,657.44
+     - 1,653.60 and 1,654.56
    * - south
      - ``scan_in[7:0]``
      - Metal2
      - in
-     - 1,658.40 to 1,665.12
+     - 1,655.52 to 1,662.24
    * - south
-     - ``scan_out[7:0]``
+     - ``pll_ack``
      - Metal2
      - out
-     - 1,714.08 to 1,722.72
+     - 1,675.68
+   * - south
+     - ``rst_n``, ``scan_mode``
+     - Metal2
+     - in
+     - 1,683.36 and 1,692.96
    * - south
      - ``clk_pll``, ``clk_ref``, ``clk_scan``
      - Metal2
      - in
      - 1,713.60, 1,718.40 and 1,723.20
+   * - south
+     - ``scan_out[7:0]``
+     - Metal2
+     - out
+     - 1,721.76 to 1,729.44
 
-The scan pins are not in index order. From the west, ``scan_in`` runs 2, 3,
-4, 1, 6, 7, 5, 0 and ``scan_out`` runs 0 to 7 with 6 before 5. The clock
-pins lie among the scan outputs: ``clk_pll`` just west of ``scan_out[0]``,
-``clk_ref`` between ``scan_out[3]`` and ``scan_out[4]``, and ``clk_scan``
-just east of ``scan_out[7]``. They stand 4.8 um apart over the glitch-free
-mux and the core test mux, in the middle of the south gap between PM0 and
-SM1. The receive test mux is fixed just inside ``clk_rx`` on the west edge,
-so in shift ``clk_scan`` crosses the die to reach it. The abstract holds the
-block's own wiring on Metal1 to TopMetal1 as obstructions.
+Within a group the bits run from the south or the west in index order
+(``rx_q`` before ``rx_i``), except the scan pins. From the west,
+``scan_in`` runs 1 to 6, then 0 and 7, and ``scan_out`` runs 0 to 7 with 4
+before 3. ``clk_pll`` and ``clk_ref`` lie just west of ``scan_out[0]``, and
+``clk_scan`` between ``scan_out[1]`` and ``scan_out[2]``. The clock pins
+stand 4.8 um apart over the glitch-free mux and the core test mux, in the
+middle of the south gap between PM0 and SM1. The receive test mux is fixed
+just inside ``clk_rx`` on the west edge, so in shift ``clk_scan`` crosses
+the die to reach it. The abstract holds the block's own wiring on Metal1 to
+TopMetal1 as obstructions.
 
 Supplies and grid
 -----------------
@@ -338,8 +308,8 @@ of the two rails:
      - block's drop from its pins
      - run
    * - worse of ``VDD`` and ``VSS``
-     - 0.077% (0.92 mV)
-     - r13
+     - 0.062% (0.74 mV, ``VSS``)
+     - r17
 
 The chip's grid must allow for the block's figure as measured.
 
@@ -648,9 +618,9 @@ Scan
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. They shift on
 rising edges of ``clk_scan`` with ``scan_mode`` and ``scan_en`` at 1, and
 ``rst_n`` and ``rx_rst_n`` held at 1, as the shift constraints state. No
-chain inverts. Chains 0 to 6 each hold a run of the 577 ``clk_rx`` flops
-(6 to 176 of them) and cross into the ``clk_rx`` tree and back through two
-lockup latches. The glitch-free mux's 43 flops are on no chain.
+chain inverts. In r17 chains 0 to 4 each hold a run of the 577 ``clk_rx``
+flops (19 to 205 of them) and cross into the ``clk_rx`` tree and back
+through two lockup latches. The glitch-free mux's 43 flops are on no chain.
 ``scan_mode`` and ``scan_en`` are 0 in functional use.
 
 .. list-table::
@@ -666,21 +636,21 @@ lockup latches. The glitch-free mux's 43 flops are on no chain.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 2
-   * - 1 to 6
+   * - 1 to 4
      - 1,167 each
-     - ``scan_in[1]`` to ``scan_in[6]``
-     - ``scan_out[1]`` to ``scan_out[6]``
+     - ``scan_in[1]`` to ``scan_in[4]``
+     - ``scan_out[1]`` to ``scan_out[4]``
      - 2 each
-   * - 7
-     - 1,167
-     - ``scan_in[7]``
-     - ``scan_out[7]``
+   * - 5 to 7
+     - 1,167 each
+     - ``scan_in[5]`` to ``scan_in[7]``
+     - ``scan_out[5]`` to ``scan_out[7]``
      - 0
 
 ``demod_scan_chains.txt`` lists every flop of each chain in shift order
 from its scan-in, by its instance name in the layout. The scan shift test
-(``make scan-shift``) on the routed netlist of r13 (``build/demod/8_late_eco.v``)
-gave no mismatch through all eight chains.
+(``make scan-shift``) on release 1.2's routed netlist (r13) gave no
+mismatch through all eight chains. It has not yet run on release 1.4's.
 
 Test
 ----
@@ -748,12 +718,13 @@ capture for stuck-at faults.
 
 The block allows the tester 2.5 ns of skew on ``scan_en``. The program
 changes ``scan_en`` at the falling edge of ``clk_scan``, half a period
-before the next rising edge, and release 1.3's capture constraints time the
-change anywhere from 17.5 ns to 22.5 ns after the rising edge, counted from
-the mean arrival of ``clk_scan`` at the registers as the port budgets are
-(Port timing). On release 1.3's layout the change has at least 7.4 ns of
-setup slack and 17.6 ns of hold slack at the slow and fast corners
-(:doc:`clocking`, Scan enable change). Release 1.2 does not time it.
+before the next rising edge. The capture constraints of the sign-off, from
+release 1.3 on, time the change anywhere from 17.5 ns to 22.5 ns after the
+rising edge, counted from the mean arrival of ``clk_scan`` at the registers
+as the port budgets are (Port timing). On release 1.3's layout (r14) the
+change had at least 7.4 ns of setup slack and 17.6 ns of hold slack at the
+slow and fast corners (:doc:`clocking`, Scan enable change). Release 1.2
+does not time it.
 
 The test program must treat as unknown:
 
@@ -783,9 +754,9 @@ chains, one capture, unload, and every flop compared with a race-free
 reference. From release 1.3 the 79 loads are chosen by a solver over a
 model of one capture (``tests/scan/capture_patterns.py``), so that every
 compared flop captures both 0 and 1 (a 0 unloaded from a flop loaded with
-1, and the reverse). On release 1.2's layout 8,846 of the 9,112 compared
-flops do. ``tests/scan/capture_one_value.txt`` names the other 266 with
-their reasons: 18 that no loaded state can move to one of the values (a
+1, and the reverse). On release 1.2's layout (r13) 8,846 of the 9,112
+compared flops do. ``tests/scan/capture_one_value.txt`` names the other
+266 with their reasons: 18 that no loaded state can move to one of the values (a
 reset synchroniser's first stage with D at 1, a count that stops, a bit of
 a square that is always 0, read-back bits that no register drives), and
 the decoder's 248 lane bits, of which one pair is written per capture, so
@@ -808,8 +779,8 @@ flop into use also stitches it into a chain, or the check fails.
 Chain 0 holds 1,168 flops and chains 1 to 7 hold 1,167, and the chains stay
 within one flop of each other. One spare flop can go into each of chains 1
 to 7 without upsetting that balance, and chain 0 can take one only after
-the other seven. The chains were cut by x, so each serves a band of the
-layout, and most spare flops lie on a chain's path:
+the other seven. The chains are cut by x, so each serves a band of the
+layout, and most spare flops lie on a chain's path. In r13 the bands were:
 
 .. list-table::
    :header-rows: 1
@@ -852,15 +823,15 @@ layout, and most spare flops lie on a chain's path:
      - 0 and 780
 
 The spare flops of groups 7_6, 9_6 to 12_6 and 12_1 to 12_5, north-east of
-the decoder and along the east edge, are 180 to 780 um of detour from
-chain 7. Chain 7 has no lockup latch and no ``clk_rx`` flops, so a spare
-flop on ``clk_core`` joins it, or any chain between two ``clk_core`` flops,
-without a latch. A spare flop put on ``clk_rx`` goes into the ``clk_rx`` run
-of one of chains 0 to 6, between its two lockup latches. A used spare flop
-takes its clock from a free slot of the nearest clock leaf and its reset
-from the nearest reset leaf through a spare buffer, since the reset tree's
-leaves are nearly full at a fanout of 8. ``demod_spares.txt`` lists every
-spare with its kind, name and place.
+the decoder and along the east edge, were 180 to 780 um of detour from
+chain 7 in r13. Chain 7 has no lockup latch and no ``clk_rx`` flops, so a
+spare flop on ``clk_core`` joins it, or any chain between two ``clk_core``
+flops, without a latch. A spare flop put on ``clk_rx`` goes into the
+``clk_rx`` run of one of chains 0 to 4 (in r17), between its two lockup
+latches. A used spare flop takes its clock from a free slot of the nearest
+clock leaf and its reset from the nearest reset leaf through a spare
+buffer, since the reset tree's leaves are nearly full at a fanout of 8.
+``demod_spares.txt`` lists every spare with its kind, name and place.
 
 Resets
 ------
@@ -920,11 +891,11 @@ Power
 -----
 
 ``demod_power.txt`` holds the power in traffic at the typical corner. The
-sign-off figure of this layout comes from the whole run of r13, with the
-top-level testbench's ``+test=workload`` run on the final netlist as its
-workload. It is 65.01 mW in traffic at the typical corner, of which
-54.091 mW is internal, 10.900 mW switching
-and 0.017 mW leakage. Release 1.0.1 drew 74.56 mW in the
+sign-off figure of release 1.4's layout comes from the whole run of r17,
+with the top-level testbench's ``+test=workload`` run on the final netlist
+as its workload. It is 65.04 mW in traffic at the typical corner, of which
+54.039 mW is internal, 10.989 mW switching and 0.017 mW leakage (65.01 mW
+on release 1.2's layout in r13). Release 1.0.1 drew 74.56 mW in the
 same workload, without the 29 clock gates on register banks that release
 1.1 adds (:doc:`clocking`). The activity comes from a run without cell
 delays, so glitch power is left out. The timer's own estimate for r12, with
@@ -934,19 +905,32 @@ for the workload's figure.
 Known limits and open items
 ---------------------------
 
-Two of the project's own checks miss and stand in ``signoff/pending``:
+The project's own checks that miss on r17 stand in ``signoff/pending`` with
+their figures:
 
 * ``make clock-switch-sdf-duty``: with the routed layout's delays
-  annotated, the glitch-free mux's output runs 4.23465 ns at the slow
-  corner and 4.23785 ns at the fast one in its shorter phase in steady
+  annotated, the glitch-free mux's output runs 4.23655 ns at the slow
+  corner and 4.23745 ns at the fast one in its shorter phase in steady
   running, under half a ``clk_pll`` period (4.23855 ns). The NAND-NAND
   output gates still rise and fall a few ps apart, and the bound asks them
   equal to 10 fs. No switch makes a shorter phase. The requirement's bound
   holds on the RTL and on the scan-inserted netlist.
-* ``make wire-length-target``: release 1.2 routes 3,886,326 um of
-  wire (3,874,605 um in release 1.1) against r11's 3,713,297 um. The units placed by the data flow
-  lengthen the nets they share (the samples, the command port's settings
-  and status, the fingers' common inputs).
+* ``make wire-length-target``: r17 routes 3,952,201 um of wire (3,886,326 um
+  in release 1.2 and 3,874,605 um in release 1.1) against r11's
+  3,713,297 um. The units placed by the data flow lengthen the nets they
+  share (the samples, the command port's settings and status, the fingers'
+  common inputs).
+* ``make layout-crosstalk``: the layout tool still buffers one net of
+  r17, the counted clear ``u_clk_mux.ref_clear_count[31]`` of the clock
+  mux, whose net the repairs have split into a chain of buffers near the
+  fixed mux cells (:doc:`clocking`, Coupling on reset and clock nets). The
+  project's coupling check finds no net of r17 over its bound.
+* ``make timing-checks``: with r17's delays the clock-switch runs give
+  timing-check reports that the classification does not excuse (15 at the
+  slow corner and 4 at the fast one), on the decoder's clock gates just
+  after ``rst_n`` falls, on second stages of the receive FIFO's
+  synchronisers as a short core reset ends, and on the mux's counted
+  clears inside a long core reset (:doc:`clocking`, Verification).
 
 Other limits of the views and of the release:
 
@@ -965,12 +949,8 @@ Other limits of the views and of the release:
   and the combiner on the assumption that the core reset's release never
   meets a clock edge, which the removal checks hold, and the clock mux as a
   logic function, whose pulses rest on the clock-switch tests.
-* A reset pulse in scan is not supported and the change of ``scan_en``
-  between shift and capture is timed in no mode; the rules of the test
-  program stand in Test.
-* The capture test runs 8 patterns, in which 3,301 of the 9,112 compared
-  flops never take a new value.
+* A reset pulse in scan is not supported (Test).
 * A spare flop brought into use needs a free slot on the nearest clock
   leaf and reaches the reset tree through a spare buffer.
-* The design has 68,414 cells after synthesis against the
+* The design has 68,488 cells after synthesis in r17 against the
   requirements' estimate of about 32,000 instances.

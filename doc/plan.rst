@@ -404,31 +404,58 @@ figures from a routed DEF and the kit's standard-cell and SRAM LEFs::
    python3 scripts/unit_extents.py build/demod/7_eco.def \
      $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_*_c2_bm_bist.lef
 
-Late ECO
-~~~~~~~~
+Spares, reset buffers and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes release 1.1's routed database by a scripted stage,
-``8_late_eco`` (``flow/demod/late_eco.tcl``), and by nothing else: RTL,
-floorplan and the place of every cell stay. The stage starts only from the
-exact database of release 1.1 (the digest of its DEF), locks every cell,
-takes out the fill, adds the spare groups below and the buffers on the reset
-nets (:doc:`clocking`, Coupling on reset and clock nets), legalises only
-the new cells, gives the nets over the coupling bound twice the spacing,
-and routes again only the nets that changed. The sign-off compares the
-result with release 1.1 under its ``[frozen]`` table: ports, logic,
-placement, pins, pin order, outline and clock tree are kept, and only the
-spare cells are excepted.
+Three steps of the flow prepare the layout for later metal-only changes and
+keep the reset and clock nets quiet (:doc:`clocking`, Coupling on reset and
+clock nets). The settings name them by stage (``place_steps``,
+``route_steps`` and ``eco_steps`` in ``flow/demod/settings.tcl``), and the
+derivative runs the same ones:
+
+* On the legal placement, ``flow/demod/place_spares.tcl`` locks every
+  placed cell, adds the spare groups below (``flow/demod/eco_spares.tcl``)
+  and a buffer beside each reset release flop, core and receive, on its
+  scan branch (``flow/demod/eco_reset_nets.tcl``), legalises the new cells
+  and gives every other cell its status back.
+* Before global routing, ``flow/demod/route_spacing.tcl`` puts the nets of
+  the coupling report's classes (``scripts/coupling_classes.tcl``) that the
+  settings list on a rule of twice the minimum spacing.
+* In the ECO stage, ``flow/demod/eco_reset_tree.tcl`` opens the reset trees
+  to the layout tool's repair once on the routed wires. The tool buffers
+  the long top nets that it counts at risk of coupling, and the new buffers
+  are kept from later repair like the rest of the tree (67 buffers in r17,
+  69 in demod24's r18). The stage times capture as well as the other three
+  modes, and repairs once more on its own extraction.
+
+The reset trees are not opened to repair at placement
+(``reset_tree_repair`` is 0). On estimated wires the repair buffered every
+net near a reset pin (513 buffers and 128 tie cells in a trial of the
+derivative) and held the buffers from later repair.
+
+demod spaces the reset trees, the reset ports' nets, the tie nets on reset
+pins, the glitch-free mux's nets and the test muxes' selects, and of the
+clock nets only those with a single load (``spacing_clock_loads``). In a
+trial layout before r17, spacing all 2,203 clock nets in the fences at
+0.80 took setup at global route from +0.40 ns to -0.98 ns through detours,
+with 1,008 tracks over the adjusted capacity against 646. The first layout
+of r17 spaced no clock net, and two single-load clock nets of a few fF went
+over the bound (0.273 and 0.251), while no clock net with more loads came
+above 0.16. r17 now spaces its 544 single-load clock nets, and no net is
+over the bound. The derivative spaces every clock net (How it is built,
+below).
 
 Spare cells
 ~~~~~~~~~~~
 
 Spare groups give later metal-only changes something to connect. The
-spares take only sites that hold fill in release 1.1, and no cell that is
-already there moves. Of the 2,822,840 um2 of rows outside the placement
-blockages, 1,583,579 um2 (56%) are free, all of it fill (the layout has no
-decap cells). The west part is much fuller than the east, because its
-fences were placed at 0.80. A gap is a run of free sites between two cells
-of a row.
+spares take only free sites of the legal placement, and no cell that is
+already there moves. The table counts the free rows of release 1.1's routed
+layout, on which the groups were first placed. Of its 2,822,840 um2 of rows
+outside the placement blockages, 1,583,579 um2 (56%) were free, all of it
+fill (the layout has no decap cells). The west part is much fuller than the
+east, because its fences are placed at 0.80. A gap is a run of free sites
+between two cells of a row.
 
 .. list-table::
    :header-rows: 1
@@ -486,9 +513,9 @@ flop, with one ``sg13g2_tiehi`` and two ``sg13g2_tielo``. Its 22 inputs are
 tied at most eight to a tie cell, the flop's clock, scan enable and data
 low and its reset high, so the flop is on no clock tree. Outputs are open,
 and the spares are kept from repair, sizing and fill. The 78 groups make
-780 spare cells, 1.0% of the 77,789 cells, and 234 tie cells. Half of the
-row sites lie within 97 um of a group's point (along x plus y), 99% within
-186 um.
+780 spare cells, 1.0% of the 77,789 cells of r13, and 234 tie cells. Half
+of the row sites lie within 97 um of a group's point (along x plus y), 99%
+within 186 um.
 
 Each cell takes the free place nearest to its grid point, the flop first
 and the tie cells last, so a group may spread over several gaps. With a
@@ -516,92 +543,29 @@ cell may therefore lie from its grid point, along x plus y, at most:
 
 ``make spares-check`` (``scripts/check_spares.py``) counts the groups by
 the grid, checks each for its kinds and each cell's distance, and fails
-where a usable grid point has no complete group. Release 1.1's layout
-fails it (``make spares-check-bad``). The hand-off lists every spare with
-its kind, name and place (``demod_spares.txt``).
+where a usable grid point has no complete group. A copy of the final
+layout without the group at grid point 0_0 must fail it (``make
+spares-check-bad``). The hand-off lists every spare with its kind, name and
+place (``demod_spares.txt``).
 
-Metal-only ECO (release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 is release 1.2's routed database with one change made in the
-metal and via layers alone, as after an order of the base masks. The RTL,
-the model and every script of release 1.2 stay as they are, so that make
-rebuilds release 1.2 and its sign-off still runs. The change is a patch in
-``eco/`` (``rtl.patch`` for ``clock_switch`` and the ID in ``reg_file``,
-``model.patch`` for the model's ID) that make applies to a copy under
-``build/eco1``. That copy is synthesised on its own, as the netlist that the
-change must equal. In that synthesis the logic of the changed registers
-(the switch logic, the two read-data bits of the ID, ``cmd_ready`` and
-``res_valid``) grows from 286 to 294 cells with the same 9,387 flops, which
-is the size of the fix.
-
-The stage ``9_metal_eco`` (``flow/demod/metal_eco.tcl``, ``make
-metal-eco``) starts only from release 1.2's routed database, checked by the
-digest of its DEF, which three clean builds gave alike. It reads the
-connection list ``flow/demod/metal_eco_changes.txt`` (instance, pin, net),
-moves each pin, takes the wires off every net that gains or loses a pin,
-and routes those nets again. It adds, removes, resizes and moves no cell,
-fill included, and stops if any cell's master or place differs at the end.
-The replaced gate, the inverter that drove ``state[1]``, keeps its place
-with its input tied low and its output open.
-
-The change needs eight gates for ``release_pending`` and the states that it
-forces, one for ``pop_enable``, two for ``port_hold``, one mux for ID bit
-1, and tie cells for the two synchronisers and ID bit 0. The capture mode
-of release 1.3 times the ``scan_en`` change, and with ``scan_en`` no longer
-constant one inverter of its tree drives 12 scan enables against the
-fanout limit of 8, so a spare buffer takes seven of them. Each spare was
-taken from the group nearest the logic that it joins, and no path through a
-spare comes near its limit (the worst setup slack through a changed pin is
-2.9 ns in traffic at the slow corner, the worst hold slack 0.35 ns at the
-fast corner):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 34 28 22
-
-   * - group
-     - spares used
-     - joins
-     - why this group
-   * - 5_3
-     - nor2 2, a21oi, nand2 2, inv 2, mux2
-     - switch logic at about x 1120, y 670 um
-     - 70 um away; the only group that holds all eight gates of one
-       function
-   * - 6_3
-     - mux2, inv, nand2
-     - ``pop_enable``, the ``port_hold`` NOR, ``u_ack_sync``
-     - next group east, 140 um from ``pop_enable``; 5_3 has no mux or
-       nand2 left
-   * - 5_4
-     - mux2, tie-low
-     - read data bits 0 and 1 at about x 970, y 850 um
-     - 92 um away; the other near group, 4_4, is 105 um away
-   * - 7_1
-     - tie-high
-     - ``u_sel_sync``, placed at x 1481, y 315 um
-     - 42 um away
-   * - 4_7
-     - buffer
-     - the scan enables of correlator 3 of search group 1, at about x 719,
-       y 1500 um
-     - the nearest group, 213 um away along x plus y; the ``scan_en``
-       change has over 7 ns of slack
-
-The groups hold an ``a21oi`` and no ``and2``, so the exclusive OR of the
-two synchronised values is a ``nor2`` into the ``a21oi``. Group 5_3 keeps
-its buffer and flop, 6_3 keeps seven of its ten cells, and 5_4 and 4_7 nine
-each. Group 7_1 lends a load to its tie-high and keeps all its spares, so
-74 groups are complete and four are in use. ``make spares-check`` with
-the list reports the groups in use and the spares left by kind, and the
-hand-off's spare list marks each used spare with its function and nets.
-
-``signoff/demod_eco1.toml`` signs off release 1.3 with release 1.2's
-locked limits, the patched copy as its design (the bench files are the
-locked ones), the copy's synthesis as ``files.synth``, and a ``[frozen]``
-table against release 1.2's routed DEF that keeps ports, base layers,
-pins, pin order, outline and clock tree with no exception.
+Releases 1.2 and 1.3 were ECOs on release 1.1's routed database. Release
+1.2 (run r13) added the spare groups, the reset nets' buffers and double
+spacing on the fourteen nets over the coupling bound in a late ECO stage
+(``flow/demod/late_eco.tcl``) that locked every cell of release 1.1.
+Release 1.3 (run r14) made the clock-switch rule and its ``ID`` from 13
+spares and existing tie cells in the metal and via layers alone
+(``flow/demod/metal_eco.tcl``) and was signed off by
+``signoff/demod_eco1.toml`` under a ``[frozen]`` table against release 1.2.
+Their scripts stay in the tree but outside the build, and ``make signoff``
+at commit 6dc4e3c rebuilds both. Release 1.4 takes the searcher's repair
+in a new layout by the flow above. Its synthesis reads a copy of ``rtl/``
+and ``model/`` under ``build/eco1`` with the patches of ``eco/``
+(``rtl.patch`` for ``clock_switch`` and the ID in ``reg_file``,
+``model.patch`` for the model's ID), because the locked model lacks
+release 1.3's clock-switch rule and the later IDs.
 
 Clocking and resets
 -------------------
@@ -719,7 +683,7 @@ Known hazards
 The derivative demod24
 ----------------------
 
-demod24 is a second product beside demod release 1.3, for handsets that
+demod24 is a second product beside demod release 1.4, for handsets that
 must acquire faster. Its searcher has the requirements' nominal 24
 correlators, where demod has the 16 that came nearest the planned size. A
 sweep then takes ceil(512/24) = 22 passes instead of 32, and its duration
@@ -729,10 +693,11 @@ for each dwell setting is in :doc:`searcher` (Sweep duration). The cost is
 What stays
 ~~~~~~~~~~
 
-Everything else is release 1.3. The function is release 1.2's RTL with
-release 1.3's patch, and the ports stand on the same edges in the same
-order, with the same clocks, modes (traffic, idle, shift and capture),
-macros, constraints and specification targets. Through synthesis, layout
+Everything else is demod release 1.4's. The function is that of ``rtl/``
+with the patches of ``eco/``, and the ports stand on the same edges, with
+the same clocks, modes (traffic, idle, shift and capture), macros,
+constraints and specification targets. The pin placer sets their places
+and order along each edge for each layout. Through synthesis, layout
 and sign-off the top module and the layout's top cell stay ``demod``, with
 ``NUM_CORRELATORS`` defaulting to 24 in the derivative's copy, because the
 locked testbench instantiates ``demod`` and the sign-off takes no
@@ -751,10 +716,10 @@ correlator count lives in ``ID`` and nowhere else.
 How it is built
 ~~~~~~~~~~~~~~~
 
-``rtl/``, ``model/`` and ``tb/`` stay as released. ``make demod24-copy``
-copies release 1.2's RTL, model and testbench into ``build/demod24``,
-applies release 1.3's patches (``eco/rtl.patch``, ``eco/model.patch``) and
-then the derivative's own:
+``rtl/``, ``model/`` and ``tb/`` are demod's and are not changed for the
+derivative. ``make demod24-copy`` copies them into ``build/demod24``,
+applies demod's patches (``eco/rtl.patch``, ``eco/model.patch``) and then
+the derivative's own:
 
 .. list-table::
    :header-rows: 1
@@ -781,41 +746,19 @@ The layout runs demod's flow, parameterised by product rather than copied.
 The make variable ``PRODUCT`` (``demod`` unless set) names the settings
 that every layout stage sources, and ``flow/demod24/settings.tcl`` starts
 from ``flow/demod/settings.tcl`` and sets the derivative's outline and
-floorplan. Release 1.2 added the spare groups, the reset nets' buffers and
-the spacing of coupled nets as a late ECO on routed demod. The derivative
-has them in its main flow through two steps of its own, which demod's
-place and route stages call. ``flow/demod24/place_spares.tcl`` runs the
-late ECO's spare and reset-net steps (``flow/demod/eco_spares.tcl``,
-``flow/demod/eco_reset_nets.tcl``) on the legal placement, and
-``flow/demod24/route_spacing.tcl`` puts every net that the coupling bounds
-of :doc:`clocking` hold on double spacing before global routing: the reset
-trees and the reset ports' nets, the tie nets on reset pins, the clock
-trees, the glitch-free mux and the test muxes' selects, taken by the
-coupling report's own classes (``scripts/coupling_classes.tcl``), 4,193
-nets in all. Spacing only the reset trees and the mux, as demod's late ECO
-had spaced its 14 nets by name, left 32 nets over the bound in run r15.
-Of the reset-net step the derivative takes only the buffer on the core
-release flop's scan branch. Its second half opens the reset trees to
-repair, which on routed demod buffered 11 nets; at placement it buffered
-every net near a reset pin (513 buffers and 128 tie cells in a trial) and
-held them from later repair, so ``reset_tree_repair`` is 0 for the
-derivative and its trees rely on the spacing rule instead.
-Scan capture and the ``scan_en`` change are timed in the derivative's own
-capture mode, as in release 1.3.
+floorplan. It takes demod's steps for spares, reset buffers and spacing as
+they are (Spares, reset buffers and spacing, above), but puts every clock
+net on the spacing rule, since at its density they cost no setup at global
+route and r15 had two clock nets over the bound without them. In r18 that
+rule holds 4,148 nets, 2,544 of them clock nets. Spacing only the reset
+trees and the mux, as release 1.2's late ECO had spaced its 14 nets by
+name, left 32 nets over the bound in run r15, most of them tie nets. Scan
+capture and the ``scan_en`` change are timed in the derivative's own
+capture mode, as in demod.
 
-Every released stage script is a hash input of demod's stages, and
-releases 1.2 and 1.3 rebuild only from byte-identical databases, because
-the late ECO checks the digest of its start. A shared-script change that
-moved one demod cell would pass CI, which stops at placement, and break
-their rebuild only at ``make signoff``. The released files therefore
-change in three ways alone: ``flow/demod/setup.tcl`` reads the product
-variable, the place and route stages call the product's steps, which are
-empty for demod, and ``flow/demod/eco_reset_nets.tcl`` skips its tree
-repair where the product's settings say so, which demod's never do. A
-rebuild after these changes gave demod's placed DEF and the release 1.1
-and 1.2 databases their digests (2bf1dd2b..., 8abc6994..., ec9521c7...). CI checks that demod's placed DEF keeps the digest of
-release 1.3's rebuild (``make place-digest``), and ``place-digest-bad``
-shows the check failing on a moved cell.
+Both products share every stage script, so a change to one reaches the
+other. ``make signoff`` builds both from a clean build and signs off demod
+and then the derivative.
 
 The outline rule
 ~~~~~~~~~~~~~~~~
@@ -974,5 +917,11 @@ figures and the worst paths are in the run record. The project's coupling
 check found 32 tie, reset-port and clock nets over its bound on that
 layout, so run r16 spaces every net of the coupling bounds before routing
 (How it is built, above): 0 nets over the bound, setup slack +0.466 ns,
-hold +0.060 ns, and SIGNOFF PASS with the figures recorded. r16's layout
-is the derivative's layout of record.
+hold +0.060 ns, and SIGNOFF PASS with the figures recorded. Run r18 lays
+the derivative out again with demod's release 1.4 flow and function: the
+searcher's repair, a buffer on each release flop's scan branch and the reset
+trees' repair in the ECO stage (69 buffers). On the flow's own extraction it
+has setup slack +0.623 ns in traffic at the slow corner and hold slack
++0.059 ns at the fast corner, and its whole sign-off run gave SIGNOFF PASS
+demod24 (29 checks; setup +0.624 ns, hold +0.059 ns, 66.89 mW).
+r18's layout is the derivative's layout of record.

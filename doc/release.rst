@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 lays demod out anew from synthesis to GDS (run r17) and gives
+the derivative demod24 (24 correlators) its layout of the same RTL and
+flow (run r18). ``runs/r17_abort_repair.rst`` is the record of both.
+
+* An abort (``ENABLE`` = 0) that meets a dwell's readout now leaves
+  ``BUSY`` at 0 from the 2·NC + 21st cycle after the write, as every other
+  abort did, so a ``START`` in that cycle starts a sweep. Before, the abort
+  waited for the readout under way and then ran a whole flush readout,
+  which kept ``BUSY`` at 1 up to 2·NC cycles longer and lost the
+  ``START``.
+* ``ID`` reads 0x0DE70011 in demod, the second base with no metal
+  revision, and 0x0DE71801 in demod24.
+* The layout is new, so every view and the pin positions along each edge
+  change; the outline, the pins' edges and the chip's rules stay as in
+  release 1.3.
+* The spare groups, a buffer on each reset release flop's scan branch,
+  twice the spacing on the coupled nets and one repair of the reset trees
+  on the routed wires are steps of the flow rather than a late ECO.
+* The timing-check classification of the clock-switch runs with the
+  layout's delays excuses a report inside a core reset only as a data
+  check on a register that the core reset tree clears, up to the second
+  core edge after the release.
+* ``signoff/demod.toml`` signs off demod's new layout in the four modes
+  with release 1.3's entries and no ``frozen`` table; releases 1.1 to 1.3
+  are rebuilt by ``make signoff`` at commit 6dc4e3c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - demod, run r17
+     - demod24, run r18
+   * - setup WNS, traffic, slow
+     - +0.816 ns
+     - +0.624 ns
+   * - hold WNS, every mode, fast
+     - +0.052 ns
+     - +0.059 ns
+   * - power, traffic workload, typical corner
+     - 65.04 mW
+     - 66.89 mW
+   * - routed wire
+     - 3.952 m
+     - 4.816 m
+   * - cells after synthesis
+     - 68,481
+     - 73,281
+
+The record runs of both layouts gave SIGNOFF PASS (29 checks each). The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+both products, is not yet recorded here.
+
+Open items of release 1.4, each in ``signoff/pending``:
+``clock-switch-sdf-duty`` and ``wire-length-target`` as before (the latter
+at 3.952 m), the same phase on demod24, the timing-check reports in no
+excused class on both layouts, the layout tool's repair that still buffers
+a counted clear of the clock mux on both, and the core reset release's
+chain of 14 buffers (``reset-chain-target``).
+
 Release 1.3
 -----------
 

@@ -170,6 +170,26 @@ on, where hold is the worst of every mode at the fast corner.
      - 853 tracks over the adjusted capacity, none short
      - 0 (router, DRC)
      - 1,366,187 cells, 52.2% used
+   * - :doc:`r17_abort_repair`
+     - ec866c4
+     - demod laid out anew with the searcher's abort repair, the late ECO's
+       steps in the flow, sign-off recorded (SIGNOFF PASS)
+     - 0.816
+     - 0
+     - 0.052
+     - 203 tracks over the adjusted capacity, none short
+     - 0 (router, DRC)
+     - 1,250,316 cells, 52.3% used
+   * - :doc:`r17_abort_repair` (r18)
+     - ec866c4
+     - demod24 with the same repair and flow, sign-off recorded (SIGNOFF
+       PASS)
+     - 0.624
+     - 0
+     - 0.059
+     - 168 tracks over the adjusted capacity, none short
+     - 0 (router, DRC)
+     - 1,367,027 cells, 52.1% used
 
 Cell area counts standard cells without fill; the macros add 758,302 um2
 in every run, and "used" is cells and macros over the core.
