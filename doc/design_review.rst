@@ -698,7 +698,8 @@ V-5, and the plan was corrected as each of them says.
        release 1.3's rebuild, also after the flow's product changes), and
        ``place-digest-bad``, which fails on a copy with one cell moved by a
        site. Rebuilds of demod's release 1.1 and 1.2 databases kept their
-       digests too
+       digests too. Release 1.4 lays demod out anew and no ECO starts from
+       an earlier database any more, so the check left CI at 6fcc9ff
    * - V-4
      - medium
      - The locked testbench compares every register word with the model
