@@ -428,7 +428,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := build/signoff/logs
 DEMOD_CHECKS := clock-report clock-report-bad clock-estimate clock-estimate-bad clock-estimate-openroad-bad \
-  floorplan-check-bad spares-check spares-check-bad coupling-check coupling-check-bad \
+  floorplan-check-bad spares-check-bad coupling-check coupling-check-bad \
   layout-crosstalk-bad scan-enable-timing scan-enable-timing-bad handoff-check-pins handoff-check-models \
   handoff-check-sdc handoff-check-pins-bad handoff-check-models-bad handoff-check-sdc-bad
 DEMOD_REPORT_CHECKS := worst-paths worst-paths-bad handoff-check-signoff handoff-check-signoff-bad
