@@ -543,7 +543,9 @@ cell may therefore lie from its grid point, along x plus y, at most:
 
 ``make spares-check`` (``scripts/check_spares.py``) counts the groups by
 the grid, checks each for its kinds and each cell's distance, and fails
-where a usable grid point has no complete group. A copy of the final
+where a usable grid point has no complete group. On r17 it fails on one
+flop, of group 9_3, 62.1 um from its point in the east part, which stands
+in ``signoff/pending``. A copy of the final
 layout without the group at grid point 0_0 must fail it (``make
 spares-check-bad``). The hand-off lists every spare with its kind, name and
 place (``demod_spares.txt``).

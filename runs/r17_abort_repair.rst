@@ -144,10 +144,13 @@ rules, lock compared:
      - 14 (listed); +4.271 ns
    * - spare groups
      - 78 (13 spares in use)
-     - 78 complete
+     - 78 complete; the flop of group 9_3 62.1 um from its point, over
+       the east part's 60 um (listed)
 
-The floorplan check, spares, coupling, hand-off checks (pins, models,
-constraints) and the own checks on the routed netlist passed; the capture
+The floorplan check, coupling, hand-off checks (pins, models, constraints)
+and the own checks on the routed netlist passed. The spare check passed on
+the first layout of r17 (farthest east flop 56.4 um) and fails on r17 by
+one flop (62.1 um against 60 um), found by the release run; the capture
 test needed its list of left-out flops to name the ``pll_ack``
 synchroniser's first stage by the new netlist's name (it has no reset
 since release 1.3).
