@@ -19,11 +19,12 @@ flow's ECO stage. Its whole sign-off run (r17) gave SIGNOFF PASS and counts
 78,791 cells placed at 52.3% utilisation, with a setup WNS of +0.816 ns in
 traffic at the slow corner and a hold WNS of +0.052 ns over every mode and
 corner. The pin places, the scan chains, the static drop and the power
-below are r17's too. Release 1.4's hand-off views have not been built yet,
-so the figures below that name no run are those of release 1.2's views and
-sign-off, from run r13, on a layout with the same outline, floorplan
-settings and constraints. They show what to expect until release 1.4's
-views replace them. Slow is ``slow_1p08V_125C``, typical
+below are r17's too. Release 1.4's hand-off views were built from r17 by
+the release run (``make signoff``) and passed their pin, model,
+constraint and sign-off checks; the figures below that name no run are
+still those of release 1.2's views and sign-off, from run r13, on a layout
+with the same outline, floorplan settings and constraints, and have not
+been read off release 1.4's views. Slow is ``slow_1p08V_125C``, typical
 ``typ_1p20V_25C`` and fast ``fast_1p32V_m40C``, with the 5% derates.
 
 The derivative demod24
@@ -75,8 +76,8 @@ final database of the flow's ECO stage, into ``build/demod/handoff/``
 (``HANDOFF=`` names another folder, ``RUN=`` the run). Each corner is
 written in a session of its own of the layout tool, so no view carries
 another corner's delays. ``make signoff`` builds them before its sign-off
-run. Release 1.4's views have not been built yet, so the results below are
-those of release 1.2's views (r13).
+run. Release 1.4's views passed these checks in the release run; the
+results below are still those of release 1.2's views (r13).
 
 .. list-table::
    :header-rows: 1

@@ -52,16 +52,23 @@ flow (run r18). ``runs/r17_abort_repair.rst`` is the record of both.
      - 68,481
      - 73,281
 
-The record runs of both layouts gave SIGNOFF PASS (29 checks each). The
-release run, ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
-both products, is not yet recorded here.
+The record runs of both layouts gave SIGNOFF PASS (29 checks each).
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 2c74773
+rebuilt both layouts, identical to the record runs' DEFs, and gave SIGNOFF
+PASS demod and SIGNOFF PASS demod24 under the release bars (30 checks each,
+lock and run record compared) in 90 minutes (``runs/r17_release_run.txt``).
+The own checks passed but for the rows of ``signoff/pending`` at that
+commit and one more, ``spares-check`` (a spare flop 62.1 um from its grid
+point against 60 um), which is now listed (acd3ba4); make ended with
+exit 2.
 
 Open items of release 1.4, each in ``signoff/pending``:
 ``clock-switch-sdf-duty`` and ``wire-length-target`` as before (the latter
 at 3.952 m), the same phase on demod24, the timing-check reports in no
 excused class on both layouts, the layout tool's repair that still buffers
-a counted clear of the clock mux on both, and the core reset release's
-chain of 14 buffers (``reset-chain-target``).
+a counted clear of the clock mux on both, the core reset release's chain
+of 14 buffers (``reset-chain-target``) and the spare flop of group 9_3
+(``spares-check``).
 
 Release 1.3
 -----------

@@ -254,6 +254,18 @@ timing-checks-bad`` (a receive-side pointer inside a 5 ns reset with a
 result register 140 ns after it, a second stage before the second core
 edge, a receive-side register inside a long reset) fail as they must.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of 2c74773 built
+both layouts again, with DEFs identical to those of the record runs, and
+gave SIGNOFF PASS demod and SIGNOFF PASS demod24 under the release bars
+(30 checks each) in 90 minutes (``r17_release_run.txt``). Every listed
+own check still failed as listed, and one more failed: the spare check,
+which had passed on the first layout of r17 and was not run again on the
+final one before the release run. It is listed since acd3ba4; make ended
+with exit 2.
+
 Not run or open
 ---------------
 
