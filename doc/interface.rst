@@ -591,9 +591,9 @@ switch rests on the chip's rule alone.
 The derivative demod24
 ----------------------
 
-demod24 is demod release 1.3 with 24 searcher correlators. The ports, their
+demod24 is demod release 1.4 with 24 searcher correlators. The ports, their
 edges and timing, the clocks, the packets, the registers and memory
-windows, and the behaviour at resets and clock switches are release 1.3's.
+windows, and the behaviour at resets and clock switches are release 1.4's.
 A testbench written from this document runs on either product once it
 knows the ``ID`` value and the correlator count, and it can take the count
 from ``ID``. What a user of the ports sees differently is all in the
